@@ -1,0 +1,115 @@
+Malbork-CSF design review
+=========================
+
+The plan was reviewed before any design work, against the statement of work alone, by reading and
+arithmetic. Every finding below was shown with a concrete failing case, and the plan was fixed before
+the RTL was written. Rows L1 to L3 come from the review of later changes to the architecture. Bench
+runs are named by their ``+test=`` argument, and the timing runs are placed timing at SS in func mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Any miss. The parked pass entered stage 12 with its enables low and the stall then gated stage
+       12's clock, so fill beats could not reach the SRAM pins and the pass left without a read.
+     - high
+     - The SRAM pin registers are clocked every cycle and load the pass, a fill beat or idle, chosen by
+       the registered stall. The stall falls at the edge that loads the parked pass's addresses.
+     - ``+test=misses`` at every fill latency from zero, ``formal/tag_stage.m``
+   * - R2
+     - Light 0 at FACE_LOG2 8, columns 14 to 17 missing two tiles. INVALIDATE = 0x01 during the first
+       tile's beats cleared light 0, then the second tile was installed valid with the old content and
+       the first was never requested again, so the parked pass never left.
+     - high
+     - Tags are cleared only with no tile request or beat owed, a pending invalidate blocks new tile
+       requests, and a parked pass requests again any tile it finds missing with no request open.
+     - ``+test=invalidate``, ``formal/cache_messages.m``, ``formal/tag_stage.m``
+   * - R3
+     - A lookup on light 3 held in stage 1 by a miss for 200 cycles. A BIAS write to light 3 answered at
+       cycle 30 was copied into the lookup at cycle 200, although the lookup was accepted first.
+     - high
+     - The descriptor is copied at the accepting edge. A write takes effect at the edge at which its
+       response rises and affects only lookups accepted later.
+     - ``+test=descriptors``
+   * - R4
+     - A core reset after beats 0 to 5 of a tile. The L1 still owed beats 6 to 15, and the next miss
+       took them as its own beats 0 to 9, so every later tile was shifted.
+     - high
+     - ``rst_n`` is asserted together with the resets of the L1's tile-request and fill channel and of
+       the request and result neighbours, as the integration notes state. The testbench's L1 model
+       drops its queue on ``rst_n``.
+     - ``+test=reset_core`` in mid-fill with an access in the first cycle after the reset
+   * - R5
+     - North SRAMs in orientation N put their address pins about 190 um from the tag keys. Keys,
+       32-way compare, encode, tile choice and setup came to about 1,040 ps at SS against 882 ps.
+     - high
+     - North SRAMs are placed MX and R180 and south SRAMs N and MY, so every address pin faces the
+       middle band. The key registers sit with the tags. The cycle is its own path group ``tags``.
+     - timing runs with the path group ``tags``, floorplan check script (macro orientation)
+   * - R6
+     - With the read-data registers at their SRAM pins their centroid was at (0, -12) um, inside the
+       keep-out's rows (-23 to -7 um with halo). A 37 um crossbar there overlapped the keep-out by
+       6 x 16 um, and the tags were centred on it.
+     - medium
+     - The read-data registers sit at the band end of each pin channel, the crossbar at about
+       (-10, 0) um and the tags at about (+28, +12) um.
+     - floorplan check script (keep-out contents), timing runs with the path group ``crossbar``
+   * - R7
+     - Light 0 at FACE_LOG2 10 with tile {0, +X, 10, 10} cached. After a write of 11 a lookup formed
+       the same key and hit on texels of the old resolution.
+     - medium
+     - A write to a light's FACE word invalidates that light's tiles through the invalidate path, and
+       the new value takes effect when the write responds.
+     - ``+test=invalidate`` with FACE writes while tiles of the light are cached
+   * - R8
+     - A one-cycle clk strobe launched on an edge shared with aclk was gone before the next aclk edge,
+       so the write response never rose. An aclk strobe lasted two clk cycles and acted twice. An
+       INVALIDATE write could be accepted while the core was in reset.
+     - medium
+     - Every control signal between the domains is a level request and a level acknowledge, each
+       reset drives its own side low, and the AXI write channel is not ready while the core is in
+       reset.
+     - ``+test=reset_core``, ``+test=reset_axi`` and ``+test=reset_both`` in each cycle of an
+       invalidate handshake and on both aclk phases
+   * - R9
+     - Each 12 um pin channel is bounded by SRAMs, so its rails are fed only from straps above it. A
+       regular M9 pitch over 8 um could leave a channel with no VDD or no VSS strap.
+     - medium
+     - M9 strap positions are derived from the floorplan, with one VDD and one VSS strap over each
+       channel.
+     - grid check and static IR drop at the first placement
+   * - R10
+     - Stage 8 (alignment, add, clamp and unorm16 conversion) is about 1,075 ps of RVT logic at SS.
+     - low
+     - One of the two spare stages is reserved for it, or its cells move to a faster threshold within
+       the SLVT share.
+     - timing runs, latency from ``+test=workload``
+   * - L1
+     - An invalidate pending as a pass parks. Under the rule of R2 as first written (clear only with no
+       pass parked) the invalidate waited for the pass while the pass's tile request waited for the
+       invalidate, and both stayed blocked.
+     - high
+     - Tags are cleared whenever no tile request or beat is owed, even with a pass parked. The parked
+       pass compares again after the clear and requests what is missing.
+     - ``formal/tag_stage.m``, ``+test=invalidate`` with an invalidate at the edge a pass parks
+   * - L2
+     - ``req_ready`` high at the edge at which the stall rises. The lookup accepted at that edge had no
+       register to enter, because stage 1 was holding, and was lost.
+     - high
+     - A one-entry skid register keeps the lookup with its descriptor copy, and ``req_ready`` is a flop
+       driven from the skid state and the credit count.
+     - ``+test=misses``, ``+test=backpressure``
+   * - L3
+     - The clk and aclk trees of the cluster can reach the macro pins at different times. Paths between
+       the clocks were timed with the in-clock uncertainty only, so an offset at the pins was not
+       covered, and a hold check at a shared edge has only 8 ps.
+     - medium
+     - The integration notes limit the offset at the pins to 15 ps, and the constraints add it to the
+       setup and hold uncertainty between the clocks in both directions.
+     - timing runs at SS and FF in func mode

@@ -1,0 +1,797 @@
+Malbork-CSF specification
+=========================
+
+Malbork-CSF is the cube shadow-map filter of the GPU texture unit. A lookup carries a light-to-fragment
+vector and a light index. The block selects a cube face, builds a 4x4 footprint of depth texels with
+bilinear weights, compares each texel with a reference depth and returns the weighted fraction of lit
+texels as a 16-bit unorm shadow factor. The GPU carries 128 instances, two in each shader cluster.
+
+The block is one flat ASAP7 hard macro timed at 1.1 GHz (top module ``malbork_csf``). Eight 256x64
+SRAMs hold a cache of 32 depth tiles, and eight light descriptors are programmed over AXI4-Lite. The
+parameter ``TAP_LANES`` sets the number of taps compared per cycle. It is 16 as planned and may be 8,
+and no other value is supported. The ports, the handshakes and the register map are given in the
+interface specification, which also states the outcome wherever two requests meet on one address or
+resource.
+
+A partition was considered and not taken. At about 50,000 cells and eight SRAMs the block routes flat,
+and a partition would add budgets and abstracts without relieving the critical cycles, which lie
+inside one unit or between the banks and the crossbar.
+
+Function
+--------
+
+Everything in this section is bit-exact. The Python reference model (``model/csf_model.py``) follows it
+literally and is the reference for every result of the testbench. FP32 fields are named sign ``s``,
+exponent ``e`` (8 bits) and fraction ``f`` (23 bits). Axes are numbered x = 0, y = 1, z = 2.
+
+Face select
+~~~~~~~~~~~
+
+A component with ``e = 0`` is zero, so denormals are flushed and the sign of a zero has no effect. A
+component with ``e = 255`` is special (infinity or NaN). The magnitude key of a component is the
+31-bit value ``{e, f}``, taken as 0 when ``e = 0``.
+
+The major axis is x when its key is at least the keys of y and z, else y when its key is at least the
+key of z, else z. Ties therefore go x before y before z. The face is ``2*axis + s`` of the major
+component, with faces numbered 0 (+X), 1 (-X), 2 (+Y), 3 (-Y), 4 (+Z) and 5 (-Z). The table gives the
+axis and sign that each face uses for its major coordinate ``ma`` and its face coordinates ``sc`` and
+``tc``.
+
+.. list-table:: Face table
+   :header-rows: 1
+
+   * - Face
+     - ma axis, sign
+     - sc axis, sign
+     - tc axis, sign
+   * - 0 (+X)
+     - 0, +
+     - 2, -
+     - 1, -
+   * - 1 (-X)
+     - 0, -
+     - 2, +
+     - 1, -
+   * - 2 (+Y)
+     - 1, +
+     - 0, +
+     - 2, +
+   * - 3 (-Y)
+     - 1, -
+     - 0, +
+     - 2, -
+   * - 4 (+Z)
+     - 2, +
+     - 0, +
+     - 1, -
+   * - 5 (-Z)
+     - 2, -
+     - 0, -
+     - 1, -
+
+The value of sc is the table sign times the component on the sc axis, and tc likewise. The effective
+sign of sc is the component's sign inverted when the table sign is minus.
+
+Null lookups
+~~~~~~~~~~~~
+
+A lookup is null when any component is special, when all three components are zero, when its light is
+disabled (FACE bit 31 low) or when its light's FACE_LOG2 lies outside 4 to 11. A null lookup makes one
+pass with every bank disabled, reads no texel, requests no tile and returns the factor 0xFFFF, because
+all 16 taps are forced lit. Its result is returned in order like any other.
+
+Reciprocal
+~~~~~~~~~~
+
+All three reciprocals ``1/|v_k|`` are formed, because a pass on a neighbouring face uses that face's
+own major axis. For a zero component ``RM_k = 0`` and the flag ``zero_k`` is set. Otherwise a seed is
+read from a 256-entry table indexed by the top eight fraction bits and refined by one Newton-Raphson
+step:
+
+.. list-table:: Reciprocal
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Width
+   * - m
+     - 2^23 + f
+     - 24
+   * - idx
+     - f[22:15]
+     - 8
+   * - SEED[idx]
+     - floor(2^19 / (513 + 2*idx)), values 512 to 1022
+     - 10
+   * - P
+     - m * SEED[idx]
+     - 34
+   * - Q
+     - 2^34 - P
+     - 35
+   * - Qt
+     - Q >> 9
+     - 26
+   * - RM_k
+     - (SEED[idx] * Qt) >> 10
+     - 24
+
+``RM_k * 2^-24`` approximates ``1/(m*2^-23)``, and the exponent ``e_k`` is kept beside it, so
+``1/|v_k| = RM_k * 2^-24 * 2^-(e_k - 127)``. Over all 2^23 fractions ``RM_k`` is never above the exact
+value and its relative error is at most 8.4e-6 (2^-16.9). The seed alone is within 2^-8.4. The RTL
+builds the table with a constant function.
+
+Face coordinates and weights
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``L = FACE_LOG2`` and ``N = 2^L`` the coordinate along sc is formed from the major component ma
+as follows, and the coordinate along tc in the same way.
+
+.. list-table:: Face coordinate
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+   * - Pm
+     - (2^23 + f_sc) * RM_ma, 48 bits
+   * - rsh
+     - 40 + e_ma - e_sc - L
+   * - T
+     - 0 when sc is zero or rsh >= 48, else Pm >> rsh
+   * - u8
+     - T (negated when sc is negative) + 2^(L+7) - 128, 21-bit two's complement with 8 fraction bits
+
+``u8`` is the texel coordinate ``u = s*N - 0.5`` with ``s = (sc/|ma| + 1)/2``, scaled by 256. The
+integer part is ``fu = u8 >>> 8`` (arithmetic shift) and the fraction is ``fx = u8[7:0]``. The tc
+coordinate gives ``v8``, ``fv`` and ``fy``.
+
+Tap ``t = 4*r + c`` (column c and row r, both 0 to 3) sits at home-face texel
+``(i, j) = (fu - 1 + c, fv - 1 + r)``. The column weights are (256 - fx, 256, 256, fx) for c = 0 to 3,
+the row weights are (256 - fy, 256, 256, fy) for r = 0 to 3, and the weight of a tap is the product of
+its column and row weights. The 16 weights always sum to 9*2^16 = 589,824.
+
+Reference depth
+~~~~~~~~~~~~~~~
+
+Each light holds FP32 constants A and B and a 16-bit BIAS. For each axis k the depth
+``d_k = A + B/|v_k|`` is formed in fixed point with 32 fraction bits. Magnitudes saturate at
+``SAT = 2^41 - 1``.
+
+.. list-table:: Reference depth
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+   * - TA
+     - 0 when A is zero, SAT when e_A = 255. Otherwise M = 2^23 + f_A and sh = e_A - 118. For
+       sh >= 0 the magnitude is M << sh, saturated to SAT when it reaches 2^41. For sh < 0 it is
+       M >> -sh, which is 0 when -sh >= 24. TA takes the sign of A.
+   * - TB_k
+     - 0 when B is zero. SAT when e_B = 255 or zero_k. Otherwise Pb = (2^23 + f_B) * RM_k (48 bits)
+       and sh = e_B - e_k - 15. For sh >= 0 the magnitude is Pb << sh, for sh < 0 it is Pb >> -sh
+       (0 when -sh >= 48), and either is saturated to SAT when it reaches 2^41. TB_k takes the sign
+       of B.
+   * - D
+     - TA + TB_k, 43-bit two's complement
+   * - Dc
+     - D clamped to the range 0 to 2^32
+   * - d16
+     - (Dc * 65535 + 2^31) >> 32, which is unorm16 rounded half up
+   * - ref_k
+     - max(d16 - BIAS, 0), with BIAS taken from bits 15:0 of the BIAS register
+
+A texel is lit when ``ref <= texel``, both as unsigned 16-bit values.
+
+Edge remap and passes
+~~~~~~~~~~~~~~~~~~~~~
+
+A tap with ``0 <= i < N`` and ``0 <= j < N`` stays on the home face and belongs to pass 0. Any other tap
+is moved to a neighbouring face using doubled 3-D coordinates. Texel (i, j) on face F has
+``P[ma axis] = ma sign * N``, ``P[sc axis] = sc sign * (2i + 1 - N)`` and
+``P[tc axis] = tc sign * (2j + 1 - N)``, with the signs taken from F's row of the face table. The
+overshoots are ``ou = |P[sc axis]| - N`` and ``ov = |P[tc axis]| - N``.
+
+* When ``ou > 0`` and either ``ov <= 0`` or ``ou >= ov``, the tap moves along u and belongs to pass 1.
+  The new face F' has the sc axis as its major axis, with the sign of ``P[sc axis]``. Then
+  ``P'[sc axis] = that sign * N`` and ``P'[old ma axis] = ma sign * (N - ou)``, and the third axis
+  keeps its value.
+* Otherwise (``ov > 0``) the tap moves along v and belongs to pass 2, in the same way with the tc axis
+  and ov.
+
+The position on F' is ``i' = (sc' sign * P'[sc' axis] + N - 1)/2`` and
+``j' = (tc' sign * P'[tc' axis] + N - 1)/2`` with the axes and signs of F' from the face table, each clamped to 0 to N - 1. Only a corner
+tap needs the clamp. A corner tap, off the face in both directions, therefore follows the axis with the
+larger overshoot, goes to u on a tie, and is clamped onto that face.
+
+Pass 0 is always present. Pass 1 is present when any tap moves along u, and its face is the F' of those
+taps. Pass 2 is present when any tap moves along v. Passes are issued in the order 0, 1, 2, so an
+interior footprint makes one pass, an edge footprint two and a corner footprint three. Pass 0 uses
+``ref`` of the home face's ma axis, pass 1 that of the home sc axis and pass 2 that of the home tc axis.
+Each is the major axis of the pass's own face.
+
+Windows, banks and keys
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pass reads a 4x4 window on its face at ``x0 = min(min i', N - 4)`` and
+``y0 = min(min j', N - 4)``, the minima taken over the taps of that pass. Texel (X, Y) lies in word
+column ``W = X >> 2`` and in bank ``b = {Y[1:0], W[0]}``. Each bank b is set up as follows.
+
+.. list-table:: Bank mapping
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+   * - Yb
+     - y0 + ((b[2:1] - y0[1:0]) mod 4)
+   * - Wb
+     - W0 when W0[0] = b[0], else W0 + 1, with W0 = x0 >> 2
+   * - enable
+     - W0[0] = b[0], or x0[1:0] != 0
+   * - kb
+     - {(Yb >> 4) != (y0 >> 4), (Wb >> 2) != (x0 >> 4)}, the tile row and column offset
+   * - alow
+     - {Yb[3:2], Wb[1]}
+   * - SRAM address
+     - {slot[4:0], alow}, with the slot holding key kb
+
+The window spans at most four tiles. Key k = 2*tr + tc is ``{light[2:0], F[2:0], ((y0 >> 4) + tr)[6:0],
+((x0 >> 4) + tc)[6:0]}`` (20 bits), and it is used when an enabled bank has ``kb = k``. A window touches
+4 rows and at most 2 word columns, which are 8 words in 8 different banks, so every pass reads in one
+cycle.
+
+After the read, tap t of the pass at texel (X, Y) takes the 16-bit texel at select
+``{Y[1:0], X[2:0]}`` of the 512-bit read vector, which is lane ``X[1:0]`` of bank ``{Y[1:0], X[2]}``
+(bits ``64*b + 16*lane`` upward). The pass mask has bit t set for each tap of the pass.
+
+Reduction and rounding
+~~~~~~~~~~~~~~~~~~~~~~
+
+For every tap t of a pass, ``lit = null | (ref <= texel)`` and the term is the tap's weight when lit,
+else 0. S is the sum of the terms over all passes of the lookup, at most 589,824. The factor is
+``floor((65535*S + 294912) / 589824)``, which is rounded half up.
+
+Tile layout
+~~~~~~~~~~~
+
+A tile is 16x16 texels of 16 bits. A 64-bit word holds texels x = 4w to 4w + 3 of one row, texel
+4w + i in bits ``16i`` upward, so a tile row is four words. Fill beat k of a tile (0 to 15) carries
+the rows 4*k[3:2] to 4*k[3:2] + 3 and the columns 4*k[1:0] to 4*k[1:0] + 3. Its row r (0 to 3) is one
+word, written into bank ``{r[1:0], k[0]}`` at address ``{slot, k[3:2], k[1]}``. A beat therefore
+writes four banks, and fills run at one beat a clock. The beat's bit format is given in the interface
+specification.
+
+Test content
+~~~~~~~~~~~~
+
+The testbench's model of the texture L1 serves tiles whose texels are a function of light, face, x, y
+and an 8-bit generation number per light. The testbench increments a light's generation whenever it
+changes that light's shadow map, before it invalidates the light. All arithmetic is on 32 bits and
+wraps.
+
+.. code-block:: text
+
+   h = ((light << 27) | (face << 24) | (gen << 16)) ^ (x * 0x9E37) ^ ((y * 0x79B9) << 8)
+   h = (h ^ (h >> 13)) * 0x5BD1E995
+   h = h ^ (h >> 15)
+   texel = h & 0xFFFF
+
+The reference model and the testbench implement exactly this function.
+
+Pipeline
+--------
+
+.. list-table:: Pipeline at 16 lanes
+   :header-rows: 1
+
+   * - Stage
+     - Register contents
+     - Unit
+   * - 1
+     - request register with the light's descriptor, both taken at the accepting edge
+     - ``csf_request_port``
+   * - 2
+     - face, sc, tc, ma
+     - ``csf_face_select``
+   * - 3 to 5
+     - three reciprocals
+     - ``csf_reciprocal``
+   * - 6 to 7
+     - sc*r, tc*r and B*r_k in pipelined multipliers
+     - ``csf_project``
+   * - 8
+     - A + B*r_k aligned, clamped and converted to unorm16
+     - ``csf_project``
+   * - 9
+     - u8, v8, fractions and the three ref_k
+     - ``csf_project``
+   * - 10
+     - 16 taps remapped, pass per tap, pass faces, pass count
+     - ``csf_tap_generator``
+   * - 11
+     - one pass a cycle with its window, up to four keys, bank addresses, selects, mask and depth
+     - ``csf_pass_sequencer``
+   * - 12
+     - tag compare, parked pass, SRAM pin registers (address, enable, write enable, write data)
+     - ``csf_tile_tags``, ``csf_bank``
+   * - 13
+     - SRAM internal register
+     - ``csf_sram_256x64``
+   * - 14
+     - read-data register beside each SRAM
+     - ``csf_bank``
+   * - 15
+     - tap-slot registers after the crossbar
+     - ``csf_crossbar``
+   * - 16
+     - compare and weighted term per slot
+     - ``csf_compare_reduce``
+   * - 17 to 18
+     - adder tree
+     - ``csf_compare_reduce``
+   * - 19
+     - pass accumulation, scaling and rounding
+     - ``csf_compare_reduce``
+   * - 20
+     - result FIFO head
+     - ``csf_result_port``
+
+Stages 1 to 9 are grouped in ``csf_front_end``. Their internal boundaries may move, provided stage 9's
+outputs appear eight edges after stage 1 loads. The per-tap path from the edge remap through the pass
+depth to the compare is cut by computing all three ``ref_k`` in stage 9, so a pass only selects one of
+them in stage 11, and the compare sits after the crossbar.
+
+Latency
+~~~~~~~
+
+Latency is counted in clk edges, from the edge at which ``req_valid`` and ``req_ready`` are both high
+to the first edge at which ``res_valid`` is high for that result. With the accepting edge numbered 0,
+stage n loads at edge n - 1, the result FIFO head loads at edge 19 and the result is first seen valid
+at edge 20. The planned latency of an interior footprint that hits in the cache is therefore 20 edges
+against the specification's limit of 22 (the statement of work, section Targets). The two spare
+stages are held for the front-end arithmetic, where stage 8 is the likeliest to need one.
+
+At 8 lanes each pass is issued as two sub-passes of 8 taps on consecutive cycles. Stage 19 completes
+the lookup with the second sub-pass, one edge after the first, so the latency is 21 against a limit of
+23.
+
+Throughput
+~~~~~~~~~~
+
+Stage 11 issues one sub-pass per cycle, so on cache hits the block accepts one interior lookup every
+16/TAP_LANES clocks. An edge footprint takes twice that and a corner footprint three times. While the
+sequencer still has passes of a lookup to issue, it holds stages 1 to 10.
+
+Stall and skid
+~~~~~~~~~~~~~~
+
+A pass that misses moves into stage 12 as the parked pass, with its SRAM enables low, and sets the
+stall flop ``stall_q`` at that edge. The stall never comes from the same cycle's tag compare. While
+``stall_q`` is high, stages 1 to 11 hold and the parked pass repeats its tag compare every cycle.
+The hold reaches the stages through the enables of two clock gates, one for stages 1 to 10 and one for
+stage 11, and not through a hold multiplexer on each flop. Stages 13 to 20 never stall. They drain
+while a miss is served, so the SRAMs are idle when fill beats are written.
+
+The SRAM pin registers of stage 12 are clocked every cycle and never gated. At each edge they load the
+read of the pass in stage 12, a fill beat, or idle, chosen by the registered stall, and a waiting fill
+beat takes precedence over a read. Reads and fill writes therefore never fall in one cycle. The stall
+falls at the edge that loads the parked pass's complete addresses with its enables high.
+
+``req_ready`` is a flop, so one lookup can be accepted at the edge at which stages 1 to 10 begin to
+hold. It is kept with its descriptor copy in a one-entry skid register and enters stage 1 when the
+hold ends. ``req_ready`` is low while the skid register is full.
+
+Credits and result order
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Results leave in request order through a FIFO of 24 entries whose head register drives ``res_valid``
+and ``res_data``. A credit counter holds the number of lookups accepted and not yet delivered, and
+``req_ready`` is low whenever the next count reaches 24. The FIFO therefore never overflows and a low
+``res_ready`` never stalls the pipeline.
+
+Depth-tile cache
+----------------
+
+Organisation
+~~~~~~~~~~~~
+
+The cache holds 32 tiles, one per slot. Each bank holds eight words of every slot (32 slots of 8 words
+fill its 256 words), so a tile's 64 words are spread evenly over the eight banks. The tags are in flops,
+with 32 entries of a 20-bit key and a valid bit, fully associative and with four compare ports for the
+keys of one window. Each enabled bank takes the slot that matches its own key index, so a window over
+four tiles still reads in one cycle.
+
+Misses and replacement
+~~~~~~~~~~~~~~~~~~~~~~
+
+A parked pass requests its missing tiles one at a time in key order. Before each request a victim slot
+is chosen round-robin among the slots that neither the parked pass holds nor an outstanding request
+names. A pointer reset to slot 0 picks the first eligible slot at or after it and then moves to the
+following slot. The victim's valid bit is cleared when it is chosen. Outstanding requests (at most
+four, each a key and a slot) are kept in request order, and a missing key that is already outstanding
+is not requested again.
+
+Each accepted tile request makes 16 beats owed, and ``fill_ready`` is high only while beats are owed.
+A beat of the oldest outstanding tile is captured in a fill register at its accepting edge and written
+into four banks at the next edge. The tile's tag is installed valid at the edge that writes beat 15.
+The parked pass compares again every cycle and leaves when all its used keys hit. A parked pass that
+finds a key missing with no request open for it requests that tile again.
+
+Invalidation
+~~~~~~~~~~~~
+
+A write to INVALIDATE naming lights, or a write to a light's FACE word, raises an invalidate for those
+lights. The request crosses from aclk to clk as a level (``inv_req`` with the light mask held stable)
+and is answered by a level (``inv_ack``). Neither side acts on a one-cycle strobe from the other, and
+each reset drives its own side of the handshake low.
+
+A pending invalidate blocks new tile requests. The core clears the valid bits of every entry of the
+named lights at an edge at which no tile request is owed (presented and not yet accepted, or still to
+be presented), no beat is owed and the fill register is empty, and it raises ``inv_ack`` at that edge.
+The wait is bounded by the beats already owed, which are at most 64. A parked pass may stay parked
+across the clear. It then compares again and requests whatever it finds missing. The write response
+follows ``inv_ack``, after which ``inv_req`` falls and then ``inv_ack``. If the core is in reset while
+an invalidate is pending, the write completes without waiting, because a core reset clears every tag.
+
+Descriptor writes
+~~~~~~~~~~~~~~~~~
+
+A lookup copies its light's descriptor into the request register (or the skid register) at its
+accepting edge, so no lookup in flight is affected by a later write. A write to DEPTH_A, DEPTH_B or
+BIAS takes effect at the aclk edge at which ``s_axi_bvalid`` rises for it. A lookup accepted at that
+edge or earlier uses the old value, and a lookup accepted at a later edge uses the new one.
+
+A FACE write waits in a holding register while the light's tiles are cleared through the invalidate
+handshake. ``s_axi_bvalid`` rises only after the clear, and the new FACE value takes effect at that
+same edge with the rule above. No lookup that uses a new FACE_LOG2 can therefore meet a tile of the
+old one. Lookups of the light still in flight at the clear may fetch tiles again, and they see the
+content that the L1 serves at the time of the fetch.
+
+Clocks and modes
+----------------
+
+``aclk`` is divided by two from the core clock outside the block, and its rising edges coincide with
+every second rising edge of ``clk``. The two clocks are timed together, and every path between them
+gets one core period. Both clock trees are built to the same insertion delay.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - clk period
+     - aclk period
+     - Case analysis
+   * - func
+     - 909 ps
+     - 1818 ps, rising edges in phase with clk
+     - scan_mode = 0, scan_en = 0
+   * - shift
+     - 5 ns
+     - 5 ns, in phase with clk
+     - scan_mode = 1, scan_en = 1
+
+The uncertainty within each clock is 27 ps for setup and 8 ps for hold (the statement of work,
+section Targets). The rising edges of ``clk`` and ``aclk`` may be up to 15 ps apart at the macro pins,
+and this offset is the cluster's to meet. It is added to the setup and hold uncertainty between the two
+clocks in both directions, which gives 42 ps for setup and 23 ps for hold.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Both are active low and asynchronous at
+the pin. Each passes a two-stage synchronizer (``csf_reset_sync``) in its own domain and is then applied
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The synchronizer delays both the
+assertion and the release by two edges of its own clock. Only control state is reset, that is valid
+bits, counters, state machines, tag valid bits, handshake levels and the ready and valid outputs. The
+clock gates are enabled throughout a core reset, so the gated stages are reset as well.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - rst_n
+     - 8 clk cycles
+     - Clears every tag and the outstanding requests, drops every lookup in flight and every
+       credit, and drives ``inv_ack`` low. The AXI write channel is not ready while the core is in
+       reset, and a pending invalidate write completes without waiting. The descriptors keep their
+       values.
+   * - aresetn
+     - 4 aclk cycles
+     - Returns every register to its reset value, so every light is disabled, and drops ``inv_req``
+       and any AXI transfer in progress. Lookups already accepted keep their copied descriptors.
+
+The minimum lengths are set by the handshakes that each reset must clear. At 8 clk cycles the core
+reset spans at least three aclk edges, so the AXI domain sees the core in reset and releases any
+waiting invalidate write. At 4 aclk cycles the AXI reset spans eight clk edges, in which the core sees
+``inv_req`` low and drops ``inv_ack`` before the AXI domain accepts a new write. Both reset lengths are
+also far longer than the synchronizers and the one-edge synchronous reset of the pipeline need.
+
+No port accepts a transfer while the logic behind it is in reset. The cycle-level behaviour at each
+port during a reset is given in the interface specification. ``rst_n`` must be asserted together with
+the reset of the L1's tile-request and fill channel and with the resets of the request and result
+neighbours, so that no beat or result is owed across a core reset.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop (``SDFH``, whose only output is QN, so the chains invert). Sixteen chains are
+stitched by placement, and no chain mixes the two clock domains, so no lockup latch is needed. The
+chains are shared between the domains in proportion to their flops (about 800 aclk flops of 7,400),
+which gives two aclk chains and fourteen clk chains of about 470 flops. The scan ports stand in the
+RTL with the outputs tied low and are connected when the chains are stitched.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``csf_clock_gate``, with the test
+enable tied to ``scan_en``. In scan mode (``scan_mode`` high) the reset synchronizers are bypassed from
+their pins, so both resets are controlled directly while shifting.
+
+Floorplan
+---------
+
+The origin of every coordinate below is the centre of the core, with x to the east and y to the north.
+
+Core size
+~~~~~~~~~
+
+.. list-table:: Area estimate
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - flops, about 7,400 scan flops of 0.36 um2
+     - 2,660 um2
+   * - other cells, about 40,000 (reciprocals and multipliers a third, crossbar 6,000, tags 4,000)
+     - 3,800 um2
+   * - SRAMs, 8 of 16.72 x 42 um
+     - 5,618 um2
+   * - total
+     - 12,080 um2
+   * - core at 46% utilization
+     - 26,300 um2
+
+With a width to height ratio of 1.25 the core is ``sqrt(1.25 * 26,300) = 181 um`` wide and 145 um
+tall. The floorplan script repeats this derivation from the synthesized cell area.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The eight SRAMs stand in four facing pairs, one pair in each quadrant, against the north and south
+core edges. The two SRAMs of a pair face each other across a shared pin channel of about 12 um, which
+holds their pin registers and read-data registers, so a pair is ``2 * 16.72 + 12 = 45.4 um`` wide. The
+channels lie about 45 um east and west of the centre line. Each row of pairs is 42 um tall, which
+leaves a middle band of about 61 um between them.
+
+The SRAM pins are on one long edge on M4, and the address, enable and clock pins lie 38 to 42 um up
+that edge in orientation N. To turn every address pin toward the middle band, the orientations are as
+follows.
+
+.. list-table:: SRAM orientations
+   :header-rows: 1
+
+   * - Position
+     - Orientation
+     - Pin edge
+   * - north pair, west SRAM
+     - R180
+     - east
+   * - north pair, east SRAM
+     - MX
+     - west
+   * - south pair, west SRAM
+     - MY
+     - east
+   * - south pair, east SRAM
+     - N
+     - west
+
+Regions
+~~~~~~~
+
+.. list-table:: Placement regions
+   :header-rows: 1
+
+   * - Logic
+     - Place
+   * - SRAM pin registers (stage 12)
+     - in the pin channel of their pair
+   * - read-data registers (stage 14)
+     - at the band end of each pin channel, so that their centroid is the centre of the core
+   * - crossbar and tap-slot registers (stage 15)
+     - about (-10, 0) um
+   * - tags, stage 11 key registers and bank address logic
+     - about (+28, +12) um, above the keep-out and below the north-east pair
+   * - front end (stages 1 to 11)
+     - west region and the west part of the middle band, next to the request pins
+   * - compare, reduction and result FIFO (stages 16 to 20)
+     - between the crossbar and the west edge
+   * - fill registers
+     - north gap between the pairs
+   * - configuration registers and AXI logic
+     - south gap between the pairs
+
+Keep-out
+~~~~~~~~
+
+The cluster's thermal and voltage monitor needs a keep-out of 14 x 14 um centred at (+20, -15) um
+(the statement of work, section Targets). It spans x = 13 to 27 um and y = -22 to -8 um and is a hard
+placement blockage with a 1 um halo, so no cell lies within x = 12 to 28 um and y = -23 to -7 um. It
+also carries a routing obstruction on M1 to M4, the cell rails included. The crossbar's wires cross it
+on M5 to M7.
+
+Pins
+~~~~
+
+Pins are placed by script on the edges that the statement of work gives (section Targets), in the
+order of the data bits.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Interfaces
+     - Pins
+   * - west
+     - M4
+     - request, result
+     - 164
+   * - north
+     - M5
+     - tile request, fill
+     - 280
+   * - south
+     - M5
+     - AXI4-Lite, aclk, aresetn, scan, and clk and rst_n near the middle
+     - 136
+
+The SRAMs block M1 to M4 only, so the north pins reach the fill registers over the north SRAMs on M5.
+
+Power grid
+----------
+
+The M1 and M2 rails follow the rows. The grid is on M8 (horizontal) and M9 (vertical), with via stacks
+down to the rails and to the SRAMs' M4 supply pins, and it has nothing on M3 to M7. Every pin channel
+is bounded by SRAMs on both sides, so its rails are fed only from straps above it. The M9 strap
+positions are therefore derived from the floorplan, with one VDD and one VSS strap over each pin
+channel, and the remaining M9 straps are spread evenly. The rails and stacks stop at the keep-out.
+
+Static IR drop is judged with feed points on the M9 straps at a pitch of 40 um for each rail, which
+stand for the cluster's bump array, and with each SRAM at 3 mW. The limit is 3% per rail (the
+statement of work, section Targets) and covers the block's own grid from those feed points.
+
+Budgets
+-------
+
+The clock budget at SS is an insertion delay under 300 ps and a skew under 40 ps in both clocks, and
+SLVT cells stay at or below 32% of the cells (the statement of work, section Targets). The project's
+own scripts measure all three. Both budgets below are at SS with 5% OCV, where a cycle leaves
+909 - 27 = 882 ps.
+
+.. list-table:: Crossbar cycle, read-data register to tap-slot register
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - clock to Q
+     - 50 ps
+   * - about 80 um of buffered wire from a pin channel to the centre
+     - 120 ps
+   * - 32:1 multiplexer, five levels
+     - 200 ps
+   * - setup
+     - 30 ps
+   * - total with 5% derate
+     - 420 ps
+
+The crossbar is reported as its own path group, ``crossbar``, from the read-data registers to the
+tap-slot registers. The margin of about 460 ps is left for the routing detours at the centre.
+
+.. list-table:: Tag cycle, stage 11 key register to SRAM pin register
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - clock to Q
+     - 50 ps
+   * - key fanout to 32 entries and four ports
+     - 80 ps
+   * - 20-bit compare
+     - 200 ps
+   * - slot encode
+     - 130 ps
+   * - bank's tile choice
+     - 60 ps
+   * - about 110 um of buffered wire to the farthest pin channel
+     - 190 ps
+   * - setup
+     - 30 ps
+   * - total with 5% derate, LVT
+     - 780 ps
+
+The tag cycle is the tightest planned cycle and is reported as the path group ``tags``. It holds only
+with the address pins turned toward the middle band and the key registers beside the tags, and the
+miss decision must stay off the address path. The SRAM pins themselves are driven from the pin
+registers in the channel and take a 10% derate, because the SRAM has a typical view only.
+
+Stage 8 (alignment, add, clamp and unorm16 conversion of A + B*r_k) is estimated at about 1,075 ps of
+RVT logic. Either it takes one of the two spare stages or its cells move to a faster threshold within
+the SLVT share.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/csf_model.py`` implements the function section in plain integer Python, with the same
+intermediate quantities as the RTL stages. Its self test checks the invariants (weights, factor range,
+taps on their pass face, window coverage, banks and keys) and the two roundings against exact
+fractions. ``model/gen_vectors.py`` writes the vector files in ``tests/cases``.
+
+Testbench
+~~~~~~~~~
+
+``tb/csf_tb.sv`` is self-checking and is written from this specification, separately from the RTL. It
+drives the request, result, AXI4-Lite and fill ports, models the L1 with the test content above, and
+compares every ``{tag, factor}`` with the model's vectors in request order. Its runs are selected with
+``+test=``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - workload
+     - an unbroken stream of at least 2,000 interior hits with res_ready high, then random lookups
+   * - edges
+     - edge and corner footprints on every face, ties, FACE_LOG2 4 to 11
+   * - misses
+     - misses at every fill latency from zero, one-, two- and four-tile windows, eviction and reuse
+   * - invalidate
+     - INVALIDATE and FACE writes during fills and parked passes, including one at the edge a pass parks
+   * - descriptors
+     - descriptor writes to the light in use during misses and multi-pass lookups
+   * - reset_core, reset_axi, reset_both
+     - each reset alone and both together in mid-traffic at minimum length, in each cycle of a transfer
+       between the clocks, with an access in the first cycle after the reset
+   * - backpressure
+     - res_ready low at random and for long spans, credit limit reached
+   * - special
+     - zero, denormal, infinite and NaN components, ties, disabled lights, FACE_LOG2 out of range
+   * - registers
+     - register map, reset values, WSTRB, SLVERR, ID and STATUS
+
+The workload run prints the figures that the specification's throughput and latency limits use, which
+are ``hit_cycles`` (clocks from the first to the last result of the unbroken stream of interior hits),
+``hit_lookups`` (results in that stream less one), ``hit_latency_max`` (the largest latency in that
+stream, counted as in the Latency section) and ``tap_lanes`` (read from the ID register). The throughput
+holds when ``hit_cycles * tap_lanes / (16 * hit_lookups)`` is at most 1.0.
+
+Cache protocol models
+~~~~~~~~~~~~~~~~~~~~~
+
+The ordering and replay rules of the cache are model-checked in Murphi ahead of the cache RTL.
+``make model`` runs both models with rumur outside CI.
+
+``formal/cache_messages.m`` models the tile requests, the fill beats in request order and the
+invalidate handshake between the two domains as atomic messages, and a message that a state does not
+expect is an error. It checks that a tile is owned by one slot, that no tile of an invalidated light
+is valid once its invalidate has completed, that a parked pass leaves only with all its tiles
+installed and current, that beats land in request order, and that nothing deadlocks. It is reduced to
+2 lights, 3 tile keys, 2 slots, 2 beats a tile and one parked pass of up to 2 tiles, and it leaves the
+cycle timing of the tag stage to the second model.
+
+``formal/tag_stage.m`` models the tag stage cycle by cycle with the tag table, the parked pass, the
+registered stall, the fill writer, the outstanding request list, the victim choice and the
+invalidation rule, and with only the stalls and bypasses stated above.
+
+Cache protocol model results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The results of the two Murphi models (states explored, run time, and every counterexample with the
+testbench case that now covers it) are recorded here.
+
+RTL freeze
+~~~~~~~~~~
+
+RTL freeze has not been declared yet.
