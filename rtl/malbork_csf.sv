@@ -51,22 +51,29 @@ module malbork_csf
   localparam int LANES = TAP_LANES;
 
   // resets
+  logic core_reset_early_n;
   logic core_reset_n;
+  logic axi_reset_early_n;
   logic axi_reset_n;
+  logic core_running;
 
   csf_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .reset_n   (core_reset_n)
+    .clk           (clk),
+    .rst_n_in      (rst_n),
+    .scan_mode     (scan_mode),
+    .reset_early_n (core_reset_early_n),
+    .reset_n       (core_reset_n)
   );
 
   csf_reset_sync u_axi_reset (
-    .clk       (aclk),
-    .rst_n_in  (aresetn),
-    .scan_mode (scan_mode),
-    .reset_n   (axi_reset_n)
+    .clk           (aclk),
+    .rst_n_in      (aresetn),
+    .scan_mode     (scan_mode),
+    .reset_early_n (axi_reset_early_n),
+    .reset_n       (axi_reset_n)
   );
+
+  assign core_running = core_reset_early_n & core_reset_n;
 
   // configuration
   logic [8*32-1:0] desc_depth_a;
@@ -83,6 +90,7 @@ module malbork_csf
     .TAP_LANES (TAP_LANES)
   ) u_axi_config (
     .aclk           (aclk),
+    .axi_reset_early_n (axi_reset_early_n),
     .axi_reset_n    (axi_reset_n),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
@@ -109,7 +117,7 @@ module malbork_csf
     .inv_req        (inv_req),
     .inv_lights     (inv_lights),
     .inv_ack        (inv_ack),
-    .core_running   (core_reset_n),
+    .core_running   (core_running),
     .status_in      (cache_status)
   );
 
