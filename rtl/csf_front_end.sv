@@ -2,6 +2,7 @@ module csf_front_end (
   input  logic            clk,
   input  logic            gclk_front,
   input  logic            core_reset_n,
+  input  logic            core_running,
   input  logic            advance,
 
   input  logic            req_valid,
@@ -43,6 +44,7 @@ module csf_front_end (
     .clk            (clk),
     .gclk_front     (gclk_front),
     .core_reset_n   (core_reset_n),
+    .core_running   (core_running),
     .advance        (advance),
     .req_valid      (req_valid),
     .req_ready      (req_ready),

@@ -4,6 +4,7 @@ module csf_request_port
   input  logic            clk,
   input  logic            gclk_front,
   input  logic            core_reset_n,
+  input  logic            core_running,
   input  logic            advance,
 
   input  logic            req_valid,
@@ -100,17 +101,14 @@ module csf_request_port
   // lookup credits
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_next;
-  logic core_running;
 
   assign credits_next = credits + CREDIT_BITS'(accept) - CREDIT_BITS'(res_fire);
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      core_running <= 1'b0;
       credits <= '0;
       req_ready <= 1'b0;
     end else begin
-      core_running <= 1'b1;
       credits <= credits_next;
       req_ready <= core_running & ~skid_valid_next & (credits_next < CREDIT_BITS'(RESULT_DEPTH));
     end

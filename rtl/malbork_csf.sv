@@ -162,6 +162,7 @@ module malbork_csf
     .clk            (clk),
     .gclk_front     (gclk_front),
     .core_reset_n   (core_reset_n),
+    .core_running   (core_running),
     .advance        (advance),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
@@ -304,6 +305,7 @@ module malbork_csf
   ) u_tile_tags (
     .clk            (clk),
     .core_reset_n   (core_reset_n),
+    .core_running   (core_running),
     .p_valid        (p_valid),
     .p_key          (p_key),
     .p_key_used     (p_key_used),
