@@ -58,7 +58,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=edges",
+      "+test=misses",
+      "+test=invalidate",
+      "+test=descriptors",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=backpressure",
+      "+test=special",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
