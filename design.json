@@ -10,6 +10,7 @@
     "rtl/csf_face_select.sv",
     "rtl/csf_reciprocal.sv",
     "rtl/csf_project.sv",
+    "rtl/csf_front_gates.sv",
     "rtl/csf_front_end.sv",
     "rtl/csf_cube_pkg.sv",
     "rtl/csf_tap_generator.sv",

@@ -1,5 +1,5 @@
 module csf_face_select (
-  input  logic        gclk_front,
+  input  logic        gclk_s2,
   input  logic        core_reset_n,
 
   input  logic        s1_valid,
@@ -138,7 +138,7 @@ module csf_face_select (
   assign null_lookup = (|special) | (&zero) | ~s1_enable | ~size_valid;
 
   // stage 2
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s2) begin
     if (!core_reset_n) begin
       s2_valid <= 1'b0;
     end else begin
@@ -146,7 +146,7 @@ module csf_face_select (
     end
   end
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s2) begin
     s2_null <= null_lookup;
     s2_light <= s1_light;
     s2_tag <= s1_tag;

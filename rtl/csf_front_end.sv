@@ -1,6 +1,8 @@
-module csf_front_end (
+module csf_front_end #(
+  parameter int TAP_LANES = 16
+) (
   input  logic            clk,
-  input  logic            gclk_front,
+  input  logic [9:1]      gclk_stage,
   input  logic            core_reset_n,
   input  logic            core_running,
   input  logic            advance,
@@ -16,6 +18,7 @@ module csf_front_end (
   input  logic [8*4-1:0]  desc_face_log2,
   input  logic [7:0]      desc_enable,
 
+  output logic [9:1]      stage_valid,
   output logic            s9_valid,
   output logic [15:0]     s9_tag,
   output logic [2:0]      s9_light,
@@ -40,9 +43,11 @@ module csf_front_end (
   logic [3:0]  s1_log2;
   logic        s1_enable;
 
-  csf_request_port u_request_port (
+  csf_request_port #(
+    .TAP_LANES (TAP_LANES)
+  ) u_request_port (
     .clk            (clk),
-    .gclk_front     (gclk_front),
+    .gclk_s1        (gclk_stage[1]),
     .core_reset_n   (core_reset_n),
     .core_running   (core_running),
     .advance        (advance),
@@ -92,7 +97,7 @@ module csf_front_end (
   logic [15:0] s2_bias;
 
   csf_face_select u_face_select (
-    .gclk_front     (gclk_front),
+    .gclk_s2        (gclk_stage[2]),
     .core_reset_n   (core_reset_n),
     .s1_valid       (s1_valid),
     .s1_x           (s1_x),
@@ -132,26 +137,45 @@ module csf_front_end (
   logic [3*24-1:0] s4_reciprocal;
 
   csf_reciprocal u_reciprocal_x (
-    .gclk_front    (gclk_front),
+    .gclk_s2       (gclk_stage[2]),
+    .gclk_s3       (gclk_stage[3]),
+    .gclk_s4       (gclk_stage[4]),
     .s1_fraction   (s1_x[22:0]),
     .s4_reciprocal (s4_reciprocal[23:0])
   );
 
   csf_reciprocal u_reciprocal_y (
-    .gclk_front    (gclk_front),
+    .gclk_s2       (gclk_stage[2]),
+    .gclk_s3       (gclk_stage[3]),
+    .gclk_s4       (gclk_stage[4]),
     .s1_fraction   (s1_y[22:0]),
     .s4_reciprocal (s4_reciprocal[47:24])
   );
 
   csf_reciprocal u_reciprocal_z (
-    .gclk_front    (gclk_front),
+    .gclk_s2       (gclk_stage[2]),
+    .gclk_s3       (gclk_stage[3]),
+    .gclk_s4       (gclk_stage[4]),
     .s1_fraction   (s1_z[22:0]),
     .s4_reciprocal (s4_reciprocal[71:48])
   );
 
   // stages 3 to 9
+  logic s3_valid;
+  logic s4_valid;
+  logic s5_valid;
+  logic s6_valid;
+  logic s7_valid;
+  logic s8_valid;
+
   csf_project u_project (
-    .gclk_front     (gclk_front),
+    .gclk_s3        (gclk_stage[3]),
+    .gclk_s4        (gclk_stage[4]),
+    .gclk_s5        (gclk_stage[5]),
+    .gclk_s6        (gclk_stage[6]),
+    .gclk_s7        (gclk_stage[7]),
+    .gclk_s8        (gclk_stage[8]),
+    .gclk_s9        (gclk_stage[9]),
     .core_reset_n   (core_reset_n),
     .s2_valid       (s2_valid),
     .s2_null        (s2_null),
@@ -175,6 +199,12 @@ module csf_front_end (
     .s2_depth_b     (s2_depth_b),
     .s2_bias        (s2_bias),
     .s4_reciprocal  (s4_reciprocal),
+    .s3_valid       (s3_valid),
+    .s4_valid       (s4_valid),
+    .s5_valid       (s5_valid),
+    .s6_valid       (s6_valid),
+    .s7_valid       (s7_valid),
+    .s8_valid       (s8_valid),
     .s9_valid       (s9_valid),
     .s9_tag         (s9_tag),
     .s9_light       (s9_light),
@@ -185,5 +215,7 @@ module csf_front_end (
     .s9_v           (s9_v),
     .s9_ref         (s9_ref)
   );
+
+  assign stage_valid = {s9_valid, s8_valid, s7_valid, s6_valid, s5_valid, s4_valid, s3_valid, s2_valid, s1_valid};
 
 endmodule

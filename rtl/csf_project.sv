@@ -1,5 +1,11 @@
 module csf_project (
-  input  logic            gclk_front,
+  input  logic            gclk_s3,
+  input  logic            gclk_s4,
+  input  logic            gclk_s5,
+  input  logic            gclk_s6,
+  input  logic            gclk_s7,
+  input  logic            gclk_s8,
+  input  logic            gclk_s9,
   input  logic            core_reset_n,
 
   input  logic            s2_valid,
@@ -25,6 +31,13 @@ module csf_project (
   input  logic [15:0]     s2_bias,
 
   input  logic [3*24-1:0] s4_reciprocal,
+
+  output logic            s3_valid,
+  output logic            s4_valid,
+  output logic            s5_valid,
+  output logic            s6_valid,
+  output logic            s7_valid,
+  output logic            s8_valid,
 
   output logic            s9_valid,
   output logic [15:0]     s9_tag,
@@ -150,8 +163,6 @@ module csf_project (
   assign s2_operand.bias = s2_bias;
 
   // stages 3 and 4: operands wait for the reciprocals
-  logic        s3_valid;
-  logic        s4_valid;
   lookup_t     s3_lookup;
   lookup_t     s4_lookup;
   operand_t    s3_operand;
@@ -160,21 +171,30 @@ module csf_project (
   logic [40:0] s3_a_magnitude;
   logic [42:0] s4_a_term;
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s3) begin
     if (!core_reset_n) begin
       s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
     end
   end
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s3) begin
     s3_lookup <= s2_lookup;
     s3_operand <= s2_operand;
     s3_a_negative <= s2_depth_a[31];
     s3_a_magnitude <= a_magnitude;
+  end
+
+  always_ff @(posedge gclk_s4) begin
+    if (!core_reset_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge gclk_s4) begin
     s4_lookup <= s3_lookup;
     s4_operand <= s3_operand;
     s4_a_term <= s3_a_negative ? -43'(s3_a_magnitude) : 43'(s3_a_magnitude);
@@ -195,7 +215,6 @@ module csf_project (
     endcase
   end
 
-  logic        s5_valid;
   lookup_t     s5_lookup;
   logic [35:0] s5_u_low;
   logic [35:0] s5_u_high;
@@ -214,7 +233,15 @@ module csf_project (
   logic [17:0] s5_b_shift;
   logic [15:0] s5_bias;
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s5) begin
+    if (!core_reset_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge gclk_s5) begin
     s5_lookup <= s4_lookup;
     s5_u_low <= 36'(s4_operand.u_mantissa) * 36'(major_reciprocal[11:0]);
     s5_u_high <= 36'(s4_operand.u_mantissa) * 36'(major_reciprocal[23:12]);
@@ -237,7 +264,6 @@ module csf_project (
   end
 
   // stage 6: full products
-  logic        s6_valid;
   lookup_t     s6_lookup;
   logic [47:0] s6_u_product;
   logic [47:0] s6_v_product;
@@ -253,7 +279,15 @@ module csf_project (
   logic [17:0] s6_b_shift;
   logic [15:0] s6_bias;
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s6) begin
+    if (!core_reset_n) begin
+      s6_valid <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid;
+    end
+  end
+
+  always_ff @(posedge gclk_s6) begin
     s6_lookup <= s5_lookup;
     s6_u_product <= {s5_u_high, 12'd0} + 48'(s5_u_low);
     s6_v_product <= {s5_v_high, 12'd0} + 48'(s5_v_low);
@@ -292,7 +326,6 @@ module csf_project (
     end
   end
 
-  logic        s7_valid;
   lookup_t     s7_lookup;
   logic [20:0] s7_u_term;
   logic [20:0] s7_v_term;
@@ -304,7 +337,15 @@ module csf_project (
   logic [40:0] s7_b_magnitude [3];
   logic [15:0] s7_bias;
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s7) begin
+    if (!core_reset_n) begin
+      s7_valid <= 1'b0;
+    end else begin
+      s7_valid <= s6_valid;
+    end
+  end
+
+  always_ff @(posedge gclk_s7) begin
     s7_lookup <= s6_lookup;
     s7_u_term <= u_aligned;
     s7_v_term <= v_aligned;
@@ -341,14 +382,21 @@ module csf_project (
     end
   end
 
-  logic        s8_valid;
   lookup_t     s8_lookup;
   logic [20:0] s8_u;
   logic [20:0] s8_v;
   logic [32:0] s8_depth [3];
   logic [15:0] s8_bias;
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s8) begin
+    if (!core_reset_n) begin
+      s8_valid <= 1'b0;
+    end else begin
+      s8_valid <= s7_valid;
+    end
+  end
+
+  always_ff @(posedge gclk_s8) begin
     s8_lookup <= s7_lookup;
     s8_u <= u_texel;
     s8_v <= v_texel;
@@ -373,23 +421,15 @@ module csf_project (
 
   lookup_t s9_lookup;
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s9) begin
     if (!core_reset_n) begin
-      s5_valid <= 1'b0;
-      s6_valid <= 1'b0;
-      s7_valid <= 1'b0;
-      s8_valid <= 1'b0;
       s9_valid <= 1'b0;
     end else begin
-      s5_valid <= s4_valid;
-      s6_valid <= s5_valid;
-      s7_valid <= s6_valid;
-      s8_valid <= s7_valid;
       s9_valid <= s8_valid;
     end
   end
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s9) begin
     s9_lookup <= s8_lookup;
     s9_u <= s8_u;
     s9_v <= s8_v;

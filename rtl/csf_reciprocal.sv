@@ -1,5 +1,7 @@
 module csf_reciprocal (
-  input  logic        gclk_front,
+  input  logic        gclk_s2,
+  input  logic        gclk_s3,
+  input  logic        gclk_s4,
   input  logic [22:0] s1_fraction,
   output logic [23:0] s4_reciprocal
 );
@@ -18,7 +20,7 @@ module csf_reciprocal (
   logic [9:0]  s2_seed;
   logic [23:0] s2_mantissa;
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s2) begin
     s2_seed <= SEED[10*s1_fraction[22:15] +: 10];
     s2_mantissa <= {1'b1, s1_fraction};
   end
@@ -33,7 +35,7 @@ module csf_reciprocal (
 
   assign seed_product = 34'(s2_mantissa) * 34'(s2_seed);
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s3) begin
     s3_seed <= s2_seed;
     s3_correction <= ~seed_product[33:9];
     s3_round_up <= seed_product[8:0] == 9'd0;
@@ -44,7 +46,7 @@ module csf_reciprocal (
 
   assign refined = 34'(s3_seed) * 34'(s3_correction) + (s3_round_up ? 34'(s3_seed) : 34'd0);
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s4) begin
     s4_reciprocal <= 24'(refined >> 10);
   end
 

@@ -1,8 +1,10 @@
 module csf_request_port
   import csf_pkg::*;
-(
+#(
+  parameter int TAP_LANES = 16
+) (
   input  logic            clk,
-  input  logic            gclk_front,
+  input  logic            gclk_s1,
   input  logic            core_reset_n,
   input  logic            core_running,
   input  logic            advance,
@@ -70,8 +72,8 @@ module csf_request_port
   end
 
   // skid register
-  // A request accepted while the front clock is held waits here, and
-  // stage 1 takes it at the next front edge ahead of any new request.
+  // A request accepted while stage 1 holds waits here, and stage 1 takes
+  // it at its next edge ahead of any new request.
   request_t skid;
   logic skid_valid;
   logic skid_valid_next;
@@ -104,20 +106,29 @@ module csf_request_port
 
   assign credits_next = credits + CREDIT_BITS'(accept) - CREDIT_BITS'(res_fire);
 
+  // acceptance pacing
+  // At 8 lanes stage 10 retires at most one lookup every second cycle.
+  // req_ready is dropped for the cycle after each accepting edge to match.
+  localparam logic PACED = TAP_LANES == 8;
+
+  logic pause;
+
+  assign pause = PACED & accept;
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       credits <= '0;
       req_ready <= 1'b0;
     end else begin
       credits <= credits_next;
-      req_ready <= core_running & ~skid_valid_next & (credits_next < CREDIT_BITS'(RESULT_DEPTH));
+      req_ready <= core_running & ~skid_valid_next & ~pause & (credits_next < CREDIT_BITS'(RESULT_DEPTH));
     end
   end
 
   // stage 1
   request_t stage;
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s1) begin
     if (!core_reset_n) begin
       s1_valid <= 1'b0;
     end else begin
@@ -125,7 +136,7 @@ module csf_request_port
     end
   end
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s1) begin
     if (skid_valid) begin
       stage <= skid;
     end else begin

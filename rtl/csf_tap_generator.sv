@@ -1,7 +1,7 @@
 module csf_tap_generator
   import csf_cube_pkg::*;
 (
-  input  logic             gclk_front,
+  input  logic             gclk_s10,
   input  logic             core_reset_n,
 
   input  logic             s9_valid,
@@ -204,7 +204,7 @@ module csf_tap_generator
   end
 
   // stage 10 registers
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s10) begin
     if (!core_reset_n) begin
       s10_valid <= 1'b0;
     end
@@ -213,7 +213,7 @@ module csf_tap_generator
     end
   end
 
-  always_ff @(posedge gclk_front) begin
+  always_ff @(posedge gclk_s10) begin
     s10_tag <= s9_tag;
     s10_light <= s9_light;
     s10_null <= s9_null;
@@ -228,7 +228,7 @@ module csf_tap_generator
   end
 
   for (genvar t = 0; t < 16; t++) begin : g_tap_register
-    always_ff @(posedge gclk_front) begin
+    always_ff @(posedge gclk_s10) begin
       s10_tap_pass[2*t +: 2] <= tap_pass[t];
       s10_tap_x[11*t +: 11] <= tap_x[t];
       s10_tap_y[11*t +: 11] <= tap_y[t];

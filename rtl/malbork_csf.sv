@@ -1,7 +1,7 @@
 module malbork_csf
   import csf_pkg::*;
 #(
-  parameter int TAP_LANES = 16
+  parameter int TAP_LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -122,21 +122,22 @@ module malbork_csf
   );
 
   // stall and clock gates
-  logic stall_q;
-  logic seq_hold;
-  logic hold_front;
-  logic advance;
-  logic gclk_front;
-  logic gclk_pass;
+  logic        stall_q;
+  logic        seq_hold;
+  logic [9:1]  stage_valid;
+  logic [10:1] gclk_stage;
+  logic        advance;
+  logic        gclk_pass;
 
-  assign hold_front = stall_q | seq_hold;
-  assign advance = ~hold_front;
-
-  csf_clock_gate u_gate_front (
-    .clk         (clk),
-    .enable      (advance | ~core_reset_n),
-    .test_enable (scan_en),
-    .gclk        (gclk_front)
+  csf_front_gates u_front_gates (
+    .clk          (clk),
+    .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
+    .stall_q      (stall_q),
+    .seq_hold     (seq_hold),
+    .stage_valid  (stage_valid),
+    .gclk_stage   (gclk_stage),
+    .advance      (advance)
   );
 
   csf_clock_gate u_gate_pass (
@@ -158,9 +159,11 @@ module malbork_csf
   logic [20:0]     s9_v;
   logic [3*16-1:0] s9_ref;
 
-  csf_front_end u_front_end (
+  csf_front_end #(
+    .TAP_LANES (TAP_LANES)
+  ) u_front_end (
     .clk            (clk),
-    .gclk_front     (gclk_front),
+    .gclk_stage     (gclk_stage[9:1]),
     .core_reset_n   (core_reset_n),
     .core_running   (core_running),
     .advance        (advance),
@@ -173,6 +176,7 @@ module malbork_csf
     .desc_bias      (desc_bias),
     .desc_face_log2 (desc_face_log2),
     .desc_enable    (desc_enable),
+    .stage_valid    (stage_valid),
     .s9_valid       (s9_valid),
     .s9_tag         (s9_tag),
     .s9_light       (s9_light),
@@ -200,7 +204,7 @@ module malbork_csf
   logic [16*11-1:0] s10_tap_y;
 
   csf_tap_generator u_tap_generator (
-    .gclk_front     (gclk_front),
+    .gclk_s10       (gclk_stage[10]),
     .core_reset_n   (core_reset_n),
     .s9_valid       (s9_valid),
     .s9_tag         (s9_tag),
