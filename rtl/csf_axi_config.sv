@@ -103,7 +103,7 @@ module csf_axi_config #(
   logic       face_held;
   logic [2:0] face_light_q;
   logic       face_enable_q;
-  logic [3:0] face_log2_q;
+  logic [3:0] face_log2_q_held;
 
   assign invalidate_done = inv_req & (inv_ack | ~core_running);
 
@@ -127,39 +127,56 @@ module csf_axi_config #(
     if (write_go && write_face_invalidate) begin
       face_light_q <= write_light;
       face_enable_q <= write_strb[3] ? write_data[31] : desc_enable[write_light];
-      face_log2_q <= write_strb[0] ? write_data[3:0] : desc_face_log2[4*write_light +: 4];
+      face_log2_q_held <= write_strb[0] ? write_data[3:0] : desc_face_log2[4*write_light +: 4];
     end
   end
 
   // light descriptors
-  always_ff @(posedge aclk) begin
-    if (!axi_reset_n) begin
-      desc_depth_a <= '0;
-      desc_depth_b <= '0;
-      desc_bias <= '0;
-      desc_face_log2 <= '0;
-      desc_enable <= '0;
-    end else begin
-      if (write_go && write_to_light && !write_invalidate) begin
+  for (genvar light = 0; light < 8; light++) begin : g_light
+    logic        light_write;
+    logic        face_update;
+    logic [31:0] depth_a_q;
+    logic [31:0] depth_b_q;
+    logic [15:0] bias_q;
+    logic [3:0]  face_log2_q;
+    logic        enable_q;
+
+    assign light_write = write_go & write_to_light & ~write_invalidate & (write_light == 3'(light));
+    assign face_update = invalidate_done & face_held & (face_light_q == 3'(light));
+
+    always_ff @(posedge aclk) begin
+      if (!axi_reset_n) begin
+        depth_a_q <= '0;
+        depth_b_q <= '0;
+        bias_q <= '0;
+        face_log2_q <= '0;
+        enable_q <= 1'b0;
+      end else begin
         for (int byte_lane = 0; byte_lane < 4; byte_lane++) begin
-          if (write_strb[byte_lane] && write_field == 2'd0) begin
-            desc_depth_a[32*write_light + 8*byte_lane +: 8] <= write_data[8*byte_lane +: 8];
+          if (light_write && write_strb[byte_lane] && write_field == 2'd0) begin
+            depth_a_q[8*byte_lane +: 8] <= write_data[8*byte_lane +: 8];
           end
-          if (write_strb[byte_lane] && write_field == 2'd1) begin
-            desc_depth_b[32*write_light + 8*byte_lane +: 8] <= write_data[8*byte_lane +: 8];
+          if (light_write && write_strb[byte_lane] && write_field == 2'd1) begin
+            depth_b_q[8*byte_lane +: 8] <= write_data[8*byte_lane +: 8];
           end
         end
         for (int byte_lane = 0; byte_lane < 2; byte_lane++) begin
-          if (write_strb[byte_lane] && write_field == 2'd2) begin
-            desc_bias[16*write_light + 8*byte_lane +: 8] <= write_data[8*byte_lane +: 8];
+          if (light_write && write_strb[byte_lane] && write_field == 2'd2) begin
+            bias_q[8*byte_lane +: 8] <= write_data[8*byte_lane +: 8];
           end
         end
-      end
-      if (invalidate_done && face_held) begin
-        desc_enable[face_light_q] <= face_enable_q;
-        desc_face_log2[4*face_light_q +: 4] <= face_log2_q;
+        if (face_update) begin
+          enable_q <= face_enable_q;
+          face_log2_q <= face_log2_q_held;
+        end
       end
     end
+
+    assign desc_depth_a[32*light +: 32] = depth_a_q;
+    assign desc_depth_b[32*light +: 32] = depth_b_q;
+    assign desc_bias[16*light +: 16] = bias_q;
+    assign desc_face_log2[4*light +: 4] = face_log2_q;
+    assign desc_enable[light] = enable_q;
   end
 
   // write channel state and response
