@@ -3,8 +3,10 @@ Malbork-CSF design review
 
 The plan was reviewed before any design work, against the statement of work alone, by reading and
 arithmetic. Every finding below was shown with a concrete failing case, and the plan was fixed before
-the RTL was written. Rows L1 to L3 come from the review of later changes to the architecture. Bench
-runs are named by their ``+test=`` argument, and the timing runs are placed timing at SS in func mode.
+the RTL was written. Rows L1 to L3 come from the review of later changes to the architecture, and
+rows L4 and L5 from faults that the bench runs found in the RTL, whose fixes changed the architecture.
+Bench runs are named by their ``+test=`` argument. Placed timing means timing at SS in func mode after
+placement, with the path groups ``crossbar`` and ``tags``.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +53,7 @@ runs are named by their ``+test=`` argument, and the timing runs are placed timi
      - high
      - North SRAMs are placed MX and R180 and south SRAMs N and MY, so every address pin faces the
        middle band. The key registers sit with the tags. The cycle is its own path group ``tags``.
-     - timing runs with the path group ``tags``, floorplan check script (macro orientation)
+     - placed timing (path group ``tags``), ``scripts/check_floorplan.tcl`` (macro orientation)
    * - R6
      - With the read-data registers at their SRAM pins their centroid was at (0, -12) um, inside the
        keep-out's rows (-23 to -7 um with halo). A 37 um crossbar there overlapped the keep-out by
@@ -59,7 +61,7 @@ runs are named by their ``+test=`` argument, and the timing runs are placed timi
      - medium
      - The read-data registers sit at the band end of each pin channel, the crossbar at about
        (-10, 0) um and the tags at about (+28, +12) um.
-     - floorplan check script (keep-out contents), timing runs with the path group ``crossbar``
+     - ``scripts/check_floorplan.tcl`` (keep-out contents), placed timing (path group ``crossbar``)
    * - R7
      - Light 0 at FACE_LOG2 10 with tile {0, +X, 10, 10} cached. After a write of 11 a lookup formed
        the same key and hit on texels of the old resolution.
@@ -83,13 +85,13 @@ runs are named by their ``+test=`` argument, and the timing runs are placed timi
      - medium
      - M9 strap positions are derived from the floorplan, with one VDD and one VSS strap over each
        channel.
-     - grid check and static IR drop at the first placement
+     - the power-grid check at placement
    * - R10
      - Stage 8 (alignment, add, clamp and unorm16 conversion) is about 1,075 ps of RVT logic at SS.
      - low
      - One of the two spare stages is reserved for it, or its cells move to a faster threshold within
-       the SLVT share.
-     - timing runs, latency from ``+test=workload``
+       the SLVT share. As built, the chain is split over stages 7 to 9 and no spare stage is used.
+     - placed timing, latency from ``+test=workload``
    * - L1
      - An invalidate pending as a pass parks. Under the rule of R2 as first written (clear only with no
        pass parked) the invalidate waited for the pass while the pass's tile request waited for the
@@ -112,4 +114,21 @@ runs are named by their ``+test=`` argument, and the timing runs are placed timi
      - medium
      - The integration notes limit the offset at the pins to 15 ps, and the constraints add it to the
        setup and hold uncertainty between the clocks in both directions.
-     - timing runs at SS and FF in func mode
+     - placed timing, with the offset in the func constraints
+   * - L4
+     - ``TAP_LANES`` = 8 with one clock gate for stages 1 to 10. The sequencer held stage 10 for the
+       second sub-pass of every lookup, which froze the whole front end every other cycle, and the
+       workload run measured a latency of 31 against the limit of 23.
+     - high
+     - Each of stages 1 to 10 has its own clock gate, and a stage that carries no lookup keeps
+       loading while the stages ahead hold. At 8 lanes the request port accepts at most one lookup
+       every two clocks, so the hold of stage 10 falls on an empty stage.
+     - ``+test=workload`` (latency 21, one lookup every two clocks)
+   * - L5
+     - A core reset with beats owed. The ready flops were reset by the same signal as the logic, so
+       they fell one edge after the logic's first reset edge, and ``fill_ready`` was still high at
+       that edge. A beat could be accepted by a fill writer in reset.
+     - high
+     - The ready flops take the synchronizer output, and the logic takes a third flop, so every port
+       closes one edge before the logic behind it is reset.
+     - ``+test=reset_core``, ``+test=reset_both``

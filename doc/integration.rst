@@ -2,8 +2,9 @@ Malbork-CSF integration notes
 =============================
 
 Malbork-CSF is delivered as one flat ASAP7 hard macro, placed twice in each shader cluster between the
-texture L1 and the address stage. The core is about 181 x 145 um (1.25:1) and contains eight 256x64
-SRAMs. The macro's ports and registers are specified in the interface specification.
+texture L1 and the address stage. The core is a rectangle of 1.25:1, sized for 46% utilization at the
+first placement, and contains eight 256x64 SRAMs. The macro's ports and registers are specified in
+the interface specification.
 
 Resets
 ------

@@ -221,7 +221,10 @@ Every interface follows the same valid/ready rules.
 * Once valid is high it stays high, with its data stable, until the transfer. This holds for the
   block's outputs and is required of its neighbours, except when the sender's domain is reset.
 * Every output of the block comes from a flop. No input reaches an output without passing a flop.
-* No ready depends on the same cycle's valid. ``req_ready`` may be high with no lookup offered.
+* No ready depends on the same cycle's valid. Every ready is a flop, and ``req_ready`` may be high
+  with no lookup offered.
+* At 8 lanes ``req_ready`` is low in the cycle after every edge that accepts a lookup, so at most one
+  lookup is accepted every two clocks.
 * The AXI4-Lite channels follow the AXI4-Lite protocol otherwise. The write address and write data may
   arrive in either order or together.
 
@@ -301,8 +304,8 @@ tile, for r and i from 0 to 3. Texels are unsigned 16-bit depths.
 Registers
 ---------
 
-The register map is on AXI4-Lite with an 8-bit byte address and 32-bit data. Bits 1:0 of the address
-are ignored. Light n (0 to 7) has four words at byte address 16n.
+The register map is on AXI4-Lite with an 8-bit byte address and 32-bit data. Light n (0 to 7) has four
+words at byte address 16n.
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +349,9 @@ are ignored. Light n (0 to 7) has four words at byte address 16n.
    * - 0x88
      - ID
      - R
-     - 0x0C5F01xx
-     - bits 31:16 0x0C5F, bits 15:8 version 0x01, bits 7:0 TAP_LANES (0x10 or 0x08)
+     - 0x0C5F0108
+     - bits 31:16 0x0C5F, bits 15:8 version 0x01, bits 7:0 TAP_LANES (0x08 as delivered, 0x10 at 16
+       lanes)
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -359,11 +363,16 @@ are ignored. Light n (0 to 7) has four words at byte address 16n.
    * - 1
      - the core is running (out of reset)
    * - 8
-     - a pass is parked on a miss
+     - a pass is parked on a miss (``stall_q``)
    * - 9
-     - a tile request or fill beat is owed
+     - a tile request is open, that is listed as outstanding or with its last beat in the fill
+       register
+   * - 10
+     - an invalidate is pending in the core (``inv_req`` seen and not yet acknowledged)
    * - other
      - read 0
+
+Bits 8 to 10 come from the core domain and are sampled at the aclk edge that accepts the read.
 
 With no traffic after both resets STATUS reads 0x00000002.
 
@@ -378,8 +387,10 @@ Access rules
   named lights, and ``s_axi_bvalid`` rises after they are cleared. Any other write to INVALIDATE
   responds OKAY at once and does nothing. A read of INVALIDATE returns 0 with OKAY.
 * A write to STATUS or ID responds SLVERR and changes nothing.
-* An access to an unmapped address (0x8C to 0xFF) responds SLVERR. A write there changes nothing and a
-  read returns 0.
+* An access to an unmapped address (0x8C to 0xFF), or to any address with bits 1:0 not zero, responds
+  SLVERR. A write there changes nothing and a read returns 0.
+* A read of FACE returns the value in use. The value of a FACE write that waits for its invalidate is
+  not visible until the write responds.
 * A lookup on a disabled light, or on a light whose FACE_LOG2 lies outside 4 to 11, is a null lookup
   and returns 0xFFFF. A FACE_LOG2 outside that range is stored and read back as written.
 * One write and one read are handled at a time. A new write is not accepted until the previous write's
@@ -421,9 +432,8 @@ that the order is free, the testbench must accept either outcome.
    * - two writes to one register
      - The later write's value remains. Writes take effect in the order of their responses.
    * - read and write of one register
-     - A read accepted after the write's ``s_axi_bvalid`` rose returns the new value, and a read
-       accepted before the write's address and data were both accepted returns the old value. Between
-       the two the order is free.
+     - A read accepted at the aclk edge at which the write's ``s_axi_bvalid`` rises, or earlier,
+       returns the old value, and a read accepted later returns the new one.
    * - fill beat and a pass read on the SRAMs
      - They never use the SRAMs in the same cycle. A waiting beat is written first and the read
        follows. This is not visible at the ports except through the latency of a miss.
@@ -439,21 +449,42 @@ that the order is free, the testbench must accept either outcome.
 Resets
 ------
 
-Each reset pin passes a two-stage synchronizer of its own clock. Counting the first edge of that clock
-after the pin falls as edge 1, the logic of the domain is in reset at edges 3 and later, up to and
-including the second edge after the pin rises. The minimum lengths are 8 clk cycles for ``rst_n`` and
-4 aclk cycles for ``aresetn``, and ``rst_n`` must be asserted together with the resets of the L1's
-tile-request and fill channel and of the request and result neighbours.
+Each reset pin passes two synchronizer flops and a third flop of its own clock. The ready flops of a
+domain take the synchronizer output and the rest of its logic takes the third flop, so every port
+closes one edge before the logic behind it is reset. The table counts edges of the domain's clock
+(``clk`` for ``rst_n``, ``aclk`` for ``aresetn``), with edge 1 the first edge at which the synchronizer
+samples the pin low. Edge 1 is the first edge after the pin falls, or the next one if that sample
+resolves high.
 
-During a core reset ``req_ready`` and ``fill_ready`` are low at every clk edge at which the core is in
-reset, and ``res_valid`` and ``fill_req_valid`` are low from the first edge after the core entered
-reset. ``req_ready`` rises again at the fifth clk edge after ``rst_n`` rises at the latest, so a lookup
-offered from the first cycle after the reset is accepted by the sixth edge.
+.. list-table:: Reset entry
+   :header-rows: 1
+   :widths: 10 90
 
-During an AXI reset ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at every aclk
-edge at which the AXI logic is in reset, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the
-first aclk edge after it entered reset. ``s_axi_awready`` and ``s_axi_wready`` are also low from the
-third aclk edge after ``rst_n`` falls until the core has left reset.
+   * - Edge
+     - At the ports
+   * - 1 to 3
+     - Transfers continue. A transfer at edge 3 is the last that a ready of the domain accepts.
+   * - 3
+     - The ready flops load 0, so ``req_ready`` and ``fill_ready``, or ``s_axi_awready``,
+       ``s_axi_wready`` and ``s_axi_arready``, are low after this edge.
+   * - 4
+     - The logic is reset, which ends every lookup or transfer in progress. The valid outputs load 0,
+       so ``res_valid`` and ``fill_req_valid``, or ``s_axi_bvalid`` and ``s_axi_rvalid``, are low after
+       this edge. A result or response taken at edge 4 is still correct.
+   * - 4 and later
+     - The logic is reset at every edge up to the third edge after the last edge that samples the pin
+       low.
+
+On release, counting the first edge that samples the pin high as edge 1, the logic is reset for the
+last time at edge 3 and the ready flops may load 1 at edge 4. A lookup, or an AXI address or write
+data, offered from the first cycle after the reset is therefore accepted at edge 5 at the earliest.
+The minimum lengths are 8 clk cycles for ``rst_n`` and 4 aclk cycles for ``aresetn``, and ``rst_n``
+must be asserted together with the resets of the L1's tile-request and fill channel and of the
+request and result neighbours.
+
+A core reset also closes the AXI write channel. ``s_axi_awready`` and ``s_axi_wready`` load 0 at the
+first aclk edge after clk edge 2 of the core reset, which is clk edge 3 or 4. They may load 1 again
+at the first aclk edge after the core's last reset edge.
 
 .. list-table::
    :header-rows: 1

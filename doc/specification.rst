@@ -8,14 +8,19 @@ texels as a 16-bit unorm shadow factor. The GPU carries 128 instances, two in ea
 
 The block is one flat ASAP7 hard macro timed at 1.1 GHz (top module ``malbork_csf``). Eight 256x64
 SRAMs hold a cache of 32 depth tiles, and eight light descriptors are programmed over AXI4-Lite. The
-parameter ``TAP_LANES`` sets the number of taps compared per cycle. It is 16 as planned and may be 8,
-and no other value is supported. The ports, the handshakes and the register map are given in the
-interface specification, which also states the outcome wherever two requests meet on one address or
-resource.
+ports, the handshakes and the register map are given in the interface specification, which also
+states the outcome wherever two requests meet on one address or resource.
 
-A partition was considered and not taken. At about 50,000 cells and eight SRAMs the block routes flat,
-and a partition would add budgets and abstracts without relieving the critical cycles, which lie
-inside one unit or between the banks and the crossbar.
+The parameter ``TAP_LANES`` sets the number of taps compared per cycle. It is 8 in the delivered
+block, 16 is also supported, and no other value is. It was set from the trial synthesis, in which the
+whole design came to 123,056 cells at 16 lanes and 112,287 at 8. The estimate in section Floorplan
+was about 47,000 and the statement of work names about 50,000, so 8 lanes is the nearer. At 8 lanes
+each pass takes two cycles, and the throughput and latency limits of the statement of work (section
+Function) change with it.
+
+A partition was considered and not taken. The block routes flat with its eight SRAMs, and a partition
+would add budgets and abstracts without relieving the critical cycles, which lie inside one unit or
+between the banks and the crossbar.
 
 Function
 --------
@@ -199,9 +204,10 @@ overshoots are ``ou = |P[sc axis]| - N`` and ``ov = |P[tc axis]| - N``.
   and ov.
 
 The position on F' is ``i' = (sc' sign * P'[sc' axis] + N - 1)/2`` and
-``j' = (tc' sign * P'[tc' axis] + N - 1)/2`` with the axes and signs of F' from the face table, each clamped to 0 to N - 1. Only a corner
-tap needs the clamp. A corner tap, off the face in both directions, therefore follows the axis with the
-larger overshoot, goes to u on a tie, and is clamped onto that face.
+``j' = (tc' sign * P'[tc' axis] + N - 1)/2`` with the axes and signs of F' from the face table, each
+clamped to 0 to N - 1. Only a corner tap needs the clamp. A corner tap, off the face in both
+directions, therefore follows the axis with the larger overshoot, goes to u on a tie, and is clamped
+onto that face.
 
 Pass 0 is always present. Pass 1 is present when any tap moves along u, and its face is the F' of those
 taps. Pass 2 is present when any tap moves along v. Passes are issued in the order 0, 1, 2, so an
@@ -280,7 +286,12 @@ The reference model and the testbench implement exactly this function.
 Pipeline
 --------
 
-.. list-table:: Pipeline at 16 lanes
+Each lookup passes stages 1 to 10 once. Stage 11 then issues its passes, each as ``16/TAP_LANES``
+sub-passes of ``TAP_LANES`` taps on consecutive cycles (taps 0 to 7, then 8 to 15, at 8 lanes), and
+every sub-pass passes stages 11 to 19 on its own. Stage 18 adds the sub-passes and passes of a lookup,
+and only the last sub-pass of a lookup makes a result.
+
+.. list-table:: Pipeline
    :header-rows: 1
 
    * - Stage
@@ -290,25 +301,34 @@ Pipeline
      - request register with the light's descriptor, both taken at the accepting edge
      - ``csf_request_port``
    * - 2
-     - face, sc, tc, ma
-     - ``csf_face_select``
-   * - 3 to 5
-     - three reciprocals
-     - ``csf_reciprocal``
-   * - 6 to 7
-     - sc*r, tc*r and B*r_k in pipelined multipliers
+     - face, major axis, sc and tc fields and null flag, with the reciprocal seed and mantissa of each axis
+     - ``csf_face_select``, ``csf_reciprocal``
+   * - 3
+     - mantissa times seed of each axis, with the shift counts, the texel offset and the A magnitude
+     - ``csf_reciprocal``, ``csf_project``
+   * - 4
+     - three reciprocals after the Newton correction, signed A term
+     - ``csf_reciprocal``, ``csf_project``
+   * - 5
+     - partial products of sc*r, tc*r and the three B*r_k, on 12-bit halves of the multiplier
+     - ``csf_project``
+   * - 6
+     - full products, after the partial-product adds
+     - ``csf_project``
+   * - 7
+     - products shifted into place, B terms saturated
      - ``csf_project``
    * - 8
-     - A + B*r_k aligned, clamped and converted to unorm16
+     - u8 and v8, and A + B*r_k added and clamped
      - ``csf_project``
    * - 9
-     - u8, v8, fractions and the three ref_k
+     - the three ref_k, rounded to unorm16 with BIAS subtracted
      - ``csf_project``
    * - 10
      - 16 taps remapped, pass per tap, pass faces, pass count
      - ``csf_tap_generator``
    * - 11
-     - one pass a cycle with its window, up to four keys, bank addresses, selects, mask and depth
+     - one sub-pass a cycle with its window, up to four keys, bank addresses, selects, mask and depth
      - ``csf_pass_sequencer``
    * - 12
      - tag compare, parked pass, SRAM pin registers (address, enable, write enable, write data)
@@ -323,62 +343,93 @@ Pipeline
      - tap-slot registers after the crossbar
      - ``csf_crossbar``
    * - 16
-     - compare and weighted term per slot
+     - compare and weighted term per lane
      - ``csf_compare_reduce``
-   * - 17 to 18
-     - adder tree
+   * - 17
+     - sums of four lanes
+     - ``csf_compare_reduce``
+   * - 18
+     - sub-pass sum, accumulated over the sub-passes and passes of the lookup
      - ``csf_compare_reduce``
    * - 19
-     - pass accumulation, scaling and rounding
+     - scaling and rounding to the factor
      - ``csf_compare_reduce``
    * - 20
      - result FIFO head
      - ``csf_result_port``
 
-Stages 1 to 9 are grouped in ``csf_front_end``. Their internal boundaries may move, provided stage 9's
-outputs appear eight edges after stage 1 loads. The per-tap path from the edge remap through the pass
+Stages 1 to 9 are grouped in ``csf_front_end``. The per-tap path from the edge remap through the pass
 depth to the compare is cut by computing all three ``ref_k`` in stage 9, so a pass only selects one of
-them in stage 11, and the compare sits after the crossbar.
+them in stage 11, and the compare sits after the crossbar. The read-data register of a bank loads
+only in the cycle after that SRAM was read, because the macro output is defined only after a read.
 
 Latency
 ~~~~~~~
 
 Latency is counted in clk edges, from the edge at which ``req_valid`` and ``req_ready`` are both high
 to the first edge at which ``res_valid`` is high for that result. With the accepting edge numbered 0,
-stage n loads at edge n - 1, the result FIFO head loads at edge 19 and the result is first seen valid
-at edge 20. The planned latency of an interior footprint that hits in the cache is therefore 20 edges
-against the specification's limit of 22 (the statement of work, section Targets). The two spare
-stages are held for the front-end arithmetic, where stage 8 is the likeliest to need one.
+stage n loads the first sub-pass of an interior lookup at edge n - 1. At 16 lanes the result FIFO head
+loads at edge 19 and the result is first seen valid at edge 20. At 8 lanes the second sub-pass follows
+one edge behind, so the latency is 21. The limits of the statement of work (sections Targets and
+Function) are 22 edges at 16 lanes and 23 at 8, which leaves two stages spare at either lane count.
 
-At 8 lanes each pass is issued as two sub-passes of 8 taps on consecutive cycles. Stage 19 completes
-the lookup with the second sub-pass, one edge after the first, so the latency is 21 against a limit of
-23.
+The front end uses nine stages and took no spare stage. The chain first planned for stage 8 and
+estimated at about 1,075 ps (alignment, add, clamp and unorm16 conversion) is split over stages 7 to
+9, because the reciprocals need only three stages (2 to 4) and the products only two (5 and 6).
 
 Throughput
 ~~~~~~~~~~
 
-Stage 11 issues one sub-pass per cycle, so on cache hits the block accepts one interior lookup every
-16/TAP_LANES clocks. An edge footprint takes twice that and a corner footprint three times. While the
-sequencer still has passes of a lookup to issue, it holds stages 1 to 10.
+Stage 11 issues one sub-pass per cycle, so on cache hits an interior lookup occupies it for
+16/TAP_LANES cycles, an edge footprint twice that and a corner footprint three times. While the
+sequencer still has sub-passes of a lookup to issue after the current one, it holds stage 10.
 
-Stall and skid
-~~~~~~~~~~~~~~
+At 8 lanes the request port accepts at most one lookup every two clocks. ``req_ready`` is low in the
+cycle after every accepting edge, so a stream of interior hits enters with one empty stage between
+lookups, and the hold of stage 10 falls on that empty stage instead of reaching the stages behind it.
+The block then sustains one interior lookup every two clocks at the latency of 21.
+
+Stall, clock gates and skid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A pass that misses moves into stage 12 as the parked pass, with its SRAM enables low, and sets the
 stall flop ``stall_q`` at that edge. The stall never comes from the same cycle's tag compare. While
-``stall_q`` is high, stages 1 to 11 hold and the parked pass repeats its tag compare every cycle.
-The hold reaches the stages through the enables of two clock gates, one for stages 1 to 10 and one for
-stage 11, and not through a hold multiplexer on each flop. Stages 13 to 20 never stall. They drain
-while a miss is served, so the SRAMs are idle when fill beats are written.
+``stall_q`` is high, stages 10 and 11 hold, the stages behind them hold by the rule below, and the
+parked pass repeats its tag compare every cycle. Stages 13 to 20 never stall. They drain while a
+miss is served, so the SRAMs are idle when fill beats are written.
+
+The hold reaches stages 1 to 11 through clock gates, one per stage, and not through a hold multiplexer
+on each flop. Stage 10 holds while ``stall_q`` is high or the sequencer holds it (``seq_hold``). Each
+stage k from 9 down to 1 holds only while it carries a lookup and stage k + 1 holds. A stage that
+carries no lookup keeps loading while the stages ahead of it hold, so empty stages close up behind a
+hold.
+
+.. list-table:: Front-end clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Unit
+     - Enabled when
+   * - stage 10
+     - ``csf_front_gates``
+     - ``stall_q`` and ``seq_hold`` are both low
+   * - stage k, 1 to 9
+     - ``csf_front_gates``
+     - stage k carries no lookup, or stage k + 1 is enabled
+   * - stage 11
+     - top level
+     - ``stall_q`` is low
+
+Every gate is also enabled throughout a core reset, and its test enable is ``scan_en``.
 
 The SRAM pin registers of stage 12 are clocked every cycle and never gated. At each edge they load the
 read of the pass in stage 12, a fill beat, or idle, chosen by the registered stall, and a waiting fill
 beat takes precedence over a read. Reads and fill writes therefore never fall in one cycle. The stall
 falls at the edge that loads the parked pass's complete addresses with its enables high.
 
-``req_ready`` is a flop, so one lookup can be accepted at the edge at which stages 1 to 10 begin to
-hold. It is kept with its descriptor copy in a one-entry skid register and enters stage 1 when the
-hold ends. ``req_ready`` is low while the skid register is full.
+``req_ready`` is a flop, so one lookup can be accepted at the edge at which stage 1 begins to hold. It
+is kept with its descriptor copy in a one-entry skid register and enters stage 1 at the next edge that
+loads stage 1, ahead of any new lookup. ``req_ready`` is low while the skid register is full.
 
 Credits and result order
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,18 +454,29 @@ four tiles still reads in one cycle.
 Misses and replacement
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A parked pass requests its missing tiles one at a time in key order. Before each request a victim slot
-is chosen round-robin among the slots that neither the parked pass holds nor an outstanding request
-names. A pointer reset to slot 0 picks the first eligible slot at or after it and then moves to the
-following slot. The victim's valid bit is cleared when it is chosen. Outstanding requests (at most
-four, each a key and a slot) are kept in request order, and a missing key that is already outstanding
-is not requested again.
+Tiles are requested only for the parked pass. A request is made at an edge at which the parked pass
+uses a key that misses and has no open request, ``fill_req_valid`` is low, no invalidate is pending
+and the outstanding list has room. It names the first such key in key order. At that edge the request
+and a victim slot enter the outstanding list, which holds up to four requests in request order, and
+the victim's valid bit is cleared. The request's 16 beats become owed at the edge at which the L1
+accepts it, and ``fill_ready`` is high only while beats are owed. A request is open from its entry in
+the list until its last beat is written, including the cycle in which that beat waits in the fill
+register, so a key is never requested twice.
 
-Each accepted tile request makes 16 beats owed, and ``fill_ready`` is high only while beats are owed.
-A beat of the oldest outstanding tile is captured in a fill register at its accepting edge and written
-into four banks at the next edge. The tile's tag is installed valid at the edge that writes beat 15.
-The parked pass compares again every cycle and leaves when all its used keys hit. A parked pass that
-finds a key missing with no request open for it requests that tile again.
+The victim is chosen round-robin. A pointer, reset to slot 0 and set to the slot after each victim,
+picks the first eligible slot at or after it, wrapping to slot 0. A slot is eligible unless it is
+valid with a key that the parked pass uses or an open request names it. The parked pass uses at most
+four slots and at most five are open (four in the list and one in the fill register), so an eligible
+slot always exists.
+
+A beat of the oldest open request is captured in a fill register at its accepting edge and written
+into four banks at the next edge. The tile's key is written and its valid bit set at the edge that
+loads beat 15 into the pin registers. The parked pass compares again every cycle and leaves at the
+first edge at which every key it uses hits and no beat waits in the fill register. A parked pass that
+finds a key missing with no request open for it, for example after an invalidate, requests that tile
+again.
+
+A null pass uses no key, so it always hits and is issued with every chip enable low.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -424,13 +486,15 @@ lights. The request crosses from aclk to clk as a level (``inv_req`` with the li
 and is answered by a level (``inv_ack``). Neither side acts on a one-cycle strobe from the other, and
 each reset drives its own side of the handshake low.
 
-A pending invalidate blocks new tile requests. The core clears the valid bits of every entry of the
-named lights at an edge at which no tile request is owed (presented and not yet accepted, or still to
-be presented), no beat is owed and the fill register is empty, and it raises ``inv_ack`` at that edge.
-The wait is bounded by the beats already owed, which are at most 64. A parked pass may stay parked
+An invalidate is pending while ``inv_req`` is high and ``inv_ack`` low, and it blocks new tile
+requests. The core clears the valid bits of every entry of the named lights at the first edge at
+which the outstanding list and the fill register are both empty, and it raises ``inv_ack`` at that
+edge. A request presented and not yet accepted is already in the list, so the clear waits for its
+beats too. The wait is bounded by the beats owed, which are at most 64. A parked pass may stay parked
 across the clear. It then compares again and requests whatever it finds missing. The write response
 follows ``inv_ack``, after which ``inv_req`` falls and then ``inv_ack``. If the core is in reset while
-an invalidate is pending, the write completes without waiting, because a core reset clears every tag.
+an invalidate is pending, the write completes without an acknowledge, because a core reset clears
+every tag.
 
 Descriptor writes
 ~~~~~~~~~~~~~~~~~
@@ -443,8 +507,8 @@ edge or earlier uses the old value, and a lookup accepted at a later edge uses t
 A FACE write waits in a holding register while the light's tiles are cleared through the invalidate
 handshake. ``s_axi_bvalid`` rises only after the clear, and the new FACE value takes effect at that
 same edge with the rule above. No lookup that uses a new FACE_LOG2 can therefore meet a tile of the
-old one. Lookups of the light still in flight at the clear may fetch tiles again, and they see the
-content that the L1 serves at the time of the fetch.
+old one. A lookup of the light accepted before the response and still in flight may read tiles of
+either map, each pass with whatever is cached when it reads or what the L1 serves when it fetches.
 
 Clocks and modes
 ----------------
@@ -478,11 +542,16 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Both are active low and asynchronous at
-the pin. Each passes a two-stage synchronizer (``csf_reset_sync``) in its own domain and is then applied
-synchronously, because no ASAP7 scan flop has an asynchronous reset. The synchronizer delays both the
-assertion and the release by two edges of its own clock. Only control state is reset, that is valid
-bits, counters, state machines, tag valid bits, handshake levels and the ready and valid outputs. The
-clock gates are enabled throughout a core reset, so the gated stages are reset as well.
+the pin. Each passes ``csf_reset_sync`` in its own domain, which holds two synchronizer flops and a
+third flop behind them. The synchronizer output resets the ready flops of the domain's ports
+(``req_ready`` and ``fill_ready`` in the core, ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` in the AXI domain), and the third flop resets the rest of the domain one edge later.
+Every port therefore closes one edge before the logic behind it is reset, and opens again only after
+that logic has left reset. The resets are applied synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Only control state is reset, that is valid bits, counters, state machines, tag
+valid bits, handshake levels and the ready and valid outputs. The clock gates are enabled throughout a
+core reset, so the gated stages are reset as well. The edge-by-edge behaviour at the ports is given in
+the interface specification.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -501,16 +570,20 @@ clock gates are enabled throughout a core reset, so the gated stages are reset a
      - Returns every register to its reset value, so every light is disabled, and drops ``inv_req``
        and any AXI transfer in progress. Lookups already accepted keep their copied descriptors.
 
-The minimum lengths are set by the handshakes that each reset must clear. At 8 clk cycles the core
-reset spans at least three aclk edges, so the AXI domain sees the core in reset and releases any
-waiting invalidate write. At 4 aclk cycles the AXI reset spans eight clk edges, in which the core sees
-``inv_req`` low and drops ``inv_ack`` before the AXI domain accepts a new write. Both reset lengths are
-also far longer than the synchronizers and the one-edge synchronous reset of the pipeline need.
+The synchronizer, the third flop and one reset edge take four edges of the domain's clock from the
+first edge that samples the pin low, and a first sample that resolves high adds one. The core reset
+must also be seen by the AXI domain, so that a waiting invalidate write completes. The AXI domain
+sees the core as out of service from the second edge of the core reset until the core's logic leaves
+reset, which is one clk cycle longer than the pin is sampled low. A reset of 8 clk cycles is sampled
+low at seven edges or more, so the AXI domain sees it for at least eight clk cycles, which hold four
+aclk edges. The AXI reset drops ``inv_req`` at its first reset
+edge, and the core drops ``inv_ack`` one clk edge later. A new write waits for ``inv_ack`` to be low
+in any case, so this handshake adds nothing to the AXI reset's length. Both minimum lengths therefore
+cover the synchronizers, the reset edge and the handshakes with margin.
 
-No port accepts a transfer while the logic behind it is in reset. The cycle-level behaviour at each
-port during a reset is given in the interface specification. ``rst_n`` must be asserted together with
-the reset of the L1's tile-request and fill channel and with the resets of the request and result
-neighbours, so that no beat or result is owed across a core reset.
+``rst_n`` must be asserted together with the reset of the L1's tile-request and fill channel and with
+the resets of the request and result neighbours, so that no beat or result is owed across a core
+reset.
 
 Scan and clock gating
 ---------------------
@@ -550,7 +623,9 @@ Core size
      - 26,300 um2
 
 With a width to height ratio of 1.25 the core is ``sqrt(1.25 * 26,300) = 181 um`` wide and 145 um
-tall. The floorplan script repeats this derivation from the synthesized cell area.
+tall. The floorplan script repeats this derivation from the synthesized cell area. The trial
+synthesis came to about 113,000 cells at 8 lanes with the flow's settings, far above the 47,000 of
+this estimate, so the core size follows the synthesized area and not the table.
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -713,83 +788,84 @@ with the address pins turned toward the middle band and the key registers beside
 miss decision must stay off the address path. The SRAM pins themselves are driven from the pin
 registers in the channel and take a 10% derate, because the SRAM has a typical view only.
 
-Stage 8 (alignment, add, clamp and unorm16 conversion of A + B*r_k) is estimated at about 1,075 ps of
-RVT logic. Either it takes one of the two spare stages or its cells move to a faster threshold within
-the SLVT share.
+The alignment, add, clamp and unorm16 conversion of A + B*r_k were first planned as one stage and
+estimated at about 1,075 ps of RVT logic. As built they are split over stages 7 to 9, as the Latency
+section describes.
 
 Verification
 ------------
 
-Reference model
-~~~~~~~~~~~~~~~
-
 ``model/csf_model.py`` implements the function section in plain integer Python, with the same
-intermediate quantities as the RTL stages. Its self test checks the invariants (weights, factor range,
-taps on their pass face, window coverage, banks and keys) and the two roundings against exact
-fractions. ``model/gen_vectors.py`` writes the vector files in ``tests/cases``.
-
-Testbench
-~~~~~~~~~
-
-``tb/csf_tb.sv`` is self-checking and is written from this specification, separately from the RTL. It
-drives the request, result, AXI4-Lite and fill ports, models the L1 with the test content above, and
-compares every ``{tag, factor}`` with the model's vectors in request order. Its runs are selected with
-``+test=``.
-
-.. list-table:: Testbench runs
-   :header-rows: 1
-
-   * - Run
-     - Content
-   * - workload
-     - an unbroken stream of at least 2,000 interior hits with res_ready high, then random lookups
-   * - edges
-     - edge and corner footprints on every face, ties, FACE_LOG2 4 to 11
-   * - misses
-     - misses at every fill latency from zero, one-, two- and four-tile windows, eviction and reuse
-   * - invalidate
-     - INVALIDATE and FACE writes during fills and parked passes, including one at the edge a pass parks
-   * - descriptors
-     - descriptor writes to the light in use during misses and multi-pass lookups
-   * - reset_core, reset_axi, reset_both
-     - each reset alone and both together in mid-traffic at minimum length, in each cycle of a transfer
-       between the clocks, with an access in the first cycle after the reset
-   * - backpressure
-     - res_ready low at random and for long spans, credit limit reached
-   * - special
-     - zero, denormal, infinite and NaN components, ties, disabled lights, FACE_LOG2 out of range
-   * - registers
-     - register map, reset values, WSTRB, SLVERR, ID and STATUS
-
-The workload run prints the figures that the specification's throughput and latency limits use, which
-are ``hit_cycles`` (clocks from the first to the last result of the unbroken stream of interior hits),
-``hit_lookups`` (results in that stream less one), ``hit_latency_max`` (the largest latency in that
-stream, counted as in the Latency section) and ``tap_lanes`` (read from the ID register). The throughput
-holds when ``hit_cycles * tap_lanes / (16 * hit_lookups)`` is at most 1.0.
+intermediate quantities as the RTL stages, and is the reference for every result of the testbench.
+The testbench, its runs and the tools are described in the verification document.
 
 Cache protocol models
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ordering and replay rules of the cache are model-checked in Murphi ahead of the cache RTL.
-``make model`` runs both models with rumur outside CI.
+The ordering and replay rules of the cache were model-checked in Murphi before the cache RTL was
+written. ``make model`` compiles both models with rumur and runs them outside CI. Both are reduced to
+2 lights, 3 tile keys, 2 slots, 2 beats a tile and passes of up to 2 tiles, the smallest size at which
+requests for one slot, one key and one light collide.
 
-``formal/cache_messages.m`` models the tile requests, the fill beats in request order and the
-invalidate handshake between the two domains as atomic messages, and a message that a state does not
-expect is an error. It checks that a tile is owned by one slot, that no tile of an invalidated light
-is valid once its invalidate has completed, that a parked pass leaves only with all its tiles
-installed and current, that beats land in request order, and that nothing deadlocks. It is reduced to
-2 lights, 3 tile keys, 2 slots, 2 beats a tile and one parked pass of up to 2 tiles, and it leaves the
-cycle timing of the tag stage to the second model.
+``formal/cache_messages.m`` models the tile requests, the fill beats, the invalidate handshake between
+the domains, a core reset and a change of a light's shadow map as atomic messages. A beat that no
+request is owed, or one out of order, is an error. ``formal/tag_stage.m`` models the tag stage one clock
+edge per rule, with the tag table, stage 11, the parked pass, the registered stall, the outstanding
+list, the fill register, the victim choice and the invalidation rule, and with no stall or bypass
+beyond those stated above. Both check that a key is valid in at most one slot, that a valid tile
+holds only its own words, that no tile fetched before an invalidate is valid after it, that a parked
+pass always leaves and an invalidate always completes, and that nothing deadlocks.
 
-``formal/tag_stage.m`` models the tag stage cycle by cycle with the tag table, the parked pass, the
-registered stall, the fill writer, the outstanding request list, the victim choice and the
-invalidation rule, and with only the stalls and bypasses stated above.
+.. list-table:: Model results
+   :header-rows: 1
 
-Cache protocol model results
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+   * - Model
+     - States
+     - Rules fired
+     - Run time
+     - Result
+   * - ``cache_messages.m``
+     - 5,541,316
+     - 18,317,328
+     - about 95 s
+     - no error
+   * - ``tag_stage.m``
+     - 56,160
+     - 157,088
+     - under 2 s
+     - no error
 
-The results of the two Murphi models (states explored, run time, and every counterexample with the
-testbench case that now covers it) are recorded here.
+The models leave out the data path (selects, masks, texels and the crossbar), the front end, the
+result port and the SRAM timing. The message model has one parked pass and allows one core reset, and
+leaves the cycle timing to the tag-stage model. The tag-stage model has an outstanding list of 2
+entries instead of 4, and leaves the core reset and the change of a shadow map to the message model.
+A fetch that an invalidate overtakes is marked stale there instead.
+
+Each of the following rules was put into a model and shown to fail, and the RTL follows the rule
+that replaced it.
+
+.. list-table:: Rules shown to fail
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Rule tried
+     - Counterexample
+     - Rule kept, and the run that covers it
+   * - an invalidate clears while requests are open
+     - a tile fetched before the invalidate is installed valid after it
+     - the clear waits for an empty list and fill register, ``+test=invalidate``
+   * - the L1 keeps its queue across a core reset
+     - a beat arrives with nothing owed
+     - the L1 is reset with ``rst_n``, ``+test=reset_core`` with beats owed
+   * - a parked pass never requests a tile again
+     - the pass stays parked after an invalidate clears its tile
+     - a missing key with no open request is requested again, ``+test=invalidate``
+   * - an invalidate clears only with no pass parked
+     - the pass waits for the invalidate and the invalidate for the pass
+     - the clear does not wait for a parked pass, ``+test=invalidate`` near a tile request
+   * - the last beat in the fill register does not count as an open request
+     - a tile is requested twice and valid in two slots
+     - a request is open until its last beat is written, ``+test=misses`` at fill latency 0
 
 RTL freeze
 ~~~~~~~~~~

@@ -1,0 +1,225 @@
+Malbork-CSF verification
+========================
+
+The block is verified against a bit-exact Python reference model. The model writes the expected
+results of every lookup into command files, and a self-checking SystemVerilog testbench drives the
+block from those files, compares every result and checks the protocol at every port. The ordering and
+replay rules of the cache were model-checked separately in Murphi. Every check on the RTL runs on
+Verilator through ``signoff``.
+
+Reference model
+---------------
+
+``model/csf_model.py`` implements the function section of the specification in integer Python, with
+the same intermediate quantities as the RTL stages. Its self-test (``selftest``) runs directed cases
+for face ties, the corner rule, a disabled light and the final rounding, checks the reciprocal at
+three fractions of every seed interval, and checks 20,000 random lookups for their invariants: the
+weights, the factor range, taps on their pass face, window coverage, banks and keys, and the two
+roundings against exact fractions. It fails when any check fails or when no lookup of one, two or
+three passes, or no null lookup, was drawn. ``accuracy`` prints the reciprocal error over all 2^23
+fractions and the coordinate and depth errors against exact arithmetic.
+
+``model/gen_vectors.py`` writes one command file per run into ``tests/cases`` (``NAME.cmd`` for
+``+test=NAME``). A file holds the register writes, the lookups with their expected results, the
+L1's fill latencies, the resets with their triggers, and the minimum count of each situation class
+that the run must reach. The files are generated and committed, and the generator is deterministic.
+
+Testbench
+---------
+
+``tb/csf_tb.sv`` reads the command file named by ``+test=`` and runs at the clock of the func mode,
+with ``aclk`` rising on every second rising edge of ``clk``. Inputs are driven at the falling edge, and
+everything is sampled at the rising edge. Random data is driven on the data inputs whenever their
+valid is low.
+
+.. list-table:: Testbench parts
+   :header-rows: 1
+
+   * - Part
+     - Function
+   * - request driver
+     - offers the lookups in order with random gaps, and drops them when ``rst_n`` is asserted
+   * - result sink
+     - drives ``res_ready`` high, at random, or in long random bursts
+   * - L1 model
+     - accepts tile requests with random gaps, serves each with 16 beats of the test content after a
+       set or random latency, in request order, and drops its queue when ``rst_n`` is asserted
+   * - AXI4-Lite master
+     - issues writes and reads with address and data in either order and random response gaps,
+       started at once, at an offset after a write was accepted, at the next tile request, or at a
+       lookup
+   * - reset sequencer
+     - asserts ``rst_n``, ``aresetn`` or both for the length that the command file gives, on either
+       phase of ``aclk`` or at a set offset from a write, a tile request or a lookup
+   * - scoreboard
+     - compares every ``{tag, factor}`` in request order with the expected value
+   * - protocol monitor
+     - checks every handshake rule of the interface specification at every edge
+   * - reach counters
+     - count the situation classes that occurred
+
+Most lookups expect one exact result. A lookup of a light whose descriptor is written in mid-traffic
+has two, chosen by whether it was accepted after the edge at which ``s_axi_bvalid`` rose for the
+write. A lookup accepted within 10 edges of the start of an AXI reset may return either. A lookup in
+flight across a change of its light's shadow map is checked for its tag only, because it may read
+either map.
+
+The monitor checks that:
+
+* ``req_ready``, ``fill_ready``, and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` in their
+  own domain, are low from the fourth edge that samples their reset low, and the valid outputs from
+  the fifth.
+* ``s_axi_awready`` and ``s_axi_wready`` are low while the core is in reset.
+* every valid output stays high with stable data until it is taken.
+* no lookup is accepted with 24 results outstanding, no result appears with none outstanding, and
+  ``fill_ready`` is high only while beats are owed.
+* every tile request lies on a face and inside the shadow map of a light that a lookup can reach, and
+  no tile is requested during the stream of hits.
+* every write response and read has the expected response code and data.
+
+A run fails when any check fails, when a class that its command file requires was reached fewer
+times than required, when nothing progresses for 20,000 cycles, or when the run exceeds its cycle
+limit. A missing or empty command file also fails. The run prints a ``REACH`` line for every class
+and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 32 14
+
+   * - Run
+     - Content
+     - Classes required
+     - Review rows
+   * - workload
+     - an unbroken stream of 2,400 interior hits with ``res_ready`` high, then random lookups
+     - 2,000 stream hits, 3,000 lookups, edges, corners
+     - R10, L4
+   * - edges
+     - edge and corner footprints on every face, ties, FACE_LOG2 4 to 11
+     - edges, corners, face ties, corner overshoot ties
+     -
+   * - misses
+     - misses at fill latencies 0, 1, 2, 3, 5, 9, 17 and random, one-, two- and four-tile windows,
+       back-to-back misses, eviction and fetch again
+     - each latency, two- and four-tile windows, two and four tiles owed, tile fetched again
+     - R1, L2
+   * - invalidate
+     - INVALIDATE at every offset from a four-tile miss, FACE writes during fills and parked passes,
+       a new shadow map, a FACE_LOG2 change with tiles cached
+     - invalidate during a fill, near a tile request, FACE write with tiles cached, lookups after
+       and across the write
+     - R2, R7, L1
+   * - descriptors
+     - descriptor writes to the light in use during misses and multi-pass lookups
+     - 100 lookups before and 100 after a write
+     - R3
+   * - reset_core
+     - core resets in mid-traffic on both ``aclk`` phases, with beats owed, and in each cycle of an
+       invalidate handshake, with an access in the first cycle after each reset
+     - 40 resets, 14 handshake cycles, 5 with beats owed, 40 first-cycle accesses
+     - R4, R8, L5
+   * - reset_axi
+     - the same for the AXI reset, including a FACE write cut by the reset
+     - 40 resets, 14 handshake cycles, 4 writes abandoned, a lookup in the reset window
+     - R8
+   * - reset_both
+     - the same with both resets together
+     - 40 resets, 14 handshake cycles, 5 with beats owed
+     - R8, L5
+   * - backpressure
+     - ``res_ready`` low at random and for long spans
+     - 500 stalled results, 20 cycles at the credit limit
+     - L2
+   * - special
+     - zero, denormal, infinite and NaN components, ties, disabled lights, FACE_LOG2 out of range,
+       depth constants at their limits
+     - each kind of null lookup, face ties, 100 null lookups
+     -
+   * - registers
+     - reset values, full and partial writes, unmapped and read-only addresses, back to back
+       accesses, a descriptor built from partial writes
+     - 60 SLVERR responses, 100 reads, 100 writes
+     -
+
+Every reset in the reset runs lasts the minimum length, 8 clk cycles, which is 4 aclk cycles for the
+AXI reset.
+
+The workload run prints the figures that the throughput and latency limits use. ``hit_cycles`` is the
+number of clocks from the first to the last result of the stream, ``hit_lookups`` the number of
+results in the stream less one, ``hit_latency_max`` the largest latency in the stream, counted as in
+the specification, and ``tap_lanes`` the value read from the ID register. The throughput holds when
+``hit_cycles * tap_lanes / (16 * hit_lookups)`` is at most 1.0, and the latency limit is 22 plus
+``(16 - tap_lanes) / 8``.
+
+.. list-table:: Workload figures
+   :header-rows: 1
+
+   * - TAP_LANES
+     - hit_cycles
+     - hit_lookups
+     - Throughput figure
+     - hit_latency_max
+     - Limit
+   * - 8
+     - 4,798
+     - 2,399
+     - 1.0
+     - 21
+     - 23
+   * - 16
+     - 2,399
+     - 2,399
+     - 1.0
+     - 20
+     - 22
+
+The 16-lane figures come from the run before ``TAP_LANES`` was set to 8 and before the front end had
+a clock gate per stage.
+
+Cache protocol models
+---------------------
+
+``formal/cache_messages.m`` and ``formal/tag_stage.m`` are run by ``make model`` with rumur, outside
+CI, and each must finish within 300 s. What they check, what they leave out, their results and the
+rules they showed to fail are in the specification, section Cache protocol models.
+
+Not covered yet
+---------------
+
+Gate-level simulation, code coverage and a scan shift simulation through every chain belong to later
+stages of the project and have not been run. Neither has the four-state simulation that checks that
+no control output is unknown after reset. The bench is built without assertion checking, so the
+assertions in the RTL (for example that a key matches at most one slot) are not evaluated, and a tile
+requested twice is seen only through a wrong result. No run makes an unaligned register access, so
+its SLVERR response is not tested. ``make mutants`` stops before any mutant, because
+the workload run does not pass on the RTL as Yosys reads it (a lookup returns 0xFFFF where the model
+expects 0x3939). The cause is open.
+
+Tools
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Runs
+   * - ``make bench``
+     - ``signoff run signoff/malbork_csf.toml --only lock,design,bench``, the eleven runs on the RTL
+   * - ``make mutants``
+     - the same with the mutant runs added
+   * - ``make model``
+     - both Murphi models (``formal/run_models.sh``)
+   * - ``make vectors``
+     - ``model/gen_vectors.py``, which rewrites ``tests/cases``
+   * - ``python3 model/csf_model.py selftest``
+     - the model's self-test
+   * - ``python3 model/csf_model.py accuracy``
+     - the model's error figures
+
+The following were run on the RTL as described here, at ``TAP_LANES`` = 8. The bench passed all
+eleven runs with the figures above, both Murphi models found no error, the model's self-test passed
+with 20,000 lookups, and ``make vectors`` reproduced the committed command files exactly.
