@@ -11,7 +11,9 @@ module csf_request_port
 
   input  logic            req_valid,
   output logic            req_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0]    req_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic            res_fire,
 
   input  logic [8*32-1:0] desc_depth_a,

@@ -1,0 +1,41 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 8
+FLOW_THREADS ?= $(THREADS)
+SIGNOFF_CONFIG := signoff/malbork_csf.toml
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: help lint vectors model bench mutants early ci signoff clean
+
+help:
+	@echo "targets: lint vectors model bench mutants synth floorplan scan pdn place report early check_floorplan ci signoff"
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME $(RTL_FILES) tb/models/fakeram_256x64.sv tb/models/icgx1_asap7.sv --top-module malbork_csf
+
+include flow/flow.mk
+
+vectors:
+	$(PYTHON) model/gen_vectors.py tests/cases
+
+model:
+	bash formal/run_models.sh build/formal
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff_bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff_mutants
+
+early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb -j $(THREADS) --out build/signoff_early
+
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,39 @@
+#!/bin/bash
+# landing checks: function, flow through global placement, early sign-off, floorplan targets
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - started)) s), last lines of $out/$name.log:"
+    tail -20 "$out/$name.log"
+  fi
+}
+
+
+step function signoff run signoff/malbork_csf.toml --only lock,design,bench,mutants -j "$threads" --out "$out/signoff_function"
+step vectors bash -c "python3 model/gen_vectors.py $out/cases && diff -r -q $out/cases tests/cases"
+step flow make place THREADS="$threads"
+step early signoff run signoff/malbork_csf.toml --early build/flow/place.odb -j "$threads" --out "$out/signoff_early"
+step floorplan make check_floorplan
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed:$failures"
+  exit 1
+fi
