@@ -5,7 +5,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model.csf_model import FACE_TABLE, Descriptor, fp32_bits, lookup, make_request, make_texel_fn, split_fp32, tile_keys
+from model.csf_model import (FACE_TABLE, Descriptor, final_factor, fp32_bits, lookup, make_request, make_texel_fn,
+                             split_fp32, tile_keys)
 
 OKAY = 0
 SLVERR = 2
@@ -29,9 +30,11 @@ CLASSES = [
     "reset_with_beats_owed", "core_reset_invalidate_cycles", "axi_reset_invalidate_cycles",
     "both_reset_invalidate_cycles", "lookup_in_reset_window", "access_first_cycle_after_reset",
     "result_backpressure", "credit_limit", "slverr", "axi_read", "axi_write", "lookup_tag_only",
-    "lookup_after_invalidate", "axi_write_abandoned", "fill_beat_stalled", "invalidate_write",
+    "lookup_after_invalidate", "axi_write_abandoned", "fill_beat_stalled", "invalidate_write", "resident_hit",
+    "core_reset_pipeline_full", "axi_address_before_data", "axi_data_before_address",
 ]
 STREAM_BIT = 1 << 12
+RESIDENT_BIT = 1 << 16
 
 # lookup expectation modes
 EXACT = 0
@@ -391,6 +394,26 @@ def edges(directory):
             values = [value * rng.choice((1, -1)) for value in values]
             vectors.lookup([float_bits(value) for value in values], light)
         vectors.emit("D")
+
+    vectors.comment("footprint centres at fraction boundaries, one and two texels from every edge")
+    vectors.program(0, 0.3, 0.35, 300, 4)
+    vectors.program(1, 0.2, 0.45, 100, 6)
+    for light, log2 in ((0, 4), (1, 6)):
+        size = 1 << log2
+        # u8 runs from -128 to 256 * size - 129, so a centre is at most one texel off the face
+        points = [-128, -127, -1, 0, 1, 127, 128, 255, 256]
+        points += [256 * (size - 2) + fraction for fraction in (0, 1, 128, 255)]
+        points += [256 * (size - 1) + fraction for fraction in (0, 1, 126, 127)]
+        for face in range(6):
+            pairs = [(point, rng.choice(points)) for point in points] + [(rng.choice(points), point) for point in points]
+            for u8, v8 in pairs:
+                for offset in (0.5, -0.5, 0.25, -0.25, 0.75, -0.75):
+                    components = direction(face, (u8 + offset) / 256, (v8 + offset) / 256, size, rng.uniform(0.7, 2.0))
+                    _, result = vectors.expect(components, light, 0, vectors.descriptors(), vectors.gens)
+                    if (result["face"], result["u8"], result["v8"]) == (face, u8, v8):
+                        vectors.lookup(components, light)
+                        break
+        vectors.emit("D")
     vectors.need("edge_two_pass", 60)
     vectors.need("corner_three_pass", 40)
     vectors.need("face_select_tie", 40)
@@ -426,6 +449,13 @@ def misses(directory):
     for components in first:
         vectors.lookup(components, 0)
     vectors.emit("D")
+    vectors.comment("lookups behind a fill of their own tile, with beats spread out")
+    for latency in (0, 1, 2, 7, 20):
+        vectors.emit("F", latency, 60, 0)
+        for components in fresh_windows(rng, 512, 2, 1, used):
+            vectors.lookup(components, 0)
+            vectors.lookup(components, 0)
+        vectors.emit("D")
     vectors.comment("back to back misses")
     vectors.emit("F", 255, 0, 0)
     for components in fresh_windows(rng, 512, 40, 4, used):
@@ -540,6 +570,26 @@ def invalidate(directory):
     vectors.emit("F", 5, 0, 0)
     for components in fresh_windows(rng, 512, 6, 4, set()):
         vectors.lookup(components, 0)
+
+    vectors.comment("32 tiles fill every slot, and no invalidate may clear them unless it names their light")
+    vectors.emit("D")
+    vectors.write(INVALIDATE, 0xFF, wait=True)
+    vectors.emit("F", 2, 0, 0)
+    windows = fresh_windows(rng, 512, 32, 1, set())
+    for components in windows:
+        vectors.lookup(components, 0)
+    vectors.emit("D")
+    for data in (0xFE, 0x02, None):
+        if data is None:
+            address, word = vectors.face_write(1, vectors.registers[7])
+            vectors.write(address, word, wait=True)
+        else:
+            vectors.write(INVALIDATE, data, wait=True)
+        rng.shuffle(windows)
+        for components in windows:
+            vectors.lookup(components, 0, extra=RESIDENT_BIT)
+        vectors.emit("D")
+    vectors.need("resident_hit", 96)
     vectors.need("invalidate_write", 50)
     vectors.need("invalidate_during_fill", 20)
     vectors.need("invalidate_near_tile_request", 5)
@@ -709,6 +759,17 @@ def reset_run(directory, name, kind, seed):
         vectors.emit("J")
         vectors.emit("D")
 
+    if kind == CORE:
+        vectors.comment("reset while a long miss holds a full front end")
+        vectors.emit("F", 80, 0, 0)
+        vectors.emit("T", 0)
+        for offset in (30, 41, 56, 70):
+            number = vectors.event()
+            tags = traffic(20, number, fresh=True)
+            vectors.reset(kind, AFTER_LOOKUP, tags[0], offset, number=number)
+            after_reset()
+        vectors.need("core_reset_pipeline_full", 4)
+
     vectors.comment("longer resets from random points")
     vectors.emit("F", 255, 10, 10)
     for _ in range(4):
@@ -796,6 +857,7 @@ def special(directory):
         vectors.lookup([0, float_bits(1e-30), 0], 6)
         vectors.lookup([float_bits(3e30), float_bits(1e-30), float_bits(-3e30)], 6)
         vectors.emit("D")
+    texel_bits(vectors)
     for name, count in (("zero_component", 20), ("denormal_component", 10), ("infinite_component", 10),
                         ("nan_component", 10), ("all_zero_vector", 8), ("disabled_light", 20),
                         ("face_log2_out_of_range", 60), ("face_select_tie", 10), ("null_lookup", 100),
@@ -835,6 +897,20 @@ def registers(directory):
         else:
             vectors.read(address)
     vectors.emit("J")
+    vectors.comment("address before data and data before address, at every address")
+    addresses = list(range(256))
+    for aw_delay, w_delay in ((0, 9), (9, 0)):
+        vectors.emit("A", aw_delay, w_delay)
+        rng.shuffle(addresses)
+        for address in addresses:
+            vectors.write(address, rng.getrandbits(32))
+            vectors.read(address)
+    vectors.emit("A", 0xFF, 0xFF)
+    for address in range(0, 0x80, 4):
+        vectors.read(address)
+    vectors.emit("J")
+    vectors.need("axi_address_before_data", 256)
+    vectors.need("axi_data_before_address", 256)
     vectors.comment("a descriptor assembled from partial writes serves lookups")
     for light in range(8):
         vectors.write(light_address(light, FACE), 0)
@@ -861,6 +937,77 @@ def registers(directory):
     vectors.need("axi_read", 100)
     vectors.need("axi_write", 100)
     return vectors.save(directory)
+
+
+def bank_lane(x, y):
+    return ((y & 3) << 1 | (x >> 2) & 1) << 2 | (x & 3)
+
+
+def texel_faults(result, ref):
+    # stuck bits of a bank lane that change this lookup's factor when the reference depth is ref
+    lit = [ref <= tap["texel"] for tap in result["taps"]]
+    total = sum(tap["weight"] for tap, on in zip(result["taps"], lit) if on)
+    found = 0
+    for tap, on in zip(result["taps"], lit):
+        lane = bank_lane(tap["x"], tap["y"])
+        for bit in range(16):
+            for value in (0, 1):
+                forced = tap["texel"] & ~(1 << bit) | value << bit
+                if (ref <= forced) == on:
+                    continue
+                changed = total + (tap["weight"] if not on else -tap["weight"])
+                if final_factor(changed) != final_factor(total):
+                    found |= 1 << (32 * (2 * bit + value) + lane)
+    return found
+
+
+def texel_bits(vectors):
+    # depth A of 1.0 and depth B of 0 give d16 = 65535 on every axis, so BIAS = 65535 - ref sets the reference
+    rng = vectors.rng
+    size = 64
+    vectors.program(0, 1.0, 0.0, 0, 6)
+    vectors.emit("F", 0, 0, 0)
+    options = []
+    for _ in range(300):
+        components = interior(rng, size, rng.randrange(6))
+        _, result = vectors.expect(components, 0, 0, vectors.descriptors(), vectors.gens)
+        assert result["d16"] == [65535] * 3
+        for tap in result["taps"]:
+            for ref in (tap["texel"], tap["texel"] + 1):
+                if ref <= 0xFFFF:
+                    options.append((texel_faults(result, ref), components, ref))
+
+    vectors.comment("each stuck bit of each bank lane, both polarities, flips one tap of a lookup")
+    wanted = (1 << 1024) - 1
+    chosen = []
+    while wanted:
+        found, components, ref = max(options, key=lambda option: bin(option[0] & wanted).count("1"))
+        assert found & wanted, f"{bin(wanted).count('1')} texel faults have no lookup"
+        wanted &= ~found
+        chosen.append((components, ref, found))
+    for components, ref, _ in chosen:
+        vectors.write(light_address(0, BIAS), 0xFFFF - ref, wait=True)
+        vectors.lookup(components, 0)
+        vectors.emit("Q")
+    vectors.emit("D")
+
+    # the same faults applied to the model's texels must change a chosen lookup's result
+    for fault in range(1024):
+        lane = fault % 32
+        bit, value = divmod(fault // 32, 2)
+        components, ref, _ = next(item for item in chosen if item[2] >> fault & 1)
+        good = make_texel_fn(vectors.gens)
+
+        def stuck(light, face, x, y):
+            texel = good(light, face, x, y)
+            if bank_lane(x, y) == lane:
+                texel = texel & ~(1 << bit) | value << bit
+            return texel
+
+        descriptors = vectors.descriptors()
+        descriptors[0] = Descriptor(descriptors[0].depth_a, descriptors[0].depth_b, 0xFFFF - ref, 6, True)
+        request = make_request(*components, 0, 0)
+        assert lookup(request, descriptors, good)["factor"] != lookup(request, descriptors, stuck)["factor"]
 
 
 def main(arguments):

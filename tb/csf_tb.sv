@@ -63,6 +63,10 @@ module csf_tb;
   localparam int C_WRITE_ABANDONED = 48;
   localparam int C_FILL_STALL = 49;
   localparam int C_INVALIDATE = 50;
+  localparam int C_RESIDENT = 51;
+  localparam int C_RESET_FULL = 52;
+  localparam int C_AW_FIRST = 53;
+  localparam int C_W_FIRST = 54;
 
   typedef struct packed {
     logic [127:0] request;
@@ -76,6 +80,7 @@ module csf_tb;
   typedef struct packed {
     lookup_t lookup;
     int accept_edge;
+    int accept_fill_requests;
   } pending_t;
 
   typedef struct packed {
@@ -101,6 +106,8 @@ module csf_tb;
     logic [3:0] trigger;
     logic [15:0] anchor;
     logic [15:0] offset;
+    logic [7:0] aw_wait;
+    logic [7:0] w_wait;
   } axi_job_t;
 
   typedef struct packed {
@@ -251,6 +258,8 @@ module csf_tb;
   int aw_delay = 0;
   int w_delay = 0;
   int axi_gap = 0;
+  logic [7:0] aw_fixed = 8'hff;
+  logic [7:0] w_fixed = 8'hff;
   int tap_lanes = -1;
 
   // reset sequencer
@@ -387,7 +396,9 @@ module csf_tb;
   //   X kinds trigger anchor offset length event: reset (kinds 1 core, 2 AXI), trigger 0 waits for aclk phase offset
   //   R address data mask response: read. J, Q, D wait for the AXI jobs, every acceptance, every result
   //   C cycles, G light generation, F latency fill_gap request_gap (latency ff draws 0 to 24),
-  //   S sink_mode percent, T request_gap, O axi_gap, K class minimum, V light last_tile, Z cycle limit
+  //   S sink_mode percent, T request_gap, O axi_gap, K class minimum, V light last_tile, Z cycle limit,
+  //   A aw_delay w_delay: clk cycles before AWVALID and WVALID of each write (ff draws as O says)
+  //   class bit 16 marks a lookup whose tiles are resident, so no tile request may happen while it is in flight
   initial begin
     int file;
     int fields;
@@ -456,6 +467,10 @@ module csf_tb;
     reach_name[C_WRITE_ABANDONED] = "axi_write_abandoned";
     reach_name[C_FILL_STALL] = "fill_beat_stalled";
     reach_name[C_INVALIDATE] = "invalidate_write";
+    reach_name[C_RESIDENT] = "resident_hit";
+    reach_name[C_RESET_FULL] = "core_reset_pipeline_full";
+    reach_name[C_AW_FIRST] = "axi_address_before_data";
+    reach_name[C_W_FIRST] = "axi_data_before_address";
 
     for (int i = 0; i < EVENTS; i++) begin
       event_start[i] = NOT_YET;
@@ -586,6 +601,10 @@ module csf_tb;
         if (reset_state != 0) begin
           event_start[reset_event] = edge_count;
         end
+        // a front end filled behind a parked miss holds twelve lookups or more
+        if (scoreboard.size() >= 12 && l1_queue.size() > 0) begin
+          reach[C_RESET_FULL]++;
+        end
         for (int i = 0; i < 8; i++) begin
           light_epoch[i]++;
           light_tiles[i] = 0;
@@ -630,6 +649,7 @@ module csf_tb;
       else begin
         entry.lookup = request_queue.pop_front();
         entry.accept_edge = edge_count;
+        entry.accept_fill_requests = fill_request_count;
         accept_by_tag[entry.lookup.request[127:112]] = edge_count;
         scoreboard.push_back(entry);
         request_presented = 1'b0;
@@ -791,6 +811,14 @@ module csf_tb;
                              item.request, entry.accept_edge));
     end
 
+    // a resident lookup follows a drain, so any tile request while it is in flight is a refetch
+    if (item.classes[16]) begin
+      reach[C_RESIDENT]++;
+      if (fill_request_count != entry.accept_fill_requests) begin
+        report_error($sformatf("tile requested for tag %h, whose tiles should be resident", res_data[31:16]));
+      end
+    end
+
     if (item.classes[12]) begin
       if (stream_first < 0) begin
         stream_first = edge_count;
@@ -878,6 +906,14 @@ module csf_tb;
                              s_axi_wready, core_history));
     end
 
+    if (axi_active && !axi_job.is_read && !aw_done && !w_done) begin
+      if (s_axi_awvalid && s_axi_awready && !(s_axi_wvalid && s_axi_wready)) begin
+        reach[C_AW_FIRST]++;
+      end
+      if (s_axi_wvalid && s_axi_wready && !(s_axi_awvalid && s_axi_awready)) begin
+        reach[C_W_FIRST]++;
+      end
+    end
     if (s_axi_awvalid && s_axi_awready && axi_active && !axi_job.is_read && !aw_done) begin
       aw_done = 1'b1;
       last_progress = edge_count;
@@ -1110,6 +1146,8 @@ module csf_tb;
           job.is_read = command.op == "R";
           job.address = command.f0[7:0];
           job.data = command.f1;
+          job.aw_wait = command.op == "R" ? 8'hff : aw_fixed;
+          job.w_wait = w_fixed;
           if (command.op == "R") begin
             job.mask = command.f2;
             job.strobe = 4'h0;
@@ -1170,6 +1208,10 @@ module csf_tb;
         end
         "O": begin
           axi_gap = int'(command.f0[31:0]);
+        end
+        "A": begin
+          aw_fixed = command.f0[7:0];
+          w_fixed = command.f1[7:0];
         end
         "X": begin
           reset_kind = int'(command.f0[1:0]);
@@ -1265,6 +1307,12 @@ module csf_tb;
         ar_done = 1'b0;
         aw_delay = axi_gap > 0 ? $urandom_range(3, 0) : 0;
         w_delay = axi_gap > 0 ? $urandom_range(3, 0) : 0;
+        if (axi_job.aw_wait != 8'hff) begin
+          aw_delay = int'(axi_job.aw_wait);
+        end
+        if (axi_job.w_wait != 8'hff) begin
+          w_delay = int'(axi_job.w_wait);
+        end
       end
     end
     s_axi_awvalid = 1'b0;
