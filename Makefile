@@ -5,10 +5,10 @@ FLOW_THREADS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/malbork_csf.toml
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: help lint vectors model bench mutants early ci signoff clean
+.PHONY: help lint vectors model bench mutants reset_x early ci signoff clean
 
 help:
-	@echo "targets: lint vectors model bench mutants synth floorplan scan pdn place report early check_floorplan ci signoff"
+	@echo "targets: lint vectors model bench mutants reset_x synth floorplan scan pdn place report early check_floorplan ci signoff"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME $(RTL_FILES) tb/models/fakeram_256x64.sv tb/models/icgx1_asap7.sv --top-module malbork_csf
@@ -17,6 +17,9 @@ include flow/flow.mk
 
 vectors:
 	$(PYTHON) model/gen_vectors.py tests/cases
+
+reset_x:
+	bash scripts/check_reset_x.sh build/xprop
 
 model:
 	bash formal/run_models.sh build/formal

@@ -351,8 +351,10 @@ module csf_tile_tags
 
   always_comb begin
     list_valid_next = list_valid;
-    list_key_next = list_key;
-    list_slot_next = list_slot;
+    for (int i = 0; i < LIST_DEPTH; i++) begin
+      list_key_next[i] = list_key[i];
+      list_slot_next[i] = list_slot[i];
+    end
     if (pop) begin
       for (int i = 0; i < LIST_DEPTH - 1; i++) begin
         list_valid_next[i] = list_valid[i+1];
@@ -381,8 +383,10 @@ module csf_tile_tags
   end
 
   always_ff @(posedge clk) begin
-    list_key <= list_key_next;
-    list_slot <= list_slot_next;
+    for (int i = 0; i < LIST_DEPTH; i++) begin
+      list_key[i] <= list_key_next[i];
+      list_slot[i] <= list_slot_next[i];
+    end
   end
 
   // fill register
