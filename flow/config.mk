@@ -1,0 +1,28 @@
+export DESIGN_NAME = malbork_csf
+export DESIGN_NICKNAME = malbork_csf
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+
+# sources, package first
+export VERILOG_FILES = $(RTL_DIR)/csf_pkg.sv $(filter-out $(RTL_DIR)/csf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# SRAM views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# slow corner, one module of the netlist for each RTL module
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# flops and clock buffers take the first threshold named. ABC maps across all three
+# without the stock adder cells, with the default script: the delay script (ABC_AREA=1)
+# gave 123,000 cells and 41% SLVT here, against 88,000 and 31%.
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0

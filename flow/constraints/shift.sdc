@@ -1,0 +1,54 @@
+# times in ps, loads in fF
+
+# clocks
+create_clock -name clk -period 5000 [get_ports clk]
+create_clock -name aclk -period 5000 [get_ports aclk]
+
+set_clock_uncertainty -setup 27 [get_clocks {clk aclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk aclk}]
+
+# the two clock pins may arrive up to 15 ps apart at the block boundary, so paths
+# between clk and aclk carry that offset on top of the uncertainty within a clock
+set_clock_uncertainty -setup 42 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 42 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 23 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 23 -from [get_clocks aclk] -to [get_clocks clk]
+
+# scan shift, with the reset synchronizers bypassed from their pins
+set_case_analysis 1 [get_ports scan_mode]
+# scan shift, with every scan flop loading SI and every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk aclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# the SRAM has only a typical view, so it carries twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival aclk]
+set budget [expr {0.4 * 5000}]
+
+# ports on clk
+set core_inputs [get_ports {rst_n req_valid req_data[*] res_ready fill_req_ready fill_valid fill_data[*] scan_mode scan_en scan_in[*]}]
+set core_outputs [get_ports {req_ready res_valid res_data[*] fill_req_valid fill_req_tile[*] fill_ready scan_out[*]}]
+set_input_delay {*}$core -max $budget $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max $budget $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# ports on aclk
+set axi_inputs [get_ports {aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay {*}$axi -max $budget $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max $budget $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs

@@ -1,0 +1,100 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+FLOW_DIR ?= $(FLOW_ROOT)/build/flow
+RTL_DIR ?= $(FLOW_ROOT)/rtl
+
+FLOW_CONFIG := $(FLOW_ROOT)/flow/config.mk
+FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
+FLOW_VT ?= $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(FLOW_CONFIG))
+FLOW_RTL := $(wildcard $(RTL_DIR)/*.sv)
+
+# the platform list is repeated because a command-line value replaces it, and DFFHQx4
+# is barred because it has no scan twin for scan.tcl to swap in
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_WORK := $(FLOW_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/malbork_csf/base
+ORFS_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base RTL_DIR=$(RTL_DIR) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" ASAP7_USE_VT="$(FLOW_VT)" NUM_CORES=$(FLOW_THREADS)
+
+FLOW_ENV := FLOW_DIR=$(FLOW_DIR) FLOW_ROOT=$(FLOW_ROOT) FLOW_VT="$(FLOW_VT)" \
+	FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_HOME=$(FLOW_HOME)
+OPENROAD_RUN = $(FLOW_ENV) /usr/bin/time -f "wall %e s, peak memory %M kB" \
+	openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+.PHONY: synth floorplan scan pdn place report check_floorplan check_floorplan_selftest flow_clean
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+scan: $(FLOW_DIR)/scan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb
+resize: $(FLOW_DIR)/resize.odb
+report: $(FLOW_DIR)/reports/place_timing.rpt
+
+$(FLOW_DIR)/synth.v: $(FLOW_RTL) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/constraints/func.sdc
+	mkdir -p $(FLOW_DIR)/logs
+	$(ORFS_MAKE) clean_synth
+	/usr/bin/time -f "wall %e s, peak memory %M kB" $(ORFS_MAKE) synth \
+		> $(FLOW_DIR)/logs/synth.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/synth.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl
+	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/floorplan.tcl \
+		> $(FLOW_DIR)/logs/floorplan.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/floorplan.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/floorplan.log
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/libraries.tcl
+	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/scan.tcl \
+		> $(FLOW_DIR)/logs/scan.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/scan.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/scan.log
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/libraries.tcl
+	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/pdn.tcl \
+		> $(FLOW_DIR)/logs/pdn.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/pdn.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/pdn.log
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/libraries.tcl \
+		$(FLOW_ROOT)/flow/constraints/func.sdc
+	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/place.tcl \
+		> $(FLOW_DIR)/logs/place.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/place.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/place.log
+
+$(FLOW_DIR)/resize.odb: $(FLOW_DIR)/place.odb $(FLOW_SCRIPTS)/resize.tcl
+	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/resize.tcl \
+		> $(FLOW_DIR)/logs/resize.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/resize.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/resize.log
+
+$(FLOW_DIR)/reports/place_timing.rpt: $(FLOW_DIR)/resize.odb $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/libraries.tcl
+	mkdir -p $(FLOW_DIR)/reports
+	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/report.tcl \
+		> $(FLOW_DIR)/logs/report.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/report.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/report.log
+
+check_floorplan: $(FLOW_DIR)/place.odb
+	CHECK_ODB=$(FLOW_DIR)/place.odb openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# the check must fail on a copy of the placed design with one north SRAM turned to R0
+check_floorplan_selftest: $(FLOW_DIR)/place.odb
+	printf '%s\n' 'read_db $(FLOW_DIR)/place.odb' \
+		'foreach inst [[ord::get_db_block] getInsts] {' \
+		'  if {[[$$inst getMaster] getName] eq "fakeram_256x64" && [$$inst getOrient] eq "MX"} {' \
+		'    $$inst setPlacementStatus PLACED' \
+		'    $$inst setOrient R0' \
+		'    $$inst setPlacementStatus FIRM' \
+		'    break' \
+		'  }' \
+		'}' \
+		'write_db $(FLOW_DIR)/turned_macro.odb' > $(FLOW_DIR)/turn_macro.tcl
+	openroad -no_init -no_splash -exit $(FLOW_DIR)/turn_macro.tcl > /dev/null
+	if CHECK_ODB=$(FLOW_DIR)/turned_macro.odb openroad -no_init -no_splash -exit \
+		$(FLOW_ROOT)/scripts/check_floorplan.tcl; then \
+		echo "check_floorplan passed a turned SRAM"; exit 1; fi
+	rm -f $(FLOW_DIR)/turned_macro.odb $(FLOW_DIR)/turn_macro.tcl
+
+flow_clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_db $flow_dir/scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+
+# M9 straps come in VDD and VSS pairs, 1.6 um wide with centres 5 um apart. The pair
+# pitch is a sixteenth of the core width from the centre, so one pair lies over the
+# middle of every SRAM pin channel (a quarter of the core width off centre) and at
+# least one pair over every SRAM.
+set m9_width 1.6
+set m9_spacing [expr {5.0 - $m9_width}]
+set m9_pitch [expr {$core_width / 16.0}]
+set m9_offset [expr {fmod($core_width / 2.0 - $m9_width - $m9_spacing / 2.0, $m9_pitch)}]
+
+# M8 runs parallel to the rails, and a stack from a rail to M9 can't pass an M8 strap of
+# either net, because of the wide-metal spacing to its pad. M8 straps therefore lie only
+# over the SRAMs, where the rows are cut, in pairs every 10.5 um of the macro height.
+set m8_width 1.6
+set m8_spacing [expr {5.0 - $m8_width}]
+set m8_pitch 10.5
+puts [format "pdn: M9 pairs every %.3f um from %.3f um, M8 pairs every %.1f um over the SRAMs" \
+  $m9_pitch $m9_offset $m8_pitch]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
+  -pitch $m9_pitch -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9}
+
+# SRAM supply pins on M4 reach the M9 straps above them by via stacks, and M8 joins those straps
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset 1.0 -starts_with POWER
+add_pdn_connect -grid sram -layers {M4 M9}
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+
+pdngen -failed_via_report $flow_dir/pdn_failed_vias.rpt
+
+# the platform gives M8 and M9 no resistance, which stops the power grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# every supply pin on its net, and each net one connected grid
+set open {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+      lappend open [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $open]} {
+  error "[llength $open] supply pins off their net, first [lrange $open 0 9]"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $flow_dir/pdn_$net.rpt
+}
+
+write_db $flow_dir/pdn.odb
