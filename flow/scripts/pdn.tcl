@@ -11,10 +11,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set core [$block getCoreArea]
-set core_left [expr {double([$core xMin]) / $dbu}]
-set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
-set core_height [expr {double([$core dy]) / $dbu}]
 
 # M9 straps come in VDD and VSS pairs, 1.6 um wide with centres 5 um apart. The pair
 # pitch is a sixteenth of the core width from the centre, so one pair lies over the
@@ -26,13 +23,9 @@ set m9_pitch [expr {$core_width / 16.0}]
 set m9_offset [expr {fmod($core_width / 2.0 - $m9_width - $m9_spacing / 2.0, $m9_pitch)}]
 
 # M8 runs parallel to the rails, and a stack from a rail to M9 can't pass an M8 strap of
-# either net, because of the wide-metal spacing to its pad. M8 straps therefore lie only
-# over the SRAMs, where the rows are cut, in pairs every 10.5 um of the macro height.
-set m8_width 1.6
-set m8_spacing [expr {5.0 - $m8_width}]
-set m8_pitch 10.5
-puts [format "pdn: M9 pairs every %.3f um from %.3f um, M8 pairs every %.1f um over the SRAMs" \
-  $m9_pitch $m9_offset $m8_pitch]
+# either net because of the wide-metal spacing to its pad, so the grid has no M8. Straps
+# over the SRAMs alone were trimmed by pdngen as unconnected.
+puts [format "pdn: M9 pairs every %.3f um from %.3f um" $m9_pitch $m9_offset]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -42,13 +35,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9}
 
-# SRAM supply pins on M4 reach the M9 straps above them by via stacks, and M8 joins those straps
+# SRAM supply pins on M4 reach the M9 straps above them by via stacks
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
-  -offset 1.0 -starts_with POWER
 add_pdn_connect -grid sram -layers {M4 M9}
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen -failed_via_report $flow_dir/pdn_failed_vias.rpt
 
