@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that decided something. Figures are copied from the run's own reports, named in
+its record. WNS and TNS are setup at SS in the func mode; a dash means the stage did not report the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 01
+     - synthesis, 16 and 8 lanes, four settings
+     - -112 (unplaced, chosen setting)
+     - -16,458
+     - -
+     - -
+     - -
+     - 88,879 cells
+     - ``r01_trial_synthesis.rst``
+   * - 02
+     - placement and one timing repair
+     - -329 (tags -157, crossbar +400)
+     - -74,853
+     - -
+     - -
+     - -
+     - 89,995 cells, 46.41% of 37,045 um2
+     - ``r02_first_placement.rst``
