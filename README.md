@@ -65,6 +65,9 @@ Python 3, and, for `make model` only, Debian's `rumur` and a C compiler.
 | `make early`, `make check_floorplan` | early sign-off and the floorplan and scan check on the placed database |
 | `make signoff` | the whole sign-off run (needs the routed database, which is not built yet) |
 
+On a clean clone with an empty HOME, `.ci/run` took 27 minutes on this machine: function checks 304 s,
+synthesis through placement 1,142 s, early sign-off 175 s. The flow stage is most of it.
+
 `build/` holds every generated file and is never committed. Runs repeat exactly at a fixed thread
 count, set by `THREADS` (8 by default).
 
