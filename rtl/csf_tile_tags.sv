@@ -196,14 +196,16 @@ module csf_tile_tags
     end
   end
 
-  // pin register next state, a waiting beat first
+  // pin register next state, a waiting beat first. The chip enables leave out the hit
+  // decision, so a pass that parks also reads. No write can fall in that cycle and the
+  // read data is dropped, because issue_valid follows the hit decision.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       if (fill_q_valid) begin
         bank_ce_d[b] = fill_q_beat[0] == b[0];
         bank_addr_d[8*b +: 8] = {fill_q_slot, fill_q_beat[3:2], fill_q_beat[1]};
       end else begin
-        bank_ce_d[b] = read & compare_bank_en[b];
+        bank_ce_d[b] = compare_valid & compare_bank_en[b];
         bank_addr_d[8*b +: 8] = {bank_slot[b], compare_bank_alow[3*b +: 3]};
       end
       bank_we_d[b] = fill_q_valid;
