@@ -19,10 +19,11 @@ export CORNER = WC
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# flops and clock buffers take the first threshold named. ABC maps across all three
-# without the stock adder cells, with the default script: the delay script (ABC_AREA=1)
-# gave 123,000 cells and 41% SLVT here, against 88,000 and 31%.
-export ASAP7_USE_VT = RVT LVT SLVT
+# Synthesis maps to RVT and LVT with the delay script (ABC_AREA=1) and no stock adder
+# cells. The area script left ripple adders and 24x12 products 330 ps short at SS after
+# placement (run 02). SLVT is kept for timing repair, which holds it to the 32% limit.
+# Flops and clock buffers take the first threshold named.
+export ASAP7_USE_VT = RVT LVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+export ABC_AREA = 1

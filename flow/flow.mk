@@ -7,7 +7,8 @@ RTL_DIR ?= $(FLOW_ROOT)/rtl
 
 FLOW_CONFIG := $(FLOW_ROOT)/flow/config.mk
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
-FLOW_VT ?= $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(FLOW_CONFIG))
+SYNTH_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(FLOW_CONFIG))
+FLOW_VT ?= RVT LVT SLVT
 FLOW_RTL := $(wildcard $(RTL_DIR)/*.sv)
 
 # the platform list is repeated because a command-line value replaces it, and DFFHQx4
@@ -18,14 +19,33 @@ ORFS_WORK := $(FLOW_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/malbork_csf/base
 ORFS_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base RTL_DIR=$(RTL_DIR) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" ASAP7_USE_VT="$(FLOW_VT)" NUM_CORES=$(FLOW_THREADS)
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" ASAP7_USE_VT="$(SYNTH_VT)" NUM_CORES=$(FLOW_THREADS)
 
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) FLOW_ROOT=$(FLOW_ROOT) FLOW_VT="$(FLOW_VT)" \
 	FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_HOME=$(FLOW_HOME)
 OPENROAD_RUN = $(FLOW_ENV) /usr/bin/time -f "wall %e s, peak memory %M kB" \
 	openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan scan pdn place report check_floorplan check_floorplan_selftest flow_clean
+.PHONY: synth floorplan scan pdn place report check_floorplan check_floorplan_selftest flow_clean FORCE
+
+# A stage reruns when the content of its scripts and settings changes, not their dates.
+# Each stage lists its inputs in STAMP_<stage>; the stamp file is rewritten only when
+# their checksums differ from the last run.
+STAMP_DIR := $(FLOW_DIR)/stamps
+STAMP_synth := $(FLOW_RTL) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/constraints/func.sdc
+STAMP_floorplan := $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl
+STAMP_scan := $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/libraries.tcl
+STAMP_pdn := $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/libraries.tcl
+STAMP_place := $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_ROOT)/flow/constraints/func.sdc
+STAMP_resize := $(FLOW_SCRIPTS)/resize.tcl $(FLOW_SCRIPTS)/libraries.tcl
+STAMP_report := $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/libraries.tcl
+
+$(STAMP_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@echo "$(FLOW_VT) $(FLOW_DONT_USE)" | cat - $(STAMP_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -35,7 +55,7 @@ place: $(FLOW_DIR)/place.odb
 resize: $(FLOW_DIR)/resize.odb
 report: $(FLOW_DIR)/reports/place_timing.rpt
 
-$(FLOW_DIR)/synth.v: $(FLOW_RTL) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/constraints/func.sdc
+$(FLOW_DIR)/synth.v: $(STAMP_DIR)/synth.sum
 	mkdir -p $(FLOW_DIR)/logs
 	$(ORFS_MAKE) clean_synth
 	/usr/bin/time -f "wall %e s, peak memory %M kB" $(ORFS_MAKE) synth \
@@ -43,33 +63,32 @@ $(FLOW_DIR)/synth.v: $(FLOW_RTL) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/constraints/fu
 	tail -1 $(FLOW_DIR)/logs/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v $(STAMP_DIR)/floorplan.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/floorplan.tcl \
 		> $(FLOW_DIR)/logs/floorplan.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/floorplan.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/floorplan.log
 
-$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/libraries.tcl
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb $(STAMP_DIR)/scan.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/scan.tcl \
 		> $(FLOW_DIR)/logs/scan.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/scan.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/scan.log
 
-$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/libraries.tcl
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb $(STAMP_DIR)/pdn.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/pdn.tcl \
 		> $(FLOW_DIR)/logs/pdn.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/pdn.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/pdn.log
 
-$(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/libraries.tcl \
-		$(FLOW_ROOT)/flow/constraints/func.sdc
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb $(STAMP_DIR)/place.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/place.tcl \
 		> $(FLOW_DIR)/logs/place.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/place.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/place.log
 
-$(FLOW_DIR)/resize.odb: $(FLOW_DIR)/place.odb $(FLOW_SCRIPTS)/resize.tcl
+$(FLOW_DIR)/resize.odb: $(FLOW_DIR)/place.odb $(STAMP_DIR)/resize.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/resize.tcl \
 		> $(FLOW_DIR)/logs/resize.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/resize.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/resize.log
 
-$(FLOW_DIR)/reports/place_timing.rpt: $(FLOW_DIR)/resize.odb $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/libraries.tcl
+$(FLOW_DIR)/reports/place_timing.rpt: $(FLOW_DIR)/resize.odb $(STAMP_DIR)/report.sum
 	mkdir -p $(FLOW_DIR)/reports
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/report.tcl \
 		> $(FLOW_DIR)/logs/report.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/report.log; exit 1)

@@ -4,7 +4,7 @@ related_clocks = [["clk", "aclk"]]
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/malbork_csf/base/1_2_yosys.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
