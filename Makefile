@@ -5,7 +5,7 @@ FLOW_THREADS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/malbork_csf.toml
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: help lint vectors model bench mutants reset_x early ci signoff clean
+.PHONY: help lint vectors model bench mutants reset_x assertions assertions_selftest early ci signoff clean
 
 help:
 	@echo "targets: lint vectors model bench mutants reset_x synth floorplan scan pdn place report early check_floorplan ci signoff"
@@ -20,6 +20,19 @@ vectors:
 
 reset_x:
 	bash scripts/check_reset_x.sh build/xprop
+
+assertions:
+	bash scripts/check_assertions.sh build/assertions
+
+# the check must fail on a copy of the RTL whose tag matches ignore the slot written at the last edge
+assertions_selftest:
+	rm -rf build/assertions_fault && mkdir -p build/assertions_fault
+	cp -r rtl build/assertions_fault/rtl
+	sed -i 's/^        if (written\[s\]) begin$$/        if (1'"'"'b0) begin/' build/assertions_fault/rtl/csf_tile_tags.sv
+	grep -q "if (1'b0) begin" build/assertions_fault/rtl/csf_tile_tags.sv
+	if bash scripts/check_assertions.sh build/assertions_fault/out build/assertions_fault/rtl; then \
+		echo "check_assertions passed a broken tag compare"; exit 1; fi
+	rm -rf build/assertions_fault
 
 model:
 	bash formal/run_models.sh build/formal

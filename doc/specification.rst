@@ -288,7 +288,7 @@ Pipeline
 
 Each lookup passes stages 1 to 10 once. Stage 11 then issues its passes, each as ``16/TAP_LANES``
 sub-passes of ``TAP_LANES`` taps on consecutive cycles (taps 0 to 7, then 8 to 15, at 8 lanes), and
-every sub-pass passes stages 11 to 19 on its own. Stage 18 adds the sub-passes and passes of a lookup,
+every sub-pass passes stages 11 to 21 on its own. Stage 19 adds the sub-passes and passes of a lookup,
 and only the last sub-pass of a lookup makes a result.
 
 .. list-table:: Pipeline
@@ -310,10 +310,10 @@ and only the last sub-pass of a lookup makes a result.
      - three reciprocals after the Newton correction, signed A term
      - ``csf_reciprocal``, ``csf_project``
    * - 5
-     - partial products of sc*r, tc*r and the three B*r_k, on 12-bit halves of the multiplier
+     - products sc*r, tc*r and the three B*r_k in carry-save form (a sum and a carry word each)
      - ``csf_project``
    * - 6
-     - full products, after the partial-product adds
+     - full products, after the carry-propagate adds
      - ``csf_project``
    * - 7
      - products shifted into place, B terms saturated
@@ -331,30 +331,36 @@ and only the last sub-pass of a lookup makes a result.
      - one sub-pass a cycle with its window, up to four keys, bank addresses, selects, mask and depth
      - ``csf_pass_sequencer``
    * - 12
-     - tag compare, parked pass, SRAM pin registers (address, enable, write enable, write data)
-     - ``csf_tile_tags``, ``csf_bank``
+     - the sub-pass again, with the matches of its keys against the tag table of the cycle before
+     - ``csf_tile_tags``
    * - 13
+     - hit decision, parked pass, SRAM pin registers (address, enable, write enable, write data)
+     - ``csf_tile_tags``, ``csf_bank``
+   * - 14
      - SRAM internal register
      - ``csf_sram_256x64``
-   * - 14
+   * - 15
      - read-data register beside each SRAM
      - ``csf_bank``
-   * - 15
+   * - 16
      - tap-slot registers after the crossbar
      - ``csf_crossbar``
-   * - 16
-     - compare and weighted term per lane
-     - ``csf_compare_reduce``
    * - 17
-     - sums of four lanes
+     - compare per lane, weights of the outer columns and rows and their four corner products
      - ``csf_compare_reduce``
    * - 18
-     - sub-pass sum, accumulated over the sub-passes and passes of the lookup
+     - weights of the lit taps, summed in groups of four lanes
      - ``csf_compare_reduce``
    * - 19
-     - scaling and rounding to the factor
+     - sub-pass sum, accumulated over the sub-passes and passes of the lookup
      - ``csf_compare_reduce``
    * - 20
+     - the scale product in two 16-bit halves of the constant
+     - ``csf_compare_reduce``
+   * - 21
+     - rounding to the factor
+     - ``csf_compare_reduce``
+   * - 22
      - result FIFO head
      - ``csf_result_port``
 
@@ -369,13 +375,16 @@ Latency
 Latency is counted in clk edges, from the edge at which ``req_valid`` and ``req_ready`` are both high
 to the first edge at which ``res_valid`` is high for that result. With the accepting edge numbered 0,
 stage n loads the first sub-pass of an interior lookup at edge n - 1. At 16 lanes the result FIFO head
-loads at edge 19 and the result is first seen valid at edge 20. At 8 lanes the second sub-pass follows
-one edge behind, so the latency is 21. The limits of the statement of work (sections Targets and
-Function) are 22 edges at 16 lanes and 23 at 8, which leaves two stages spare at either lane count.
+loads at edge 21 and the result is first seen valid at edge 22. At 8 lanes the second sub-pass follows
+one edge behind, so the latency is 23. These are the limits of the statement of work (sections Targets
+and Function): 22 edges at 16 lanes and 23 at 8. No stage is spare.
 
-The front end uses nine stages and took no spare stage. The chain first planned for stage 8 and
-estimated at about 1,075 ps (alignment, add, clamp and unorm16 conversion) is split over stages 7 to
-9, because the reciprocals need only three stages (2 to 4) and the products only two (5 and 6).
+The two stages that the first design left spare went to the two paths that placement showed too long
+for one cycle at SS (run 03). Stage 12 compares the keys one cycle ahead, so the tag cycle starts from
+registered matches, and stage 20 splits the constant multiply of the final scaling. The chain first
+planned for stage 8 and estimated at about 1,075 ps (alignment, add, clamp and unorm16 conversion) is
+split over stages 7 to 9, because the reciprocals need only three stages (2 to 4) and the products
+only two (5 and 6).
 
 Throughput
 ~~~~~~~~~~
@@ -387,15 +396,15 @@ sequencer still has sub-passes of a lookup to issue after the current one, it ho
 At 8 lanes the request port accepts at most one lookup every two clocks. ``req_ready`` is low in the
 cycle after every accepting edge, so a stream of interior hits enters with one empty stage between
 lookups, and the hold of stage 10 falls on that empty stage instead of reaching the stages behind it.
-The block then sustains one interior lookup every two clocks at the latency of 21.
+The block then sustains one interior lookup every two clocks at the latency of 23.
 
 Stall, clock gates and skid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pass that misses moves into stage 12 as the parked pass, with its SRAM enables low, and sets the
-stall flop ``stall_q`` at that edge. The stall never comes from the same cycle's tag compare. While
-``stall_q`` is high, stages 10 and 11 hold, the stages behind them hold by the rule below, and the
-parked pass repeats its tag compare every cycle. Stages 13 to 20 never stall. They drain while a
+A pass that misses moves into stage 13 as the parked pass and sets the stall flop ``stall_q`` at that
+edge. The stall never comes from the same cycle's tag compare. While ``stall_q`` is high, stages 10 to
+12 hold, the stages behind them hold by the rule below, and the parked pass repeats its tag compare
+every cycle. Stages 14 to 22 never stall. They drain while a
 miss is served, so the SRAMs are idle when fill beats are written.
 
 The hold reaches stages 1 to 11 through clock gates, one per stage, and not through a hold multiplexer
@@ -416,14 +425,14 @@ hold.
    * - stage k, 1 to 9
      - ``csf_front_gates``
      - stage k carries no lookup, or stage k + 1 is enabled
-   * - stage 11
+   * - stages 11 and 12
      - top level
      - ``stall_q`` is low
 
 Every gate is also enabled throughout a core reset, and its test enable is ``scan_en``.
 
-The SRAM pin registers of stage 12 are clocked every cycle and never gated. At each edge they load the
-read of the pass in stage 12, a fill beat, or idle, chosen by the registered stall, and a waiting fill
+The SRAM pin registers of stage 13 are clocked every cycle and never gated. At each edge they load the
+read of the pass in stage 12 or of the parked pass, a fill beat, or idle, chosen by the registered stall, and a waiting fill
 beat takes precedence over a read. Reads and fill writes therefore never fall in one cycle. The stall
 falls at the edge that loads the parked pass's complete addresses with its enables high.
 
@@ -477,6 +486,10 @@ finds a key missing with no request open for it, for example after an invalidate
 again.
 
 A null pass uses no key, so it always hits and is issued with every chip enable low.
+
+The banks' chip enables follow the pass's bank enables alone, without the hit decision, so a pass
+that misses also reads the banks in the cycle in which it parks. That read is harmless because no
+fill write can fall in that cycle and its data is never issued.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -667,17 +680,17 @@ Regions
 
    * - Logic
      - Place
-   * - SRAM pin registers (stage 12)
+   * - SRAM pin registers (stage 13)
      - in the pin channel of their pair
-   * - read-data registers (stage 14)
+   * - read-data registers (stage 15)
      - at the band end of each pin channel, so that their centroid is the centre of the core
-   * - crossbar and tap-slot registers (stage 15)
+   * - crossbar and tap-slot registers (stage 16)
      - about (-10, 0) um
-   * - tags, stage 11 key registers and bank address logic
+   * - tags, stage 11 and 12 registers and bank address logic
      - about (+28, +12) um, above the keep-out and below the north-east pair
    * - front end (stages 1 to 11)
      - west region and the west part of the middle band, next to the request pins
-   * - compare, reduction and result FIFO (stages 16 to 20)
+   * - compare, reduction and result FIFO (stages 17 to 22)
      - between the crossbar and the west edge
    * - fill registers
      - north gap between the pairs
@@ -785,7 +798,11 @@ tap-slot registers. The margin of about 460 ps is left for the routing detours a
 
 The tag cycle is the tightest planned cycle and is reported as the path group ``tags``. It holds only
 with the address pins turned toward the middle band and the key registers beside the tags, and the
-miss decision must stay off the address path. The SRAM pins themselves are driven from the pin
+miss decision must stay off the address path. After placement the cycle as estimated above was about
+300 ps short at SS (run 03), so the compare was moved one stage ahead. Stage 12 registers the matches
+of the next keys against the current table, and in the tag cycle only the valid bits and the one slot
+written at the last edge are applied. The path group ``tags`` covers both cycles, from the stage 11
+and stage 12 registers to the tag state and the SRAM pin registers. The SRAM pins themselves are driven from the pin
 registers in the channel and take a 10% derate, because the SRAM has a typical view only.
 
 The alignment, add, clamp and unorm16 conversion of A + B*r_k were first planned as one stage and
@@ -811,7 +828,9 @@ requests for one slot, one key and one light collide.
 the domains, a core reset and a change of a light's shadow map as atomic messages. A beat that no
 request is owed, or one out of order, is an error. ``formal/tag_stage.m`` models the tag stage one clock
 edge per rule, with the tag table, stage 11, the parked pass, the registered stall, the outstanding
-list, the fill register, the victim choice and the invalidation rule, and with no stall or bypass
+list, the fill register, the victim choice and the invalidation rule (the compare stage 12 is not
+modelled; its matches are asserted equal to a direct compare in the RTL, see the verification
+document), and with no stall or bypass
 beyond those stated above. Both check that a key is valid in at most one slot, that a valid tile
 holds only its own words, that no tile fetched before an invalidate is valid after it, that a parked
 pass always leaves and an invalidate always completes, and that nothing deadlocks.

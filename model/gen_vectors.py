@@ -481,7 +481,7 @@ def invalidate(directory):
 
     vectors.comment("INVALIDATE at every offset from a four-tile miss")
     vectors.emit("F", 6, 0, 0)
-    for offset in range(30):
+    for offset in range(34):
         tag, _ = vectors.lookup(home, 0)
         vectors.write(INVALIDATE, 0x01, trigger=AFTER_LOOKUP, reference=tag, offset=offset)
         vectors.lookup(side, 0)

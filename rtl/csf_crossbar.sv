@@ -33,41 +33,7 @@ module csf_crossbar #(
 
   localparam int SOURCES = 32;
 
-  // payload at stage 13
-  logic                   s13_valid;
-  logic [TAP_LANES*5-1:0] s13_sel;
-  logic [TAP_LANES-1:0]   s13_mask;
-  logic [15:0]            s13_ref;
-  logic [7:0]             s13_fx;
-  logic [7:0]             s13_fy;
-  logic                   s13_half;
-  logic                   s13_first;
-  logic                   s13_last;
-  logic                   s13_null;
-  logic [15:0]            s13_tag;
-
-  always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      s13_valid <= 1'b0;
-    end else begin
-      s13_valid <= issue_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s13_sel <= issue_sel;
-    s13_mask <= issue_mask;
-    s13_ref <= issue_ref;
-    s13_fx <= issue_fx;
-    s13_fy <= issue_fy;
-    s13_half <= issue_half;
-    s13_first <= issue_first;
-    s13_last <= issue_last;
-    s13_null <= issue_null;
-    s13_tag <= issue_tag;
-  end
-
-  // payload at stage 14, beside the read-data registers
+  // payload at stage 14
   logic                   s14_valid;
   logic [TAP_LANES*5-1:0] s14_sel;
   logic [TAP_LANES-1:0]   s14_mask;
@@ -84,21 +50,55 @@ module csf_crossbar #(
     if (!core_reset_n) begin
       s14_valid <= 1'b0;
     end else begin
-      s14_valid <= s13_valid;
+      s14_valid <= issue_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s14_sel <= s13_sel;
-    s14_mask <= s13_mask;
-    s14_ref <= s13_ref;
-    s14_fx <= s13_fx;
-    s14_fy <= s13_fy;
-    s14_half <= s13_half;
-    s14_first <= s13_first;
-    s14_last <= s13_last;
-    s14_null <= s13_null;
-    s14_tag <= s13_tag;
+    s14_sel <= issue_sel;
+    s14_mask <= issue_mask;
+    s14_ref <= issue_ref;
+    s14_fx <= issue_fx;
+    s14_fy <= issue_fy;
+    s14_half <= issue_half;
+    s14_first <= issue_first;
+    s14_last <= issue_last;
+    s14_null <= issue_null;
+    s14_tag <= issue_tag;
+  end
+
+  // payload at stage 15, beside the read-data registers
+  logic                   s15_valid;
+  logic [TAP_LANES*5-1:0] s15_sel;
+  logic [TAP_LANES-1:0]   s15_mask;
+  logic [15:0]            s15_ref;
+  logic [7:0]             s15_fx;
+  logic [7:0]             s15_fy;
+  logic                   s15_half;
+  logic                   s15_first;
+  logic                   s15_last;
+  logic                   s15_null;
+  logic [15:0]            s15_tag;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      s15_valid <= 1'b0;
+    end else begin
+      s15_valid <= s14_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s15_sel <= s14_sel;
+    s15_mask <= s14_mask;
+    s15_ref <= s14_ref;
+    s15_fx <= s14_fx;
+    s15_fy <= s14_fy;
+    s15_half <= s14_half;
+    s15_first <= s14_first;
+    s15_last <= s14_last;
+    s15_null <= s14_null;
+    s15_tag <= s14_tag;
   end
 
   // slot multiplexers
@@ -110,7 +110,7 @@ module csf_crossbar #(
     logic [SOURCES-1:0] source_hit;
 
     for (genvar source = 0; source < SOURCES; source++) begin : g_decode
-      assign source_hit[source] = s14_sel[5*lane +: 5] == 5'(source);
+      assign source_hit[source] = s15_sel[5*lane +: 5] == 5'(source);
     end
 
     for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_bit
@@ -124,26 +124,26 @@ module csf_crossbar #(
     end
   end
 
-  // tap-slot registers, stage 15
+  // tap-slot registers, stage 16
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       x_valid <= 1'b0;
     end else begin
-      x_valid <= s14_valid;
+      x_valid <= s15_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     x_texel <= slot_texel;
-    x_mask <= s14_mask;
-    x_ref <= s14_ref;
-    x_fx <= s14_fx;
-    x_fy <= s14_fy;
-    x_half <= s14_half;
-    x_first <= s14_first;
-    x_last <= s14_last;
-    x_null <= s14_null;
-    x_tag <= s14_tag;
+    x_mask <= s15_mask;
+    x_ref <= s15_ref;
+    x_fx <= s15_fx;
+    x_fy <= s15_fy;
+    x_half <= s15_half;
+    x_first <= s15_first;
+    x_last <= s15_last;
+    x_null <= s15_null;
+    x_tag <= s15_tag;
   end
 
 endmodule

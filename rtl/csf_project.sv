@@ -200,7 +200,46 @@ module csf_project (
     s4_a_term <= s3_a_negative ? -43'(s3_a_magnitude) : 43'(s3_a_magnitude);
   end
 
-  // stage 5: partial products
+  // stage 5: products in carry-save form
+  // The 24 partial products are reduced by rows of full adders to a sum and a carry
+  // word, which stage 6 adds. Every partial sum stays below 2^48, so nothing is lost
+  // at the top of the 48-bit words.
+  function automatic logic [95:0] carry_save_product(input logic [23:0] a, input logic [23:0] b);
+    logic [47:0] rows [24];
+    logic [47:0] next_rows [24];
+    int          count;
+    int          next_count;
+
+    for (int i = 0; i < 24; i++) begin
+      rows[i] = b[i] ? 48'(a) << i : 48'd0;
+    end
+    count = 24;
+    for (int level = 0; level < 8; level++) begin
+      next_count = 0;
+      for (int i = 0; i < 24; i++) begin
+        next_rows[i] = '0;
+      end
+      for (int i = 0; i + 2 < 24; i += 3) begin
+        if (i + 2 < count) begin
+          next_rows[next_count] = rows[i] ^ rows[i+1] ^ rows[i+2];
+          next_rows[next_count+1] = ((rows[i] & rows[i+1]) | (rows[i] & rows[i+2]) | (rows[i+1] & rows[i+2])) << 1;
+          next_count = next_count + 2;
+        end
+      end
+      for (int i = 0; i < 24; i++) begin
+        if (i >= count - count % 3 && i < count) begin
+          next_rows[next_count] = rows[i];
+          next_count = next_count + 1;
+        end
+      end
+      if (count > 2) begin
+        rows = next_rows;
+        count = next_count;
+      end
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
   logic [23:0] major_reciprocal;
 
   logic [2:0] s4_major;
@@ -216,12 +255,9 @@ module csf_project (
   end
 
   lookup_t     s5_lookup;
-  logic [35:0] s5_u_low;
-  logic [35:0] s5_u_high;
-  logic [35:0] s5_v_low;
-  logic [35:0] s5_v_high;
-  logic [35:0] s5_b_low [3];
-  logic [35:0] s5_b_high [3];
+  logic [95:0] s5_u_carry_save;
+  logic [95:0] s5_v_carry_save;
+  logic [95:0] s5_b_carry_save [3];
   logic        s5_u_negative;
   logic [5:0]  s5_u_shift;
   logic        s5_v_negative;
@@ -243,13 +279,10 @@ module csf_project (
 
   always_ff @(posedge gclk_s5) begin
     s5_lookup <= s4_lookup;
-    s5_u_low <= 36'(s4_operand.u_mantissa) * 36'(major_reciprocal[11:0]);
-    s5_u_high <= 36'(s4_operand.u_mantissa) * 36'(major_reciprocal[23:12]);
-    s5_v_low <= 36'(s4_operand.v_mantissa) * 36'(major_reciprocal[11:0]);
-    s5_v_high <= 36'(s4_operand.v_mantissa) * 36'(major_reciprocal[23:12]);
+    s5_u_carry_save <= carry_save_product(s4_operand.u_mantissa, major_reciprocal);
+    s5_v_carry_save <= carry_save_product(s4_operand.v_mantissa, major_reciprocal);
     for (int k = 0; k < 3; k++) begin
-      s5_b_low[k] <= 36'(s4_reciprocal[24*k +: 24]) * 36'(s4_operand.b_mantissa[11:0]);
-      s5_b_high[k] <= 36'(s4_reciprocal[24*k +: 24]) * 36'(s4_operand.b_mantissa[23:12]);
+      s5_b_carry_save[k] <= carry_save_product(s4_reciprocal[24*k +: 24], s4_operand.b_mantissa);
     end
     s5_u_negative <= s4_operand.u_negative;
     s5_u_shift <= s4_operand.u_shift;
@@ -289,10 +322,10 @@ module csf_project (
 
   always_ff @(posedge gclk_s6) begin
     s6_lookup <= s5_lookup;
-    s6_u_product <= {s5_u_high, 12'd0} + 48'(s5_u_low);
-    s6_v_product <= {s5_v_high, 12'd0} + 48'(s5_v_low);
+    s6_u_product <= s5_u_carry_save[95:48] + s5_u_carry_save[47:0];
+    s6_v_product <= s5_v_carry_save[95:48] + s5_v_carry_save[47:0];
     for (int k = 0; k < 3; k++) begin
-      s6_b_product[k] <= {s5_b_high[k], 12'd0} + 48'(s5_b_low[k]);
+      s6_b_product[k] <= s5_b_carry_save[k][95:48] + s5_b_carry_save[k][47:0];
     end
     s6_u_negative <= s5_u_negative;
     s6_u_shift <= s5_u_shift;

@@ -4,6 +4,7 @@ module csf_tile_tags
   parameter int TAP_LANES = 16
 ) (
   input  logic                   clk,
+  input  logic                   gclk_pass,
   input  logic                   core_reset_n,
   input  logic                   core_running,
 
@@ -64,16 +65,62 @@ module csf_tile_tags
   typedef logic [19:0] key_t;
   typedef logic [SLOT_BITS-1:0] slot_t;
 
-  function automatic slot_t lowest_index(logic [TAG_ENTRIES-1:0] vector);
+  function automatic logic [TAG_ENTRIES-1:0] lowest_one(logic [TAG_ENTRIES-1:0] vector);
+    return vector & (~vector + TAG_ENTRIES'(1));
+  endfunction
+
+  function automatic slot_t encode(logic [TAG_ENTRIES-1:0] one_hot);
     slot_t index;
     index = '0;
-    for (int s = TAG_ENTRIES - 1; s >= 0; s--) begin
-      if (vector[s]) begin
-        index = slot_t'(s);
-      end
+    for (int s = 0; s < TAG_ENTRIES; s++) begin
+      index = index | ({SLOT_BITS{one_hot[s]}} & slot_t'(s));
     end
     return index;
   endfunction
+
+  // stage 12, loaded with stage 11 and held with it by the stall
+  logic                   c_valid;
+  logic [4*20-1:0]        c_key;
+  logic [3:0]             c_key_used;
+  logic [BANKS-1:0]       c_bank_en;
+  logic [BANKS*2-1:0]     c_bank_key;
+  logic [BANKS*3-1:0]     c_bank_alow;
+  logic [TAP_LANES*5-1:0] c_sel;
+  logic [TAP_LANES-1:0]   c_mask;
+  logic [15:0]            c_ref;
+  logic [7:0]             c_fx;
+  logic [7:0]             c_fy;
+  logic                   c_half;
+  logic                   c_first;
+  logic                   c_last;
+  logic                   c_null;
+  logic [15:0]            c_tag;
+
+  always_ff @(posedge gclk_pass) begin
+    if (!core_reset_n) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= p_valid;
+    end
+  end
+
+  always_ff @(posedge gclk_pass) begin
+    c_key <= p_key;
+    c_key_used <= p_key_used;
+    c_bank_en <= p_bank_en;
+    c_bank_key <= p_bank_key;
+    c_bank_alow <= p_bank_alow;
+    c_sel <= p_sel;
+    c_mask <= p_mask;
+    c_ref <= p_ref;
+    c_fx <= p_fx;
+    c_fy <= p_fy;
+    c_half <= p_half;
+    c_first <= p_first;
+    c_last <= p_last;
+    c_null <= p_null;
+    c_tag <= p_tag;
+  end
 
   // tag table
   logic [TAG_ENTRIES-1:0] tag_valid;
@@ -98,21 +145,21 @@ module csf_tile_tags
 
   always_ff @(posedge clk) begin
     if (!stall_q) begin
-      park_key <= p_key;
-      park_key_used <= p_key_used;
-      park_bank_en <= p_bank_en;
-      park_bank_key <= p_bank_key;
-      park_bank_alow <= p_bank_alow;
-      park_sel <= p_sel;
-      park_mask <= p_mask;
-      park_ref <= p_ref;
-      park_fx <= p_fx;
-      park_fy <= p_fy;
-      park_half <= p_half;
-      park_first <= p_first;
-      park_last <= p_last;
-      park_null <= p_null;
-      park_tag <= p_tag;
+      park_key <= c_key;
+      park_key_used <= c_key_used;
+      park_bank_en <= c_bank_en;
+      park_bank_key <= c_bank_key;
+      park_bank_alow <= c_bank_alow;
+      park_sel <= c_sel;
+      park_mask <= c_mask;
+      park_ref <= c_ref;
+      park_fx <= c_fx;
+      park_fy <= c_fy;
+      park_half <= c_half;
+      park_first <= c_first;
+      park_last <= c_last;
+      park_null <= c_null;
+      park_tag <= c_tag;
     end
   end
 
@@ -124,22 +171,76 @@ module csf_tile_tags
   logic [BANKS*2-1:0]     compare_bank_key;
   logic [BANKS*3-1:0]     compare_bank_alow;
 
-  assign compare_valid = stall_q | p_valid;
-  assign compare_key = stall_q ? park_key : p_key;
-  assign compare_used = stall_q ? park_key_used : p_key_used;
-  assign compare_bank_en = stall_q ? park_bank_en : p_bank_en;
-  assign compare_bank_key = stall_q ? park_bank_key : p_bank_key;
-  assign compare_bank_alow = stall_q ? park_bank_alow : p_bank_alow;
+  assign compare_valid = stall_q | c_valid;
+  assign compare_key = stall_q ? park_key : c_key;
+  assign compare_used = stall_q ? park_key_used : c_key_used;
+  assign compare_bank_en = stall_q ? park_bank_en : c_bank_en;
+  assign compare_bank_key = stall_q ? park_bank_key : c_bank_key;
+  assign compare_bank_alow = stall_q ? park_bank_alow : c_bank_alow;
+
+  // fill register outputs
+  logic         fill_q_valid;
+  logic [255:0] fill_q_data;
+  logic [3:0]   fill_q_beat;
+  slot_t        fill_q_slot;
+  key_t         fill_q_key;
+  logic         fill_q_last;
+
+  assign fill_q_last = fill_q_valid & (fill_q_beat == 4'(BEATS - 1));
 
   // tag compare
+  // The keys are compared with the table one cycle ahead, against the key that the
+  // compare stage or the parked pass will hold. In the tag cycle only the valid bits
+  // and the slot whose key was written at the last edge are applied, so the matches
+  // equal a compare with the current table.
+  logic [4*20-1:0]        next_key;
+  logic [TAG_ENTRIES-1:0] next_match [PORTS];
+  logic [TAG_ENTRIES-1:0] stage_match [PORTS];
+  logic [TAG_ENTRIES-1:0] park_match [PORTS];
+  logic [TAG_ENTRIES-1:0] written;
+  logic [PORTS-1:0]       written_stage_equal;
+  logic [PORTS-1:0]       written_park_equal;
   logic [TAG_ENTRIES-1:0] match [PORTS];
   logic [PORTS-1:0]       hit;
   slot_t                  key_slot [PORTS];
 
+  assign next_key = stall_q ? c_key : p_key;
+
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       for (int s = 0; s < TAG_ENTRIES; s++) begin
-        match[k][s] = tag_valid[s] & (tag_key[s] == compare_key[20*k +: 20]);
+        next_match[k][s] = tag_valid[s] & (tag_key[s] == next_key[20*k +: 20]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PORTS; k++) begin
+      stage_match[k] <= next_match[k];
+      park_match[k] <= match[k];
+      written_stage_equal[k] <= fill_q_key == next_key[20*k +: 20];
+      written_park_equal[k] <= fill_q_key == compare_key[20*k +: 20];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      written <= '0;
+    end else begin
+      for (int s = 0; s < TAG_ENTRIES; s++) begin
+        written[s] <= fill_q_last && fill_q_slot == slot_t'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      for (int s = 0; s < TAG_ENTRIES; s++) begin
+        if (written[s]) begin
+          match[k][s] = tag_valid[s] & (stall_q ? written_park_equal[k] : written_stage_equal[k]);
+        end else begin
+          match[k][s] = tag_valid[s] & (stall_q ? park_match[k][s] : stage_match[k][s]);
+        end
       end
       hit[k] = |match[k];
     end
@@ -173,16 +274,6 @@ module csf_tile_tags
   logic all_hit;
   logic read;
   logic stall_d;
-
-  // fill register
-  logic         fill_q_valid;
-  logic [255:0] fill_q_data;
-  logic [3:0]   fill_q_beat;
-  slot_t        fill_q_slot;
-  key_t         fill_q_key;
-  logic         fill_q_last;
-
-  assign fill_q_last = fill_q_valid & (fill_q_beat == 4'(BEATS - 1));
 
   assign all_hit = &(hit | ~compare_used);
   assign read = compare_valid & all_hit & ~fill_q_valid;
@@ -223,16 +314,16 @@ module csf_tile_tags
   end
 
   always_ff @(posedge clk) begin
-    issue_sel <= stall_q ? park_sel : p_sel;
-    issue_mask <= stall_q ? park_mask : p_mask;
-    issue_ref <= stall_q ? park_ref : p_ref;
-    issue_fx <= stall_q ? park_fx : p_fx;
-    issue_fy <= stall_q ? park_fy : p_fy;
-    issue_half <= stall_q ? park_half : p_half;
-    issue_first <= stall_q ? park_first : p_first;
-    issue_last <= stall_q ? park_last : p_last;
-    issue_null <= stall_q ? park_null : p_null;
-    issue_tag <= stall_q ? park_tag : p_tag;
+    issue_sel <= stall_q ? park_sel : c_sel;
+    issue_mask <= stall_q ? park_mask : c_mask;
+    issue_ref <= stall_q ? park_ref : c_ref;
+    issue_fx <= stall_q ? park_fx : c_fx;
+    issue_fy <= stall_q ? park_fy : c_fy;
+    issue_half <= stall_q ? park_half : c_half;
+    issue_first <= stall_q ? park_first : c_first;
+    issue_last <= stall_q ? park_last : c_last;
+    issue_null <= stall_q ? park_null : c_null;
+    issue_tag <= stall_q ? park_tag : c_tag;
   end
 
   // outstanding list, oldest first
@@ -269,7 +360,8 @@ module csf_tile_tags
   logic [TAG_ENTRIES-1:0] busy;
   logic [TAG_ENTRIES-1:0] eligible;
   logic [TAG_ENTRIES-1:0] eligible_above;
-  slot_t                  round_robin;
+  logic [TAG_ENTRIES-1:0] round_robin_mask;
+  logic [TAG_ENTRIES-1:0] victim_one_hot;
   slot_t                  victim;
 
   always_comb begin
@@ -286,8 +378,10 @@ module csf_tile_tags
   end
 
   assign eligible = ~held & ~busy;
-  assign eligible_above = eligible & ~((TAG_ENTRIES'(1) << round_robin) - TAG_ENTRIES'(1));
-  assign victim = (|eligible_above) ? lowest_index(eligible_above) : lowest_index(eligible);
+  // the pointer is kept as the mask of slots at or after it, and the victim as one-hot
+  assign eligible_above = eligible & round_robin_mask;
+  assign victim_one_hot = (|eligible_above) ? lowest_one(eligible_above) : lowest_one(eligible);
+  assign victim = encode(victim_one_hot);
 
   // tile request port
   logic       inv_block;
@@ -324,9 +418,9 @@ module csf_tile_tags
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      round_robin <= '0;
+      round_robin_mask <= '1;
     end else if (request_new) begin
-      round_robin <= victim + slot_t'(1);
+      round_robin_mask <= victim_one_hot[TAG_ENTRIES-1] ? '1 : ~(victim_one_hot | (victim_one_hot - TAG_ENTRIES'(1)));
     end
   end
 
@@ -439,7 +533,7 @@ module csf_tile_tags
       for (int s = 0; s < TAG_ENTRIES; s++) begin
         if (clear_mask[s]) begin
           tag_valid[s] <= 1'b0;
-        end else if (request_new && victim == slot_t'(s)) begin
+        end else if (request_new && victim_one_hot[s]) begin
           tag_valid[s] <= 1'b0;
         end else if (fill_q_last && fill_q_slot == slot_t'(s)) begin
           tag_valid[s] <= 1'b1;
@@ -459,11 +553,26 @@ module csf_tile_tags
   assign status = {5'd0, inv_block, (|list_valid) | fill_q_valid, stall_q};
 
   // invariants
+  logic [TAG_ENTRIES-1:0] direct_match [PORTS];
+
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      for (int s = 0; s < TAG_ENTRIES; s++) begin
+        direct_match[k][s] = tag_valid[s] & (tag_key[s] == compare_key[20*k +: 20]);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_exact
+    a_match_exact: assert property (@(posedge clk) disable iff (!core_reset_n)
+      match[k] == direct_match[k]);
+  end
+
   a_no_read_with_beat: assert property (@(posedge clk) disable iff (!core_reset_n)
     !(fill_q_valid && read));
 
   a_pass_kept: assert property (@(posedge clk) disable iff (!core_reset_n)
-    !(p_valid && !stall_q) || read || stall_d);
+    !(c_valid && !stall_q) || read || stall_d);
 
   a_parked_leaves_by_read: assert property (@(posedge clk) disable iff (!core_reset_n)
     !(stall_q && !stall_d) || read);

@@ -289,7 +289,7 @@ module malbork_csf
     .p_tag          (p_tag)
   );
 
-  // stage 12: tags, miss handling and fills
+  // stages 12 and 13: tags, miss handling and fills
   logic [BANKS-1:0]    bank_ce_d;
   logic [BANKS-1:0]    bank_we_d;
   logic [BANKS*8-1:0]  bank_addr_d;
@@ -310,6 +310,7 @@ module malbork_csf
     .TAP_LANES (TAP_LANES)
   ) u_tile_tags (
     .clk            (clk),
+    .gclk_pass      (gclk_pass),
     .core_reset_n   (core_reset_n),
     .core_running   (core_running),
     .p_valid        (p_valid),
@@ -356,7 +357,7 @@ module malbork_csf
     .issue_tag      (issue_tag)
   );
 
-  // stages 12 to 14: banks
+  // stages 13 to 15: banks
   logic [BANKS*64-1:0] bank_rdata;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -371,7 +372,7 @@ module malbork_csf
     );
   end
 
-  // stage 15: crossbar
+  // stage 16: crossbar
   logic                x_valid;
   logic [LANES*16-1:0] x_texel;
   logic [LANES-1:0]    x_mask;
@@ -414,7 +415,7 @@ module malbork_csf
     .x_tag        (x_tag)
   );
 
-  // stages 16 to 19
+  // stages 17 to 21
   logic        r_valid;
   logic [31:0] r_data;
 
@@ -438,7 +439,7 @@ module malbork_csf
     .r_data       (r_data)
   );
 
-  // stage 20
+  // stage 22
   csf_result_port u_result_port (
     .clk          (clk),
     .core_reset_n (core_reset_n),
