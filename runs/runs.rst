@@ -35,3 +35,21 @@ figure.
      - -
      - 89,995 cells, 46.41% of 37,045 um2
      - ``r02_first_placement.rst``
+   * - 03
+     - placement and one timing repair, delay-mapped netlist
+     - -351 (tags -264, crossbar +226)
+     - -117,376
+     - -
+     - -
+     - -
+     - 116,268 cells, 46.30% of 42,833 um2
+     - ``r03_delay_mapping.rst``
+   * - 04
+     - placement and one timing repair, compare stage and carry-save products
+     - -195 (tags -108, crossbar +266)
+     - -30,644
+     - -
+     - -
+     - -
+     - 113,507 cells, 46.29% of 42,578 um2
+     - ``r04_compare_stage.rst``
