@@ -310,7 +310,8 @@ and only the last sub-pass of a lookup makes a result.
      - three reciprocals after the Newton correction, signed A term
      - ``csf_reciprocal``, ``csf_project``
    * - 5
-     - products sc*r, tc*r and the three B*r_k in carry-save form (a sum and a carry word each)
+     - products sc*r, tc*r and the three B*r_k in carry-save form (a sum and a carry word each), from
+       13 radix-4 Booth rows
      - ``csf_project``
    * - 6
      - full products, after the carry-propagate adds

@@ -196,7 +196,7 @@ Coverage and mutants
 --------------------
 
 ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL with stages 12 and 20 gave 100%
-of 961 lines and 99.4% of 332 branches. The two branches not taken are the ``scan_mode`` bypass of
+of 977 lines and 99.4% of 334 branches. The two branches not taken are the ``scan_mode`` bypass of
 the reset synchronizers, which no functional run selects. The mutants were caught at 26 of 30 (all
 modules) and 18 of 20 (control logic). The survivors and their reasons:
 
@@ -209,7 +209,7 @@ modules) and 18 of 20 (control logic). The survivors and their reasons:
      - not analysed yet. A directed corner footprint for it is open.
    * - 13 and 16, the reset term of a stage clock gate's enable
      - seen only if a reset shorter than the minimum leaves a stage register unloaded
-   * - 20, one bit of a carry word in the stage-5 product of v
+   * - 24, one bit of a carry word in a stage-5 product
      - by reasoning, not shown by a run: the error reaches the coordinate only through a long carry
        chain below the alignment shift, which the drawn operands do not have. A directed operand is
        open.

@@ -201,32 +201,49 @@ module csf_project (
   end
 
   // stage 5: products in carry-save form
-  // The 24 partial products are reduced by rows of full adders to a sum and a carry
-  // word, which stage 6 adds. Every partial sum stays below 2^48, so nothing is lost
-  // at the top of the 48-bit words.
+  // The multiplier is recoded in radix-4 Booth digits, whose 13 rows are reduced by rows of
+  // full adders to a sum and a carry word, which stage 6 adds. A negative row is the
+  // complement of its magnitude, and its +1 rides in the free low bits of the last row,
+  // whose digit is never negative. The sums are modulo 2^48, which holds the product, so
+  // carries out of bit 47 are dropped.
   function automatic logic [95:0] carry_save_product(input logic [23:0] a, input logic [23:0] b);
-    logic [47:0] rows [24];
-    logic [47:0] next_rows [24];
+    logic [26:0] recoded;
+    logic [47:0] magnitude;
+    logic [47:0] correction;
+    logic        one;
+    logic        two;
+    logic        negative;
+    logic [47:0] rows [13];
+    logic [47:0] next_rows [13];
     int          count;
     int          next_count;
 
-    for (int i = 0; i < 24; i++) begin
-      rows[i] = b[i] ? 48'(a) << i : 48'd0;
+    recoded = {2'b00, b, 1'b0};
+    correction = '0;
+    for (int i = 0; i < 13; i++) begin
+      one = recoded[2*i+1] ^ recoded[2*i];
+      two = (recoded[2*i+2] & ~recoded[2*i+1] & ~recoded[2*i]) | (~recoded[2*i+2] & recoded[2*i+1] & recoded[2*i]);
+      negative = recoded[2*i+2] & ~(recoded[2*i+1] & recoded[2*i]);
+      magnitude = ({48{one}} & 48'(a)) | ({48{two}} & (48'(a) << 1));
+      rows[i] = (negative ? ~magnitude : magnitude) << (2 * i);
+      correction[2*i] = negative;
     end
-    count = 24;
-    for (int level = 0; level < 8; level++) begin
+    rows[12] = rows[12] | correction;
+
+    count = 13;
+    for (int level = 0; level < 6; level++) begin
       next_count = 0;
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < 13; i++) begin
         next_rows[i] = '0;
       end
-      for (int i = 0; i + 2 < 24; i += 3) begin
+      for (int i = 0; i + 2 < 13; i += 3) begin
         if (i + 2 < count) begin
           next_rows[next_count] = rows[i] ^ rows[i+1] ^ rows[i+2];
           next_rows[next_count+1] = ((rows[i] & rows[i+1]) | (rows[i] & rows[i+2]) | (rows[i+1] & rows[i+2])) << 1;
           next_count = next_count + 2;
         end
       end
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < 13; i++) begin
         if (i >= count - count % 3 && i < count) begin
           next_rows[next_count] = rows[i];
           next_count = next_count + 1;
@@ -279,8 +296,8 @@ module csf_project (
 
   always_ff @(posedge gclk_s5) begin
     s5_lookup <= s4_lookup;
-    s5_u_carry_save <= carry_save_product(s4_operand.u_mantissa, major_reciprocal);
-    s5_v_carry_save <= carry_save_product(s4_operand.v_mantissa, major_reciprocal);
+    s5_u_carry_save <= carry_save_product(major_reciprocal, s4_operand.u_mantissa);
+    s5_v_carry_save <= carry_save_product(major_reciprocal, s4_operand.v_mantissa);
     for (int k = 0; k < 3; k++) begin
       s5_b_carry_save[k] <= carry_save_product(s4_reciprocal[24*k +: 24], s4_operand.b_mantissa);
     end

@@ -108,6 +108,16 @@ module csf_request_port
 
   assign credits_next = credits + CREDIT_BITS'(accept) - CREDIT_BITS'(res_fire);
 
+  // room for another lookup, worked out for each value of accept and res_fire so that
+  // the two late port inputs only select it
+  logic [3:0] room;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      room[index] = CREDIT_BITS'(credits + CREDIT_BITS'(index / 2) - CREDIT_BITS'(index % 2)) < CREDIT_BITS'(RESULT_DEPTH);
+    end
+  end
+
   // acceptance pacing
   // At 8 lanes stage 10 retires at most one lookup every second cycle.
   // req_ready is dropped for the cycle after each accepting edge to match.
@@ -123,7 +133,7 @@ module csf_request_port
       req_ready <= 1'b0;
     end else begin
       credits <= credits_next;
-      req_ready <= core_running & ~skid_valid_next & ~pause & (credits_next < CREDIT_BITS'(RESULT_DEPTH));
+      req_ready <= core_running & ~skid_valid_next & ~pause & room[{accept, res_fire}];
     end
   end
 

@@ -189,14 +189,15 @@ module csf_tile_tags
   assign fill_q_last = fill_q_valid & (fill_q_beat == 4'(BEATS - 1));
 
   // tag compare
-  // The keys are compared with the table one cycle ahead, against the key that the
-  // compare stage or the parked pass will hold. In the tag cycle only the valid bits
-  // and the slot whose key was written at the last edge are applied, so the matches
-  // equal a compare with the current table.
-  logic [4*20-1:0]        next_key;
-  logic [TAG_ENTRIES-1:0] next_match [PORTS];
+  // The keys are compared with the table one cycle ahead: the stage 11 keys when stage 12
+  // loads, and the stage 12 keys, already compared, when it holds. In the tag cycle only
+  // the valid bits and the slot whose key was written at the last edge are applied, so
+  // the matches equal a compare with the current table.
+  logic [TAG_ENTRIES-1:0] fresh_match [PORTS];
   logic [TAG_ENTRIES-1:0] stage_match [PORTS];
   logic [TAG_ENTRIES-1:0] park_match [PORTS];
+  logic [TAG_ENTRIES-1:0] stage_current [PORTS];
+  logic [TAG_ENTRIES-1:0] park_current [PORTS];
   logic [TAG_ENTRIES-1:0] written;
   logic [PORTS-1:0]       written_stage_equal;
   logic [PORTS-1:0]       written_park_equal;
@@ -204,21 +205,28 @@ module csf_tile_tags
   logic [PORTS-1:0]       hit;
   slot_t                  key_slot [PORTS];
 
-  assign next_key = stall_q ? c_key : p_key;
-
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       for (int s = 0; s < TAG_ENTRIES; s++) begin
-        next_match[k][s] = tag_valid[s] & (tag_key[s] == next_key[20*k +: 20]);
+        fresh_match[k][s] = tag_valid[s] & (tag_key[s] == p_key[20*k +: 20]);
+        if (written[s]) begin
+          stage_current[k][s] = tag_valid[s] & written_stage_equal[k];
+          park_current[k][s] = tag_valid[s] & written_park_equal[k];
+        end else begin
+          stage_current[k][s] = tag_valid[s] & stage_match[k][s];
+          park_current[k][s] = tag_valid[s] & park_match[k][s];
+        end
       end
+      match[k] = stall_q ? park_current[k] : stage_current[k];
+      hit[k] = |match[k];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < PORTS; k++) begin
-      stage_match[k] <= next_match[k];
+      stage_match[k] <= stall_q ? stage_current[k] : fresh_match[k];
       park_match[k] <= match[k];
-      written_stage_equal[k] <= fill_q_key == next_key[20*k +: 20];
+      written_stage_equal[k] <= stall_q ? fill_q_key == c_key[20*k +: 20] : fill_q_key == p_key[20*k +: 20];
       written_park_equal[k] <= fill_q_key == compare_key[20*k +: 20];
     end
   end
@@ -230,19 +238,6 @@ module csf_tile_tags
       for (int s = 0; s < TAG_ENTRIES; s++) begin
         written[s] <= fill_q_last && fill_q_slot == slot_t'(s);
       end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < PORTS; k++) begin
-      for (int s = 0; s < TAG_ENTRIES; s++) begin
-        if (written[s]) begin
-          match[k][s] = tag_valid[s] & (stall_q ? written_park_equal[k] : written_stage_equal[k]);
-        end else begin
-          match[k][s] = tag_valid[s] & (stall_q ? park_match[k][s] : stage_match[k][s]);
-        end
-      end
-      hit[k] = |match[k];
     end
   end
 
