@@ -250,7 +250,9 @@ module csf_project (
         end
       end
       if (count > 2) begin
-        rows = next_rows;
+        for (int i = 0; i < 13; i++) begin
+          rows[i] = next_rows[i];
+        end
         count = next_count;
       end
     end

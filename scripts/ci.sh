@@ -28,6 +28,7 @@ step() {
 
 step function signoff run signoff/malbork_csf.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_function"
 step reset_x bash scripts/check_reset_x.sh "$out/xprop"
+step assertions bash scripts/check_assertions.sh "$out/assertions"
 step vectors bash -c "python3 model/gen_vectors.py $out/cases && diff -r -q $out/cases tests/cases"
 step flow make place THREADS="$threads"
 step early signoff run signoff/malbork_csf.toml --early build/flow/place.odb -j "$threads" --out "$out/signoff_early"
