@@ -32,7 +32,8 @@ OPENROAD_RUN = $(FLOW_ENV) /usr/bin/time -f "wall %e s, peak memory %M kB" \
 # Each stage lists its inputs in STAMP_<stage>; the stamp file is rewritten only when
 # their checksums differ from the last run.
 STAMP_DIR := $(FLOW_DIR)/stamps
-STAMP_synth := $(FLOW_RTL) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/constraints/func.sdc
+# synthesis takes only the clock period from the SDC, which the config names
+STAMP_synth := $(FLOW_RTL) $(FLOW_CONFIG)
 STAMP_floorplan := $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl
 STAMP_scan := $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/libraries.tcl
 STAMP_pdn := $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/libraries.tcl

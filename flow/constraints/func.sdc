@@ -57,10 +57,17 @@ set_output_delay {*}$axi -max 1000 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # scan
-set_input_delay {*}$core -max [expr {0.4 * 909}] [get_ports {scan_mode scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_mode scan_en scan_in[*]}]
-set_output_delay {*}$core -max [expr {0.4 * 909}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# chains 0 to 13 are clk flops and chains 14 and 15 aclk flops
+set core_scan_inputs [get_ports {scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set_input_delay {*}$core -max [expr {0.4 * 909}] $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max [expr {0.4 * 909}] $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$axi -max [expr {0.4 * 1818}] [get_ports {scan_in[14] scan_in[15]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[14] scan_in[15]}]
+set_output_delay {*}$axi -max [expr {0.4 * 1818}] [get_ports {scan_out[14] scan_out[15]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[14] scan_out[15]}]
 
 # resets
 set_input_delay {*}$core -max [expr {0.4 * 909}] [get_ports rst_n]

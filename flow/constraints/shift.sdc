@@ -38,16 +38,17 @@ set axi [at_mean_arrival aclk]
 set budget [expr {0.4 * 5000}]
 
 # ports on clk
-set core_inputs [get_ports {rst_n req_valid req_data[*] res_ready fill_req_ready fill_valid fill_data[*] scan_mode scan_en scan_in[*]}]
-set core_outputs [get_ports {req_ready res_valid res_data[*] fill_req_valid fill_req_tile[*] fill_ready scan_out[*]}]
+# scan chains 0 to 13 are clk flops and chains 14 and 15 aclk flops
+set core_inputs [get_ports {rst_n req_valid req_data[*] res_ready fill_req_ready fill_valid fill_data[*] scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_outputs [get_ports {req_ready res_valid res_data[*] fill_req_valid fill_req_tile[*] fill_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # ports on aclk
-set axi_inputs [get_ports {aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set axi_inputs [get_ports {aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_in[14] scan_in[15]}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] scan_out[14] scan_out[15]}]
 set_input_delay {*}$axi -max $budget $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max $budget $axi_outputs
