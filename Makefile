@@ -8,12 +8,17 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 .PHONY: help lint vectors model bench mutants reset_x assertions assertions_selftest early ci signoff clean
 
 help:
-	@echo "targets: lint vectors model bench mutants reset_x synth floorplan scan pdn place report early check_floorplan ci signoff"
+	@echo "targets: lint vectors model bench mutants assertions reset_x synth floorplan scan pdn place report"
+	@echo "         stitch cts grt drt final views check_floorplan check_layout check_clocks scan_shift early ci signoff"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME $(RTL_FILES) tb/models/fakeram_256x64.sv tb/models/icgx1_asap7.sv --top-module malbork_csf
 
 include flow/flow.mk
+include flow/scan.mk
+include flow/backend.mk
+include flow/views.mk
+include flow/checks.mk
 
 vectors:
 	$(PYTHON) model/gen_vectors.py tests/cases
@@ -50,7 +55,7 @@ ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 
 clean:

@@ -33,6 +33,7 @@ step vectors bash -c "python3 model/gen_vectors.py $out/cases && diff -r -q $out
 step flow make place THREADS="$threads"
 step early signoff run signoff/malbork_csf.toml --early build/flow/place.odb -j "$threads" --out "$out/signoff_early"
 step floorplan make check_floorplan
+step power_sources make check_power_sources
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -1,4 +1,4 @@
-include = "signoff/malbork_csf.limits.toml"
+include = ["signoff/malbork_csf.limits.toml", "signoff/malbork_csf.sources.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 patience = 4

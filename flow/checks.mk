@@ -1,0 +1,55 @@
+CHECK_RUN = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: check_layout check_layout_selftest check_clocks check_clocks_selftest check_power_sources
+
+check_layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.odb $(VIEWS_DIR)/malbork_csf_SS.spef
+	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_START_ODB=$(FLOW_DIR)/place.odb \
+		CHECK_SPEF=$(VIEWS_DIR)/malbork_csf_SS.spef $(CHECK_RUN) $(FLOW_ROOT)/scripts/check_layout.tcl
+
+# the check must fail on a copy of the final design with one logic cell moved into the keep-out
+check_layout_selftest: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.odb $(VIEWS_DIR)/malbork_csf_SS.spef
+	printf '%s\n' 'read_db $(FLOW_DIR)/final.odb' \
+		'set block [ord::get_db_block]' \
+		'foreach blockage [$$block getBlockages] {' \
+		'  if {![$$blockage isSoft]} {' \
+		'    set box [$$blockage getBBox]' \
+		'  }' \
+		'}' \
+		'foreach inst [$$block getInsts] {' \
+		'  if {[[$$inst getMaster] getType] eq "CORE"} {' \
+		'    $$inst setLocation [expr {([$$box xMin] + [$$box xMax]) / 2}] [expr {([$$box yMin] + [$$box yMax]) / 2}]' \
+		'    break' \
+		'  }' \
+		'}' \
+		'write_db $(FLOW_DIR)/moved_cell.odb' > $(FLOW_DIR)/move_cell.tcl
+	openroad -no_init -no_splash -exit $(FLOW_DIR)/move_cell.tcl > /dev/null
+	if CHECK_ODB=$(FLOW_DIR)/moved_cell.odb CHECK_START_ODB=$(FLOW_DIR)/place.odb \
+		CHECK_SPEF=$(VIEWS_DIR)/malbork_csf_SS.spef $(CHECK_RUN) $(FLOW_ROOT)/scripts/check_layout.tcl \
+		> $(FLOW_DIR)/moved_cell.log 2>&1; then \
+		echo "check_layout passed a cell in the keep-out"; exit 1; fi
+	grep '^FAIL keepout_cells' $(FLOW_DIR)/moved_cell.log
+	rm -f $(FLOW_DIR)/moved_cell.odb $(FLOW_DIR)/move_cell.tcl $(FLOW_DIR)/moved_cell.log
+
+check_clocks: $(FLOW_DIR)/final.odb
+	mkdir -p $(FLOW_DIR)/logs
+	status=0; \
+	for corner in SS FF; do \
+		CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_CORNER=$$corner $(CHECK_RUN) $(FLOW_ROOT)/scripts/check_clocks.tcl \
+			> $(FLOW_DIR)/logs/check_clocks_$$corner.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|check_clocks)' $(FLOW_DIR)/logs/check_clocks_$$corner.log; \
+	done; \
+	exit $$status
+
+# the check must fail on the placed design, which has no clock tree yet
+check_clocks_selftest: $(FLOW_DIR)/place.odb
+	if CHECK_ODB=$(FLOW_DIR)/place.odb $(CHECK_RUN) $(FLOW_ROOT)/scripts/check_clocks.tcl \
+		> $(FLOW_DIR)/untreed_clocks.log 2>&1; then \
+		echo "check_clocks passed a design without a clock tree"; exit 1; fi
+	grep '^FAIL tree_clk' $(FLOW_DIR)/untreed_clocks.log
+	rm -f $(FLOW_DIR)/untreed_clocks.log
+
+# the committed feed points must be those of the power grid just built
+check_power_sources: $(FLOW_DIR)/pdn.odb
+	SOURCES_ODB=$(FLOW_DIR)/pdn.odb SOURCES_OUT=$(FLOW_DIR)/sources.toml \
+		openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/power_sources.tcl
+	diff $(FLOW_ROOT)/signoff/malbork_csf.sources.toml $(FLOW_DIR)/sources.toml

@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] libraries.tcl]
+
+set views_dir $::env(VIEWS_DIR)
+set view $::env(VIEW)
+read_db $flow_dir/final.odb
+
+switch $view {
+  lef {
+    write_abstract_lef -bloat_occupied_layers $views_dir/malbork_csf.lef
+  }
+
+  netlist {
+    write_verilog $views_dir/malbork_csf.v
+  }
+
+  spef {
+    # The kit has one set of extraction rules, so every corner gets the same extraction.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    foreach corner {SS TT FF} {
+      set spef $views_dir/malbork_csf_$corner.spef
+      file delete $spef
+      write_spef $spef
+      if {![file exists $spef] || [file size $spef] == 0} {
+        error "no parasitics written to $spef"
+      }
+    }
+  }
+
+  lib {
+    set corner $::env(VIEW_CORNER)
+
+    # Liberty of the one corner. The kit holds two SIMPLE RVT FF files, so each group is
+    # read from its dated release as the platform configuration names it.
+    set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+    source $platform/liberty_suppressions.tcl
+    foreach vt $thresholds {
+      dict for {group release} $releases {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]
+      }
+    }
+    read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+    # write_timing_model adds the delay of the clock port's driving cell into every arc,
+    # and the integrator's own driver takes its place, so the model is written from a copy
+    # of the functional constraints without set_driving_cell
+    set source [open $::env(FLOW_ROOT)/flow/constraints/func.sdc]
+    set lines [split [read $source] \n]
+    close $source
+    file mkdir $views_dir/work
+    set model_sdc $views_dir/work/func_model.sdc
+    set target [open $model_sdc w]
+    foreach line $lines {
+      if {![regexp {^\s*set_driving_cell\M} $line]} {
+        puts $target $line
+      }
+    }
+    close $target
+
+    set ::clock_tree_built 1
+    read_constraints $model_sdc
+    set_propagated_clock [all_clocks]
+    read_spef $views_dir/malbork_csf_$corner.spef
+    write_timing_model -library_name malbork_csf_$corner -cell_name malbork_csf $views_dir/malbork_csf_$corner.lib
+  }
+
+  default {
+    error "unknown view $view"
+  }
+}

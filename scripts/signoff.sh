@@ -1,0 +1,75 @@
+#!/bin/bash
+# full rebuild and sign-off
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/signoff_full
+logs=build/signoff_logs
+mkdir -p "$logs"
+passed=0
+failed=0
+open=0
+failures=""
+
+# A failing step of the project's own stands as open when signoff/pending lists its
+# name as a key without a colon, as the signoff command does with its own rows.
+pending() {
+  [ -f signoff/pending ] && grep -q -E "^$1([[:space:]]|$)" signoff/pending
+}
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  elif pending "$name"; then
+    open=$((open + 1))
+    echo "OPEN $name ($((SECONDS - started)) s), listed in signoff/pending, see $logs/$name.log"
+    return 1
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - started)) s), last lines of $logs/$name.log:"
+    tail -20 "$logs/$name.log"
+    return 1
+  fi
+}
+
+# steps on the layout fail unrun when the flow fails, because make would only start the
+# same failing flow again
+skip() {
+  failed=$((failed + 1))
+  failures="$failures $1"
+  echo "FAIL $1 (not run, the flow failed)"
+}
+
+step reset_x bash scripts/check_reset_x.sh build/xprop
+verdict=""
+if step flow make final THREADS="$threads"; then
+  step signoff signoff run signoff/malbork_csf.toml -j 8 --out "$out"
+  verdict=$(grep -h -o -E 'SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$logs/signoff.log" | tail -1)
+  echo "signoff verdict: ${verdict:-none}"
+  step power_sources make check_power_sources
+  step check_layout make check_layout THREADS="$threads"
+  step check_clocks make check_clocks THREADS="$threads"
+  step scan_shift make scan_shift THREADS="$threads"
+  step views make views THREADS="$threads"
+else
+  for name in signoff power_sources check_layout check_clocks scan_shift views; do
+    skip $name
+  done
+fi
+
+echo "signoff.sh: $passed passed, $open open, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed:$failures"
+  exit 1
+fi
+if [ "$verdict" != "SIGNOFF PASS" ] || [ "$open" -ne 0 ]; then
+  echo "signoff.sh: not signed off"
+  exit 0
+fi
+echo "signoff.sh: signed off"
