@@ -22,9 +22,11 @@ proc registers_in {pattern} {
   return $found
 }
 
-# read-data registers to tap-slot registers, and stage 11 keys to the SRAM pin registers
+# read-data registers to tap-slot registers, and the tag cycle: stage 11 keys into the
+# compare stage, and the compare stage and tag state into the table and the SRAM pin registers
 group_path -name crossbar -from [registers_in *u_bank/*] -to [registers_in *u_crossbar/*]
-group_path -name tags -from [registers_in *u_pass_sequencer/*] -to [registers_in *u_bank/*]
+group_path -name tags -from [concat [registers_in *u_pass_sequencer/*] [registers_in *u_tile_tags/*]] \
+  -to [concat [registers_in *u_tile_tags/*] [registers_in *u_bank/*]]
 
 check_constraints
 
