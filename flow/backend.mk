@@ -12,7 +12,7 @@ grt: $(FLOW_DIR)/grt.odb
 drt: $(FLOW_DIR)/drt.odb
 final: $(FLOW_DIR)/final.gds
 
-STAMP_cts := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clone_gates.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
+STAMP_cts := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 STAMP_grt := $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 STAMP_drt := $(FLOW_SCRIPTS)/drt.tcl $(FLOW_SCRIPTS)/libraries.tcl
 STAMP_final := $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)

@@ -58,10 +58,8 @@ proc report_tree {stage} {
   }
 }
 
-source [file join [file dirname [info script]] clone_gates.tcl]
-
 # The flow constraints leave scan_en free, so its net of 8,100 scan flops gets its buffer
-# tree here, before the clock tree is built around it, and the clock gate enables theirs.
+# tree here, before the clock tree is built around it.
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -88,6 +86,7 @@ foreach iterm [$sram_clock getITerms] {
   }
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off [$sram_clock getName], [llength $free_registers] ungated registers"
+
 
 # Clusters are left to the tree builder. Fixed clusters of 24 registers within 12 to 20 um
 # gave 65 to 95 ps of skew at the slow corner on this placement, against 52 ps.
@@ -125,6 +124,7 @@ foreach pin $sram_pins {
     [$parent getName] [$nearest getName] [expr {double($distance) / $dbu}]]
   incr index
 }
+
 
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -198,12 +198,17 @@ proc report_sram_clocks {stage pins} {
 }
 report_sram_clocks balanced $sram_pins
 report_slack tree
+write_db $flow_dir/cts_tree.odb
 
-# Setup is repaired first, with SLVT allowed: the share was 3.2% before it, far under the
-# limit of 32%, and the stage reports it. The hold margin covers the fast corner's spread
-# against sign-off, which reads one corner at a time.
+# Repair after the tree takes no SLVT cell, which keeps their share under the limit of 32%.
+# The hold margin covers the fast corner's spread against sign-off, which reads one corner
+# at a time.
+set_dont_use [concat $::env(FLOW_DONT_USE) *_SL]
 repair_design
-repair_timing -setup -setup_margin 5 -max_passes 5
+
+# Setup is not repaired after the tree. On this database repair_timing at both corners
+# spent over ten minutes on its first move without finishing, so the tree's setup misses
+# go to the ECO stage and the run records.
 repair_timing -hold -hold_margin 12
 
 detailed_placement
