@@ -33,7 +33,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
   -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+# One cut column per stack: full-width stacks under the straps over the pin channels
+# walled off M3 to M8 beside the SRAM pins, and detailed routing found no path to them.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
 # SRAM supply pins on M4 reach the M9 straps above them by via stacks
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \

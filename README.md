@@ -7,31 +7,35 @@ neighbouring faces, compares each texel with the pass's reference depth and retu
 fraction of lit texels as a 16-bit unorm shadow factor. A cache of 32 depth tiles sits in eight
 256x64 SRAMs, and eight light descriptors are programmed over AXI4-Lite.
 
-![placed layout, run 02](runs/r02_place_layout.png)
+![placed layout, run 05](runs/r05_place_layout.png)
 
-Placed layout of run 02: front end orange, tags green, crossbar red, reduction and result port purple,
-AXI grey, bank registers light blue, SRAMs dark blue, monitor keep-out outlined in red.
+Placed layout of run 05: front end orange, tap generator brown, tags green, crossbar red, reduction
+and result port purple, AXI grey, bank registers light blue, SRAMs dark blue, monitor keep-out
+outlined in red.
 
-The block is **not signed off**, and placed timing is not yet within the first milestone's bar. The RTL,
-its testbench, the reference model and the cache protocol models are complete, `signoff run --only
-lock,design,bench,coverage,mutants` passes, and the flow has been taken through placement and one
-timing repair. The open items are listed below and in the run records; clock trees, routing and the
-full sign-off run come after them.
+The block is **not signed off**. The RTL, its testbench, the reference model and the cache
+protocol models are complete, and `signoff run --only lock,design,bench,coverage,mutants` passes.
+The flow runs from synthesis to a routed GDS through the project's own stages. Setup timing at SS
+after the clock tree is not closed, and the open items are listed below and in the run records.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 (4,798 clocks for 2,399 intervals at 8 lanes) | bench, `+test=workload`, the commit that adds this README |
-| latency, accepted to result valid, interior hit | 22 edges, 23 at 8 lanes | 21 | bench, `+test=workload`, the commit that adds this README |
-| testbench on RTL, eleven runs | all pass | all pass | `signoff run ... --only lock,design,bench,mutants` |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | same run |
-| coverage, lines / branches | 90% / 90% | 100% / 99.4% | `signoff run ... --only coverage` |
-| cells (planned about 50,000) | locked bar 100,000, synthesized up to 150,000 | 88,879 synthesized, 89,995 placed, at 8 lanes (112,287 and 123,056 with the delay script at 8 and 16 lanes) | [runs/r01_trial_synthesis.rst](runs/r01_trial_synthesis.rst) |
-| setup at SS, placed, 909 ps with OCV and 27 ps uncertainty | WNS no worse than -45 ps at this stage | -329 ps after one repair (tags -157, crossbar +400); **open** | [runs/r02_first_placement.rst](runs/r02_first_placement.rst) |
-| SLVT share of cells | at most 32% | 32.9% after repair (31.0% placed); **open** | run 02 |
-| starting utilization | 46% | 46.41% at placement (core 215.73 x 171.72 um) | run 02 |
-| clocks, routing, IR drop, DRC, LVS, hold at FF, power | the specification's limits | not run yet | |
+| hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 (4,798 clocks for 2,399 intervals at 8 lanes) | bench, `+test=workload`, commit of run 05 |
+| latency, accepted to result valid, interior hit | 22 edges, 23 at 8 lanes | 23 | same |
+| testbench on RTL, eleven runs | all pass | all pass, also with the RTL assertions checked (`make assertions`) | `signoff run --only lock,design,bench,coverage,mutants` |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | same run |
+| coverage, lines / branches | 90% / 90% | 100% of 977 / 99.4% of 334 | same run |
+| cells (planned about 50,000) | locked bar 100,000, synthesized up to 150,000 | 114,025 synthesized, 115,971 placed, 122,158 after the tree (8 lanes) | [runs/r05_first_full_pass.rst](runs/r05_first_full_pass.rst) |
+| setup at SS, placed, 909 ps with OCV and 27 ps uncertainty | WNS no worse than -45 ps (first milestone) | -52.6 ps (tags -11.2, crossbar +220.1); **open** | run 05 |
+| setup at SS after the tree | not negative | -312.6 ps at the stage clock gate enables (tags -63.2, crossbar +196.4); **open** | run 05 |
+| hold at FF after the tree | not negative | +9.6 ps worst | run 05 |
+| clock insertion and skew at SS | under 300 ps and 40 ps | clk 285 to 346 ps, skew 60 ps; **open** | run 05 |
+| SLVT share of cells | at most 32% | 3.4% placed, 3.2% after the tree | run 05 |
+| starting utilization | 46% | 46.39% at placement (core 232.90 x 185.49 um) | run 05 |
+| global routing overflow | zero at 46% | 0 | run 05 |
+| detailed routing, DRC, LVS, IR drop, power, sign-off in both modes | the specification's limits | see run 06 | [runs/runs.rst](runs/runs.rst) |
 
 ## Repository
 
@@ -41,47 +45,48 @@ full sign-off run come after them.
 | `tb/` | the self-checking testbench and the behavioural SRAM and clock-gate models |
 | `model/` | the bit-exact Python reference model and the vector generator |
 | `tests/cases/` | command files written by `model/gen_vectors.py` (generated, committed) |
+| `tests/scan/`, `tests/xprop/` | the scan shift and four-state reset testbenches |
 | `formal/` | the two Murphi models of the cache's ordering and replay rules |
 | `flow/` | synthesis settings, constraints by mode, and the Tcl stages of the flow |
-| `scripts/` | the project's own checks and the landing script |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `scripts/` | the project's own checks and the landing and sign-off scripts |
+| `signoff/` | the sign-off configuration, the locked limits and the IR-drop feed points |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
 
 The project needs the installed tools and nothing from elsewhere: `signoff` (the sign-off command),
-Verilator, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform,
-Python 3, and, for `make model` only, Debian's `rumur` and a C compiler.
+Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7
+platform, KLayout with its Python module, Python 3, and, for `make model` only, Debian's `rumur` and a
+C compiler.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (`scripts/ci.sh`): lock, design, bench and mutants; the vectors against the generator; synthesis, floorplan, scan flops, power grid and placement; `signoff run --early` on the placed database; the floorplan check |
-| `make bench` | `signoff run signoff/malbork_csf.toml --only lock,design,bench` |
-| `make mutants` | the same with mutants |
+| `make ci` | the landing checks (`scripts/ci.sh`): lock, design, bench, coverage and mutants; the four-state reset check; the RTL assertions; the vectors against the generator; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check; the IR-drop feed points against the grid |
+| `make bench`, `make mutants`, `make assertions`, `make reset_x` | the function checks one at a time |
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make vectors` | regenerates `tests/cases` from the reference model |
-| `make synth floorplan scan pdn place report` | the flow stages, each from the previous stage's database in `build/flow` |
-| `make early`, `make check_floorplan` | early sign-off and the floorplan and scan check on the placed database |
-| `make signoff` | the whole sign-off run (needs the routed database, which is not built yet) |
-
-On a clean clone with an empty HOME, `.ci/run` took 27 minutes on this machine: function checks 304 s,
-synthesis through placement 1,142 s, early sign-off 175 s. The flow stage is most of it.
+| `make synth floorplan scan pdn place resize report stitch cts grt drt final` | the flow stages, each from the previous stage's database in `build/flow`; a stage reruns when its scripts or settings change |
+| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC by mode, into `build/views` |
+| `make check_layout`, `make check_clocks`, `make scan_shift` | the project's own checks on the final database and netlist |
+| `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`), hours |
 
 `build/` holds every generated file and is never committed. Runs repeat exactly at a fixed thread
 count, set by `THREADS` (8 by default).
 
 ## Open items
 
-- Placed setup at SS is -329 ps against the bar of -45 ps. The stage-5 products of the projection and
-  the chip-enable path of the tag cycle are too deep; run 02 gives the paths and the planned changes.
-- The SLVT share reached 32.9% in timing repair, over the limit of 32%.
-- The design came to about 88,000 cells against the planned 50,000, because the front-end arithmetic
-  is four times its estimate (run 01). The core is therefore 215.73 x 171.72 um at 46%.
-- The power grid has M1/M2 rails and M9 straps but no M8 straps: via stacks from the rails could not
-  pass M8 straps at wide-metal spacing. IR drop has not been computed.
-- Shift-mode timing is not reported by the flow (OpenSTA passes no clock through a gate whose test
-  enable is held at 1); the sign-off command times those registers itself.
-- The flow's make rules follow file dates, so a fresh checkout rebuilds every stage.
-- The testbench does not run the RTL's concurrent assertions (the sign-off build has no `--assert`),
-  and no run makes an unaligned register access.
+- Setup at SS after the clock tree: the enables of the eleven stage clock gates miss by up to
+  313 ps, because the gates open about 135 ps before their registers (an ICG takes 264 ps from CLK
+  to GCLK at SS) and the enable of the stall flop runs through a ladder of buffers. The tag cycle
+  misses by 63 ps. Setup repair after the tree at both corners is too slow to run as it stands.
+- The placed WNS of -52.6 ps misses the first milestone's bar of -45 ps by 7.6 ps.
+- Clock insertion (up to 346 ps) and skew (60 ps) at SS are over the plan's budget of 300 ps and
+  40 ps.
+- The design came to about 114,000 cells against the planned 50,000, mostly in the front-end
+  arithmetic (run 01, run 05).
+- The power grid has M1/M2 rails and M9 straps but no M8 straps: via stacks from the rails could
+  not pass M8 straps at wide-metal spacing.
+- Survivors of the mutant run without a directed test yet: 7 and 106 in the tap generator, 24 in a
+  stage-5 carry word (doc/verification.rst).
+- RTL freeze is not declared.
