@@ -4,7 +4,9 @@ Malbork-CSF design review
 The plan was reviewed before any design work, against the statement of work alone, by reading and
 arithmetic. Every finding below was shown with a concrete failing case, and the plan was fixed before
 the RTL was written. Rows L1 to L3 come from the review of later changes to the architecture, and
-rows L4 and L5 from faults that the bench runs found in the RTL, whose fixes changed the architecture.
+rows L4 and L5 from faults that the bench runs found in the RTL, whose fixes changed the architecture,
+and row L6 from the review of the compare stage, the chip enables without the hit decision, the
+one-hot victim choice, the Booth products, the split scaling and the longer latency.
 Bench runs are named by their ``+test=`` argument. Placed timing means timing at SS in func mode after
 placement, with the path groups ``crossbar`` and ``tags``.
 
@@ -132,3 +134,13 @@ placement, with the path groups ``crossbar`` and ``tags``.
      - The ready flops take the synchronizer output, and the logic takes a third flop, so every port
        closes one edge before the logic behind it is reset.
      - ``+test=reset_core``, ``+test=reset_both``
+   * - L6
+     - A pass misses with the L1 answering at once. The specification said the parked pass reads the
+       banks only in the cycle in which it parks, but the chip enables follow the parked pass's bank
+       enables in every stalled cycle without a fill beat, so it reads again in each of them until
+       its tiles arrive.
+     - low
+     - The specification now states the behaviour. The reads are never issued, so they cost SRAM
+       read power while misses are served and change no result.
+     - ``+test=misses`` (results), the assertion ``a_no_read_with_beat``
+

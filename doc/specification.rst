@@ -489,8 +489,9 @@ again.
 A null pass uses no key, so it always hits and is issued with every chip enable low.
 
 The banks' chip enables follow the pass's bank enables alone, without the hit decision, so a pass
-that misses also reads the banks in the cycle in which it parks. That read is harmless because no
-fill write can fall in that cycle and its data is never issued.
+that misses also reads the banks in the cycle in which it parks and in every later cycle of the
+stall without a fill beat. Those reads are harmless because a waiting fill beat takes precedence and
+their data is never issued. They cost SRAM read power while a miss is served.
 
 Invalidation
 ~~~~~~~~~~~~

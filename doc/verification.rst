@@ -171,8 +171,9 @@ the specification, and ``tap_lanes`` the value read from the ID register. The th
      - 23
 
 The figures come from ``signoff run --only lock,design,bench`` on the RTL with the compare stage 12
-and the split scaling stage 20. The last 16-lane run (before ``TAP_LANES`` was set to 8 and before
-those two stages were added) gave 2,399 cycles for 2,399 lookups at a latency of 20.
+and the split scaling stage 20. A copy of the same RTL and bench with ``TAP_LANES`` = 16, built with
+Verilator outside sign-off, gave 2,399 cycles for 2,399 lookups at a latency of 22 (limit 22) in the
+workload run, and passed the misses, invalidate, reset_core and backpressure runs.
 
 Cache protocol models
 ---------------------

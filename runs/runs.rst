@@ -53,3 +53,12 @@ figure.
      - -
      - 113,507 cells, 46.29% of 42,578 um2
      - ``r04_compare_stage.rst``
+   * - 05
+     - placement, repair, scan chains, clock trees, global routing; detailed routing stopped (DRT-0255)
+     - -52.6 placed (tags -11.2, crossbar +220.1); -339.7 after global routing
+     - -3,740 placed
+     - +9.6 at FF after the tree
+     - 0
+     - stopped
+     - 122,158 cells after the tree, 46.39% of 43,201 um2 placed
+     - ``r05_first_full_pass.rst``
