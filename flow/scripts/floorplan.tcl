@@ -94,6 +94,30 @@ set pairs [list \
   [list $pair_offset north R180 MX] \
   [list -$pair_offset south MY R0] \
   [list $pair_offset south MY R0]]
+# The SRAM pins are 24 nm squares on M4, on the track grid when the macro stands in N. A
+# north SRAM is mirrored in y, so it drops just far enough below the core edge to put its
+# pins back on the M4 tracks; off the tracks the router found no path to them.
+set m4_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_y [$m4_tracks getGridY]
+set track_origin [lindex $track_y 0]
+set track_step [expr {[lindex $track_y 1] - [lindex $track_y 0]}]
+set sram_master [[lindex $srams 0] getMaster]
+set pin_box [[$sram_master findMTerm {wd_in[0]}] getBBox]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach inst $srams {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [$mterm getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $pin_centre) % $track_step != 0} {
+      error "SRAM pin [$mterm getName] is off the M4 pitch of the other pins"
+    }
+  }
+  break
+}
+set top_origin [expr {[dbu $core_top] - [$sram_master getHeight]}]
+set north_drop [expr {double(($top_origin + [$sram_master getHeight] - $pin_centre - $track_origin) % $track_step) / $dbu}]
+puts [format "floorplan: north SRAMs %.3f um below the core edge for their pins' tracks" $north_drop]
+
 set index 0
 foreach pair $pairs {
   lassign $pair offset edge west_orient east_orient
@@ -101,7 +125,7 @@ foreach pair $pairs {
   set west_x [expr {$pair_centre - $channel / 2.0 - $sram_width}]
   set east_x [expr {$pair_centre + $channel / 2.0}]
   if {$edge eq "north"} {
-    set y [expr {$core_top - $sram_height}]
+    set y [expr {$core_top - $sram_height - $north_drop}]
   } else {
     set y $core_bottom
   }
