@@ -1,6 +1,6 @@
 CHECK_RUN = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: check_layout check_layout_selftest check_clocks check_clocks_selftest check_power_sources
+.PHONY: check_layout check_layout_selftest check_clocks check_clocks_selftest check_power_sources check_power_sources_selftest
 
 check_layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.odb $(VIEWS_DIR)/malbork_csf_SS.spef
 	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_START_ODB=$(FLOW_DIR)/place.odb \
@@ -53,3 +53,12 @@ check_power_sources: $(FLOW_DIR)/pdn.odb
 	SOURCES_ODB=$(FLOW_DIR)/pdn.odb SOURCES_OUT=$(FLOW_DIR)/sources.toml \
 		openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/power_sources.tcl
 	diff $(FLOW_ROOT)/signoff/malbork_csf.sources.toml $(FLOW_DIR)/sources.toml
+
+# the comparison must fail on a copy of the feed points with one point moved
+check_power_sources_selftest: $(FLOW_DIR)/pdn.odb
+	sed '0,/\["M9", /s/\["M9", /["M9", 1/' $(FLOW_ROOT)/signoff/malbork_csf.sources.toml > $(FLOW_DIR)/sources_moved.toml
+	SOURCES_ODB=$(FLOW_DIR)/pdn.odb SOURCES_OUT=$(FLOW_DIR)/sources.toml \
+		openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/power_sources.tcl > /dev/null
+	if diff -q $(FLOW_DIR)/sources_moved.toml $(FLOW_DIR)/sources.toml; then \
+		echo "check_power_sources passed a moved feed point"; exit 1; fi
+	rm -f $(FLOW_DIR)/sources_moved.toml

@@ -190,3 +190,19 @@ at every second row. The stacks walled the channel in three strips, and the pins
 reached only from the 2.6 um strip between the VSS stack and the macro's halo. The power grid now
 builds its stacks one cut column wide (``add_pdn_connect -max_columns 1``), and run 06 repeats the
 flow from the power grid.
+
+Run 06, the same flow with the narrow stacks
+--------------------------------------------
+
+Placement, the scan chains and the tree came out exactly as in run 05 (the power vias do not enter
+placement), and global routing needed less: 17.8% of the resources and 859,170 um of wire, no
+overflow. Detailed routing stopped again at 20% of its first pass, with DRT-0255 at banks 1 and 2.
+Pin access had warned for 139 pins of each north SRAM::
+
+    [WARNING DRT-0419] No routing tracks pass through the center of Term
+    g_bank\[3\].u_bank/u_sram/u_macro/wd_in[9]
+
+The SRAM pins are 24 nm squares on M4, 0.288 um (six tracks) apart, on the track grid when the
+macro stands in N. The north SRAMs are mirrored in y and their top edge was on the core's, which
+put every pin 18 nm off its track. The floorplan now drops the north SRAMs by 42 nm, worked out from
+the M4 track grid and the pin positions, and run 07 repeats the flow from the floorplan.

@@ -62,3 +62,21 @@ figure.
      - stopped
      - 122,158 cells after the tree, 46.39% of 43,201 um2 placed
      - ``r05_first_full_pass.rst``
+   * - 06
+     - as run 05 with one-column power stacks; detailed routing stopped (DRT-0255, north SRAM pins off track)
+     - -339.8 after global routing (tags -92.3)
+     - -
+     - +3.7 at FF after global routing
+     - 0
+     - stopped
+     - as run 05
+     - ``r05_first_full_pass.rst``
+   * - 07
+     - as run 06 with the north SRAMs on track; detailed routing converging, unfinished at this record
+     - -54.8 placed (tags -16.9, crossbar +223.9); -348.8 after global routing
+     - -3,703 placed
+     - +5.9 at FF after global routing
+     - 0
+     - 2,561 at the start of the third pass
+     - 121,936 cells after the tree, 46.39% of 43,201 um2 placed
+     - ``r07_routed.rst``
