@@ -427,10 +427,16 @@ hold.
      - ``csf_front_gates``
      - stage k carries no lookup, or stage k + 1 is enabled
    * - stages 11 and 12
-     - top level
+     - ``csf_front_gates``
      - ``stall_q`` is low
 
 Every gate is also enabled throughout a core reset, and its test enable is ``scan_en``.
+
+The gates read their own copy of ``stall_q``: ``csf_front_gates`` registers the tag stage's next stall
+(``stall_next``) under the core reset, so the copy equals ``stall_q`` in every cycle (assertion
+``a_stall_copy``). The tag stage's own register drives the wide park-or-current selects of stage 13
+and reaches them through a long buffer chain, while the gates sit early on the clock tree; an enable
+behind that chain missed setup by 326 ps at SS once the tree was built (run 07).
 
 The SRAM pin registers of stage 13 are clocked every cycle and never gated. At each edge they load the
 read of the pass in stage 12 or of the parked pass, a fill beat, or idle, chosen by the registered stall, and a waiting fill

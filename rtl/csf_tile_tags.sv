@@ -25,6 +25,7 @@ module csf_tile_tags
   input  logic                   p_null,
   input  logic [15:0]            p_tag,
 
+  output logic                   stall_next,
   output logic                   stall_q,
 
   output logic                   fill_req_valid,
@@ -273,6 +274,7 @@ module csf_tile_tags
   assign all_hit = &(hit | ~compare_used);
   assign read = compare_valid & all_hit & ~fill_q_valid;
   assign stall_d = compare_valid & ~read;
+  assign stall_next = stall_d;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

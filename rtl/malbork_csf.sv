@@ -130,23 +130,19 @@ module malbork_csf
   logic [10:1] gclk_stage;
   logic        advance;
   logic        gclk_pass;
+  logic        stall_next;
 
   csf_front_gates u_front_gates (
     .clk          (clk),
     .core_reset_n (core_reset_n),
     .scan_en      (scan_en),
+    .stall_next   (stall_next),
     .stall_q      (stall_q),
     .seq_hold     (seq_hold),
     .stage_valid  (stage_valid),
     .gclk_stage   (gclk_stage),
+    .gclk_pass    (gclk_pass),
     .advance      (advance)
-  );
-
-  csf_clock_gate u_gate_pass (
-    .clk         (clk),
-    .enable      (~stall_q | ~core_reset_n),
-    .test_enable (scan_en),
-    .gclk        (gclk_pass)
   );
 
   // stages 1 to 9
@@ -329,6 +325,7 @@ module malbork_csf
     .p_last         (p_last),
     .p_null         (p_null),
     .p_tag          (p_tag),
+    .stall_next     (stall_next),
     .stall_q        (stall_q),
     .fill_req_valid (fill_req_valid),
     .fill_req_ready (fill_req_ready),
