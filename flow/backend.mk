@@ -12,15 +12,28 @@ grt: $(FLOW_DIR)/grt.odb
 drt: $(FLOW_DIR)/drt.odb
 final: $(FLOW_DIR)/final.gds
 
-STAMP_cts := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
+STAMP_cts := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_reports.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
+STAMP_cts_setup := $(FLOW_SCRIPTS)/cts_setup.tcl $(FLOW_SCRIPTS)/cts_reports.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
+STAMP_cts_hold := $(FLOW_SCRIPTS)/cts_hold.tcl $(FLOW_SCRIPTS)/cts_reports.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 STAMP_grt := $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 STAMP_drt := $(FLOW_SCRIPTS)/drt.tcl $(FLOW_SCRIPTS)/libraries.tcl
 STAMP_final := $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/stitch.odb $(STAMP_DIR)/cts.sum
+# the tree, setup repair at the slow corner alone, then hold repair at both corners
+$(FLOW_DIR)/cts_tree.odb: $(FLOW_DIR)/stitch.odb $(STAMP_DIR)/cts.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts.tcl \
 		> $(FLOW_DIR)/logs/cts.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/cts.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/cts.log
+
+$(FLOW_DIR)/cts_setup.odb: $(FLOW_DIR)/cts_tree.odb $(STAMP_DIR)/cts_setup.sum
+	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts_setup.tcl \
+		> $(FLOW_DIR)/logs/cts_setup.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/cts_setup.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/cts_setup.log
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts_setup.odb $(STAMP_DIR)/cts_hold.sum
+	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts_hold.tcl \
+		> $(FLOW_DIR)/logs/cts_hold.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/cts_hold.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/cts_hold.log
 
 # global routing runs in a GUI session on an offscreen display, which fills the congestion
 # heat map

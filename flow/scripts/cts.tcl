@@ -21,42 +21,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # above at 19 ohm/um, so the tree is built and timed with M5's values.
 set_wire_rc -clock -layer M5
 
-proc report_slack {stage} {
-  foreach corner {slow fast} {
-    foreach group {crossbar tags clk aclk} {
-      set line [format "%s: %-4s %-8s" $stage $corner $group]
-      foreach delay {max min} {
-        set paths [find_timing_paths -path_group $group -scenes $corner -path_delay $delay \
-          -sort_by_slack -group_path_count 1]
-        if {[llength $paths]} {
-          append line [format "  %s %8.1f ps" [expr {$delay eq "max" ? "setup" : "hold"}] \
-            [get_property [lindex $paths 0] slack]]
-        } else {
-          append line "  $delay no paths"
-        }
-      }
-      puts $line
-    }
-  }
-}
-
-# register clock arrival by clock and corner, in ps
-proc report_tree {stage} {
-  foreach clock {clk aclk} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    dict for {corner mean} $means {
-      set times {}
-      dict for {pin corners} $pins {
-        lappend times [dict get $corners $corner]
-      }
-      set earliest [tcl::mathfunc::min {*}$times]
-      set latest [tcl::mathfunc::max {*}$times]
-      puts [format "%s: %-4s %-4s insertion %6.1f to %6.1f ps, mean %6.1f ps, skew %5.1f ps, %d registers" \
-        $stage $clock $corner [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$mean * 1e12}] \
-        [expr {($latest - $earliest) * 1e12}] [dict size $pins]]
-    }
-  }
-}
+source [file join [file dirname [info script]] cts_reports.tcl]
 
 # The flow constraints leave scan_en free, so its net of 8,100 scan flops gets its buffer
 # tree here, before the clock tree is built around it.
@@ -184,52 +149,6 @@ estimate_parasitics -placement
 report_tree balanced
 report_clock_skew -setup -digits 1
 
-# SRAM clock arrival against the registers' mean
-proc report_sram_clocks {stage pins} {
-  set means [lindex [::clock_arrival::measure clk] 2]
-  foreach pin $pins {
-    set name [[$pin getInst] getName]
-    set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/clk] vertices] 0] rise]
-    foreach corner {slow fast} {
-      puts [format "%s: %s clock %.1f ps at %s, registers' mean %.1f ps" $stage $name \
-        [expr {[dict get $arrival clk $corner] * 1e12}] $corner [expr {[dict get $means $corner] * 1e12}]]
-    }
-  }
-}
 report_sram_clocks balanced $sram_pins
 report_slack tree
 write_db $flow_dir/cts_tree.odb
-
-# Repair after the tree takes no SLVT cell, which keeps their share under the limit of 32%.
-# The hold margin covers the fast corner's spread against sign-off, which reads one corner
-# at a time.
-set_dont_use [concat $::env(FLOW_DONT_USE) *_SL]
-repair_design
-
-# Setup is not repaired after the tree. On this database repair_timing at both corners
-# spent over ten minutes on its first move without finishing, so the tree's setup misses
-# go to the ECO stage and the run records.
-repair_timing -hold -hold_margin 12
-
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-report_slack repaired
-report_tree repaired
-report_sram_clocks repaired $sram_pins
-
-# threshold share over standard cells without taps
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-}
-puts [format "cts: slvt share %.1f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
-
-write_db $flow_dir/cts.odb
