@@ -5,11 +5,12 @@ FLOW_SDC := $(FLOW_ROOT)/flow/constraints/flow.sdc $(FLOW_ROOT)/flow/constraints
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_VT_TAGS := $(patsubst %VT,%,$(FLOW_VT))
 
-.PHONY: cts grt drt final
+.PHONY: cts grt drt eco final
 
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 drt: $(FLOW_DIR)/drt.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.gds
 
 STAMP_cts := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_reports.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
@@ -17,6 +18,7 @@ STAMP_cts_setup := $(FLOW_SCRIPTS)/cts_setup.tcl $(FLOW_SCRIPTS)/cts_reports.tcl
 STAMP_cts_hold := $(FLOW_SCRIPTS)/cts_hold.tcl $(FLOW_SCRIPTS)/cts_reports.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 STAMP_grt := $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 STAMP_drt := $(FLOW_SCRIPTS)/drt.tcl $(FLOW_SCRIPTS)/libraries.tcl
+STAMP_eco := $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/cts_reports.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 STAMP_final := $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 
 # the tree, setup repair at the slow corner alone, then hold repair at both corners
@@ -47,7 +49,14 @@ $(FLOW_DIR)/drt.odb: $(FLOW_DIR)/grt.odb $(STAMP_DIR)/drt.sum
 		> $(FLOW_DIR)/logs/drt.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/drt.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/drt.log
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/drt.odb $(STAMP_DIR)/final.sum
+# timing ECO on the routed database
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/drt.odb $(STAMP_DIR)/eco.sum
+	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl \
+		> $(FLOW_DIR)/logs/eco.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/eco.log; exit 1)
+	grep '^eco:' $(FLOW_DIR)/logs/eco.log
+	tail -1 $(FLOW_DIR)/logs/eco.log
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(STAMP_DIR)/final.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl \
 		> $(FLOW_DIR)/logs/final.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/final.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/final.log
