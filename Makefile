@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
+RECORD ?= 0
 FLOW_THREADS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/malbork_csf.toml
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -54,8 +55,9 @@ early: $(FLOW_DIR)/place.odb
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
+# RECORD=1 also writes runs/signoff.csv
 signoff:
-	THREADS=$(THREADS) bash scripts/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff.sh
 
 
 clean:

@@ -4,6 +4,12 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+# RECORD=1 writes the run's figures to runs/signoff.csv, to be committed after a change
+# that moves them
+record=""
+if [ "${RECORD:-0}" = 1 ]; then
+  record="--record"
+fi
 out=build/signoff_full
 logs=build/signoff_logs
 mkdir -p "$logs"
@@ -49,7 +55,7 @@ skip() {
 step reset_x bash scripts/check_reset_x.sh build/xprop
 verdict=""
 if step flow make final THREADS="$threads"; then
-  step signoff signoff run signoff/malbork_csf.toml -j 8 --out "$out"
+  step signoff signoff run signoff/malbork_csf.toml -j "$threads" --out "$out" $record
   verdict=$(grep -h -o -E 'SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$logs/signoff.log" | tail -1)
   echo "signoff verdict: ${verdict:-none}"
   step power_sources make check_power_sources
