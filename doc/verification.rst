@@ -196,10 +196,12 @@ correction for the slot written at the last edge is removed, and expects it to f
 Coverage and mutants
 --------------------
 
-``signoff run --only lock,design,bench,coverage,mutants`` on the RTL with stages 12 and 20 gave 100%
-of 977 lines and 99.4% of 334 branches. The two branches not taken are the ``scan_mode`` bypass of
-the reset synchronizers, which no functional run selects. The mutants were caught at 26 of 30 (all
-modules) and 18 of 20 (control logic). The survivors and their reasons:
+``signoff run --only lock,design,bench,coverage,mutants`` on the RTL with the clock gates' own stall
+register (commit "Clock gates read their own copy of the stall register") gave 100% of 983 lines and
+99.4% of 336 branches. The two branches not taken are the ``scan_mode`` bypass of the reset
+synchronizers, which no functional run selects. The mutants were caught at 27 of 30 (all modules,
+one more proved equivalent by the command) and 18 of 20 (control logic). The survivors and their
+reasons:
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -208,8 +210,12 @@ modules) and 18 of 20 (control logic). The survivors and their reasons:
      - Why it survives
    * - 7, tap generator ``row[121]`` stuck at 1 in the corner-side choice of tap 11
      - not analysed yet. A directed corner footprint for it is open.
-   * - 13 and 16, the reset term of a stage clock gate's enable
-     - seen only if a reset shorter than the minimum leaves a stage register unloaded
+   * - 14, the reset term of stage 7's clock gate enable (13 and 16 in the run before, the same term
+       of other gates)
+     - by reasoning, not shown by a run: the hold chain clears within the first cycles of a core
+       reset, because the stall copy and the stage valid bits reset, so the gate opens anyway well
+       inside the minimum reset length of 8 cycles. Seen only if a reset shorter than the minimum
+       leaves a stage register unloaded.
    * - 24, one bit of a carry word in a stage-5 product
      - by reasoning, not shown by a run: the error reaches the coordinate only through a long carry
        chain below the alignment shift, which the drawn operands do not have. A directed operand is

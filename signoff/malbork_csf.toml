@@ -20,7 +20,9 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
-# the raw reset pins reach only their two-stage synchronizers in functional mode
+# The raw reset pins reach only their two-stage synchronizers in functional mode. The
+# command searches the scan shift mode for no crossing, since it only shifts the chains, so
+# an entry for that mode matched nothing and failed (run 08) and there is none.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
@@ -33,9 +35,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
-# in scan shift the synchronizers are bypassed from the pins and the resets are held static
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers; both resets are held inactive while shifting"
+# the block answers OKAY (00) or SLVERR (10) only, as the interface specifies
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI responses are OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+# bits 111:99 of the request word are reserved and ignored, as the interface specifies
+[[allow]]
+what = "unread_input"
+names = ["req_data[99]", "req_data[100]", "req_data[101]", "req_data[102]", "req_data[103]",
+  "req_data[104]", "req_data[105]", "req_data[106]", "req_data[107]", "req_data[108]",
+  "req_data[109]", "req_data[110]", "req_data[111]"]
+reason = "bits 111:99 of the request word are reserved and ignored"
