@@ -2,10 +2,11 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] cts_reports.tcl]
 
 # Timing ECO on the routed database, by threshold swaps alone. The kit's RVT, LVT and SLVT
-# cells share their footprints and pin shapes, so a swap leaves every wire in place and
-# needs no routing; only the GDS changes. Setup is repaired at the slow corner on the
-# extracted wires, and the drivers of nets over the slew limit move to SLVT. Hold is judged
-# at both corners by the final stage and the sign-off.
+# cells share their footprints and pin shapes, so no cell moves. Setup is repaired at the
+# slow corner on the extracted wires, and the drivers of nets over the slew limit move to
+# SLVT. A swap removes the wires of the nets on the swapped cell (run 08: 788 nets were
+# left open), so those nets are routed again. Hold is judged at both corners by the final
+# stage and the sign-off.
 read_db $flow_dir/drt.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -49,7 +50,7 @@ proc slvt_twin {master_name} {
   return $twin
 }
 # A swap calls back into the global router, which stops with a segmentation fault when
-# its routes are not loaded, so they are loaded first; no net is routed again.
+# its routes are not loaded, so they are loaded first.
 global_route -start_incremental
 
 repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint
@@ -129,7 +130,45 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 }
 puts "eco: $swaps cells swapped to another threshold, none moved or resized"
 
-read_spef -corner slow $flow_dir/eco_routed.spef
+# the nets that lost their wires get guides and are routed again
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL" || [$net getWire] eq ""} {
+    incr open_nets
+  }
+}
+puts "eco: $open_nets nets without wires after the swaps"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_violations.rpt -verbose 1
+set violations 0
+if {[file exists $report_dir/eco_violations.rpt]} {
+  set report [open $report_dir/eco_violations.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match violation* $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "eco: $violations routing violations"
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL" || [$net getWire] eq ""} {
+    incr open_nets
+  }
+}
+puts "eco: $open_nets nets without wires after routing"
+if {$open_nets} {
+  error "eco: $open_nets nets left without wires"
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/eco.spef
+read_spef -corner slow $flow_dir/eco.spef
 report_slack eco slow
 report_check_types -max_slew -violators
 lassign [slvt_share] slvt cells
