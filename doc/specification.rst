@@ -897,4 +897,25 @@ that replaced it.
 RTL freeze
 ~~~~~~~~~~
 
-RTL freeze has not been declared yet.
+The RTL is frozen at the commit "Clock gates read their own copy of the stall register". Run 08
+took that RTL through detailed routing and the whole sign-off, and what it left open (setup after
+extraction, slew, the reset synchronizers' hold in scan shift, power-grid DRC and IR drop, clock
+skew) is answered by the flow, not by the RTL. From this commit on, an RTL change needs a reason from
+a report, a review or a failing test, named in its commit.
+
+The die outline that the 46% starting utilization gives, and that is held from here on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - Height
+     - Die area
+     - Core
+   * - 236.925 um
+     - 189.540 um
+     - 44,906.76 um2
+     - 232.578 x 185.220 um, 43,078.1 um2
+
+The figures come from run 08's floorplan stage (``floorplan: die 236.925 x 189.540 um, ratio
+1.2500``).

@@ -80,3 +80,15 @@ figure.
      - 2,561 at the start of the third pass
      - 121,936 cells after the tree, 46.39% of 43,201 um2 placed
      - ``r07_routed.rst``
+   * - 08
+     - full run from synthesis with the clock gates' own stall register; placement, repair after the
+       tree at SS alone, hold at both corners, routing, GDS, ``make signoff`` (SIGNOFF FAIL); a
+       threshold-swap ECO tried and set aside
+     - -1.2 placed (tags +16.5, crossbar +269.2); +1.1 after the tree; -44.7 after global routing;
+       -25.9 extracted (tags -23.9); +5.4 after the ECO, which left 788 nets open
+     - -1.2 placed; -922 extracted (146 endpoints)
+     - +1.7 at FF in the final stage, +2.7 in the sign-off; -21.9 at SS in scan shift
+     - 0
+     - 0 from the router; 645 in the sign-off DRC (power-grid via stacks over the SRAMs)
+     - 113,112 cells synthesized, 120,335 after the tree, 46.37% of 43,078 um2 placed
+     - ``r08_closure.rst``
