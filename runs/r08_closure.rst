@@ -251,3 +251,11 @@ Figures of the run (``report.json``): setup slack func SS -25.9 ps, TT +129.5 ps
 func FF +2.7 ps, TT +12.3 ps; shift hold SS -21.9 ps; clock arrival at SS clk 273.9 ps, aclk 303.8 ps;
 power 68.1 mW on the workload (SRAMs 48.8 mW, clock 6.2 mW, leakage 1.2 mW); 663,466 um of wire;
 utilization 47.84%; 120,335 placed cells.
+
+With that row in place, ``signoff run --only slack`` on the same build gave
+``OPEN  slack        32 of 36 items passed, 653 s`` (verdict PARTIAL, as for any --only run).
+
+The own checks of the same ``make signoff``: ``reset_x`` and ``power_sources`` passed (the feed
+points regenerated from run 08's grid), ``check_layout`` and ``check_clocks`` were open with the
+figures above and their rows in ``signoff/pending``, ``scan_shift`` passed on the final netlist, and
+``views`` built the hand-off views (453 s). The script ended with ``signoff.sh: 5 passed, 2 open, 1 failed`` (failed: signoff).
