@@ -22,7 +22,33 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 estimate_parasitics -placement
 report_slack setup
+
+# Scan shift times the reset pins as inputs of their clocks with a minimum delay of 0 from
+# the mean clock arrival at the port registers, and the first synchronizer stages are
+# clocked after that mean; these constraints leave the pins untimed. Run 08's sign-off
+# found hold misses of 16 to 22 ps there in the shift mode. Four buffers go in front of
+# each first stage's D pin.
+set block [ord::get_db_block]
+set reset_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match *_reset/sync_first* [$inst getName]]} continue
+  set d [$inst findITerm D]
+  for {set index 0} {$index < 4} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$d getNet] getName] \
+      -load_pins [list "[$inst getName]/D"] -buffer_name reset_hold_$reset_buffers
+    incr reset_buffers
+  }
+}
+if {$reset_buffers != 8} {
+  error "expected two reset synchronizers with four buffers each, placed $reset_buffers"
+}
+puts "cts: $reset_buffers buffers in front of the reset synchronizers"
+
 repair_timing -hold -hold_margin 12
+
+# slew: run 08's sign-off found eight pins up to 26 ps over the 320 ps limit at SS on the
+# extracted wires
+repair_design -slew_margin 15
 
 detailed_placement
 check_placement -verbose

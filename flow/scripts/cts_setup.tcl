@@ -25,7 +25,9 @@ report_slack tree slow
 # SLVT stays allowed here: the share after placement repair was 3.5% of cells (run 07),
 # far under the limit of 32%, and the share is reported below.
 repair_design
-repair_timing -setup -setup_margin 10 -max_passes 5
+# The margin covers the loss from the tree's estimate to the extracted wires: +1.1 ps here
+# became -25.9 ps after detailed routing in run 08.
+repair_timing -setup -setup_margin 30 -max_passes 5
 
 detailed_placement
 check_placement -verbose

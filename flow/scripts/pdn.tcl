@@ -37,10 +37,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 # walled off M3 to M8 beside the SRAM pins, and detailed routing found no path to them.
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
-# SRAM supply pins on M4 reach the M9 straps above them by via stacks
+# SRAM supply pins on M4 reach the M9 straps above them by via stacks, one cut column wide
+# like the core's. Full-width stacks left M7 pads 1.6 um wide (M7.W.2, at most 640 nm) and
+# V6 cuts 34 nm apart (V6.S.1-2-3, at least 45 nm) in run 08's sign-off DRC.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid sram -layers {M4 M9}
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 1
 
 pdngen -failed_via_report $flow_dir/pdn_failed_vias.rpt
 
