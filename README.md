@@ -104,6 +104,10 @@ global routing on.
 
 ## Open items
 
+- The flow at the head of main carries the fixes for run 08's misses in the power grid, hold and
+  slew repair and the setup margin after the tree (commit "Flow fixes for run 08's sign-off misses,
+  not yet run through routing"). They were tried at their stages on run 08's databases; no routed
+  run has used them yet, so every figure above is run 08's.
 - Setup at SS after extraction misses by 25.9 ps (146 endpoints): placement and the tree stage met
   their targets (-1.2 and +1.1 ps), and routing cost the rest. A threshold-swap ECO on the routed
   database (`make eco`) reached +5.4 ps, but each swap removed the wires of the swapped cell's nets
