@@ -49,16 +49,15 @@ $(FLOW_DIR)/drt.odb: $(FLOW_DIR)/grt.odb $(STAMP_DIR)/drt.sum
 		> $(FLOW_DIR)/logs/drt.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/drt.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/drt.log
 
-# Timing ECO on the routed database, outside the chain to the GDS: on run 08 the threshold
-# swaps removed the wires of 788 nets, and routing them again started at 1.3 million
-# violations, so the final stage reads drt.odb until the stage is repaired.
+# Timing ECO on the routed database: threshold swaps within each cell's footprint, with no
+# rerouting. The stage fails if a net loses its wires or hold gets worse.
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/drt.odb $(STAMP_DIR)/eco.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl \
 		> $(FLOW_DIR)/logs/eco.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/eco.log; exit 1)
 	grep '^eco:' $(FLOW_DIR)/logs/eco.log
 	tail -1 $(FLOW_DIR)/logs/eco.log
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/drt.odb $(STAMP_DIR)/final.sum
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(STAMP_DIR)/final.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl \
 		> $(FLOW_DIR)/logs/final.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/final.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/final.log

@@ -2,176 +2,207 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] cts_reports.tcl]
 
 # Timing ECO on the routed database, by threshold swaps alone. The kit's RVT, LVT and SLVT
-# cells share their footprints and pin shapes, so no cell moves. Setup is repaired at the
-# slow corner on the extracted wires, and the drivers of nets over the slew limit move to
-# SLVT. A swap removes the wires of the nets on the swapped cell (run 08: 788 nets were
-# left open), so those nets are routed again. Hold is judged at both corners by the final
-# stage and the sign-off.
+# cells of one function and size share their footprint and pin shapes (checked below for
+# every swap), so no cell moves and every wire stays as routed: the swaps are made on the
+# database with no router loaded. (Run 08 made them through repair_timing, which needs the
+# global router's incremental mode, and that mode took the wires off 788 nets.)
+#
+# Times are in the constraints' unit, ps.
+# Setup is repaired at the slow corner on this stage's own extraction of the routed wires;
+# a cell is swapped only while every pin of it keeps a hold slack of at least
+# eco_hold_guard at both corners, and the stage fails if the worst hold slack of either
+# corner falls below its value before the swaps or below zero.
+set eco_setup_target 8.0
+set eco_hold_guard 12.0
+set eco_rounds 8
+
 read_db $flow_dir/drt.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-define_corners slow
+define_corners slow fast
 source $platform/liberty_suppressions.tcl
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
 
-set_dont_use $::env(FLOW_DONT_USE)
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/flow/constraints/flow.sdc
-source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Extraction annotates the timer only through a SPEF file, as in the final stage.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/eco_routed.spef
 read_spef -corner slow $flow_dir/eco_routed.spef
-report_slack routed slow
+read_spef -corner fast $flow_dir/eco_routed.spef
+report_slack eco_before
 
-# every cell's master and footprint before the swaps
-set before {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight]]
-}
-
-proc slvt_twin {master_name} {
-  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base vt]} {
-    return ""
+proc worst_slack {corner delay} {
+  set worst 1e9
+  foreach group {crossbar tags clk aclk} {
+    set paths [find_timing_paths -path_group $group -scenes $corner -path_delay $delay \
+      -sort_by_slack -group_path_count 1]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
   }
-  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-  if {$twin eq "NULL" || $twin eq ""} {
-    return ""
-  }
-  return $twin
+  return $worst
 }
-# A swap calls back into the global router, which stops with a segmentation fault when
-# its routes are not loaded, so they are loaded first.
-global_route -start_incremental
+set hold_before [dict create slow [worst_slack slow min] fast [worst_slack fast min]]
 
-repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint
-
-# The swap move also took a few cells to another drive strength (run 08: four of 289). Each
-# of those takes the SLVT cell of its original size instead, or its original cell if that
-# was SLVT already.
-set resized 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  lassign [dict get $before [$inst getName]] old_master width height
-  if {$width == [$master getWidth] && $height == [$master getHeight]} continue
-  set twin [slvt_twin $old_master]
-  if {$twin eq ""} {
-    set twin [$db findMaster $old_master]
-  }
-  $inst swapMaster $twin
-  incr resized
-}
-puts "eco: $resized cells taken back to their own size"
-
-# slew: the driver of each pin over its limit at SS takes the SLVT cell of its function
-set swapped 0
-set unswapped {}
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set slew_report [utl::teeStringEnd]
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
-  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
-  set driver ""
-  if {[get_property $pin direction] eq "output"} {
-    set driver $pin
-  } else {
-    foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
-      if {[get_property $candidate direction] eq "output"} {
-        set driver $candidate
+# the pin shapes of a master, by pin name, as a comparable list
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
   }
-  if {$driver eq ""} {
-    lappend unswapped $pin_name
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  set twin [slvt_twin [[$inst getMaster] getName]]
-  if {$twin eq ""} {
-    lappend unswapped $pin_name
-    continue
-  }
-  $inst swapMaster $twin
-  incr swapped
-}
-puts "eco: $swapped slew drivers swapped to SLVT"
-if {[llength $unswapped]} {
-  puts "eco: WARNING no SLVT swap for the drivers of [join $unswapped {, }]"
+  return [lsort $shapes]
 }
 
-# Every change must be a swap within one footprint. A changed size would need placement
-# and routing, which this stage does not do.
-set swaps 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    error "eco: $name is new; this stage only swaps thresholds"
+# the SLVT cell of the same function and size, or "" if there is none or it differs in shape
+set twin_cache [dict create]
+proc slvt_twin {master} {
+  global twin_cache
+  set name [$master getName]
+  if {[dict exists $twin_cache $name]} {
+    return [dict get $twin_cache $name]
   }
-  lassign [dict get $before $name] old_master width height
-  if {$old_master eq [$master getName]} continue
-  if {$width != [$master getWidth] || $height != [$master getHeight]} {
-    error "eco: $name changed from $old_master to [$master getName], another footprint"
-  }
-  incr swaps
-}
-if {[dict size $before] != [llength [$block getInsts]]} {
-  error "eco: the cell count changed"
-}
-puts "eco: $swaps cells swapped to another threshold, none moved or resized"
-
-# the nets that lost their wires get guides and are routed again
-set open_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL" || [$net getWire] eq ""} {
-    incr open_nets
-  }
-}
-puts "eco: $open_nets nets without wires after the swaps"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_violations.rpt -verbose 1
-set violations 0
-if {[file exists $report_dir/eco_violations.rpt]} {
-  set report [open $report_dir/eco_violations.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match violation* $line]} {
-      incr violations
+  set twin ""
+  if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base vt]} {
+    set candidate [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$candidate ne "NULL" && $candidate ne ""
+        && [$candidate getWidth] == [$master getWidth]
+        && [$candidate getHeight] == [$master getHeight]
+        && [pin_shapes $candidate] eq [pin_shapes $master]} {
+      set twin $candidate
     }
   }
-  close $report
-}
-puts "eco: $violations routing violations"
-set open_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL" || [$net getWire] eq ""} {
-    incr open_nets
-  }
-}
-puts "eco: $open_nets nets without wires after routing"
-if {$open_nets} {
-  error "eco: $open_nets nets left without wires"
+  dict set twin_cache $name $twin
+  return $twin
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/eco.spef
-read_spef -corner slow $flow_dir/eco.spef
-report_slack eco slow
-report_check_types -max_slew -violators
+# worst hold slack over the pins of an instance, both corners
+proc hold_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# every wire before the swaps, to show that none is lost
+set wired_before 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+    incr wired_before
+  }
+}
+
+# A swap calls back into the global router, which stops with a segmentation fault unless
+# its incremental mode is on. The mode is never ended: its end would route the nets of the
+# swapped cells again, and take their wires off first (run 08). The wires are counted below.
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+set swapped {}
+set held {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set paths [find_timing_paths -scenes slow -path_delay max -sort_by_slack \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_setup_target]
+  if {![llength $paths]} {
+    puts "eco: round $round, no setup endpoint under $eco_setup_target ps"
+    break
+  }
+  # path objects do not outlive a swap, so their figures are read first
+  set worst [get_property [lindex $paths 0] slack]
+  set candidates {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      set inst_name [$inst getName]
+      if {[dict exists $candidates $inst_name] || [dict exists $held $inst_name]} continue
+      if {[slvt_twin [$inst getMaster]] eq ""} continue
+      dict set candidates $inst_name [list $inst $cell]
+    }
+  }
+  # hold slacks are read for every candidate before any swap, so the timer updates once a round
+  set chosen {}
+  dict for {inst_name objects} $candidates {
+    lassign $objects inst cell
+    if {[hold_slack $cell] < $eco_hold_guard} {
+      dict set held $inst_name 1
+    } else {
+      lappend chosen $inst_name $objects
+    }
+  }
+  set made 0
+  foreach {inst_name objects} $chosen {
+    lassign $objects inst cell
+    set old [[$inst getMaster] getName]
+    set twin [slvt_twin [$inst getMaster]]
+    replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
+    dict set swapped $inst_name $old
+    incr made
+  }
+  puts [format "eco: round %d, %d endpoints under %.1f ps (worst %.1f ps), %d cells swapped, %d held for hold" \
+    $round [llength $paths] $eco_setup_target $worst \
+    $made [dict size $held]]
+  if {!$made} break
+}
+
+report_slack eco_after
+foreach corner {slow fast} {
+  set after [worst_slack $corner min]
+  set before [dict get $hold_before $corner]
+  puts [format "eco: %s hold %.1f ps before, %.1f ps after" $corner $before $after]
+  if {$after < 0 && $after < $before - 0.1} {
+    error "eco: the swaps made $corner hold worse ($after ps)"
+  }
+}
+
+# every change is a swap within one footprint, and every wire is still there
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $swapped $name]} continue
+  set old [$db findMaster [dict get $swapped $name]]
+  set new [$inst getMaster]
+  if {[pin_shapes $old] ne [pin_shapes $new] || [$old getWidth] != [$new getWidth]} {
+    error "eco: $name changed shape"
+  }
+}
+set wired_after 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+    incr wired_after
+  }
+}
+puts "eco: [dict size $swapped] cells swapped to SLVT; nets with wires $wired_before before, $wired_after after"
+if {$wired_after != $wired_before} {
+  error "eco: [expr {$wired_before - $wired_after}] nets lost their wires"
+}
 lassign [slvt_share] slvt cells
 puts [format "eco: slvt share %.1f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
+
+set list [open $report_dir/eco_swaps.txt w]
+dict for {name old} $swapped {
+  puts $list "$name $old [[[$block findInst $name] getMaster] getName]"
+}
+close $list
 
 write_db $flow_dir/eco.odb

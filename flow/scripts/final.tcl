@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 
-read_db $flow_dir/drt.odb
+read_db $flow_dir/eco.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set report_dir $flow_dir/reports
