@@ -80,17 +80,21 @@ Pins
      - ``s_axi_*``, ``aclk``, ``aresetn``, ``scan_*``, and ``clk`` and ``rst_n`` near the middle
 
 Pins are in the order of the data bits along each edge. Signals use M1 to M7 inside the macro, and
-its grid uses M8 and M9.
+its grid uses M9 (M8 is left empty; see Power).
 
 Power
 -----
 
-The block's grid ends in M8 horizontal and M9 vertical straps. The cluster connects to the M9 straps,
-which include one VDD and one VSS strap over each of the four SRAM pin channels. The block's static IR
-drop of at most 3% per rail is judged with feed points on the M9 straps at a pitch of 40 um for each
-rail, so the cluster's grid must reach the straps at least that densely. The cluster's own drop to
-those points adds to the block's, and its share of the total budget is the cluster's. Each SRAM is
-taken at 3 mW.
+The block's grid ends in M9 vertical straps, in VDD and VSS pairs 1.6 um wide with centres 5 um
+apart; it has no M8 straps (the kit's rule deck keeps a long M8 shape 1 um from every other M8 shape,
+which the rail stacks under the straps do not leave room for). The pairs stand over each SRAM, over
+each channel between SRAMs and evenly between. The block's static IR drop of at most 3% per rail is
+judged with one bump for each rail on a 40 um grid centred on the die (a row and a column on its
+centre lines), each with a 16 um pad that lands on every M9 strap of its rail under it; the strap
+positions are chosen so that every SRAM lies under a bump column. The cluster's bumps must therefore
+keep that grid and its offset, or the block's drop must be judged again. The cluster's own drop to the
+bumps adds to the block's, and its share of the total budget is the cluster's. Each SRAM is taken at
+3 mW.
 
 Keep-out
 --------

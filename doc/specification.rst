@@ -745,15 +745,32 @@ The SRAMs block M1 to M4 only, so the north pins reach the fill registers over t
 Power grid
 ----------
 
-The M1 and M2 rails follow the rows. The grid is on M8 (horizontal) and M9 (vertical), with via stacks
-down to the rails and to the SRAMs' M4 supply pins, and it has nothing on M3 to M7. Every pin channel
-is bounded by SRAMs on both sides, so its rails are fed only from straps above it. The M9 strap
-positions are therefore derived from the floorplan, with one VDD and one VSS strap over each pin
-channel, and the remaining M9 straps are spread evenly. The rails and stacks stop at the keep-out.
+The M1 and M2 rails follow the rows. The plan put the grid on M8 (horizontal) and M9 (vertical), with
+via stacks down to the rails and to the SRAMs' M4 supply pins, and nothing on M3 to M7. The grid as
+built has no M8: the kit's rule deck keeps an M8 shape that has an edge of 1 um or more at least 1 um
+from every other M8 shape, and the stacks from the rails to M9 stand 0.54 um apart under every strap,
+so no M8 strap fits between them. This is a deviation from the plan, and it leaves the M9 straps
+joined to each other only through the rails.
 
-Static IR drop is judged with feed points on the M9 straps at a pitch of 40 um for each rail, which
-stand for the cluster's bump array, and with each SRAM at 3 mW. The limit is 3% per rail (the
-statement of work, section Targets) and covers the block's own grid from those feed points.
+Static IR drop is judged with feed points that stand for the cluster's bump array: one bump for each
+rail on a 40 um grid centred on the die, with a row and a column on the die's centre lines, and a pad
+16 um wide that lands on every M9 strap of its rail under it. Each SRAM counts at 3 mW. The limit is
+3% per rail (the statement of work, section Targets) and covers the block's own grid from those feed
+points.
+
+The M9 strap positions are derived from the floorplan and from that bump grid, in VDD and VSS pairs
+1.6 um wide with centres 5 um apart:
+
+- each SRAM has a pair over its supply pins, as near its centre as the pad of the bump column above
+  it allows, so that its current reaches a bump along the shortest strap (every SRAM lies under a
+  bump column: the columns stand at 38.5, 78.5, 118.5, 158.5 and 198.5 um);
+- every channel between two SRAMs of a row has a pair over its middle, because its rows are bounded by
+  SRAMs on both sides and their rails reach no other strap;
+- the remaining gaps, the core edges included, get pairs spread evenly, no two pairs closer than 10 um.
+
+The rails and stacks stop at the keep-out. The channels between the SRAMs lie between bump columns,
+so their straps are fed only through the rows above and below the SRAM rows; their cells see the
+highest drop of the grid.
 
 Budgets
 -------

@@ -10,10 +10,12 @@ source [file join [file dirname [info script]] cts_reports.tcl]
 # Times are in the constraints' unit, ps.
 # Setup is repaired at the slow corner on this stage's own extraction of the routed wires;
 # a cell is swapped only while every pin of it keeps a hold slack of at least
-# eco_hold_guard at both corners, and the stage fails if the worst hold slack of either
+# eco_hold_guard at both corners, the swapped cells of any hold path that ends under
+# eco_hold_floor are taken back, and the stage fails if the worst hold slack of either
 # corner falls below its value before the swaps or below zero.
 set eco_setup_target 8.0
 set eco_hold_guard 12.0
+set eco_hold_floor 2.0
 set eco_rounds 8
 
 read_db $flow_dir/drt.odb
@@ -160,9 +162,36 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict set swapped $inst_name $old
     incr made
   }
-  puts [format "eco: round %d, %d endpoints under %.1f ps (worst %.1f ps), %d cells swapped, %d held for hold" \
-    $round [llength $paths] $eco_setup_target $worst \
-    $made [dict size $held]]
+  # Swaps along one path add up, and a path whose cells each kept the guard can still fall
+  # under it (run 08's database: fast hold from +2.8 to -1.1 ps). The swapped cells on each
+  # hold path under eco_hold_floor are taken back to their own threshold and held.
+  set reverted 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set hold_paths [find_timing_paths -path_delay min -sort_by_slack \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_hold_floor]
+    set back {}
+    foreach path $hold_paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        set inst_name [$inst getName]
+        if {[dict exists $swapped $inst_name] && ![dict exists $back $inst_name]} {
+          dict set back $inst_name $cell
+        }
+      }
+    }
+    if {![dict size $back]} break
+    dict for {inst_name cell} $back {
+      replace_cell $cell [lindex [get_lib_cells */[dict get $swapped $inst_name]] 0]
+      dict unset swapped $inst_name
+      dict set held $inst_name 1
+      incr reverted
+    }
+  }
+  puts [format "eco: round %d, %d endpoints under %.1f ps (worst %.1f ps), %d cells swapped, %d taken back for hold, %d held" \
+    $round [llength $paths] $eco_setup_target $worst $made $reverted [dict size $held]]
   if {!$made} break
 }
 
