@@ -727,6 +727,7 @@ def check_lookup(checker, req_data, descs, gens):
         exact = ((ratio + 1) / 2 * size - Fraction(1, 2)) * 256
         expect(abs(value - exact) < coordinate_bound(log2), f"coordinate error {float(value - exact):.3g} {label}")
         expect(-(1 << 20) <= value < 1 << 20, f"coordinate width {label}")
+        expect(-128 < value < 256 * size - 128, f"coordinate off the face {label}")
     for axis in range(3):
         if not result["zero"][axis]:
             mantissa = (1 << 23) + split_fp32(components[axis])[2]

@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.csf_model import (FACE_TABLE, Descriptor, final_factor, fp32_bits, lookup, make_request, make_texel_fn,
-                             split_fp32, tile_keys)
+                             reciprocal, split_fp32, tile_keys)
 
 OKAY = 0
 SLVERR = 2
@@ -858,6 +858,7 @@ def special(directory):
         vectors.lookup([float_bits(3e30), float_bits(1e-30), float_bits(-3e30)], 6)
         vectors.emit("D")
     texel_bits(vectors)
+    carry_chain(vectors)
     for name, count in (("zero_component", 20), ("denormal_component", 10), ("infinite_component", 10),
                         ("nan_component", 10), ("all_zero_vector", 8), ("disabled_light", 20),
                         ("face_log2_out_of_range", 60), ("face_select_tie", 10), ("null_lookup", 100),
@@ -1008,6 +1009,89 @@ def texel_bits(vectors):
         descriptors[0] = Descriptor(descriptors[0].depth_a, descriptors[0].depth_b, 0xFFFF - ref, 6, True)
         request = make_request(*components, 0, 0)
         assert lookup(request, descriptors, good)["factor"] != lookup(request, descriptors, stuck)["factor"]
+
+
+def booth_carry_save(multiplicand, multiplier, dropped=None):
+    # the stage-5 tree as the RTL builds it, optionally without one majority term (level, first row, bit)
+    mask = (1 << 48) - 1
+    recoded = multiplier << 1
+    rows = []
+    correction = 0
+    for index in range(13):
+        digit = recoded >> (2 * index) & 7
+        magnitude = (0, 1, 1, 2, 2, 1, 1, 0)[digit] * multiplicand
+        negative = digit in (4, 5, 6)
+        rows.append((magnitude ^ mask if negative else magnitude) << (2 * index) & mask)
+        correction |= int(negative) << (2 * index)
+    rows[12] |= correction
+
+    level = 0
+    while len(rows) > 2:
+        merged = []
+        for first in range(0, len(rows) - 2, 3):
+            a, b, c = rows[first:first + 3]
+            both = b & c
+            if dropped is not None and dropped[:2] == (level, first):
+                both &= ~(1 << dropped[2])
+            merged.append(a ^ b ^ c)
+            merged.append(((a & b) | (a & c) | both) << 1 & mask)
+        merged += rows[len(rows) - len(rows) % 3:]
+        rows = merged
+        level += 1
+    return rows
+
+
+def weighted_factor(result, fx, fy):
+    columns = (256 - fx, 256, 256, fx)
+    rows = (256 - fy, 256, 256, fy)
+    return final_factor(sum(columns[tap["t"] & 3] * rows[tap["t"] >> 2] for tap in result["taps"] if tap["lit"]))
+
+
+def carry_chain(vectors):
+    # A majority term that is lost at bit 17 of the second tree level (rows C1, S2 and C2) takes 2^18 off the
+    # product. It moves the coordinate only when the product is zero from bit 18 up to the alignment shift,
+    # which random operands almost never are, so the operands here are searched for it.
+    rng = random.Random(23)
+    light = 5
+    log2 = 11
+    shift = 40 - log2
+    dropped = (1, 3, 17)
+    vectors.program(light, 0.3, 0.35, 300, log2)
+    vectors.comment("stage-5 products that carry from bit 18 into the coordinate, on sc and on tc")
+    for coordinate in ("u8", "v8"):
+        for negative in (False, True):
+            while True:
+                face = rng.randrange(6)
+                (ma_axis, ma_sign), (sc_axis, sc_sign), (tc_axis, tc_sign) = FACE_TABLE[face]
+                axis, table_sign = (sc_axis, sc_sign) if coordinate == "u8" else (tc_axis, tc_sign)
+                major = 127 << 23 | rng.getrandbits(23)
+                inverse = reciprocal(major)["RM"]
+                mantissa = rng.randrange(1 << 23, (1 << 23) + (major & 0x7FFFFF))
+                product = mantissa * inverse
+                if product & ((1 << shift) - 1) >= 1 << 18:
+                    continue
+                assert sum(booth_carry_save(inverse, mantissa)) & ((1 << 48) - 1) == product
+                lost = sum(booth_carry_save(inverse, mantissa, dropped)) & ((1 << 48) - 1)
+                if lost >> shift == product >> shift:
+                    continue
+                components = [0, 0, 0]
+                components[ma_axis] = (ma_sign < 0) << 31 | major
+                components[axis] = (negative ^ (table_sign < 0)) << 31 | 127 << 23 | (mantissa & 0x7FFFFF)
+                components[3 - ma_axis - axis] = float_bits(rng.choice((1, -1)) * rng.uniform(0.1, 0.9))
+                _, result = vectors.expect(components, light, 0, vectors.descriptors(), vectors.gens)
+                fx = result["fx"]
+                fy = result["fy"]
+                step = 1 if negative else -1
+                if coordinate == "u8":
+                    fx += step
+                else:
+                    fy += step
+                if result["face"] != face or not 0 <= fx <= 255 or not 0 <= fy <= 255:
+                    continue
+                if weighted_factor(result, fx, fy) != result["factor"]:
+                    vectors.lookup(components, light)
+                    break
+    vectors.emit("D")
 
 
 def main(arguments):

@@ -1012,6 +1012,18 @@ J 0 0 0 0 0 0 0 0
 L d60ccbd83f4788b53e5f59febde7965b d60cf071 d60cf071 0 0 1 0 0
 Q 0 0 0 0 0 0 0 0
 D 0 0 0 0 0 0 0 0
+W 50 3e99999a f 0 cc 0 0 0
+W 54 3eb33333 f 0 cd 0 0 0
+W 58 12c f 0 ce 0 0 0
+V 5 7f 0 0 0 0 0 0
+W 5c 8000000b f 0 cf 0 0 0
+J 0 0 0 0 0 0 0 0
+# stage-5 products that carry from bit 18 into the coordinate, on sc and on tc
+L d60d2d2d3eed326c3f90018e3f8d71dd d60d4555 d60d4555 0 0 1 0 0
+L d60eb2c5bfbe6e913e45a5cebff196d0 d60e937f d60e937f 0 0 1 0 0
+L d60f37fd3f9b40813fa1b7e3bec283b1 d60f9fd2 d60f9fd2 0 0 1 0 0
+L d6101cadbe967ca43f8347ffbf859b57 d6106562 d6106562 0 0 2001 0 0
+D 0 0 0 0 0 0 0 0
 K 5 14 0 0 0 0 0 0 zero_component
 K 6 a 0 0 0 0 0 0 denormal_component
 K 7 a 0 0 0 0 0 0 infinite_component
