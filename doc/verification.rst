@@ -14,10 +14,11 @@ Reference model
 the same intermediate quantities as the RTL stages. Its self-test (``selftest``) runs directed cases
 for face ties, the corner rule, a disabled light and the final rounding, checks the reciprocal at
 three fractions of every seed interval, and checks 20,000 random lookups for their invariants: the
-weights, the factor range, taps on their pass face, window coverage, banks and keys, and the two
-roundings against exact fractions. It fails when any check fails or when no lookup of one, two or
-three passes, or no null lookup, was drawn. ``accuracy`` prints the reciprocal error over all 2^23
-fractions and the coordinate and depth errors against exact arithmetic.
+weights, the factor range, footprint centres less than half a texel off the face, taps on their pass
+face, window coverage, banks and keys, and the two roundings against exact fractions. It fails when
+any check fails or when no lookup of one, two or three passes, or no null lookup, was drawn.
+``accuracy`` prints the reciprocal error over all 2^23 fractions and the coordinate and depth errors
+against exact arithmetic.
 
 ``model/gen_vectors.py`` writes one command file per run into ``tests/cases`` (``NAME.cmd`` for
 ``+test=NAME``). A file holds the register writes, the lookups with their expected results, the
@@ -135,7 +136,7 @@ Runs
      - L2
    * - special
      - zero, denormal, infinite and NaN components, ties, disabled lights, FACE_LOG2 out of range,
-       depth constants at their limits
+       depth constants at their limits, stage-5 products that carry from bit 18 into a coordinate
      - each kind of null lookup, face ties, 100 null lookups
      -
    * - registers
@@ -196,35 +197,59 @@ correction for the slot written at the last edge is removed, and expects it to f
 Coverage and mutants
 --------------------
 
-``signoff run --only lock,design,bench,coverage,mutants`` on the RTL with the clock gates' own stall
-register (commit "Clock gates read their own copy of the stall register") gave 100% of 983 lines and
-99.4% of 336 branches. The two branches not taken are the ``scan_mode`` bypass of the reset
-synchronizers, which no functional run selects. The mutants were caught at 27 of 30 (all modules,
-one more proved equivalent by the command) and 18 of 20 (control logic). The survivors and their
-reasons:
+``signoff run --only lock,design,bench,coverage,mutants`` on commit 2d29201 (the special run with the
+carry operands) gave 100% of 983 lines and 99.4% of 336 branches. The two branches not taken are the
+``scan_mode`` bypass of the reset synchronizers, which no functional run selects. The mutants were
+caught at 28 of 30 (all modules, one more proved equivalent by the command) and 18 of 20 (control
+logic). The same check on commit 79a256b, before the carry operands, caught 27 of 30 and 18 of 20.
+The survivors and their reasons:
 
 .. list-table:: Surviving mutants
    :header-rows: 1
 
    * - Mutant
      - Why it survives
-   * - 7, tap generator ``row[121]`` stuck at 1 in the corner-side choice of tap 11
-     - not analysed yet. A directed corner footprint for it is open.
-   * - 14, the reset term of stage 7's clock gate enable (13 and 16 in the run before, the same term
+   * - 7, tap generator ``row[121]`` (the high-edge flag of footprint row 2) stuck at 1 in the
+       corner-side choice of tap 11
+     - equivalent by reasoning, not shown by a run (see below)
+   * - 14, the reset term of stage 7's clock gate enable (13 and 16 in earlier runs, the same term
        of other gates)
      - by reasoning, not shown by a run: the hold chain clears within the first cycles of a core
        reset, because the stall copy and the stage valid bits reset, so the gate opens anyway well
        inside the minimum reset length of 8 cycles. Seen only if a reset shorter than the minimum
        leaves a stage register unloaded.
-   * - 24, one bit of a carry word in a stage-5 product
-     - by reasoning, not shown by a run: the error reaches the coordinate only through a long carry
-       chain below the alignment shift, which the drawn operands do not have. A directed operand is
-       open.
    * - 99, ``fill_q_last`` inverted in the tag key write
      - by reasoning: it rewrites the filling slot's key with the same key on the earlier beats, while
        the slot is invalid, so no output changes
-   * - 106, the top-row limit of the window origin stuck at 0
-     - not analysed yet. A directed footprint on the last row of a face is open.
+   * - 106, the low-edge flag of footprint row 3 (``base[12] && base != '1``) stuck at 0
+     - equivalent by reasoning, not shown by a run (see below)
+
+Mutant 24 drops one majority term at bit 17 of the second level of the tc product's adder tree, in
+the compressor that takes the carry word of Booth rows 3 to 5 and the sum and carry words of rows 6
+to 8. Where both words of rows 6 to 8 have bit 17 set and the other input has not, the product loses
+2^18. The coordinate moves only when the product is zero from bit 18 up to the alignment shift (bit 29
+at FACE_LOG2 11 with equal exponents). Random operands seldom do that (about one product in 2^11 at
+that shift, fewer at longer ones), and fewer still also have the bit pattern. The special run now
+searches for major and tc operands with both properties, and likewise on sc, and keeps only lookups
+whose factor changes with the last bit of the coordinate. The special run catches the mutant.
+
+Mutants 7 and 106 both need a footprint row above the face (texel row j below 0) while the footprint
+centre lies on the face, and no lookup produces that. In a lookup that is not null the major component
+has the largest magnitude, and the reciprocal is never above the exact value (specification, section
+Reciprocal), so ``T`` stays below 2^(L+7) and ``-128 < v8 < 256*N - 128``. The integer part ``fv`` is
+therefore at least -1, rows 2 and 3 (``j = fv + 1`` and ``fv + 2``) are never above the face, and
+the tap generator's low flags of rows 2 and 3 are 0 in every such lookup.
+
+* Mutant 106 forces the low flag of row 3 to 0, which is already its value.
+* Mutant 7 makes tap 11 (column 3, row 2) compare the overshoot past the high edge of row 2 where it
+  should take the low edge. The result is used only for a tap that is off the face in both
+  directions, and row 2 is then past the high edge, where the mutant changes nothing.
+
+A null lookup can place its footprint anywhere, because a FACE_LOG2 of 13 to 15 overflows the 21-bit
+texel offset. Its taps are all put in pass 0 with every bank disabled and every tap lit, so neither
+the corner choice nor the tap positions reach an output. The command's proof did not finish for
+either mutant, and no run can show them. The bound on the coordinate is checked by the model's
+self-test.
 
 Not covered yet
 ---------------
@@ -260,4 +285,7 @@ Tools
 
 The following were run on the RTL as described here, at ``TAP_LANES`` = 8. The bench passed all
 eleven runs with the figures above, both Murphi models found no error, the model's self-test passed
-with 20,000 lookups, and ``make vectors`` reproduced the committed command files exactly.
+with 20,000 lookups, and ``make vectors`` reproduced the committed command files exactly. On commit
+2d29201 the bench, coverage and mutant checks, ``make assertions``, the model's self-test and
+``make vectors`` were run again. The Murphi models were not, because neither the cache nor its
+models changed.
