@@ -18,7 +18,7 @@ STAMP_cts_setup := $(FLOW_SCRIPTS)/cts_setup.tcl $(FLOW_SCRIPTS)/cts_reports.tcl
 STAMP_cts_hold := $(FLOW_SCRIPTS)/cts_hold.tcl $(FLOW_SCRIPTS)/cts_reports.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 STAMP_grt := $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 STAMP_drt := $(FLOW_SCRIPTS)/drt.tcl $(FLOW_SCRIPTS)/libraries.tcl
-STAMP_eco := $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/cts_reports.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
+STAMP_eco := $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/cts_reports.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 STAMP_final := $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SDC)
 
 # the tree, setup repair at the slow corner alone, then hold repair at both corners
@@ -52,6 +52,8 @@ $(FLOW_DIR)/drt.odb: $(FLOW_DIR)/grt.odb $(STAMP_DIR)/drt.sum
 # Timing ECO on the routed database: threshold swaps within each cell's footprint, with no
 # rerouting. The stage fails if a net loses its wires or hold gets worse.
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/drt.odb $(STAMP_DIR)/eco.sum
+	EXTRACT_DB=drt.odb EXTRACT_SPEF=eco_routed.spef $(OPENROAD_RUN) $(FLOW_SCRIPTS)/extract.tcl \
+		> $(FLOW_DIR)/logs/eco_extract.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/eco_extract.log; exit 1)
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl \
 		> $(FLOW_DIR)/logs/eco.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/eco.log; exit 1)
 	grep '^eco:' $(FLOW_DIR)/logs/eco.log

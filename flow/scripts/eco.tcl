@@ -1,24 +1,34 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] cts_reports.tcl]
 
-# Timing ECO on the routed database, by threshold swaps alone. The kit's RVT, LVT and SLVT
-# cells of one function and size share their footprint and pin shapes (checked below for
-# every swap), so no cell moves and every wire stays as routed: the swaps are made on the
-# database with no router loaded. (Run 08 made them through repair_timing, which needs the
-# global router's incremental mode, and that mode took the wires off 788 nets.)
-#
-# Times are in the constraints' unit, ps.
-# Setup is repaired at the slow corner on this stage's own extraction of the routed wires;
-# a cell is swapped only while every pin of it keeps a hold slack of at least
-# eco_hold_guard at both corners, the swapped cells of any hold path that ends under
-# eco_hold_floor are taken back, and the stage fails if the worst hold slack of either
-# corner falls below its value before the swaps or below zero.
+# Threshold swaps on the routed database. RVT, LVT and SLVT cells of one size share their
+# footprint and pin shapes (checked for every swap), so no wire changes and no router is
+# loaded; run 08 swapped through repair_timing, whose router mode took the wires off 788 nets.
+# Setup is repaired at SS on this stage's own extraction. A cell is swapped only if each of
+# its pins keeps eco_hold_guard of hold at both corners, the swaps on any hold path that
+# falls under eco_hold_floor are taken back, and the stage fails if hold ends up worse.
+# Times are in ps.
 set eco_setup_target 8.0
 set eco_hold_guard 12.0
 set eco_hold_floor 2.0
 set eco_rounds 8
 
 read_db $flow_dir/drt.odb
+
+# every wire before the swaps, to show that none changes
+proc wire_codes {} {
+  set nets 0
+  set codes 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      incr nets
+      incr codes [$wire count]
+    }
+  }
+  return [list $nets $codes]
+}
+set wired_before [wire_codes]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set report_dir $flow_dir/reports
@@ -34,10 +44,7 @@ foreach lib $slow_libs {
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/flow/constraints/flow.sdc
 
-# Extraction annotates the timer only through a SPEF file, as in the final stage.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/eco_routed.spef
+# the routed wires as extract.tcl wrote them, in a session of its own
 read_spef -corner slow $flow_dir/eco_routed.spef
 read_spef -corner fast $flow_dir/eco_routed.spef
 report_slack eco_before
@@ -104,20 +111,6 @@ proc hold_slack {cell} {
   return $worst
 }
 
-# every wire before the swaps, to show that none is lost
-set wired_before 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
-    incr wired_before
-  }
-}
-
-# A swap calls back into the global router, which stops with a segmentation fault unless
-# its incremental mode is on. The mode is never ended: its end would route the nets of the
-# swapped cells again, and take their wires off first (run 08). The wires are counted below.
-source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
 
 set swapped {}
 set held {}
@@ -215,15 +208,10 @@ foreach inst [$block getInsts] {
     error "eco: $name changed shape"
   }
 }
-set wired_after 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
-    incr wired_after
-  }
-}
-puts "eco: [dict size $swapped] cells swapped to SLVT; nets with wires $wired_before before, $wired_after after"
-if {$wired_after != $wired_before} {
-  error "eco: [expr {$wired_before - $wired_after}] nets lost their wires"
+set wired_after [wire_codes]
+puts "eco: [dict size $swapped] cells swapped to SLVT; nets with wires and their wire codes [join $wired_before /] before, [join $wired_after /] after"
+if {$wired_after ne $wired_before} {
+  error "eco: the routed wires changed"
 }
 lassign [slvt_share] slvt cells
 puts [format "eco: slvt share %.1f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
