@@ -92,3 +92,15 @@ figure.
      - 0 from the router; 645 in the sign-off DRC (power-grid via stacks over the SRAMs)
      - 113,112 cells synthesized, 120,335 after the tree, 46.37% of 43,078 um2 placed
      - ``r08_closure.rst``
+   * - 10
+     - ``make signoff`` from a clean checkout: grid from the bump array, one-column SRAM stacks,
+       reset synchronizer buffers, slew margin, threshold-swap ECO; first pass SIGNOFF FAIL (the
+       ECO's extraction rewrote the wires), second pass after the fix SIGNOFF OPEN (IR only)
+     - -1.2 placed; +3.1 after the tree; -44.0 after global routing; -27.7 extracted before the
+       ECO (tags -36.3); +9.3 in the sign-off
+     - 0 in the sign-off
+     - +2.2 at FF, +10.5 at SS, in both modes
+     - 0
+     - 0 from the router and 0 beyond a stock block's in the sign-off DRC (second pass)
+     - 113,104 cells synthesized, 120,518 after the tree, 47.89% final; IR 3.53% / 3.05%
+     - ``r10_clean_signoff.rst``

@@ -7,54 +7,55 @@ neighbouring faces, compares each texel with the pass's reference depth and retu
 fraction of lit texels as a 16-bit unorm shadow factor. A cache of 32 depth tiles sits in eight
 256x64 SRAMs, and eight light descriptors are programmed over AXI4-Lite.
 
-![placed layout, run 08](runs/r08_place_layout.png)
+![placed layout, run 10](runs/r08_place_layout.png)
 
-Placed layout of run 08: front end orange, tap generator brown, tags green, crossbar red, reduction
+Placed layout of run 10, identical to run 08's: front end orange, tap generator brown, tags green, crossbar red, reduction
 and result port purple, AXI grey, bank registers light blue, SRAMs dark blue, monitor keep-out
 outlined in red.
 
-The block is **not signed off**. Run 08 took the full-size design from synthesis through scan
-stitching, clock trees, routing with no violation left by the router, fill and GDS, and
-`make signoff` ran the whole `signoff` command and the project's own checks on it. The verdict is
-SIGNOFF FAIL: setup at SS misses by 25.9 ps after extraction, the reset synchronizers miss hold by up
-to 21.9 ps in scan shift, eight pins are over the slew limit, the power-grid stacks over the SRAMs
-break two DRC rules, and the IR drop at the SRAMs is 52%. Every miss is listed in `signoff/pending`
-with its figure and in the open items below. The RTL is frozen (see below).
+The block is **not signed off**. Run 10 ran `make signoff` from a clean checkout: synthesis, scan,
+the power grid, placement, clock trees, routing with no violation, a threshold-swap ECO on the routed
+database, fill, GDS, the whole `signoff` command and the project's own checks. Its verdict is
+SIGNOFF OPEN: every check of the command passes but static IR drop, which is 3.53% on VDD and 3.05%
+on VSS against 3% (cells in the channels between the SRAMs). Of the project's own checks only the
+clock skew misses (57.5 ps against 40 ps). Both are listed in `signoff/pending` and under open items
+below. The RTL is frozen (see below).
 
 ## Targets and results
 
-Run 08 is the RTL of commit "Clock gates read their own copy of the stall register" through the
-flow of commit "Flow: setup repair after the tree at SS alone, more placement repair, routed
-database kept"; its record is [runs/r08_closure.rst](runs/r08_closure.rst). The sign-off figures are
-from `signoff run` in `make signoff` on that build, with the configuration of commit "Sign-off
-configuration after run 08's first whole run".
+Run 10 is `make signoff THREADS=12 RECORD=1` on a fresh clone of main; its record is
+[runs/r10_clean_signoff.rst](runs/r10_clean_signoff.rst). Its first pass, at commit "ECO: take back
+the swaps of paths that fall under the hold floor; grid documents", gave SIGNOFF FAIL because the
+ECO stage wrote its database after an extraction that rewrites the routed wires. The figures below
+are from the second pass in the same checkout, after commit "ECO: extraction in a session of its
+own; pending list after run 10's first pass", which redid the ECO stage and everything after it.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 (4,798 clocks for 2,399 intervals at 8 lanes) | sign-off bench, `+test=workload`, run 08 |
+| hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 (4,798 clocks for 2,399 intervals at 8 lanes) | sign-off bench, `+test=workload`, run 10 |
 | latency, accepted to result valid, interior hit | 22 edges, 23 at 8 lanes | 23 | same |
-| testbench on RTL, eleven runs | all pass | all pass, also with the RTL assertions checked (`make assertions`) | sign-off bench, run 08 |
-| testbench on the synthesized and final netlists | all pass | 22 of 22 items | sign-off gatesim, run 08 |
-| mutants, all modules / control logic | 85% / 70% | 27 of 30 / 18 of 20 | sign-off mutants, run 08 |
-| coverage, lines / branches | 90% / 90% | 100% of 983 / 99.4% of 336 | sign-off coverage, run 08 |
-| cells (planned about 50,000) | locked bar 100,000, synthesized up to 150,000 | 113,104 synthesized, 120,335 placed after the tree (8 lanes) | sign-off size, run 08 |
-| setup at SS, placed, 909 ps with OCV and 27 ps uncertainty | WNS no worse than -45 ps (first milestone) | -1.2 ps (tags +16.5, crossbar +269.2) | run 08, report stage |
-| setup at SS after the tree / after global routing | not negative | +1.1 / -44.7 ps | run 08 |
-| setup at SS, extracted, func | not negative | **-25.9 ps**, 146 endpoints (tags -23.9, crossbar +229.7) | sign-off slack, run 08 |
-| hold, extracted, func / shift | not negative | +2.7 ps at FF / **-21.9 ps** at SS (reset synchronizers) | same |
-| slew, capacitance, fanout | Liberty's limits | **8 pins over** 320 ps at SS, up to 26 ps | sign-off electrical, run 08 |
-| clock insertion and skew at SS | under 300 ps and 40 ps | clk 165.8 to 223.3 ps, **skew 57.5 ps**; aclk 274.6 to 280.9 ps, skew 6.3 ps | `check_clocks`, extracted, run 08 |
-| SLVT share of cells | at most 32% | 7.5% of 120,335 | `check_layout`, run 08 |
-| starting and final utilization | 46% | 46.30% placed, 47.84% final | `check_layout`, run 08 |
-| keep-out, layers, pin sides | no cells or M1-M4 shapes; signals M1-M7, grid M8-M9 | all pass | `check_layout`, run 08 |
-| global routing overflow | zero at 46% | 0, 17.64% of the resources | run 08 |
-| detailed routing | no violation | 0 after eight passes | run 08, `drt.log` |
-| DRC | no class of error beyond a stock block's | **645** markers in two classes (power stacks over the SRAMs) | sign-off drc, run 08 |
-| LVS, routing, antennas, placement, macros, grid | pass | pass (antennas: the kit has no rules) | sign-off, run 08 |
-| static IR drop, feed points at 40 um on M9 | at most 3% | **52.4%** at the SRAMs, 2.4% average | sign-off ir, run 08 |
-| power on the workload | recorded | 68.1 mW (48.8 mW in the SRAMs) | sign-off power, run 08 |
-| scan chains | 16, every chain delivers | 16 chains, longest 575, all pass | `scan_shift` on the final netlist, run 08 |
-| die outline | 46% starting utilization, 1.25:1 | 236.925 x 189.540 um, 44,906.76 um2 | run 08 floorplan |
+| testbench on RTL, eleven runs | all pass | all pass; also with the RTL assertions checked (`make assertions`, in CI) | sign-off bench, run 10 |
+| testbench on the synthesized and final netlists | all pass | 22 of 22 items | sign-off gatesim, run 10 |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 18 of 20 | sign-off mutants, run 10 |
+| coverage, lines / branches | 90% / 90% | 100% of 983 / 99.4% of 336 | sign-off coverage, run 10 |
+| cells (planned about 50,000) | locked bar 100,000, synthesized up to 150,000 | 113,104 synthesized, 120,518 placed after the tree (8 lanes) | sign-off size, run 10 |
+| setup at SS, placed, 909 ps with OCV and 27 ps uncertainty | WNS no worse than -45 ps (first milestone) | -1.2 ps (tags +16.5, crossbar +269.2) | `report.tcl` on run 10's repaired database (as run 08) |
+| setup at SS after the tree / after global routing / before the ECO | not negative | +3.1 / -44.0 / -27.7 ps | run 10 |
+| setup, extracted, func and shift, SS / TT / FF | not negative | +9.3 / +137.6 / +196.1 ps | sign-off slack, run 10 |
+| hold, extracted, func and shift, SS / TT / FF | not negative | +10.5 / +7.2 / +2.2 ps | same |
+| slew, capacitance, fanout | Liberty's limits | pass | sign-off electrical, run 10 |
+| clock insertion and skew at SS | under 300 ps and 40 ps | clk 165.8 to 223.3 ps, **skew 57.5 ps**; aclk 274.6 to 280.9 ps, skew 6.3 ps | `check_clocks`, extracted, run 10 |
+| SLVT share of cells | at most 32% | 9.43% of 120,518 | `check_layout`, run 10 |
+| starting and final utilization | 46% | 46.30% placed, 47.89% final | `check_layout`, run 10 |
+| keep-out, layers, pin sides | no cells or M1-M4 shapes; signals M1-M7, grid M8-M9 | all pass (the grid uses M9 only, see open items) | `check_layout`, run 10 |
+| global routing overflow | zero at 46% | 0, 17.57% of the resources | run 10 |
+| detailed routing | no violation | 0 (73 minutes at 12 threads) | run 10, `drt.log` |
+| DRC | no class of error beyond a stock block's | 0 beyond a stock block's | sign-off drc, run 10 |
+| LVS, routing, antennas, placement, macros, grid | pass | pass (antennas: the kit has no rules) | sign-off, run 10 |
+| static IR drop, one bump for each rail on a 40 um grid | at most 3% | **3.53%** VDD, **3.05%** VSS (run 08: 52%) | sign-off ir, run 10 |
+| power on the workload | recorded | 68.2 mW (48.8 mW in the SRAMs) | sign-off power, run 10 |
+| scan chains | 16, every chain delivers | 16 chains, longest 575, all pass | `scan_shift` on the final netlist, run 10 |
+| die outline | 46% starting utilization, 1.25:1 | 236.925 x 189.540 um, 44,906.76 um2 | run 08 floorplan, held |
 
 ## RTL freeze
 
@@ -99,35 +100,27 @@ C compiler.
 | `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`); `RECORD=1` also writes `runs/signoff.csv`; about three hours from an empty `build/` |
 
 `build/` holds every generated file and is never committed. Runs repeat exactly at a fixed thread
-count, set by `THREADS` (8 by default); run 08 ran at 3 threads to the hold repair and at 12 from
-global routing on.
+count, set by `THREADS` (8 by default); run 10 ran at 12. The ECO stage sits between detailed
+routing and the final stage.
 
 ## Open items
 
-- The flow at the head of main carries the fixes for run 08's misses in the power grid, hold and
-  slew repair and the setup margin after the tree (commit "Flow fixes for run 08's sign-off misses,
-  not yet run through routing"). They were tried at their stages on run 08's databases; no routed
-  run has used them yet, so every figure above is run 08's.
-- Setup at SS after extraction misses by 25.9 ps (146 endpoints): placement and the tree stage met
-  their targets (-1.2 and +1.1 ps), and routing cost the rest. A threshold-swap ECO on the routed
-  database (`make eco`) reached +5.4 ps, but each swap removed the wires of the swapped cell's nets
-  and routing them again started at 1.3 million violations, so the stage is out of the chain. The
-  next run raises the margin of the setup repair after the tree to 30 ps.
-- Hold in scan shift at the reset synchronizers' first stage (-21.9 ps at SS): the next run puts
-  four buffers in front of each, tried on run 08's tree database.
-- Slew: eight pins up to 26 ps over the limit on the extracted wires; the next run repairs with a
-  15 ps margin after hold repair (tried on run 08's tree database: 42 buffers in 21 nets).
-- DRC: the via stacks from the SRAMs' M4 supply pins to M9 are full width (M7 pads of 1.6 um, V6
-  cuts 34 nm apart). The next run makes them one cut column wide, as in the core (grid built and
-  connected on run 08's scan database).
-- IR drop: 52% at the SRAMs, 2.4% on average; the cause is not settled (see the run record).
-- Clock skew 57.5 ps at SS against 40 ps, between gated and ungated branches.
-- The power grid has M1/M2 rails and M9 straps but no M8 straps: via stacks from the rails could
-  not pass M8 straps at wide-metal spacing.
-- `make signoff` has not yet run from a clean checkout: run 08 was built stage by stage in the
-  working tree, and `make signoff` ran on that build with the flow up to date.
+- Static IR drop: 3.53% on VDD and 3.05% on VSS against 3%. The grid places an M9 strap pair under a
+  bump over every SRAM (the SRAMs are now at about 2.2%, from 52% in run 08), but the channels
+  between the SRAMs lie between bump columns, and their straps are fed only through the rows above
+  and below the SRAM rows. The worst pins are cells in those channels, and the west edge, fed
+  through one strap under its bump, is close behind.
+- The grid has no M8: the rule deck keeps a long M8 shape 1 um from every other M8 shape, and the
+  rail stacks under each strap stand 0.54 um apart. The plan's M8 straps would have spread the
+  channels' current.
+- Clock skew 57.5 ps at SS against 40 ps, between gated and ungated branches. A probe that delays
+  the early leaf nets (run 10's record) narrowed the estimated spread from 59 to 40 ps; it is not
+  in the flow yet.
+- Run 10's first pass from the clean checkout failed on routing, DRC and LVS because of the ECO
+  stage's extraction; the passing figures are from the second pass in the same checkout, after the
+  fix. A single clean pass at the head of main has not been run.
 - The design came to about 113,000 cells against the planned 50,000, mostly in the front-end
   arithmetic (run 01).
-- Survivors of the mutant run without a directed test yet: 7 and 106 in the tap generator, 24 in a
-  stage-5 carry word (doc/verification.rst). A comment in `rtl/csf_crossbar.sv` still names the
+- Mutants 14 and 99 survive with reasons by reasoning; 7 and 106 are equivalent by reasoning, not
+  shown by a run (doc/verification.rst). A comment in `rtl/csf_crossbar.sv` still names the
   stage-14 registers for the select decode, which now uses stage 15.
