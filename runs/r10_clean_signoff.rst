@@ -70,8 +70,10 @@ resistances and run 08's instance power:
 
 .. image:: r10_ir_vdd.png
 
+.. image:: r10_ir_vss.png
+
 The pictures (``scripts/ir_map.py`` on the solver's voltage files, worst drop in each 2 um square,
-black at 5%) show VDD in run 08's sign-off above and in run 10's below; run 10's sign-off gave the
+black at 5%) show VDD in run 08's sign-off, then VDD and VSS in run 10's; run 10's sign-off gave the
 same worst points as the trial (3.53% and 3.05%, below). The channels between the SRAMs lie
 between bump columns, so their straps are fed only through the rows above and below the SRAM rows;
 a clock buffer at the east side of the west channel, 6.7 um of rail from its strap, was the worst
@@ -224,8 +226,8 @@ The project's own checks in the same ``make signoff``: reset_x, power_sources, c
 setup_crossbar +232.0 ps at SS on the extracted wires) and scan_shift (16 chains, longest 575 flops)
 passed, and ``make views`` built the hand-off views. ``scripts/signoff.sh`` ended with 7 passed,
 1 open (check_clocks) and 0 failed, "not signed off", in 3,284 s for the second pass; the first
-pass took 7,825 s from synthesis to the GDS. check_clocks failed on clk skew as in run 08, with the same tree: 57.5 ps at SS against
-40 ps (insertion 165.8 to 223.3 ps; aclk 274.6 to 280.9 ps, skew 6.3 ps); it is listed as open.
+pass took 7,825 s from synthesis to the GDS. check_clocks failed on clk skew as in run 08, with the
+same tree: 57.5 ps at SS against 40 ps (insertion 165.8 to 223.3 ps; aclk 274.6 to 280.9 ps, skew 6.3 ps); it is listed as open.
 
 A probe on run 10's tree database (placement estimates, derates off, outside the flow) delayed each
 leaf net whose first register was more than 34 ps ahead of the latest with a BUFx4 at its driver:
