@@ -30,11 +30,12 @@ check_layout_selftest: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.odb $(VIEWS_DIR)/
 	grep '^FAIL keepout_cells' $(FLOW_DIR)/moved_cell.log
 	rm -f $(FLOW_DIR)/moved_cell.odb $(FLOW_DIR)/move_cell.tcl $(FLOW_DIR)/moved_cell.log
 
-check_clocks: $(FLOW_DIR)/final.odb
+check_clocks: $(FLOW_DIR)/final.odb $(foreach corner,SS TT FF,$(VIEWS_DIR)/malbork_csf_$(corner).spef)
 	mkdir -p $(FLOW_DIR)/logs
 	status=0; \
-	for corner in SS FF; do \
-		CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_CORNER=$$corner $(CHECK_RUN) $(FLOW_ROOT)/scripts/check_clocks.tcl \
+	for corner in SS TT FF; do \
+		CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_CORNER=$$corner CHECK_SPEF=$(VIEWS_DIR)/malbork_csf_$$corner.spef \
+			$(CHECK_RUN) $(FLOW_ROOT)/scripts/check_clocks.tcl \
 			> $(FLOW_DIR)/logs/check_clocks_$$corner.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL|check_clocks)' $(FLOW_DIR)/logs/check_clocks_$$corner.log; \
 	done; \

@@ -50,9 +50,15 @@ foreach net [$block getNets] {
     break
   }
 }
+# The parasitics are read from the corner's SPEF view: in-session extraction gave the
+# timer about a third of the routed wire load (clk port 9 ps against 41 ps, run 10).
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set parasitics extracted
+  if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
+    puts "FAIL the routed database needs a SPEF file in CHECK_SPEF"
+    exit 1
+  }
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
@@ -62,6 +68,23 @@ if {$routed} {
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/flow/constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# clk and aclk trees differ in insertion, so the paths between them are reported with
+# the constraints' derates and uncertainty
+foreach {from to} {clk aclk aclk clk} {
+  foreach delay {max min} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+      -sort_by_slack -group_path_count 1]
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    if {![llength $paths]} {
+      result ${check}_${from}_to_$to 0 "no $check paths from $from to $to at $corner"
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    result ${check}_${from}_to_$to [expr {$slack >= 0}] \
+      [format "%.1f ps at %s, to %s" $slack $corner [get_full_name [get_property [lindex $paths 0] endpoint]]]
+  }
+}
 
 # The budget is for the tree itself, so the 5% OCV derates of the constraints are taken
 # off. Left on, the early and late sides would add about a tenth of the latency to the skew.

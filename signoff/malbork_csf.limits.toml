@@ -90,3 +90,9 @@ max = 1.0
 figure = "hit_latency_to_plan"
 value = "bench_hit_latency_max - (16.0 - bench_tap_lanes) / 8.0"
 max = 22.0
+
+# outline held from RTL freeze: 236.925 x 189.540 um, the rectangle of 1.25 wide to 1
+# tall that 46% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 44907.0
