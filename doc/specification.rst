@@ -616,8 +616,43 @@ which gives two aclk chains and fourteen clk chains of about 470 flops. The scan
 RTL with the outputs tied low and are connected when the chains are stitched.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``csf_clock_gate``, with the test
-enable tied to ``scan_en``. In scan mode (``scan_mode`` high) the reset synchronizers are bypassed from
+enable tied to ``scan_en``. The clock tree stage sizes them to ``ICGx4`` (same pins), and the routed
+ECO stage may move them to another threshold. In scan mode (``scan_mode`` high) the reset synchronizers are bypassed from
 their pins, so both resets are controlled directly while shifting.
+
+Clock trees
+-----------
+
+The tree builder runs on the placed design with the SRAM clock pins taken off the net, because it
+would otherwise put the eight SRAMs on a tree of their own, clocked well ahead of the registers. Each
+SRAM then gets its own ``BUFx12`` beside its clock pin, fed from the net above the leaf buffer of the
+nearest ungated register. The builder balances the gated branches against the ungated ones only
+coarsely, so the stage adds the following steps, in this order, on the placement estimate at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reason
+   * - the eleven clock gates are sized from ``ICGx1`` to ``ICGx4``
+     - the ``ICGx1`` took 37 ps into the gated root and put the gated registers last
+   * - a ``BUFx24`` is placed at the ``clk`` port
+     - the port's driving cell otherwise drives about 100 um of wire to the two roots (41 ps)
+   * - each ``clk`` leaf net more than 24 ps behind the latest leaf gets a ``BUFx12f`` ahead of its
+       sinks, for up to four passes
+     - narrows the spread of the leaves, about 55 ps after the builder
+   * - ``aclk`` gets ``BUFx4`` buffers at its root until its mean arrival is within half a buffer of
+       ``clk``'s
+     - the two clocks must have the same insertion delay
+
+The placement estimate reads ``clk`` about 30 ps later than the extracted wires and ``aclk`` about
+the same, and the skew differs by about 12 ps between the two. The routed database is therefore
+trimmed on its own extraction before the setup swaps of the ECO stage, with late arrivals and no OCV
+derates, as ``check_clocks`` measures them. The window of 32 ps that holds the most ``clk`` sinks is
+kept. The topmost clock cell with a sink past one end of the window, whose other sinks stay inside
+it after a shift of 8 ps, moves one threshold (RVT, LVT, SLVT, which share footprint and pins) toward
+the window, in rounds until no cell qualifies. The cells above every ``aclk`` sink then move one
+threshold at a time until the mean arrival of ``aclk`` is within 6 ps of ``clk``'s.
 
 Floorplan
 ---------

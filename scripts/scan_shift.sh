@@ -36,9 +36,19 @@ if ! yosys -q -p "$liberty write_verilog -noattr $out/cells.v" > "$out/models.lo
   exit 1
 fi
 
+# The clock tree stage sizes the clock gates up and the ECO trims their threshold, so every
+# clock gate of the netlist gets a copy of the ICGx1 model under its own name.
+rm -f "$out/clock_gates.v"
+for gate in $(sed -n 's/^ \(ICGx[0-9]*_ASAP7_75t_[A-Z]*\) .*/\1/p' "$netlist" | sort -u); do
+  if [ "$gate" != ICGx1_ASAP7_75t_R ]; then
+    sed "s/^module ICGx1_ASAP7_75t_R /module $gate /" "$root/tb/models/icgx1_asap7.sv" >> "$out/clock_gates.v"
+  fi
+done
+touch "$out/clock_gates.v"
+
 # physical cells without pins (taps, fill) get empty modules, any other unknown cell stops the run
 {
-  sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$out/cells.v"
+  sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$out/cells.v" "$out/clock_gates.v"
   echo ICGx1_ASAP7_75t_R
   echo fakeram_256x64
 } | sort -u > "$out/modelled.txt"
@@ -102,7 +112,7 @@ if [ "$listed" -ne "$flops" ]; then
 fi
 
 if ! iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb -I "$out" \
-    "$out/cells.v" "$out/stubs.v" "$root/tb/models/icgx1_asap7.sv" "$root/tb/models/fakeram_256x64.sv" \
+    "$out/cells.v" "$out/stubs.v" "$out/clock_gates.v" "$root/tb/models/icgx1_asap7.sv" "$root/tb/models/fakeram_256x64.sv" \
     "$netlist" "$root/tests/scan/scan_shift_tb.sv" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "SCAN SHIFT FAIL build error, see $out/build.log"

@@ -95,6 +95,70 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 report_tree tree
 
+# The tree builder leaves each clock gate at ICGx1, whose 37 ps into the gated root at the
+# slow corner put the gated registers last; ICGx4 has the same pins.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    replace_cell [$inst getName] ICGx4_ASAP7_75t_R
+    incr gates
+  }
+}
+estimate_parasitics -placement
+
+# The clk port drives 100 um of wire to the two root buffers, 41 ps from the port's
+# driving cell at the slow corner, so a buffer takes the wire at the port.
+set port [$block findBTerm clk]
+lassign [$port getFirstPinLocation] found port_x port_y
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [[$port getNet] getName] \
+  -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu + 2.0}]] -buffer_name clk_port_buffer
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $gates clock gates to ICGx4, buffer at the clk port"
+report_tree gates
+
+# The builder balances the gated and free branches coarsely (about 55 ps apart at the slow
+# corner on the placement estimate). Each clk leaf net more than leaf_window behind the
+# latest gets a delay buffer ahead of its sinks, for up to four passes.
+proc leaf_arrivals {} {
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    set time [expr {1e12 * [dict get $corners slow]}]
+    if {![dict exists $leaves $net] || $time > [dict get $leaves $net]} {
+      dict set leaves $net $time
+    }
+  }
+  return $leaves
+}
+set leaf_window 24.0
+set delayed 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set leaves [leaf_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+  set count 0
+  dict for {name time} $leaves {
+    if {$time >= $latest - $leaf_window} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "cts: leaf net $name not found"
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_leaf_delay_$delayed
+    incr delayed
+    incr count
+  }
+  if {!$count} break
+  detailed_placement
+  estimate_parasitics -placement
+  set leaves [leaf_arrivals]
+  puts [format "cts: pass %d, %d leaf delay buffers, leaves %.1f to %.1f ps" $pass $count \
+    [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
+}
+puts "cts: $delayed leaf delay buffers"
+report_tree leaves
+
 # aclk is clk divided by two outside the block, so both trees must have the same insertion
 # delay. The earlier clock gets buffers at its root until the means at the slow corner are
 # within 10 ps.

@@ -111,6 +111,171 @@ proc hold_slack {cell} {
   return $worst
 }
 
+# The same cell at the next threshold, faster (step 1) or slower (step -1), or "" if there
+# is none or it differs in shape.
+proc vt_step {master step} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set ladder {R L SL}
+  set index [expr {[lsearch $ladder $vt] + $step}]
+  if {$index < 0 || $index >= [llength $ladder]} {
+    return ""
+  }
+  set candidate [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $ladder $index]]
+  if {$candidate eq "NULL" || $candidate eq ""
+      || [$candidate getWidth] != [$master getWidth]
+      || [pin_shapes $candidate] ne [pin_shapes $master]} {
+    return ""
+  }
+  return $candidate
+}
+
+# The late arrival at every sink of one clock at the slow corner, as check_clocks reads it
+proc clock_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    dict set arrivals $pin [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# Every clock cell above the sinks, with the least and greatest value of the sinks under
+# it, its parent cell and the number of sinks under it: {name {low high parent inst count}}
+proc clock_cones {values} {
+  set cones {}
+  dict for {pin value} $values {
+    set iterm [sta::sta_to_db_pin $pin]
+    set child ""
+    while {1} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} break
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if {$child ne ""} {
+        dict set cones $child [lreplace [dict get $cones $child] 2 2 $name]
+      }
+      if {[dict exists $cones $name]} {
+        lassign [dict get $cones $name] low high parent - count
+        dict set cones $name [list [expr {min($low, $value)}] [expr {max($high, $value)}] $parent $inst \
+          [incr count]]
+      } else {
+        dict set cones $name [list $value $value "" $inst 1]
+      }
+      set child $name
+      set iterm [$inst findITerm A]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        set iterm [$inst findITerm CLK]
+      }
+      if {$iterm eq "NULL" || $iterm eq ""} break
+    }
+  }
+  return $cones
+}
+
+proc sta_instance {inst} {
+  set cell [sta::find_instance [$inst getName]]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "eco: no timing instance for [$inst getName]"
+  }
+  return $cell
+}
+
+proc trim_cell {inst twin} {
+  global trimmed
+  if {![dict exists $trimmed [$inst getName]]} {
+    dict set trimmed [$inst getName] [[$inst getMaster] getName]
+  }
+  replace_cell [sta_instance $inst] [lindex [get_lib_cells */[$twin getName]] 0]
+}
+
+proc mean_of {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [llength $values]}]
+}
+
+# Clock trim on the extracted wires, without the OCV derates. The tree was balanced on
+# placement estimates, which read clk about 30 ps late against the extraction and its
+# skew 12 ps narrow (run 10).
+# The window of trim_skew that holds the most clk sinks is kept. The topmost clock cell with
+# a sink past one end of the window, whose other sinks stay inside it after a shift of
+# trim_shift, goes one threshold faster or slower (4 to 6 ps a cell at SS). aclk then
+# follows clk's mean through the cells above all of its sinks.
+set trim_skew 32.0
+set trim_shift 8.0
+set trim_mean 6.0
+set trimmed {}
+unset_timing_derate
+for {set round 1} {$round <= 8} {incr round} {
+  set arrivals [clock_arrivals clk]
+  set sorted [lsort -real [dict values $arrivals]]
+  set skew [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+  puts [format "eco: clock trim round %d, clk %.1f to %.1f ps, skew %.1f ps" $round \
+    [lindex $sorted 0] [lindex $sorted end] $skew]
+  if {$skew <= $trim_skew} break
+  set best 0
+  set low 0.0
+  set last 0
+  for {set first 0} {$first < [llength $sorted]} {incr first} {
+    while {$last + 1 < [llength $sorted] && [lindex $sorted [expr {$last + 1}]] <= [lindex $sorted $first] + $trim_skew} {
+      incr last
+    }
+    if {$last - $first + 1 > $best} {
+      set best [expr {$last - $first + 1}]
+      set low [lindex $sorted $first]
+    }
+  }
+  set high [expr {$low + $trim_skew}]
+  set cones [clock_cones $arrivals]
+  set qualified {}
+  dict for {name cone} $cones {
+    lassign $cone least most parent inst
+    if {$most > $high && $least - $trim_shift >= $low} {
+      dict set qualified $name 1
+    } elseif {$least < $low && $most + $trim_shift <= $high} {
+      dict set qualified $name -1
+    }
+  }
+  set changes 0
+  dict for {name step} $qualified {
+    lassign [dict get $cones $name] least most parent inst
+    if {$parent ne "" && [dict exists $qualified $parent] && [dict get $qualified $parent] == $step} continue
+    set twin [vt_step [$inst getMaster] $step]
+    if {$twin eq ""} continue
+    trim_cell $inst $twin
+    incr changes
+  }
+  puts [format "eco: clock trim round %d, window %.1f to %.1f ps, %d clock cells changed" $round $low $high $changes]
+  if {!$changes} break
+}
+for {set round 1} {$round <= 12} {incr round} {
+  set clk_mean [mean_of [dict values [clock_arrivals clk]]]
+  set arrivals [clock_arrivals aclk]
+  set aclk_mean [mean_of [dict values $arrivals]]
+  set gap [expr {$aclk_mean - $clk_mean}]
+  puts [format "eco: aclk mean %.1f ps, clk mean %.1f ps" $aclk_mean $clk_mean]
+  if {abs($gap) <= $trim_mean} break
+  set step [expr {$gap > 0 ? 1 : -1}]
+  set cones [clock_cones $arrivals]
+  set change ""
+  dict for {name cone} $cones {
+    lassign $cone least most parent inst count
+    if {$count < [dict size $arrivals]} continue
+    set twin [vt_step [$inst getMaster] $step]
+    if {$twin ne ""} {
+      set change [list $inst $twin]
+      break
+    }
+  }
+  if {$change eq ""} break
+  trim_cell {*}$change
+}
+puts "eco: clock trim changed [dict size $trimmed] clock cells"
+read_constraints $::env(FLOW_ROOT)/flow/constraints/flow.sdc
+report_tree trimmed
 
 set swapped {}
 set held {}
@@ -199,10 +364,11 @@ foreach corner {slow fast} {
 }
 
 # every change is a swap within one footprint, and every wire is still there
+set changed [dict merge $trimmed $swapped]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $swapped $name]} continue
-  set old [$db findMaster [dict get $swapped $name]]
+  if {![dict exists $changed $name]} continue
+  set old [$db findMaster [dict get $changed $name]]
   set new [$inst getMaster]
   if {[pin_shapes $old] ne [pin_shapes $new] || [$old getWidth] != [$new getWidth]} {
     error "eco: $name changed shape"
@@ -217,7 +383,7 @@ lassign [slvt_share] slvt cells
 puts [format "eco: slvt share %.1f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
 
 set list [open $report_dir/eco_swaps.txt w]
-dict for {name old} $swapped {
+dict for {name old} $changed {
   puts $list "$name $old [[[$block findInst $name] getMaster] getName]"
 }
 close $list
