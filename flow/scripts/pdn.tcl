@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 
 read_db $flow_dir/scan.odb
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # supplies
@@ -15,17 +16,15 @@ set core [$block getCoreArea]
 # The M9 straps are placed from the floorplan and the bump array. Bumps stand on a 40 um
 # grid centred on the die (a column on the die's centre line), each with a pad 16 um wide
 # that lands on every strap of its rail beneath it; make check_power_sources writes the
-# sign-off's feed points from the same rule. Run 08's straps, at a sixteenth of the core
-# width, left most SRAMs under no bump: their current then ran along a strap from the next
-# bump row, and the static drop at the south SRAMs was 52%. Now:
+# sign-off's feed points from the same rule. Only a strap under a pad is fed.
 # - every SRAM gets a VDD and VSS pair over its supply pins, as near its centre as the pad
-#   of the bump column above it allows, so its current leaves by the shortest strap;
-# - every channel between two SRAMs of a row gets a pair over its middle, since its rows are
-#   cut off by the SRAMs on both sides and their rails reach no other strap;
-# - the remaining gaps, core edges included, get pairs evenly, no gap between pairs over
-#   m9_gap_max.
-# There is no M8: the deck keeps an M8 shape with an edge of 1 um or more 1 um from every
-# other M8 shape, and the stacks from the rails to M9 stand 0.54 um apart.
+#   of the bump column above it allows;
+# - each region of rows beside the SRAMs that a pad reaches gets a pair under that pad, so
+#   that its rails reach a fed strap of each net (run 10 fed the west edge only from the
+#   rows between the SRAM rows, 24.5 mV);
+# - each channel between two SRAMs, which no pad reaches, gets a pair over its middle and
+#   M8 ties to the SRAM straps beside it;
+# - the remaining gaps get pairs evenly, no gap between pairs over m9_gap_max.
 set m9_width 1.6
 set m9_pair [expr {$m9_width + 3.4}]
 set m9_gap_max 14.6
@@ -33,49 +32,78 @@ set bump_pitch 40.0
 set bump_pad 16.0
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set bumps {}
 for {set x [expr {fmod($die_width / 2.0, $bump_pitch)}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
   lappend bumps $x
 }
+set bump_rows {}
+for {set y [expr {fmod($die_height / 2.0, $bump_pitch)}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+  lappend bump_rows $y
+}
+
+# centre of a pair under the pad of one of the bumps, within low to high, nearest to middle;
+# 50 nm inside the pad's edge, so that rounding to the grid keeps both straps under it
+proc pair_under_pad {low high middle} {
+  set best ""
+  foreach bump $::bumps {
+    set pad_low [expr {max($low, $bump - $::bump_pad / 2.0 + $::m9_pair / 2.0 + 0.05)}]
+    set pad_high [expr {min($high, $bump + $::bump_pad / 2.0 - $::m9_pair / 2.0 - 0.05)}]
+    if {$pad_low > $pad_high} continue
+    set centre [expr {min(max($middle, $pad_low), $pad_high)}]
+    if {$best eq "" || abs($centre - $middle) < abs($best - $middle)} {
+      set best $centre
+    }
+  }
+  return $best
+}
 
 set centres {}
+set sram_centres {}
 set sram_rows {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set x0 [expr {double([$box xMin]) / $dbu}]
   set x1 [expr {double([$box xMax]) / $dbu}]
-  dict lappend sram_rows [$box yMin] [list $x0 $x1]
-  # the pair's range: over the SRAM, with each strap a strap width inside its outline
-  set low [expr {$x0 + $m9_width + $m9_pair / 2.0}]
-  set high [expr {$x1 - $m9_width - $m9_pair / 2.0}]
-  set best ""
-  foreach bump $bumps {
-    # 50 nm inside the pad's edge, so that rounding to the grid keeps both straps under it
-    set pad_low [expr {max($low, $bump - $bump_pad / 2.0 + $m9_pair / 2.0 + 0.05)}]
-    set pad_high [expr {min($high, $bump + $bump_pad / 2.0 - $m9_pair / 2.0 - 0.05)}]
-    if {$pad_low > $pad_high} continue
-    set middle [expr {($x0 + $x1) / 2.0}]
-    set centre [expr {min(max($middle, $pad_low), $pad_high)}]
-    if {$best eq "" || abs($centre - $middle) < abs($best - $middle)} {
-      set best $centre
-    }
-  }
-  if {$best eq ""} {
+  dict lappend sram_rows [list [$box yMin] [$box yMax]] [list $x0 $x1]
+  # over the SRAM, with each strap a strap width inside its outline
+  set centre [pair_under_pad [expr {$x0 + $m9_width + $m9_pair / 2.0}] \
+    [expr {$x1 - $m9_width - $m9_pair / 2.0}] [expr {($x0 + $x1) / 2.0}]]
+  if {$centre eq ""} {
     error "pdn: no bump pad reaches [$inst getName]"
   }
-  lappend centres $best
+  lappend centres $centre
+  lappend sram_centres $centre
 }
-dict for {y row} $sram_rows {
-  set row [lsort -real -index 0 $row]
-  for {set i 0} {$i < [llength $row] - 1} {incr i} {
-    set left [lindex $row $i 1]
-    set right [lindex $row [expr {$i + 1}] 0]
-    lappend centres [expr {($left + $right) / 2.0}]
+
+# regions, with each strap wholly over their rows
+set regions {}
+dict for {span row} $sram_rows {
+  lassign $span y0 y1
+  foreach site_row [$block getRows] {
+    set box [$site_row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      lappend regions [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
   }
 }
+set channels {}
+foreach region [lsort -unique $regions] {
+  lassign $region x0 x1
+  set low [expr {$x0 + $m9_pair / 2.0 + $m9_width / 2.0}]
+  set high [expr {$x1 - $m9_pair / 2.0 - $m9_width / 2.0}]
+  set middle [expr {($x0 + $x1) / 2.0}]
+  set centre [pair_under_pad $low $high $middle]
+  if {$centre eq ""} {
+    set centre $middle
+    lappend channels $centre
+  }
+  lappend centres $centre
+}
+
 set centres [lsort -unique -real $centres]
 set edges [list [expr {$core_x0 + $m9_pair / 2.0 + $m9_width}] {*}$centres \
   [expr {$core_x1 - $m9_pair / 2.0 - $m9_width}]]
@@ -104,17 +132,25 @@ foreach centre $pairs {
   set last $centre
 }
 
+# Straps on the 1 nm grid. A pair is VDD west and VSS east, and an SRAM's pair the other
+# way round, so that each M8 tie below runs between two straps of its own net with no strap
+# between them.
+set straps {}
+foreach centre $pairs {
+  set nets [expr {$centre in $sram_centres ? {VSS VDD} : {VDD VSS}}]
+  foreach net $nets side {-1 1} {
+    lappend straps [list [expr {round(($centre + $side * $m9_pair / 2.0) * 1000) / 1000.0}] $net]
+  }
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# straps on the 1 nm grid; each call draws one strap of one net, and pdngen takes the
-# offset to the strap's centre line
-foreach centre $pairs {
-  foreach net {VDD VSS} side {-1 1} {
-    set x [expr {round(($centre + $side * $m9_pair / 2.0) * 1000) / 1000.0}]
-    add_pdn_stripe -grid core -layer M9 -width $m9_width -nets $net -number_of_straps 1 \
-      -offset [expr {$x - $core_x0}] -pitch [expr {2.0 * ($core_x1 - $core_x0)}] -spacing 1.0
-  }
+# each call draws one strap of one net, and pdngen takes the offset to its centre line
+foreach strap $straps {
+  lassign $strap x net
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -nets $net -number_of_straps 1 \
+    -offset [expr {$x - $core_x0}] -pitch [expr {2.0 * ($core_x1 - $core_x0)}] -spacing 1.0
 }
 puts "pdn: [llength $pairs] M9 pairs at [join [lmap c $pairs {format %.3f $c}] {, }] um"
 add_pdn_connect -grid core -layers {M1 M2}
@@ -141,8 +177,326 @@ foreach net {VDD VSS} {
       }
     }
   }
-  if {$found != [llength $pairs]} {
-    error "pdn: $net has $found M9 straps, [llength $pairs] planned"
+  set planned [llength [lsearch -all -index 1 $straps $net]]
+  if {$found != $planned} {
+    error "pdn: $net has $found M9 straps, $planned planned"
+  }
+}
+
+# M8 ties
+# A channel's straps carried its current tens of microns along M9 to the rows between the
+# SRAM rows (run 10: 10.8 of the worst pin's 24.7 mV). Ties join the channel's VDD strap to
+# the VDD strap of the SRAM west of it and its VSS strap to that of the SRAM east of it, at
+# the bump row over each SRAM row and every m8_tie_pitch from it, each on a rail of its net.
+#
+# The deck keeps an M8 shape with an edge of 1 um or more 1 um from every other M8 shape
+# (M8.S.8), and the stacks end in M8 pads 0.54 um apart. A tie therefore crosses no strap,
+# whose stacks of the other net it would have to leave out, and the pads of its own net
+# that it does not cover are joined to it by a spine as wide as a pad.
+set m8_width 1.6
+set m8_tie_pitch 10.0
+set m8_space 1.0
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+set v8 [$tech findLayer V8]
+set half [expr {round($m8_width * $dbu / 2.0)}]
+
+proc fed {x} {
+  foreach bump $::bumps {
+    if {abs($x - $bump) <= $::bump_pad / 2.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the nearest strap of a net under a pad, from x towards direction
+proc fed_strap {net x direction} {
+  set best ""
+  foreach strap $::straps {
+    lassign $strap strap_x strap_net
+    if {$strap_net ne $net || ($strap_x - $x) * $direction <= 0 || ![fed $strap_x]} continue
+    if {$best eq "" || abs($strap_x - $x) < abs($best - $x)} {
+      set best $strap_x
+    }
+  }
+  return $best
+}
+
+# the M2 rail of a net nearest to y that passes x (um), as its centre line in dbu
+proc rail_near {net y x} {
+  set best ""
+  foreach swire [[$::block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M2"} continue
+      if {[$wire xMin] > $x * $::dbu || [$wire xMax] < $x * $::dbu} continue
+      set centre [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      if {$best eq "" || abs($centre - $y * $::dbu) < abs($best - $y * $::dbu)} {
+        set best $centre
+      }
+    }
+  }
+  return $best
+}
+
+proc via_of {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return $via
+}
+
+# stacks of a net by their centre: the vias from M2 or an SRAM pin up to M9, and their pads
+proc stacks {net} {
+  set parts [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [via_of $box]
+        if {[$via getName] eq "m8_m9_tie" || [[$via getBottomLayer] getRoutingLevel] < 2} continue
+      } elseif {[$box getWireShapeType] ne "DRCFILL"} {
+        continue
+      }
+      dict lappend parts [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]] $box
+    }
+  }
+  return $parts
+}
+
+proc m8_pad {parts} {
+  foreach box $parts {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  error "pdn: a stack has no M8 pad"
+}
+
+# V8 array of a tie over a strap, 40 nm cuts at a 114 nm pitch (V8.S.1-2 wants 57 nm
+# between cuts)
+set tie_via [odb::dbVia_create $block m8_m9_tie]
+odb::dbBox_create $tie_via $m8 -$half -$half $half $half
+odb::dbBox_create $tie_via $m9 -$half -$half $half $half
+set cuts [expr {int(($m8_width - 0.08) / 0.114) + 1}]
+set first [expr {-round(($cuts - 1) * 114 / 2.0)}]
+for {set i 0} {$i < $cuts} {incr i} {
+  for {set j 0} {$j < $cuts} {incr j} {
+    set x [expr {$first + 114 * $i}]
+    set y [expr {$first + 114 * $j}]
+    odb::dbBox_create $tie_via $v8 [expr {$x - 20}] [expr {$y - 20}] [expr {$x + 20}] [expr {$y + 20}]
+  }
+}
+
+# the ties: net, the outer edges of its two straps and its rail in dbu, the straps in um
+set ties {}
+dict for {span row} $sram_rows {
+  lassign $span y0 y1
+  set y0 [expr {double($y0) / $dbu}]
+  set y1 [expr {double($y1) / $dbu}]
+  set heights {}
+  foreach bump_y $bump_rows {
+    if {$bump_y < $y0 || $bump_y > $y1} continue
+    for {set y [expr {$bump_y - $m8_tie_pitch * floor(($bump_y - $y0) / $m8_tie_pitch)}]} {$y <= $y1} \
+      {set y [expr {$y + $m8_tie_pitch}]} {
+      if {$y - $y0 > $m8_width && $y1 - $y > $m8_width} {
+        lappend heights $y
+      }
+    }
+  }
+  foreach centre $channels {
+    foreach net {VDD VSS} side {-1 1} {
+      set x [expr {round(($centre + $side * $m9_pair / 2.0) * 1000) / 1000.0}]
+      set target [fed_strap $net $x $side]
+      if {$target eq ""} {
+        error "pdn: no fed $net strap beside the channel at $centre um"
+      }
+      set low [expr {min($x, $target)}]
+      set high [expr {max($x, $target)}]
+      foreach strap $straps {
+        set strap_x [lindex $strap 0]
+        if {$strap_x > $low && $strap_x < $high} {
+          error "pdn: the $net tie from $x to $target um crosses the strap at $strap_x um"
+        }
+      }
+      foreach y $heights {
+        set rail [rail_near $net $y $x]
+        if {$rail eq ""} {
+          error "pdn: no $net rail under the channel strap at $x um"
+        }
+        lappend ties [list $net [expr {round(($low - $m9_width / 2.0) * $dbu)}] \
+          [expr {round(($high + $m9_width / 2.0) * $dbu)}] $rail $low $high]
+      }
+    }
+  }
+}
+
+set stack_map [dict create VDD [stacks [$block findNet VDD]] VSS [stacks [$block findNet VSS]]]
+set space [expr {round($m8_space * $dbu)}]
+set replaced 0
+set spines 0
+foreach tie $ties {
+  lassign $tie net_name x0 x1 y low high
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set tie_low [expr {$y - $half}]
+  set tie_high [expr {$y + $half}]
+
+  # the V8 array replaces the stacks' single cuts near the tie, too close to its cuts
+  set spine {}
+  dict for {key parts} [dict get $stack_map $net_name] {
+    lassign $key x
+    if {$x < $x0 || $x > $x1} continue
+    lassign [m8_pad $parts] pad_x0 pad_y0 pad_x1 pad_y1
+    if {$pad_y0 - $tie_high >= $space || $tie_low - $pad_y1 >= $space} continue
+    if {$pad_y1 > $tie_low - 100 && $pad_y0 < $tie_high + 100} {
+      set kept {}
+      foreach box $parts {
+        if {[$box isVia] && [[[via_of $box] getBottomLayer] getName] eq "M8"} {
+          odb::dbSBox_destroy $box
+          incr replaced
+        } else {
+          lappend kept $box
+        }
+      }
+      dict set stack_map $net_name $key $kept
+    }
+    if {$pad_y0 >= $tie_low && $pad_y1 <= $tie_high} continue
+    set side [expr {$pad_y0 > $y ? "high" : "low"}]
+    if {[dict exists $spine $x $side]} {
+      lassign [dict get $spine $x $side] spine_x0 spine_y0 spine_x1 spine_y1
+    } else {
+      lassign [list $pad_x0 $y $pad_x1 $y] spine_x0 spine_y0 spine_x1 spine_y1
+    }
+    dict set spine $x $side [list [expr {min($spine_x0, $pad_x0)}] [expr {min($spine_y0, $pad_y0)}] \
+      [expr {max($spine_x1, $pad_x1)}] [expr {max($spine_y1, $pad_y1)}]]
+  }
+  dict for {x sides} $spine {
+    dict for {side box} $sides {
+      odb::dbSBox_create $swire $m8 {*}$box COREWIRE
+      incr spines
+    }
+  }
+  foreach strap $straps {
+    lassign $strap strap_x strap_net
+    if {$strap_net eq $net_name && $strap_x >= $low && $strap_x <= $high} {
+      odb::dbSBox_create $swire $tie_via [expr {round($strap_x * $dbu)}] $y STRIPE
+    }
+  }
+  odb::dbSBox_create $swire $m8 $x0 $tie_low $x1 $tie_high STRIPE
+}
+puts "pdn: [llength $ties] M8 ties, $spines spines, $replaced single V8 cuts replaced by the ties' arrays"
+
+# every rail keeps a stack, and every SRAM stacks of both nets
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set stack_ys [dict create]
+  set parts [stacks $net]
+  dict for {key boxes} $parts {
+    lassign $key x y
+    dict lappend stack_ys $y $x
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M2"} continue
+      set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      set reached 0
+      if {[dict exists $stack_ys $y]} {
+        foreach x [dict get $stack_ys $y] {
+          if {$x >= [$wire xMin] && $x <= [$wire xMax]} {
+            set reached 1
+            break
+          }
+        }
+      }
+      if {!$reached} {
+        error "pdn: the $net_name rail at [expr {double($y) / $dbu}] um from\
+          [expr {double([$wire xMin]) / $dbu}] um keeps no stack"
+      }
+    }
+  }
+  set counts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set count 0
+    dict for {key boxes} $parts {
+      lassign $key x y
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        incr count
+      }
+    }
+    lappend counts $count
+  }
+  puts "pdn: $net_name stacks on each SRAM [lsort -integer $counts]"
+  if {[lindex [lsort -integer $counts] 0] == 0} {
+    error "pdn: an SRAM has no $net_name stack"
+  }
+}
+
+# every planned tie is in the grid, and every M8 pad is m8_space from each tie or covered
+set ties_found {}
+set spine_boxes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+      set box [list $net [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      switch [$wire getWireShapeType] {
+        STRIPE { lappend ties_found $box }
+        COREWIRE { lappend spine_boxes $box }
+      }
+    }
+  }
+}
+if {[llength $ties_found] != [llength $ties]} {
+  error "pdn: [llength $ties_found] M8 ties in the grid, [llength $ties] planned"
+}
+proc inside {pad boxes net} {
+  lassign $pad x0 y0 x1 y1
+  foreach box $boxes {
+    lassign $box box_net box_x0 box_y0 box_x1 box_y1
+    if {$box_net eq $net && $x0 >= $box_x0 && $x1 <= $box_x1 && $y0 >= $box_y0 && $y1 <= $box_y1} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach net {VDD VSS} {
+  dict for {key parts} [stacks [$block findNet $net]] {
+    set pad [m8_pad $parts]
+    lassign $pad pad_x0 pad_y0 pad_x1 pad_y1
+    foreach tie $ties_found {
+      lassign $tie tie_net x0 y0 x1 y1
+      if {$pad_x1 <= $x0 || $pad_x0 >= $x1} continue
+      if {$pad_y0 - $y1 >= $m8_space * $dbu || $y0 - $pad_y1 >= $m8_space * $dbu} continue
+      if {$tie_net eq $net && [inside $pad [concat [list $tie] $spine_boxes] $net]} continue
+      error "pdn: an M8 pad of $net at ([expr {double($pad_x0) / $dbu}], [expr {double($pad_y0) / $dbu}]) um\
+        is closer than $m8_space um to a tie"
+    }
+  }
+}
+
+# the monitor keep-out holds no grid shape on M1 to M4
+foreach obstruction [$block getObstructions] {
+  set keepout [$obstruction getBBox]
+  set layer [[$keepout getTechLayer] getName]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire xMax] <= [$keepout xMin] || [$wire xMin] >= [$keepout xMax] || \
+          [$wire yMax] <= [$keepout yMin] || [$wire yMin] >= [$keepout yMax]} continue
+        if {[$wire isVia]} {
+          set via [via_of $wire]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$wire getTechLayer] getName]]
+        }
+        if {$layer in $layers} {
+          error "pdn: a $net shape on $layer lies in the keep-out"
+        }
+      }
+    }
   }
 }
 
