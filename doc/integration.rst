@@ -86,15 +86,15 @@ Power
 -----
 
 The block's grid ends in M9 vertical straps, in VDD and VSS pairs 1.6 um wide with centres 5 um
-apart; it has no M8 straps (the kit's rule deck keeps a long M8 shape 1 um from every other M8 shape,
-which the rail stacks under the straps do not leave room for). The pairs stand over each SRAM, over
-each channel between SRAMs and evenly between. The block's static IR drop of at most 3% per rail is
-judged with one bump for each rail on a 40 um grid centred on the die (a row and a column on its
-centre lines), each with a 16 um pad that lands on every M9 strap of its rail under it; the strap
-positions are chosen so that every SRAM lies under a bump column. The cluster's bumps must therefore
-keep that grid and its offset, or the block's drop must be judged again. The cluster's own drop to the
-bumps adds to the block's, and its share of the total budget is the cluster's. Each SRAM is taken at
-3 mW.
+apart. M8 carries short ties between straps of one net in the SRAM rows, and the abstract obstructs
+every layer to M9 over the whole block. The pairs stand over each SRAM, under the bump pads that
+reach the core edges and the centre, over each channel between SRAMs and evenly between. The block's
+static IR drop of at most 3% per rail is judged with one bump for each rail on a 40 um grid centred
+on the die (a row and a column on its centre lines), each with a 16 um pad that lands on every M9
+strap of its rail under it. The strap positions are chosen from that grid, so the cluster's bumps
+must keep that grid and its offset, or the block's drop must be judged again. The cluster's own drop
+to the bumps adds to the block's, and its share of the total budget is the cluster's. Each SRAM is
+taken at 3 mW.
 
 Keep-out
 --------

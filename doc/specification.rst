@@ -745,32 +745,45 @@ The SRAMs block M1 to M4 only, so the north pins reach the fill registers over t
 Power grid
 ----------
 
-The M1 and M2 rails follow the rows. The plan put the grid on M8 (horizontal) and M9 (vertical), with
-via stacks down to the rails and to the SRAMs' M4 supply pins, and nothing on M3 to M7. The grid as
-built has no M8: the kit's rule deck keeps an M8 shape that has an edge of 1 um or more at least 1 um
-from every other M8 shape, and the stacks from the rails to M9 stand 0.54 um apart under every strap,
-so no M8 strap fits between them. This is a deviation from the plan, and it leaves the M9 straps
-joined to each other only through the rails.
+The M1 and M2 rails follow the rows. M9 carries vertical straps, in VDD and VSS pairs 1.6 um wide
+with centres 5 um apart, and via stacks of one cut column join them to the rails and to the SRAMs' M4
+supply pins. M8 carries only short horizontal ties between straps of one net, and M3 to M7 carry
+nothing of the grid but the stacks. The plan put a full M8 layer of straps under M9. That does not
+fit, because the kit's rule deck keeps an M8 shape that has an edge of 1 um or more at least 1 um from
+every other M8 shape (M8.S.8), and the stacks stand 0.54 um apart under every strap. An M8 strap
+across a strap of the other net must leave out that net's stacks within 1 um of it, and a channel's
+rails reach only one strap of each net. This is a deviation from the plan.
 
 Static IR drop is judged with feed points that stand for the cluster's bump array: one bump for each
 rail on a 40 um grid centred on the die, with a row and a column on the die's centre lines, and a pad
 16 um wide that lands on every M9 strap of its rail under it. Each SRAM counts at 3 mW. The limit is
 3% per rail (the statement of work, section Targets) and covers the block's own grid from those feed
-points.
+points. A strap is fed only where a pad lands on it. Any other strap collects current from its rails
+and carries it along M9 to rails that reach a fed strap.
 
-The M9 strap positions are derived from the floorplan and from that bump grid, in VDD and VSS pairs
-1.6 um wide with centres 5 um apart:
+The M9 strap positions are derived from the floorplan and from that bump grid:
 
 - each SRAM has a pair over its supply pins, as near its centre as the pad of the bump column above
   it allows, so that its current reaches a bump along the shortest strap (every SRAM lies under a
   bump column: the columns stand at 38.5, 78.5, 118.5, 158.5 and 198.5 um);
-- every channel between two SRAMs of a row has a pair over its middle, because its rows are bounded by
-  SRAMs on both sides and their rails reach no other strap;
-- the remaining gaps, the core edges included, get pairs spread evenly, no two pairs closer than 10 um.
+- each region of rows beside the SRAMs that a pad reaches has a pair under that pad, so that its
+  rails reach a fed strap of each net (the west and east core edges and the centre);
+- every channel between two SRAMs of a row lies between bump columns and has a pair over its middle.
+  M8 ties 1.6 um wide join the channel's VDD strap to the VDD strap of the SRAM west of it, and its
+  VSS strap to the VSS strap of the SRAM east of it, at the bump row over each SRAM row and every
+  10 um from it, each centred on a rail of its own net;
+- the remaining gaps get pairs spread evenly, no two pairs closer than 10 um.
 
-The rails and stacks stop at the keep-out. The channels between the SRAMs lie between bump columns,
-so their straps are fed only through the rows above and below the SRAM rows; their cells see the
-highest drop of the grid.
+An SRAM's pair has VSS on the west and VDD on the east, and every other pair the reverse. Each tie
+therefore runs between two straps of its own net with no strap between them, and no stack of the
+other net lies within 1 um of it. The stacks of its own net that it does not cover are joined to it by
+a spine as wide as a stack's M8 pad. The ties leave out no stack, and each one has a V8 array of
+14 x 14 cuts at every strap that it joins. The rails and stacks stop at the keep-out.
+
+On run 10's routed database, with the grid rebuilt to this plan, the sign-off's solver gives 2.81% on
+VDD and 2.40% on VSS (the run record "Grid trials for static drop on run 10's layout"). The highest
+drop is then at the east end of the centre region in the north SRAM row, whose straps between bump
+columns are fed only through the rows between the SRAM rows.
 
 Budgets
 -------
