@@ -193,6 +193,7 @@ foreach net {VDD VSS} {
 # (M8.S.8), and the stacks end in M8 pads 0.54 um apart. A tie therefore crosses no strap,
 # whose stacks of the other net it would have to leave out, and the pads of its own net
 # that it does not cover are joined to it by a spine as wide as a pad.
+# under 1.805 um, above which the technology LEF wants two cuts in every via onto M8
 set m8_width 1.6
 set m8_tie_pitch 10.0
 set m8_space 1.0
