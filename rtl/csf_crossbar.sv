@@ -103,7 +103,7 @@ module csf_crossbar #(
 
   // slot multiplexers
   // read data passes only an AND gate and a balanced OR tree, because it arrives late over the
-  // long wires from the banks, and the select decode runs from the local stage-14 registers
+  // long wires from the banks, and the select decode runs from the local stage-15 registers
   logic [TAP_LANES*16-1:0] slot_texel;
 
   for (genvar lane = 0; lane < TAP_LANES; lane++) begin : g_lane
