@@ -6,10 +6,10 @@ FLOW_THREADS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/malbork_csf.toml
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: help lint vectors model bench mutants reset_x assertions assertions_selftest early ci signoff clean
+.PHONY: help lint vectors model bench mutants mutant_proofs mutant_proofs_selftest mutant_compare mutant_compare_selftest reset_x assertions assertions_selftest early ci signoff clean
 
 help:
-	@echo "targets: lint vectors model bench mutants assertions reset_x synth floorplan scan pdn place report"
+	@echo "targets: lint vectors model bench mutants mutant_proofs assertions reset_x synth floorplan scan pdn place report"
 	@echo "         stitch cts grt drt final views check_floorplan check_layout check_clocks scan_shift early ci signoff"
 
 lint:
@@ -42,6 +42,30 @@ assertions_selftest:
 
 model:
 	bash formal/run_models.sh build/formal
+
+MUTANT_PROOFS_DIR ?= build/mutant_proofs
+
+mutant_proofs:
+	bash formal/mutants/run_proofs.sh $(MUTANT_PROOFS_DIR)
+
+# the proofs must fail on mutants 26 and 28, which the edges and invalidate runs catch
+mutant_proofs_selftest:
+	mkdir -p $(MUTANT_PROOFS_DIR)_fault
+	for proof in mutant_26 mutant_28; do \
+		if bash formal/mutants/run_proofs.sh $(MUTANT_PROOFS_DIR)_fault $$proof > $(MUTANT_PROOFS_DIR)_fault/$$proof.log; then \
+			echo "run_proofs passed $$proof"; exit 1; fi; \
+		cat $(MUTANT_PROOFS_DIR)_fault/$$proof.log; \
+		grep -q "^PROOF FAIL $$proof: FAIL" $(MUTANT_PROOFS_DIR)_fault/$$proof.log || exit 1; \
+	done
+
+# mutant 14 changes res_data only at edges where res_valid is low
+mutant_compare:
+	bash formal/mutants/compare_ports.sh $(MUTANT_PROOFS_DIR)_compare formal/mutants/mutant_14.patch reset_core
+
+# the comparison must fail on mutant 28, whose wrong tile keys change the results
+mutant_compare_selftest:
+	if bash formal/mutants/compare_ports.sh $(MUTANT_PROOFS_DIR)_compare_fault formal/mutants/mutant_28.patch invalidate; then \
+		echo "compare_ports passed mutant 28"; exit 1; fi
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff_bench

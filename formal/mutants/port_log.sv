@@ -1,0 +1,12 @@
+module port_log;
+
+  csf_tb bench ();
+
+  always @(posedge bench.clk) begin
+    $display("PORTS %b %b %h %b %h %b %b %b %b %b %h %b %h", bench.req_ready, bench.res_valid, bench.res_data,
+      bench.fill_req_valid, bench.fill_req_tile, bench.fill_ready, bench.s_axi_awready, bench.s_axi_wready,
+      bench.s_axi_bvalid, bench.s_axi_arready, bench.s_axi_rdata, bench.s_axi_rvalid,
+      {bench.s_axi_bresp, bench.s_axi_rresp});
+  end
+
+endmodule
