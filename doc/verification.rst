@@ -202,27 +202,36 @@ carry operands) gave 100% of 983 lines and 99.4% of 336 branches. The two branch
 ``scan_mode`` bypass of the reset synchronizers, which no functional run selects. The mutants were
 caught at 28 of 30 (all modules, one more proved equivalent by the command) and 18 of 20 (control
 logic). The same check on commit 79a256b, before the carry operands, caught 27 of 30 and 18 of 20.
-The survivors and their reasons:
+``signoff run --only lock,design,bench,mutants`` on commit bebce1b drew the same mutants and again
+caught 28 of 30 and 18 of 20, with the same four survivors.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
+   :widths: 8 46 46
 
    * - Mutant
-     - Why it survives
-   * - 7, tap generator ``row[121]`` (the high-edge flag of footprint row 2) stuck at 1 in the
-       corner-side choice of tap 11
-     - equivalent by reasoning, not shown by a run (see below)
-   * - 14, the reset term of stage 7's clock gate enable (13 and 16 in earlier runs, the same term
-       of other gates)
-     - by reasoning, not shown by a run: the hold chain clears within the first cycles of a core
-       reset, because the stall copy and the stage valid bits reset, so the gate opens anyway well
-       inside the minimum reset length of 8 cycles. Seen only if a reset shorter than the minimum
-       leaves a stage register unloaded.
-   * - 99, ``fill_q_last`` inverted in the tag key write
-     - by reasoning: it rewrites the filling slot's key with the same key on the earlier beats, while
-       the slot is invalid, so no output changes
-   * - 106, the low-edge flag of footprint row 3 (``base[12] && base != '1``) stuck at 0
-     - equivalent by reasoning, not shown by a run (see below)
+     - Change
+     - Verdict
+   * - 7
+     - tap generator, ``row[121]`` (the high flag of footprint row 2) stuck at 1 in the corner choice
+       of tap 11
+     - equivalent at the tap generator's ports within the coordinate bound, proof ``mutant_7``
+   * - 14
+     - the reset term of the stage 7 clock gate's enable stuck at 0
+     - not equivalent, because ``res_data`` differs at edges where ``res_valid`` is low (shown by
+       ``make mutant_compare``), and no check of a defined port value can catch it
+   * - 99
+     - ``fill_q_last`` inverted in the tag key write of slot 19
+     - equivalent at the tag stage's ports, and so at the block's, after a core reset, proof
+       ``mutant_99``
+   * - 106
+     - the low flag of footprint row 3 (``base[12] && base != '1``) stuck at 0
+     - equivalent at the block's ports within the coordinate bound, the four proofs
+       ``mutant_106_*``
+
+The command mutates the netlist that Yosys reads and gates each mutant by one select bit in
+``mutated.v``. Each change above was read off that netlist and is applied to the RTL file by a patch
+in ``formal/mutants``, which also renames the module.
 
 Mutant 24 drops one majority term at bit 17 of the second level of the tc product's adder tree, in
 the compressor that takes the carry word of Booth rows 3 to 5 and the sum and carry words of rows 6
@@ -233,29 +242,169 @@ that shift, fewer at longer ones), and fewer still also have the bit pattern. Th
 searches for major and tc operands with both properties, and likewise on sc, and keeps only lookups
 whose factor changes with the last bit of the coordinate. The special run catches the mutant.
 
+Proofs
+~~~~~~
+
+``make mutant_proofs`` runs ``formal/mutants/run_proofs.sh``, one SBY proof per row below, and fails
+unless every proof reports PASS. A counterexample, an induction that does not close, a tool error or
+a run past 900 s fails it. Each harness instantiates the module twice: the RTL and its mutant, or,
+for the proofs that follow mutant 106 downstream, two copies of the unchanged module whose inputs
+differ only as the proof before allows. Both copies start from one arbitrary state, assumed through
+hierarchical references. The tap generator harness needs no such assumption, because every output
+register loads at every edge and the outputs are compared from the first edge on. Every output port
+is asserted equal at every clock edge, except what the claim below exempts. Where the induction
+needs invariants they are asserted, so they are proved and not assumed. The RTL's own assertions are
+removed from the harnesses.
+
+.. list-table:: Mutant proofs
+   :header-rows: 1
+   :widths: 19 19 23 14 11 7 7
+
+   * - Proof
+     - Modules
+     - Claim
+     - Engine
+     - Method
+     - Run time
+     - Result
+   * - ``mutant_7``
+     - ``csf_tap_generator``
+     - every output equal
+     - smtbmc, z3
+     - k-induction, depth 2
+     - 2 s
+     - PASS
+   * - ``mutant_106_tap_generator``
+     - ``csf_tap_generator``
+     - every output equal but the rows of taps 12 to 15 of a null lookup, and a null lookup has one
+       pass with every tap in it
+     - smtbmc, z3
+     - k-induction, depth 2
+     - 5 s
+     - PASS
+   * - ``mutant_106_pass_sequencer``
+     - ``csf_pass_sequencer``, two copies
+     - every output equal but ``p_sel`` of a null pass
+     - abc pdr
+     - unbounded
+     - 47 s
+     - PASS
+   * - ``mutant_106_tile_tags``
+     - ``csf_tile_tags``, two copies
+     - every output equal but ``issue_sel`` of a null pass
+     - smtbmc, base case z3, induction yices
+     - k-induction, depth 1
+     - 136 s
+     - PASS
+   * - ``mutant_106_crossbar_compare``
+     - ``csf_crossbar`` and ``csf_compare_reduce``, two copies
+     - ``r_valid`` and ``r_data`` equal
+     - smtbmc, z3
+     - k-induction, depth 1
+     - 149 s
+     - PASS
+   * - ``mutant_99``
+     - ``csf_tile_tags``
+     - every output equal
+     - smtbmc, base case z3, induction yices
+     - k-induction, depth 2
+     - 112 s
+     - PASS
+
+Every proof reported PASS on commit 2080636. The whole target took 7 min 32 s, with at most two
+solver processes at a time. Yices takes only the induction steps of the tag stage, which holds no sum
+wider than 10 bits. The compare stage's 52-bit sum is left to z3.
+
+Each harness has one clock. The tap generator has only its stage clock, which is tied to ``clk``,
+since a closed gate stops both copies alike. A high ``stall_q`` holds every register of the pass
+sequencer (``gclk_pass``, and the enables of ``pass_id`` and ``half``), so a stalled cycle repeats
+the one before in both copies, and that harness leaves the stall out. In the tag stage ``gclk_pass``
+clocks only the stage 12 registers, which load the ``p_`` inputs unchanged, so a held stage 12 is the
+same as the same inputs offered again, and ``gclk_pass`` is tied to ``clk``. All other inputs are
+free.
+
 Mutants 7 and 106 both need a footprint row above the face (texel row j below 0) while the footprint
-centre lies on the face, and no lookup produces that. In a lookup that is not null the major component
-has the largest magnitude, and the reciprocal is never above the exact value (specification, section
-Reciprocal), so ``T`` stays below 2^(L+7) and ``-128 < v8 < 256*N - 128``. The integer part ``fv`` is
-therefore at least -1, rows 2 and 3 (``j = fv + 1`` and ``fv + 2``) are never above the face, and
-the tap generator's low flags of rows 2 and 3 are 0 in every such lookup.
+centre lies on the face. In a lookup that is not null the major component has the largest magnitude
+(specification, section Face select), and the reciprocal is never above the exact value
+(specification, section Reciprocal), so ``T`` stays below 2^(L+7) and ``-128 < v8 < 256*N - 128``. The
+integer part ``fv`` is therefore at least -1, rows 2 and 3 (``j = fv + 1`` and ``fv + 2``) are never
+above the face, and the low flags of rows 2 and 3 are 0. The tap generator harness states the lower
+half of this bound as the assumption ``a_row_bound``, which holds ``s9_v``, taken as signed, above
+-128 in every stage 9 content whose null flag is low. The model's self-test checks the bound on its
+random lookups. The bound holds for every content that stages 2 to 9 compute from a stage 1 content.
+After power-up a reset of the minimum length loads stages 2 to 8 with such contents, but stage 9 only
+at the first edge after the reset, so for one cycle stage 9 can hold a power-up content, with its
+valid bit low, that the assumption does not cover. A proof of the bound on ``csf_project`` was not
+attempted.
 
-* Mutant 106 forces the low flag of row 3 to 0, which is already its value.
-* Mutant 7 makes tap 11 (column 3, row 2) compare the overshoot past the high edge of row 2 where it
-  should take the low edge. The result is used only for a tap that is off the face in both
-  directions, and row 2 is then past the high edge, where the mutant changes nothing.
+Mutant 7 makes tap 11 (column 3, row 2) compare the overshoot past the high edge of row 2 where it
+should take the low edge. The result is used only for a tap that is off the face in both directions,
+and row 2 is then past the high edge, where the mutant changes nothing. A null lookup puts every tap
+in pass 0 before the corner choice is read. ``mutant_7`` shows every output of the tap generator
+equal, so within the bound the mutant is equivalent at the block's ports as well.
 
-A null lookup can place its footprint anywhere, because a FACE_LOG2 of 13 to 15 overflows the 21-bit
-texel offset. Its taps are all put in pass 0 with every bank disabled and every tap lit, so neither
-the corner choice nor the tap positions reach an output. The command's proof did not finish for
-either mutant, and no run can show them. The bound on the coordinate is checked by the model's
-self-test.
+Mutant 106 is not equivalent at the tap generator's ports. For a null lookup with ``fv`` at most -3,
+row 3 of the footprint lies above the face, and the mutant no longer clamps its taps to row 0. The
+same harness without the exemption for those rows fails at the first edge. A null lookup can lie
+anywhere, because a FACE_LOG2 of 13 to 15 overflows the 21-bit texel offset. The difference travels
+with the null lookup's selects through the pass sequencer, the tag stage and the crossbar, and ends at
+stage 17, where a null pass forces every tap lit (specification, section Reduction and rounding). The
+four proofs follow it, each assuming of its inputs what the one before proves of its outputs. The
+front end, the banks, the AXI configuration and the result port are in no harness. They are the same
+in both copies and see equal inputs, because the proofs show every signal that reaches them equal
+(``seq_hold``, ``stall_next``, ``stall_q``, the bank pins, ``inv_ack``, ``status``, ``r_valid`` and
+``r_data``). Together the proofs show that no port of ``malbork_csf`` can tell mutant 106 from the
+RTL, within the coordinate bound and with the clocks taken as above.
+
+Mutant 99 inverts ``fill_q_last`` in the key write of slot 19 alone. That key is then written in
+every cycle in which the fill register holds slot 19 and no last beat, and not at the last beat. The
+slot is invalid while its tile is filled, and the key written before the last beat is the key of that
+fill, so no output changes. The harness holds the core reset for the first 7 edges, which is what a
+reset of the minimum length gives after the synchronizer (specification, section Resets), and leaves
+it free after that. The
+induction needs invariants on the fill bookkeeping (the outstanding list fills from entry 0, the
+beats owed and received make 16 for each accepted request, and the fill register holds the head
+entry while its beats arrive) and on slot 19 (listed at most once, invalid while listed or in its
+last beat, and its key the same in both copies while valid and at its last beat).
+
+``make mutant_proofs_selftest`` runs the harness of mutant 7 on mutant 26 (the row cross select of
+row 2 stuck, which the edges run catches) and the harness of mutant 99 on mutant 28 (the key of slot
+13 never written, which the invalidate run catches), and passes only when both proofs report FAIL.
+On commit 2080636 mutant 26 failed ``a_outputs_equal`` at step 1 of the base case. Mutant 28 failed
+``a_same_state`` at step 1 of the base case, where the key of slot 13 differs after a write during
+the reset, so that failure shows the harness rejecting the mutant, not an output that differs. With
+the select assumption removed, the tag stage and crossbar harnesses did not pass either (induction
+failed on ``a_stage_sel`` and ``a_sel_14``).
+
+Mutant 14
+~~~~~~~~~
+
+Mutant 14 is not equivalent. Without its reset term the stage 7 gate stays closed at the first edge
+of a core reset if stage 7 holds then (stages 7 to 9 carry lookups and stage 10 holds), and opens
+from the second edge on, when the stall copy and the valid bits are reset. Stage 7 keeps an older
+lookup's data for that one edge. Every valid bit is still reset, but the data moves on behind low
+valid bits and reaches the result port, whose head register follows the compare stage while
+``res_valid`` is low. This happens with a core reset of any length.
+
+``make mutant_compare`` (``formal/mutants/compare_ports.sh``) builds the bench on the RTL and on the
+mutant, runs ``+test=reset_core`` on both, logs every output port at every clk edge, and passes when
+the logs differ only in ``res_data`` at edges where ``res_valid`` is low. On commit 2080636, 17 of
+25,143 edges differed, each in ``res_data`` alone and with ``res_valid`` low. The interface
+specification (section Handshakes) sets rules for data only while valid is high, and the bench
+compares results at transfers, so no run can catch the mutant without checking a value that the
+interface leaves open. The mutant stays a survivor. No proof covers the narrower claim that nothing
+else differs, and the comparison shows it for one run only. ``make mutant_compare_selftest`` runs the
+comparison on mutant 28 and the invalidate run and passes when it fails. On commit 2080636 the
+comparison failed on 10,870 edges that differ in more than ``res_data``, the first at edge 2,809.
 
 Not covered yet
 ---------------
 
 No run makes an unaligned register access, so its SLVERR response is not tested. A tile requested
 twice is seen only through a wrong result. Gate-level simulation is left to the full sign-off run.
+The coordinate bound that the proofs of mutants 7 and 106 assume is not proved on the front end's
+RTL, and it does not cover the one power-up content of stage 9 described above. That mutant 14
+changes nothing but ``res_data`` while ``res_valid`` is low is shown for the reset_core run alone.
 
 Tools
 -----
@@ -276,6 +425,15 @@ Tools
      - the four-state reset check in Icarus (``scripts/check_reset_x.sh``)
    * - ``make model``
      - both Murphi models (``formal/run_models.sh``)
+   * - ``make mutant_proofs``
+     - the SBY proofs of mutants 7, 99 and 106 (``formal/mutants/run_proofs.sh``), outside CI
+   * - ``make mutant_proofs_selftest``
+     - the same harnesses on mutants 26 and 28, which must fail
+   * - ``make mutant_compare``
+     - the reset_core run on the RTL and on mutant 14 with every output port logged
+       (``formal/mutants/compare_ports.sh``), outside CI
+   * - ``make mutant_compare_selftest``
+     - the same comparison on mutant 28 and the invalidate run, which must fail
    * - ``make vectors``
      - ``model/gen_vectors.py``, which rewrites ``tests/cases``
    * - ``python3 model/csf_model.py selftest``
@@ -288,4 +446,6 @@ eleven runs with the figures above, both Murphi models found no error, the model
 with 20,000 lookups, and ``make vectors`` reproduced the committed command files exactly. On commit
 2d29201 the bench, coverage and mutant checks, ``make assertions``, the model's self-test and
 ``make vectors`` were run again. The Murphi models were not, because neither the cache nor its
-models changed.
+models changed. On commit 2080636, which changes no RTL line but a comment, the four mutant targets
+were run with the results in section Coverage and mutants, and the bench, coverage, assertions,
+vectors and models were not run again.

@@ -85,14 +85,15 @@ its commit. The die outline held from here on is 236.925 x 189.540 um, 44,906.76
 
 The project needs the installed tools and nothing from elsewhere: `signoff` (the sign-off command),
 Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7
-platform, KLayout with its Python module, Python 3, and, for `make model` only, Debian's `rumur` and a
-C compiler.
+platform, KLayout with its Python module, Python 3, for `make model` only Debian's `rumur` and a C
+compiler, and for `make mutant_proofs` only SBY with Z3 and Yices.
 
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks (`scripts/ci.sh`): lock, design, bench, coverage and mutants; the four-state reset check; the RTL assertions; the vectors against the generator; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check; the IR-drop feed points against the grid |
 | `make bench`, `make mutants`, `make assertions`, `make reset_x` | the function checks one at a time |
 | `make model` | both Murphi models (outside CI, about two minutes) |
+| `make mutant_proofs`, `make mutant_compare` | the formal proofs of surviving mutants 7, 99 and 106, and the port comparison of mutant 14 (outside CI, about ten minutes) |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make synth floorplan scan pdn place resize report stitch cts grt drt eco final` | the flow stages, each from the previous stage's database in `build/flow`; a stage reruns when its scripts or settings change |
 | `make views` | GDS, LEF, Liberty (one corner a session) and SPEF per corner, netlist and SDC by mode, into `build/views` |
@@ -121,6 +122,7 @@ routing and the final stage.
   fix. A single clean pass at the head of main has not been run.
 - The design came to about 113,000 cells against the planned 50,000, mostly in the front-end
   arithmetic (run 01).
-- Mutants 14 and 99 survive with reasons by reasoning; 7 and 106 are equivalent by reasoning, not
-  shown by a run (doc/verification.rst). A comment in `rtl/csf_crossbar.sv` still names the
-  stage-14 registers for the select decode, which now uses stage 15.
+- Mutant 14 survives and is not equivalent: in the reset_core run it changes `res_data` at edges
+  where `res_valid` is low, which no run checks. Mutants 7, 99 and 106 are proved equivalent by SBY,
+  7 and 106 under the coordinate bound of a lookup that is not null (verification document, section
+  Coverage and mutants).
