@@ -649,7 +649,8 @@ The placement estimate reads ``clk`` about 30 ps later than the extracted wires 
 the same, and the skew differs by about 12 ps between the two. The routed database is therefore
 trimmed on its own extraction before the setup swaps of the ECO stage, with late arrivals and no OCV
 derates, as ``check_clocks`` measures them. The window of 32 ps that holds the most ``clk`` sinks is
-kept. The topmost clock cell with a sink past one end of the window, whose other sinks stay inside
+kept, moved down to end at 292 ps if it ends later, which leaves 8 ps under the insertion budget. The
+topmost clock cell that can move, with a sink past one end of the window and its other sinks inside
 it after a shift of 8 ps, moves one threshold (RVT, LVT, SLVT, which share footprint and pins) toward
 the window, in rounds until no cell qualifies. The cells above every ``aclk`` sink then move one
 threshold at a time until the mean arrival of ``aclk`` is within 6 ps of ``clk``'s.

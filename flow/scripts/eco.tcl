@@ -200,22 +200,24 @@ proc mean_of {values} {
 # Clock trim on the extracted wires, without the OCV derates. The tree was balanced on
 # placement estimates, which read clk about 30 ps late against the extraction and its
 # skew 12 ps narrow (run 10).
-# The window of trim_skew that holds the most clk sinks is kept. The topmost clock cell with
+# The window of trim_skew that holds the most clk sinks is kept, moved down to end at
+# trim_insertion if it ends later (run 11's tree ended at 310 ps). The topmost clock cell with
 # a sink past one end of the window, whose other sinks stay inside it after a shift of
 # trim_shift, goes one threshold faster or slower (4 to 6 ps a cell at SS). aclk then
 # follows clk's mean through the cells above all of its sinks.
 set trim_skew 32.0
+set trim_insertion 292.0
 set trim_shift 8.0
 set trim_mean 6.0
 set trimmed {}
 unset_timing_derate
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 12} {incr round} {
   set arrivals [clock_arrivals clk]
   set sorted [lsort -real [dict values $arrivals]]
   set skew [expr {[lindex $sorted end] - [lindex $sorted 0]}]
   puts [format "eco: clock trim round %d, clk %.1f to %.1f ps, skew %.1f ps" $round \
     [lindex $sorted 0] [lindex $sorted end] $skew]
-  if {$skew <= $trim_skew} break
+  if {$skew <= $trim_skew && [lindex $sorted end] <= $trim_insertion} break
   set best 0
   set low 0.0
   set last 0
@@ -228,7 +230,8 @@ for {set round 1} {$round <= 8} {incr round} {
       set low [lindex $sorted $first]
     }
   }
-  set high [expr {$low + $trim_skew}]
+  set high [expr {min($low + $trim_skew, $trim_insertion)}]
+  set low [expr {$high - $trim_skew}]
   set cones [clock_cones $arrivals]
   set qualified {}
   dict for {name cone} $cones {
@@ -239,13 +242,29 @@ for {set round 1} {$round <= 8} {incr round} {
       dict set qualified $name -1
     }
   }
-  set changes 0
+  # a cell moves unless a cell above it that qualifies the same way can move
+  set movable {}
   dict for {name step} $qualified {
     lassign [dict get $cones $name] least most parent inst
-    if {$parent ne "" && [dict exists $qualified $parent] && [dict get $qualified $parent] == $step} continue
     set twin [vt_step [$inst getMaster] $step]
-    if {$twin eq ""} continue
-    trim_cell $inst $twin
+    if {$twin ne ""} {
+      dict set movable $name $twin
+    }
+  }
+  set changes 0
+  dict for {name twin} $movable {
+    set step [dict get $qualified $name]
+    set above [lindex [dict get $cones $name] 2]
+    set covered 0
+    while {$above ne "" && [dict exists $qualified $above] && [dict get $qualified $above] == $step} {
+      if {[dict exists $movable $above]} {
+        set covered 1
+        break
+      }
+      set above [lindex [dict get $cones $above] 2]
+    }
+    if {$covered} continue
+    trim_cell [lindex [dict get $cones $name] 3] $twin
     incr changes
   }
   puts [format "eco: clock trim round %d, window %.1f to %.1f ps, %d clock cells changed" $round $low $high $changes]
