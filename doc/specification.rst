@@ -819,7 +819,9 @@ a spine as wide as a stack's M8 pad. The ties leave out no stack, and each one h
 On run 10's routed database, with the grid rebuilt to this plan, the sign-off's solver gives 2.81% on
 VDD and 2.40% on VSS (the run record "Grid trials for static drop on run 10's layout"). The highest
 drop is then at the east end of the centre region in the north SRAM row, whose straps between bump
-columns are fed only through the rows between the SRAM rows.
+columns are fed only through the rows between the SRAM rows. Run 11, built with this grid, gives
+3.026% on VDD and 2.52% on VSS in the sign-off. Its clock tree draws 1.9 mW more than run 10's, and
+VDD misses the limit by 0.2 mV at that place.
 
 Budgets
 -------

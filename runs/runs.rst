@@ -104,3 +104,16 @@ figure.
      - 0 from the router and 0 beyond a stock block's in the sign-off DRC (second pass)
      - 113,104 cells synthesized, 120,518 after the tree, 47.89% final; IR 3.53% / 3.05%
      - ``r10_clean_signoff.rst``
+   * - 11
+     - ``make signoff`` from a clean checkout beside the locked limits: gate sizing, port buffer and
+       leaf delay buffers after the tree, clock trim in the ECO, grid with M8 ties and edge pairs; one
+       pass to the GDS (SIGNOFF FAIL on the VDD drop, ``check_clocks`` over 300 ps), second ECO with
+       the trim capped at 292 ps (SIGNOFF OPEN, IR on VDD only)
+     - -0.8 placed; -0.8 after the tree; -42.5 after global routing; -41.0 extracted before the
+       ECO (tags -41.0, clk -13.8); +8.7 in the sign-off
+     - 0 in the sign-off
+     - +2.0 at FF, +11.5 at SS, in both modes
+     - 0
+     - 0 from the router and 0 beyond a stock block's in the sign-off DRC
+     - 113,104 cells synthesized, 120,920 after the tree, 48.15% final; IR 3.026% / 2.52%
+     - ``r11_clean_signoff.rst``

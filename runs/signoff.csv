@@ -3,18 +3,18 @@ malbork_csf,bench_hit_cycles,4798
 malbork_csf,bench_hit_latency_max,23
 malbork_csf,bench_hit_lookups,2399
 malbork_csf,bench_tap_lanes,8
-malbork_csf,cell_area_um2,14828.9
+malbork_csf,cell_area_um2,14937.7
 malbork_csf,core_area_um2,43078.1
 malbork_csf,die_area_um2,44906.8
 malbork_csf,excepted_endpoints,8
 malbork_csf,exceptions,8
 malbork_csf,hit_interval_to_plan,1
 malbork_csf,hit_latency_to_plan,22
-malbork_csf,hold_slack_ns,0.002163
+malbork_csf,hold_slack_ns,0.002048
 malbork_csf,max_delays_ns,2.727
 malbork_csf,period_ns,0.909
-malbork_csf,power_mw,68.1892
-malbork_csf,setup_slack_ns,0.009327
+malbork_csf,power_mw,70.1212
+malbork_csf,setup_slack_ns,0.00869
 malbork_csf,synth_cells,113104
 malbork_csf,timed_endpoints,36708
-malbork_csf,wire_length_um,663835
+malbork_csf,wire_length_um,663958

@@ -50,8 +50,8 @@ foreach net [$block getNets] {
     break
   }
 }
-# The parasitics are read from the corner's SPEF view: in-session extraction gave the
-# timer about a third of the routed wire load (clk port 9 ps against 41 ps, run 10).
+# The parasitics are read from the corner's SPEF view, because the timer saw far less than
+# the routed load after an extraction in this session (clk port 9 ps against 41 ps, run 10).
 if {$routed} {
   if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
     puts "FAIL the routed database needs a SPEF file in CHECK_SPEF"

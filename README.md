@@ -13,49 +13,49 @@ Placed layout of run 10, identical to run 08's: front end orange, tap generator 
 and result port purple, AXI grey, bank registers light blue, SRAMs dark blue, monitor keep-out
 outlined in red.
 
-The block is **not signed off**. Run 10 ran `make signoff` from a clean checkout: synthesis, scan,
-the power grid, placement, clock trees, routing with no violation, a threshold-swap ECO on the routed
-database, fill, GDS, the whole `signoff` command and the project's own checks. Its verdict is
-SIGNOFF OPEN: every check of the command passes but static IR drop, which is 3.53% on VDD and 3.05%
-on VSS against 3% (cells in the channels between the SRAMs). Of the project's own checks only the
-clock skew misses (57.5 ps against 40 ps). Both are listed in `signoff/pending` and under open items
-below. The RTL is frozen (see below).
+The block is **not signed off**. Run 11 ran `make signoff` from a clean checkout beside the locked
+limits: synthesis, scan, the power grid, placement, clock trees, routing with no violation, the ECO
+(clock trim and threshold swaps) on the routed database, fill, GDS, the whole `signoff` command and
+the project's own checks. Every check of the command passes but static IR drop on VDD, which is
+3.026% against 3% (21.2 mV, 0.2 mV over). VSS passes at 2.52%. The item is listed in
+`signoff/pending` and under open items below, so the verdict is SIGNOFF OPEN. The RTL is frozen (see
+below).
 
 ## Targets and results
 
-Run 10 is `make signoff THREADS=12 RECORD=1` on a fresh clone of main; its record is
-[runs/r10_clean_signoff.rst](runs/r10_clean_signoff.rst). Its first pass, at commit "ECO: take back
-the swaps of paths that fall under the hold floor; grid documents", gave SIGNOFF FAIL because the
-ECO stage wrote its database after an extraction that rewrites the routed wires. The figures below
-are from the second pass in the same checkout, after commit "ECO: extraction in a session of its
-own; pending list after run 10's first pass", which redid the ECO stage and everything after it.
+Run 11 is `make signoff THREADS=12 RECORD=1` on a fresh clone of main; its record is
+[runs/r11_clean_signoff.rst](runs/r11_clean_signoff.rst). Its one pass from synthesis, at commit
+"Pending list emptied ahead of the clean run", gave SIGNOFF FAIL on the VDD drop, and its clk
+insertion delay was 310 ps against 300 ps. The figures below are from the second `make signoff` in
+the same checkout, after commit "ECO clock trim: the window ends at 292 ps at most, and a cell moves
+unless one above it can", which redid the ECO stage and everything after it.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 (4,798 clocks for 2,399 intervals at 8 lanes) | sign-off bench, `+test=workload`, run 10 |
+| hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 (4,798 clocks for 2,399 intervals at 8 lanes) | sign-off bench, `+test=workload`, run 11 |
 | latency, accepted to result valid, interior hit | 22 edges, 23 at 8 lanes | 23 | same |
-| testbench on RTL, eleven runs | all pass | all pass; also with the RTL assertions checked (`make assertions`, in CI) | sign-off bench, run 10 |
-| testbench on the synthesized and final netlists | all pass | 22 of 22 items | sign-off gatesim, run 10 |
-| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 18 of 20 | sign-off mutants, run 10 |
-| coverage, lines / branches | 90% / 90% | 100% of 983 / 99.4% of 336 | sign-off coverage, run 10 |
-| cells (planned about 50,000) | locked bar 100,000, synthesized up to 150,000 | 113,104 synthesized, 120,518 placed after the tree (8 lanes) | sign-off size, run 10 |
-| setup at SS, placed, 909 ps with OCV and 27 ps uncertainty | WNS no worse than -45 ps (first milestone) | -1.2 ps (tags +16.5, crossbar +269.2) | `report.tcl` on run 10's repaired database (as run 08) |
-| setup at SS after the tree / after global routing / before the ECO | not negative | +3.1 / -44.0 / -27.7 ps | run 10 |
-| setup, extracted, func and shift, SS / TT / FF | not negative | +9.3 / +137.6 / +196.1 ps | sign-off slack, run 10 |
-| hold, extracted, func and shift, SS / TT / FF | not negative | +10.5 / +7.2 / +2.2 ps | same |
-| slew, capacitance, fanout | Liberty's limits | pass | sign-off electrical, run 10 |
-| clock insertion and skew at SS | under 300 ps and 40 ps | clk 165.8 to 223.3 ps, **skew 57.5 ps**; aclk 274.6 to 280.9 ps, skew 6.3 ps | `check_clocks`, extracted, run 10 |
-| SLVT share of cells | at most 32% | 9.43% of 120,518 | `check_layout`, run 10 |
-| starting and final utilization | 46% | 46.30% placed, 47.89% final | `check_layout`, run 10 |
-| keep-out, layers, pin sides | no cells or M1-M4 shapes; signals M1-M7, grid M8-M9 | all pass (the grid uses M9 only, see open items) | `check_layout`, run 10 |
-| global routing overflow | zero at 46% | 0, 17.57% of the resources | run 10 |
-| detailed routing | no violation | 0 (73 minutes at 12 threads) | run 10, `drt.log` |
-| DRC | no class of error beyond a stock block's | 0 beyond a stock block's | sign-off drc, run 10 |
-| LVS, routing, antennas, placement, macros, grid | pass | pass (antennas: the kit has no rules) | sign-off, run 10 |
-| static IR drop, one bump for each rail on a 40 um grid | at most 3% | **3.53%** VDD, **3.05%** VSS (run 08: 52%) | sign-off ir, run 10 |
-| power on the workload | recorded | 68.2 mW (48.8 mW in the SRAMs) | sign-off power, run 10 |
-| scan chains | 16, every chain delivers | 16 chains, longest 575, all pass | `scan_shift` on the final netlist, run 10 |
-| die outline | 46% starting utilization, 1.25:1 | 236.925 x 189.540 um, 44,906.76 um2 | run 08 floorplan, held |
+| testbench on RTL, eleven runs | all pass | all pass; also with the RTL assertions checked (`make assertions`, in CI) | sign-off bench, run 11 |
+| testbench on the synthesized and final netlists | all pass | 22 of 22 items | sign-off gatesim, run 11 |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 18 of 20; survivors 7, 99 and 106 proved equivalent, 14 not equivalent (see open items) | sign-off mutants, run 11; `make mutant_proofs` |
+| coverage, lines / branches | 90% / 90% | 100% of 983 / 99.4% of 336 | sign-off coverage, run 11 |
+| cells (planned about 50,000) | locked bar 100,000, synthesized up to 150,000 | 113,104 synthesized, 120,920 placed after the tree (8 lanes) | sign-off size, run 11 |
+| setup at SS, placed, 909 ps with OCV and 27 ps uncertainty | WNS no worse than -45 ps (first milestone) | -0.8 ps | `resize.log`, run 11 (as runs 08 and 10) |
+| setup at SS after the tree / after global routing / before the ECO | not negative | -0.8 / -42.5 / -41.0 ps | run 11 |
+| setup, extracted, func and shift, SS / TT / FF | not negative | +8.7 / +135.1 / +192.3 ps in func; shift over +2.28 ns | sign-off slack, run 11 |
+| hold, extracted, func and shift, SS / TT / FF | not negative | +11.5 / +7.0 / +2.0 ps, both modes | same |
+| slew, capacitance, fanout | Liberty's limits | pass | sign-off electrical, run 11 |
+| clock insertion and skew at SS, late arrival, no derates | under 300 ps and 40 ps | clk 265.0 to 291.7 ps, skew 26.7 ps; aclk 271.5 to 286.8 ps, skew 15.3 ps | `check_clocks` on the SPEF views, run 11 |
+| SLVT share of cells | at most 32% | 8.99% of 120,920 | `check_layout`, run 11 |
+| starting and final utilization | 46% | 46.30% placed, 48.15% final | `check_layout`, run 11 |
+| keep-out, layers, pin sides | no cells or M1-M4 shapes; signals M1-M7, grid M8-M9 | all pass | `check_layout`, run 11 |
+| global routing overflow | zero at 46% | 0 | run 11 |
+| detailed routing | no violation | 0 (56 minutes at 12 threads) | run 11, `drt.log` |
+| DRC | no class of error beyond a stock block's | 0 beyond a stock block's | sign-off drc, run 11 |
+| LVS, routing, antennas, placement, macros, grid, lock | pass | pass (antennas: the kit has no rules) | sign-off, run 11 |
+| die area | at most 44,907 um2 (locked goal) | 236.925 x 189.540 um, 44,906.76 um2 | sign-off goals, run 11 |
+| static IR drop, one bump for each rail on a 40 um grid | at most 3% | **3.026%** VDD (21.2 mV), 2.52% VSS (run 10: 3.53% / 3.05%) | sign-off ir, run 11 |
+| power on the workload | recorded | 70.1 mW (48.8 mW in the SRAMs, 8.2 mW in the clock network) | sign-off power, run 11 |
+| scan chains | 16, every chain delivers | 16 chains, longest 575, all pass | `scan_shift` on the final netlist, run 11 |
 
 ## RTL freeze
 
@@ -101,28 +101,26 @@ compiler, and for `make mutant_proofs` only SBY with Z3 and Yices.
 | `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`); `RECORD=1` also writes `runs/signoff.csv`; about three hours from an empty `build/` |
 
 `build/` holds every generated file and is never committed. Runs repeat exactly at a fixed thread
-count, set by `THREADS` (8 by default); run 10 ran at 12. The ECO stage sits between detailed
+count, set by `THREADS` (8 by default); runs 10 and 11 ran at 12. The ECO stage sits between detailed
 routing and the final stage.
 
 ## Open items
 
-- Static IR drop: 3.53% on VDD and 3.05% on VSS against 3%. The grid places an M9 strap pair under a
-  bump over every SRAM (the SRAMs are now at about 2.2%, from 52% in run 08), but the channels
-  between the SRAMs lie between bump columns, and their straps are fed only through the rows above
-  and below the SRAM rows. The worst pins are cells in those channels, and the west edge, fed
-  through one strap under its bump, is close behind.
-- The grid has no M8: the rule deck keeps a long M8 shape 1 um from every other M8 shape, and the
-  rail stacks under each strap stand 0.54 um apart. The plan's M8 straps would have spread the
-  channels' current.
-- Clock skew 57.5 ps at SS against 40 ps, between gated and ungated branches. A probe that delays
-  the early leaf nets (run 10's record) narrowed the estimated spread from 59 to 40 ps; it is not
-  in the flow yet.
-- Run 10's first pass from the clean checkout failed on routing, DRC and LVS because of the ECO
-  stage's extraction; the passing figures are from the second pass in the same checkout, after the
-  fix. A single clean pass at the head of main has not been run.
-- The design came to about 113,000 cells against the planned 50,000, mostly in the front-end
-  arithmetic (run 01).
+- Static IR drop on VDD: 3.026% against 3% (21.2 mV at a clock buffer in the north centre, between
+  the VDD straps at 145.2 and 159.8 um). The grid now has M8 ties from the channel straps to the SRAM
+  straps and pairs under the edge bumps, which took VDD from 3.53% to 3.026% and VSS from 3.05% to
+  2.52%. About half of the worst pin's drop is in the M1 and M2 rails between two straps, and run 11's
+  clock tree draws 1.9 mW more than run 10's. Narrower strap gaps beside the centre bump columns are
+  the next step, and need a new placement and route.
+- Run 11's one pass from synthesis missed the clk insertion budget (310 ps at SS) and the VDD drop;
+  the passing clock figures are from the second ECO in the same checkout. A single pass at the head
+  of main has not been run with this ECO.
+- `make signoff` rebuilds every stage after synthesis whenever synthesis reruns, because `synth.v`
+  is rewritten by date even when its content is unchanged (run 11's record).
 - Mutant 14 survives and is not equivalent: in the reset_core run it changes `res_data` at edges
   where `res_valid` is low, which no run checks. Mutants 7, 99 and 106 are proved equivalent by SBY,
-  7 and 106 under the coordinate bound of a lookup that is not null (verification document, section
-  Coverage and mutants).
+  7 and 106 under the coordinate bound of a lookup that is not null, which is assumed from the
+  specification and not proved on the front end (verification document, section Coverage and
+  mutants).
+- The design came to about 113,000 cells against the planned 50,000, mostly in the front-end
+  arithmetic (run 01).
