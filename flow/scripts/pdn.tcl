@@ -91,6 +91,10 @@ dict for {span row} $sram_rows {
   }
 }
 set channels {}
+# pdngen drops every stack of a strap at a region's end, where the rows stop at the SRAM's
+# halo, so an end pair keeps this far inside it
+set m9_end_inset 1.0
+set region_ends {}
 foreach region [lsort -unique $regions] {
   lassign $region x0 x1
   set low [expr {$x0 + $m9_pair / 2.0 + $m9_width / 2.0}]
@@ -100,16 +104,36 @@ foreach region [lsort -unique $regions] {
   if {$centre eq ""} {
     set centre $middle
     lappend channels $centre
+  } else {
+    lappend region_ends [expr {$low + $m9_end_inset}] [expr {$high - $m9_end_inset}]
   }
   lappend centres $centre
 }
 
-set centres [lsort -unique -real $centres]
-set edges [list [expr {$core_x0 + $m9_pair / 2.0 + $m9_width}] {*}$centres \
-  [expr {$core_x1 - $m9_pair / 2.0 - $m9_width}]]
 # pdngen leaves out a strap that stands 1.6 um from one of the other net (seen here), so
 # pairs keep the pair's own 3.4 um between them: at least m9_pair_min apart.
 set m9_pair_min [expr {2.0 * $m9_pair}]
+
+# A region that a pad reaches also gets a pair at each of its ends where no other pair
+# stands within m9_pair_min, so that the rows' ends are no more than a pair from a strap of
+# each net. Run 11's worst VDD pin stood at the east end of the centre region, 6.9 um of
+# rail from the nearest VDD strap, and the rails carried about half of its drop.
+set core_pairs [list [expr {$core_x0 + $m9_pair / 2.0 + $m9_width}] \
+  [expr {$core_x1 - $m9_pair / 2.0 - $m9_width}]]
+foreach end $region_ends {
+  set free 1
+  foreach centre [concat $centres $core_pairs] {
+    if {abs($centre - $end) < $m9_pair_min} {
+      set free 0
+    }
+  }
+  if {$free} {
+    lappend centres $end
+  }
+}
+
+set centres [lsort -unique -real $centres]
+set edges [list [lindex $core_pairs 0] {*}$centres [lindex $core_pairs 1]]
 set pairs {}
 for {set i 0} {$i < [llength $edges] - 1} {incr i} {
   set a [lindex $edges $i]
