@@ -198,3 +198,48 @@ wires and power, and the VDD margin is 1.3 mV, so a run with new placement or a 
 reach the limit again. The router's own check and LVS have not seen the ties or their V8 arrays, and
 the full DRC ran on two windows only. The static drop stays on the pending list until a full run
 signs it off.
+
+End pairs, on run 11's layout
+-----------------------------
+
+Run 11 put grid b through placement and routing and read 3.026% (21.2 mV) on VDD, at
+``clkbuf_5_31_0_clk_regs`` (152.12, 156.87) at the east end of the centre region. The rows there
+end at 152.82 um against the halo of SRAMs 2 and 6, and the nearest VDD strap was 145.175 um, so
+the pin sat 6.9 um of rail from its strap. In grid b each pair is VDD west and VSS east, so the
+east end of every region is nearer VSS, and the pairs are spread between the SRAM pairs with no
+regard to where the rows stop.
+
+Grid d adds a pair at each end of every row region that a pad reaches, where no other pair stands
+within 10 um, and fills the gaps again at 14.6 um at most. Only the centre region gains pairs (5
+to 7, at 10.0 um), and the feed rule finds 45 points a net instead of 35. A pair flush with the
+rows' end lost every stack (210 vias reported as obstructed by pdngen), so the end pairs stand 1 um
+inside the ends. Both grids were rebuilt on a copy of run 11's ``final.odb`` and solved with run
+11's own ``ir/VDD.tcl`` and ``ir/VSS.tcl``, as above.
+
+.. list-table:: Static drop, solver on run 11's routed database
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - worst VDD pin
+     - worst VSS pin
+   * - run 11 (sign-off)
+     - 3.026% (21.2 mV)
+     - 2.52% (17.7 mV)
+     - ``clkbuf_5_31_0_clk_regs`` (152.12, 156.87), centre
+     - ``clkbuf_leaf_253_clk_regs`` (88.29, 14.04), centre
+   * - b, rebuilt
+     - 3.03% (21.2 mV)
+     - 2.52% (17.7 mV)
+     - ``clkbuf_5_31_0_clk_regs`` (152.12, 156.87), centre
+     - ``clkbuf_leaf_253_clk_regs`` (88.29, 14.04), centre
+   * - d
+     - 2.37% (16.6 mV)
+     - 2.37% (16.6 mV)
+     - ``clk_leaf_delay_171712`` (66.58, 143.91), rows between the SRAM rows
+     - ``clkbuf_5_2_0_clk_regs`` (3.62, 52.38), rows between the SRAM rows
+
+Run 11's worst VDD pin reads 2.04% with grid d, and the centre region is no longer the worst on
+either rail (VDD 2.04%, VSS 1.62%). Grid d is the one in the flow. The solver took about two
+minutes a net on one thread, and the grid itself 217 s.
