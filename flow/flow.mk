@@ -56,13 +56,19 @@ place: $(FLOW_DIR)/place.odb
 resize: $(FLOW_DIR)/resize.odb
 report: $(FLOW_DIR)/reports/place_timing.rpt
 
-$(FLOW_DIR)/synth.v: $(STAMP_DIR)/synth.sum
+# synth.v keeps its date when synthesis gives the same netlist again, so that no later
+# stage reruns for it
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.done
+	test -f $@ || cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+$(FLOW_DIR)/synth.done: $(STAMP_DIR)/synth.sum
 	mkdir -p $(FLOW_DIR)/logs
 	$(ORFS_MAKE) clean_synth
 	/usr/bin/time -f "wall %e s, peak memory %M kB" $(ORFS_MAKE) synth \
 		> $(FLOW_DIR)/logs/synth.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/synth.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/synth.log
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cmp -s $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth.v || cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth.v
+	touch $@
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v $(STAMP_DIR)/floorplan.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/floorplan.tcl \
