@@ -808,7 +808,11 @@ The M9 strap positions are derived from the floorplan and from that bump grid:
   M8 ties 1.6 um wide join the channel's VDD strap to the VDD strap of the SRAM west of it, and its
   VSS strap to the VSS strap of the SRAM east of it, at the bump row over each SRAM row and every
   10 um from it, each centred on a rail of its own net;
-- the remaining gaps get pairs spread evenly, no two pairs closer than 10 um.
+- each of those regions also has a pair 1 um inside each end where no other pair stands within
+  10 um, so that its rows end no further than a pair's width from a strap of each net (only the
+  centre region gains them, and a pair flush with the rows' end at the SRAM halo loses its stacks);
+- the remaining gaps get pairs spread evenly, no gap wider than 14.6 um and no two pairs closer than
+  10 um.
 
 An SRAM's pair has VSS on the west and VDD on the east, and every other pair the reverse. Each tie
 therefore runs between two straps of its own net with no strap between them, and no stack of the
