@@ -650,13 +650,14 @@ the cluster's bumps must keep the grid and its offset, or the block's drop must 
      - 2.52% (17.7 mV)
      - (88.3, 14.0), a clock buffer at the west end of the rows between the south pairs
 
-Run 11 was built with the grid as it stood before the pairs at 88.432 and 148.520 um were added, with
-17 pairs and 35 feed points for each net. Those two pairs stand at the ends of the rows between the
-west and east pairs, where run 11's worst drops lay. The grid above has not yet been judged in a full
-run. Rebuilt on run 11's routed database and solved with run 11's own solver scripts, it read 2.37%
-(16.6 mV) on both rails, which is an estimate on run 11's cells and power (the run record "Grid
-trials for static drop on run 10's layout", section End pairs, on run 11's layout). The block drew 70.1 mW on the
-workload in run 11, of which 48.8 mW was in the SRAMs and 8.2 mW in the clock network.
+Run 11 was built with the grid as it stood before the pairs at 88.432 and 148.520 um were added,
+with 17 pairs and 35 feed points for each net. Those two pairs stand at the ends of the rows between
+the west and east pairs, where run 11's worst drops lay. The grid above has not yet been judged in a
+full run. Rebuilt on run 11's routed database and solved with run 11's own solver scripts, it read
+2.37% (16.6 mV) on both rails, which is an estimate on run 11's cells and power (the run record
+"Grid trials for static drop on run 10's layout", section End pairs, on run 11's layout). The block
+drew 70.1 mW on the workload in run 11, of which 48.8 mW was in the SRAMs and 8.2 mW in the clock
+network.
 
 Monitor keep-out
 ----------------
