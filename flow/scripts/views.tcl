@@ -60,7 +60,28 @@ switch $view {
     read_constraints $model_sdc
     set_propagated_clock [all_clocks]
     read_spef $views_dir/malbork_csf_$corner.spef
-    write_timing_model -library_name malbork_csf_$corner -cell_name malbork_csf $views_dir/malbork_csf_$corner.lib
+    set lib $views_dir/malbork_csf_$corner.lib
+    write_timing_model -library_name malbork_csf_$corner -cell_name malbork_csf $lib
+
+    # The model writer lists VDD and VSS as signal inputs, which the netlist does not have.
+    # They are turned into pg_pins on a voltage map, as in the kit's cell libraries.
+    set source [open $lib]
+    set text [read $source]
+    close $source
+    if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+);} $text line voltage]} {
+      error "no nom_voltage in $lib"
+    }
+    set text [string map [list $line "$line\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);"] $text]
+    foreach {supply type} {VDD primary_power VSS primary_ground} {
+      set pin_pattern "\n\\s*pin\\(\"$supply\"\\) \\{\[^\{\}\]*\\}"
+      set pg_pin "\n    pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }"
+      if {![regsub $pin_pattern $text $pg_pin text]} {
+        error "no pin $supply in $lib"
+      }
+    }
+    set target [open $lib w]
+    puts -nonewline $target $text
+    close $target
   }
 
   default {
