@@ -2,7 +2,7 @@ VIEWS_DIR ?= $(FLOW_ROOT)/build/views
 VIEW_CORNERS := SS TT FF
 VIEW_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: views views_clean check_views
+.PHONY: views views_clean check_views check_views_selftest
 
 views: $(VIEWS_DIR)/malbork_csf.gds $(VIEWS_DIR)/malbork_csf.lef $(VIEWS_DIR)/malbork_csf.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/malbork_csf_$(corner).lib $(VIEWS_DIR)/malbork_csf_$(corner).spef) \
@@ -75,6 +75,31 @@ check_views: views $(CHECK_VIEWS_FLAT)
 		done; \
 	done; \
 	exit $$status
+
+# the check must fail on a LEF without fill_data[17] and on a Liberty whose req_valid
+# setup is 20 ps over the flat figure
+CHECK_VIEWS_FAULT := $(CHECK_VIEWS_DIR)/selftest
+
+check_views_selftest: views $(CHECK_VIEWS_FLAT)
+	rm -rf $(CHECK_VIEWS_FAULT) && mkdir -p $(CHECK_VIEWS_FAULT)/views
+	for view in malbork_csf.gds malbork_csf.v malbork_csf_SS.spef malbork_csf_func.sdc; do \
+		ln -s $(VIEWS_DIR)/$$view $(CHECK_VIEWS_FAULT)/views/$$view; \
+	done
+	awk '/^  PIN fill_data\[17\]$$/ {skip = 1} !skip {print} /^  END fill_data\[17\]$$/ {skip = 0}' \
+		$(VIEWS_DIR)/malbork_csf.lef > $(CHECK_VIEWS_FAULT)/views/malbork_csf.lef
+	awk 'index($$0, "pin(\"req_valid\")") {pin = 1} pin && /setup_rising/ {setup = 1} \
+		setup && /rise_constraint/ {rise = 1} \
+		rise && /values\(/ {match($$0, /[-0-9.]+/); \
+			$$0 = substr($$0, 1, RSTART - 1) sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 20) substr($$0, RSTART + RLENGTH); \
+			pin = 0; setup = 0; rise = 0} {print}' \
+		$(VIEWS_DIR)/malbork_csf_SS.lib > $(CHECK_VIEWS_FAULT)/views/malbork_csf_SS.lib
+	if CHECK_CORNER=SS CHECK_MODE=func CHECK_DIR=$(CHECK_VIEWS_FAULT) CHECK_FIGURES=$(CHECK_VIEWS_DIR)/flat_SS.txt \
+		VIEWS_DIR=$(CHECK_VIEWS_FAULT)/views $(CHECK_VIEWS_RUN) $(FLOW_ROOT)/scripts/check_views.tcl \
+		> $(CHECK_VIEWS_FAULT)/check_views.log 2>&1; then \
+		echo "check_views passed a LEF without a pin and a Liberty 20 ps off"; exit 1; fi
+	grep -E '^(FAIL|check_views)' $(CHECK_VIEWS_FAULT)/check_views.log
+	grep -q '^FAIL pin_names_SS: .*fill_data\[17\] not in the LEF' $(CHECK_VIEWS_FAULT)/check_views.log
+	grep -q '^FAIL setup_SS: .*req_valid rise differs by 20.00 ps' $(CHECK_VIEWS_FAULT)/check_views.log
 
 views_clean:
 	rm -rf $(VIEWS_DIR)

@@ -222,11 +222,11 @@ foreach name $names {
   }
 }
 result pin_names_$corner [expr {![llength $absent]}] \
-  "[dict size $lef_pins] LEF, [dict size $liberty_pins] Liberty and [dict size $netlist_pins] netlist pins; [llength $absent] differ: [examples $absent]"
+  "[dict size $lef_pins] LEF, [dict size $liberty_pins] Liberty and [dict size $netlist_pins] netlist pins, missing: [examples $absent]"
 result supply_pins_$corner [expr {[lsort $lef_supplies] eq [lsort $liberty_supplies]}] \
-  "LEF [lsort $lef_supplies], Liberty [lsort $liberty_supplies]"
+  "LEF [examples [lsort $lef_supplies]], Liberty [examples [lsort $liberty_supplies]]"
 result pin_directions_$corner [expr {![llength $directions]}] \
-  "[llength $directions] pins differ in direction: [examples $directions]"
+  "[dict size $liberty_pins] Liberty pins, directions that differ: [examples $directions]"
 
 # LEF pins on the floorplan's edges: request and result west on M4, fill north on M5,
 # the rest south on M5
@@ -333,8 +333,8 @@ foreach kind {setup output} {
     }
   }
   result ${kind}_$corner [expr {$compared > 0 && ![llength $wrong]}] \
-    [format "%d figures, largest difference %.2f ps (%s), %d over %.0f ps: %s" \
-      $compared $largest $largest_at [llength $wrong] $tolerance [examples $wrong]]
+    [format "%d figures, largest difference %.2f ps (%s), limit %.0f ps, faults: %s" \
+      $compared $largest $largest_at $tolerance [examples $wrong]]
 }
 
 # every pin timed, a clock, held constant or reaching no cell
