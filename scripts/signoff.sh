@@ -63,8 +63,9 @@ if step flow make final THREADS="$threads"; then
   step check_clocks make check_clocks THREADS="$threads"
   step scan_shift make scan_shift THREADS="$threads"
   step views make views THREADS="$threads"
+  step check_views make check_views THREADS="$threads"
 else
-  for name in signoff power_sources check_layout check_clocks scan_shift views; do
+  for name in signoff power_sources check_layout check_clocks scan_shift views check_views; do
     skip $name
   done
 fi
