@@ -10,7 +10,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 
 help:
 	@echo "targets: lint vectors model bench mutants mutant_proofs assertions reset_x synth floorplan scan pdn place report"
-	@echo "         stitch cts grt drt final views check_floorplan check_layout check_clocks scan_shift early ci signoff"
+	@echo "         stitch cts grt drt final views check_views check_floorplan check_layout check_clocks scan_shift early ci signoff"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME $(RTL_FILES) tb/models/fakeram_256x64.sv tb/models/icgx1_asap7.sv --top-module malbork_csf

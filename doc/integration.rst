@@ -775,7 +775,7 @@ names, and the release section of the README names the commit and run.
      - A timing model of the func mode at each corner, with the clock tree paths. Each corner is
        written in a session of its own on that corner's SPEF, from the functional constraints
        without ``set_driving_cell``, so that the cluster's own drivers take the place of the
-       assumed ones.
+       assumed ones. ``VDD`` and ``VSS`` are pg_pins on a voltage map at the corner's voltage.
    * - netlist
      - ``malbork_csf.v``
      - The final Verilog netlist with the scan chains stitched.
@@ -786,3 +786,13 @@ names, and the release section of the README names the commit and run.
    * - SDC
      - ``malbork_csf_func.sdc``, ``malbork_csf_shift.sdc``
      - The constraints of the func and shift modes that the block was closed against.
+
+The Liberty views hold the block's nominal delays, because the model writer sets the derates of the
+constraints aside. With the block's own derates, run 11's database at SS puts the setup figure of an
+input 15 to 40 ps above the Liberty's, and clock to output 20 to 30 ps later. A cell delay derate on
+the macro's arcs covers the second, but not the first, since setup checks are not derated as delays.
+
+``make check_views`` requires the same pins with the same directions in the LEF, the Liberty and the
+netlist, every LEF pin on the edge and layer given under Pins, both SDC views to load on a
+one-instance wrapper of the block, and every setup and clock-to-output figure of the Liberty within
+5 ps of the block's flat timing on the corner's SPEF, taken without derates as the model is.
