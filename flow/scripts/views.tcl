@@ -6,7 +6,84 @@ read_db $flow_dir/final.odb
 
 switch $view {
   lef {
-    write_abstract_lef -bloat_occupied_layers $views_dir/malbork_csf.lef
+    # One obstruction over the block on each layer to M7, from the bloated abstract. M8 keeps
+    # only the grid's own shapes, from an unbloated abstract whose writer joins shapes less than
+    # twenty pitches (1.6 um) apart, so that each column of stack pads becomes one bar. M9 holds
+    # nothing but the straps, which are the supply pins, so the integrator can route and land
+    # its grid over the rest.
+    file mkdir $views_dir/work
+    write_abstract_lef $views_dir/work/abstract_shapes.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/work/abstract_bloated.lef
+
+    proc lef_lines {path} {
+      set source [open $path]
+      set lines [split [read $source] \n]
+      close $source
+      return $lines
+    }
+
+    # OBS lines by layer
+    proc obstructions {lines} {
+      set start [lsearch -exact $lines "  OBS"]
+      set end [lsearch -exact -start $start $lines "  END"]
+      if {$start < 0 || $end < 0} {
+        error "no obstructions in the abstract"
+      }
+      set layers {}
+      foreach line [lrange $lines [expr {$start + 1}] [expr {$end - 1}]] {
+        if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+          dict set layers $layer {}
+        } else {
+          dict lappend layers $layer $line
+        }
+      }
+      return [list $start $end $layers]
+    }
+
+    set shapes [lindex [obstructions [lef_lines $views_dir/work/abstract_shapes.lef]] 2]
+    if {![dict exists $shapes M8] || ![dict exists $shapes M9]} {
+      error "the unbloated abstract has no M8 or no M9 shapes"
+    }
+    set bloated [lef_lines $views_dir/work/abstract_bloated.lef]
+    lassign [obstructions $bloated] start end layers
+
+    # every M9 shape lies on a supply strap
+    set straps {}
+    set net ""
+    foreach line $bloated {
+      if {[regexp {^  PIN (VDD|VSS)$} $line -> net]} continue
+      if {[regexp {^  END } $line]} {
+        set net ""
+      } elseif {$net ne "" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
+        lappend straps [list $x0 $y0 $x1 $y1]
+      }
+    }
+    foreach rect [dict get $shapes M9] {
+      regexp {RECT\s+(\S+) (\S+) (\S+) (\S+)} $rect -> x0 y0 x1 y1
+      set covered 0
+      foreach strap $straps {
+        lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+        if {$x0 >= $strap_x0 && $y0 >= $strap_y0 && $x1 <= $strap_x1 && $y1 <= $strap_y1} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        error "an M9 shape at ($x0 $y0) ($x1 $y1) lies off the supply straps"
+      }
+    }
+
+    dict set layers M8 [dict get $shapes M8]
+    dict unset layers M9
+
+    set target [open $views_dir/malbork_csf.lef w]
+    puts $target [join [lrange $bloated 0 $start] \n]
+    dict for {layer rects} $layers {
+      puts $target "    LAYER $layer ;"
+      puts $target [join $rects \n]
+    }
+    puts -nonewline $target [join [lrange $bloated $end end] \n]
+    close $target
+    puts "lef: M8 obstruction of [llength [dict get $layers M8]] rectangles, none on M9"
   }
 
   netlist {
