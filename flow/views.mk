@@ -49,7 +49,7 @@ CHECK_VIEWS_FLAT := $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS_DIR)/flat_$(c
 
 # flat timing of the final database, one corner a session and the three side by side
 $(CHECK_VIEWS_FLAT) &: $(FLOW_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/malbork_csf_$(corner).spef) \
-		$(VIEWS_DIR)/malbork_csf_func.sdc $(FLOW_ROOT)/scripts/check_views_flat.tcl $(FLOW_SCRIPTS)/libraries.tcl
+		$(FLOW_ROOT)/flow/constraints/func.sdc $(FLOW_ROOT)/scripts/check_views_flat.tcl $(FLOW_SCRIPTS)/libraries.tcl
 	mkdir -p $(CHECK_VIEWS_DIR)/logs
 	set --; \
 	for corner in $(VIEW_CORNERS); do \
@@ -87,7 +87,7 @@ CHECK_VIEWS_FAULT := $(CHECK_VIEWS_DIR)/selftest
 
 check_views_selftest: views $(CHECK_VIEWS_FLAT)
 	rm -rf $(CHECK_VIEWS_FAULT) && mkdir -p $(CHECK_VIEWS_FAULT)/views
-	for view in malbork_csf.gds malbork_csf.v malbork_csf_SS.spef malbork_csf_func.sdc; do \
+	for view in malbork_csf.gds malbork_csf.v malbork_csf_SS.spef malbork_csf_func_SS.sdc; do \
 		ln -s $(VIEWS_DIR)/$$view $(CHECK_VIEWS_FAULT)/views/$$view; \
 	done
 	awk '/^  PIN fill_data\[17\]$$/ {skip = 1} !skip {print} /^  END fill_data\[17\]$$/ {skip = 0}' \

@@ -25,7 +25,7 @@ proc examples {items} {
 set lef $views_dir/malbork_csf.lef
 set netlist $views_dir/malbork_csf.v
 set liberty $views_dir/malbork_csf_$corner.lib
-set sdc $views_dir/malbork_csf_$mode.sdc
+set sdc $views_dir/malbork_csf_${mode}_$corner.sdc
 set missing {}
 foreach file [list $views_dir/malbork_csf.gds $lef $netlist $liberty $views_dir/malbork_csf_$corner.spef $sdc] {
   if {![file exists $file] || [file size $file] == 0} {

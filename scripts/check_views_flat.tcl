@@ -9,7 +9,7 @@ if {[info exists ::env(CHECK_ODB)]} {
   set odb $flow_dir/final.odb
 }
 set spef $views_dir/malbork_csf_$corner.spef
-set func_sdc $views_dir/malbork_csf_func.sdc
+set func_sdc $::env(FLOW_ROOT)/flow/constraints/func.sdc
 foreach file [list $odb $spef $func_sdc] {
   if {![file exists $file]} {
     puts "FAIL flat_$corner: $file not found"
@@ -29,7 +29,7 @@ foreach vt $thresholds {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $odb
 
-# the constraints the Liberty is written from: the func view without set_driving_cell
+# the constraints the Liberty is written from: func.sdc without set_driving_cell
 file mkdir [file dirname $figures_file]
 set source [open $func_sdc]
 set lines [split [read $source] \n]

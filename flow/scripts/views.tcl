@@ -75,6 +75,32 @@ switch $view {
     dict set layers M8 [dict get $shapes M8]
     dict unset layers M9
 
+    # The monitor keep-out stays open on the layers that the block leaves free there (M1 to
+    # M4), because the cluster's monitor is placed and wired inside it.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set opened 0
+    foreach obstruction [$block getObstructions] {
+      set keepout [$obstruction getBBox]
+      set layer [[$keepout getTechLayer] getName]
+      set rects [dict get $layers $layer]
+      if {[llength $rects] != 1 || ![regexp {RECT\s+(\S+) (\S+) (\S+) (\S+)} [lindex $rects 0] -> x0 y0 x1 y1]} {
+        error "the bloated abstract has no single $layer obstruction to open the keep-out in"
+      }
+      lassign [lmap value [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] \
+        {expr {double($value) / $dbu}}] keep_x0 keep_y0 keep_x1 keep_y1
+      set around {}
+      foreach rect [list [list $x0 $y0 $x1 $keep_y0] [list $x0 $keep_y1 $x1 $y1] \
+        [list $x0 $keep_y0 $keep_x0 $keep_y1] [list $keep_x1 $keep_y0 $x1 $keep_y1]] {
+        lappend around [format "        RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
+      }
+      dict set layers $layer $around
+      incr opened
+    }
+    if {$opened != 4} {
+      error "the keep-out is obstructed on $opened layers, 4 expected"
+    }
+
     set target [open $views_dir/malbork_csf.lef w]
     puts $target [join [lrange $bloated 0 $start] \n]
     dict for {layer rects} $layers {
@@ -83,7 +109,7 @@ switch $view {
     }
     puts -nonewline $target [join [lrange $bloated $end end] \n]
     close $target
-    puts "lef: M8 obstruction of [llength [dict get $layers M8]] rectangles, none on M9"
+    puts "lef: keep-out open on M1 to M4, M8 obstruction of [llength [dict get $layers M8]] rectangles, none on M9"
   }
 
   netlist {
