@@ -681,7 +681,8 @@ east and 15 um south of the die centre, at the block's hot spot.
      - 71.770 to 87.770
      - every cell of the block (placement blockage)
 
-The rows and their rails stop at the halo. The monitor can use M1 to M4 inside the keep-out. The
+The rows and their rails stop at the halo. The monitor can use M1 to M4 inside the keep-out, where the
+LEF view leaves those layers open, while the rest of the cluster must route nothing there. The
 block's signal wires cross above it on M5 to M7, and M9 straps of the grid pass over it. Run 11's
 layout check found no cell and no M1 to M4 shape of the block inside.
 
@@ -769,7 +770,8 @@ names, and the release section of the README names the commit and run.
    * - LEF
      - ``malbork_csf.lef``
      - The abstract: outline, signal pins, and the M9 straps as the ``VDD`` and ``VSS`` pins. M1 to
-       M7 are obstructed over the whole block, and M8 only where the grid has its own shapes.
+       M7 are obstructed over the whole block except the monitor keep-out, which is open on M1 to M4,
+       and M8 only where the grid has its own shapes.
    * - Liberty
      - ``malbork_csf_SS.lib``, ``malbork_csf_TT.lib``, ``malbork_csf_FF.lib``
      - A timing model of the func mode at each corner, with the clock tree paths. Each corner is
@@ -784,8 +786,11 @@ names, and the release section of the README names the commit and run.
      - The parasitics of the final database for each corner. The kit has one set of extraction rules,
        so the three files hold the same extraction.
    * - SDC
-     - ``malbork_csf_func.sdc``, ``malbork_csf_shift.sdc``
-     - The constraints of the func and shift modes that the block was closed against.
+     - ``malbork_csf_MODE_CORNER.sdc`` for the func and shift modes at SS, TT and FF
+     - The constraints that the block was closed against, as plain SDC on the block's ports. Each
+       port delay includes the clock latency of the register that the block's budgets count from,
+       at that corner, so each file goes with the Liberty view of its corner. The clocks are
+       propagated, because the Liberty arcs start at the clock pins.
 
 The Liberty views hold the block's nominal delays, because the model writer sets the derates of the
 constraints aside. With the block's own derates, run 11's database at SS puts the setup figure of an
@@ -793,6 +798,6 @@ input 15 to 40 ps above the Liberty's, and clock to output 20 to 30 ps later. A 
 the macro's arcs covers the second, but not the first, since setup checks are not derated as delays.
 
 ``make check_views`` requires the same pins with the same directions in the LEF, the Liberty and the
-netlist, every LEF pin on the edge and layer given under Pins, both SDC views to load on a
+netlist, every LEF pin on the edge and layer given under Pins, the SDC views of both modes to load on a
 one-instance wrapper of the block, and every setup and clock-to-output figure of the Liberty within
 5 ps of the block's flat timing on the corner's SPEF, taken without derates as the model is.

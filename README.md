@@ -96,7 +96,7 @@ compiler, and for `make mutant_proofs` only SBY with Z3 and Yices.
 | `make mutant_proofs`, `make mutant_compare` | the formal proofs of surviving mutants 7, 99 and 106, and the port comparison of mutant 14 (outside CI, about ten minutes) |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make synth floorplan scan pdn place resize report stitch cts grt drt eco final` | the flow stages, each from the previous stage's database in `build/flow`; a stage reruns when its scripts or settings change |
-| `make views` | GDS, LEF, Liberty (one corner a session) and SPEF per corner, netlist and SDC by mode, into `build/views` |
+| `make views` | GDS, LEF, Liberty (one corner a session) and SPEF per corner, netlist, and SDC by mode and corner, into `build/views` |
 | `make check_views` | the views read back: pins alike in LEF, Liberty and netlist and on their planned edges, both SDC modes on a wrapper of the block, Liberty setup and clock-to-output figures within 5 ps of flat timing at each corner |
 | `make check_layout`, `make check_clocks`, `make scan_shift`, `make check_power_sources` | the project's own checks on the final database and netlist |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`); `RECORD=1` also writes `runs/signoff.csv`; about three hours from an empty `build/` |
