@@ -691,8 +691,8 @@ Scan
 
 Every flop is a scan flop, and the sixteen chains are stitched after placement. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. No chain mixes the two clock domains, so there is no lockup latch
-and both clocks shift together. The stitch stage writes the chain list beside the final database
-(``build/flow/scan_chains.txt``), with a line ``chain N DOMAIN LENGTH`` for each chain followed by its
+and both clocks shift together. The stitch stage writes the chain list, which the views carry as
+``malbork_csf_scan_chains.txt``, with a line ``chain N DOMAIN LENGTH`` for each chain followed by its
 flops in shift order, the first next to ``scan_in``.
 
 .. list-table:: Chains, run 11
@@ -780,7 +780,10 @@ names, and the release section of the README names the commit and run.
        assumed ones. ``VDD`` and ``VSS`` are pg_pins on a voltage map at the corner's voltage.
    * - netlist
      - ``malbork_csf.v``
-     - The final Verilog netlist with the scan chains stitched.
+     - The final Verilog netlist with the scan chains stitched, filler, tap and decap cells included.
+   * - scan chains
+     - ``malbork_csf_scan_chains.txt``
+     - Each chain's domain, length and flops in shift order (see Scan).
    * - SPEF
      - ``malbork_csf_SS.spef``, ``malbork_csf_TT.spef``, ``malbork_csf_FF.spef``
      - The parasitics of the final database for each corner. The kit has one set of extraction rules,

@@ -6,10 +6,15 @@ VIEW_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -exit
 .PHONY: views views_clean check_views check_views_selftest
 
 views: $(VIEWS_DIR)/malbork_csf.gds $(VIEWS_DIR)/malbork_csf.lef $(VIEWS_DIR)/malbork_csf.v \
+	$(VIEWS_DIR)/malbork_csf_scan_chains.txt \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/malbork_csf_$(corner).lib $(VIEWS_DIR)/malbork_csf_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/malbork_csf_$(mode)_$(corner).sdc))
 
 $(VIEWS_DIR)/malbork_csf.gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/malbork_csf_scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
