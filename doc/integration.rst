@@ -263,9 +263,9 @@ Inside the block ``clk`` drives a ``BUFx24`` at the port and then its tree, in w
 drive stages 1 to 12. Both trees are built to the same insertion delay at SS, with a budget of
 300 ps for the insertion and 40 ps for the skew. The table gives the insertion from the clock pin to
 every register and SRAM clock pin, with late arrivals and without OCV derates, on the SPEF views of
-run 11's final database (``make check_clocks``).
+run 12's final database (``make check_clocks``).
 
-.. list-table:: Clock insertion delay, run 11
+.. list-table:: Clock insertion delay, run 12
    :header-rows: 1
 
    * - Corner
@@ -274,25 +274,25 @@ run 11's final database (``make check_clocks``).
      - aclk insertion
      - aclk skew
    * - SS
-     - 265.0 to 291.7 ps
-     - 26.7 ps
-     - 271.5 to 286.8 ps
-     - 15.3 ps
+     - 264.9 to 291.8 ps
+     - 26.9 ps
+     - 271.0 to 287.0 ps
+     - 16.0 ps
    * - TT
-     - 206.0 to 235.9 ps
-     - 29.9 ps
-     - 197.7 to 210.3 ps
-     - 12.6 ps
+     - 207.1 to 237.2 ps
+     - 30.1 ps
+     - 196.9 to 210.7 ps
+     - 13.9 ps
    * - FF
-     - 174.3 to 207.4 ps
-     - 33.2 ps
-     - 155.7 to 167.3 ps
-     - 11.6 ps
+     - 174.0 to 207.8 ps
+     - 33.8 ps
+     - 154.8 to 167.9 ps
+     - 13.1 ps
 
 The trees are balanced at SS, so at FF the mean arrival of ``aclk`` lies about 20 ps before that of
-``clk``. In run 11 the paths between the clocks keep +15.9 ps of hold at FF with the 23 ps
-uncertainty. The sign-off's own clock check on run 11 gave a ``clk`` latency of 277 ps, a skew of
-31.4 ps, and 19.1 ps of skew among the port registers. The Liberty views carry the clock tree paths
+``clk``. In run 12 the paths between the clocks keep +18.0 ps of hold at FF with the 23 ps
+uncertainty. The sign-off's own clock check on run 12 gave a latency of 277 ps, a skew of 32.4 ps,
+and 19.2 ps of skew among the port registers. The Liberty views carry the clock tree paths
 of each corner.
 
 Resets
@@ -482,9 +482,9 @@ either value.
    * - corners
      - setup at SS, hold at SS and FF
 
-Run 11's sign-off, on extracted parasitics, gave a worst setup slack of +8.7, +135.1 and +192.3 ps at
-SS, TT and FF in func mode and over +2.28 ns in shift mode, and a worst hold slack of +11.5, +7.0 and
-+2.0 ps at SS, TT and FF in both modes.
+Run 12's sign-off, on extracted parasitics, gave a worst setup slack of +8.4, +135.8 and +193.6 ps at
+SS, TT and FF in func mode and over +2.28 ns in shift mode, and a worst hold slack of +12.3, +6.9 and
++2.2 ps at SS, TT and FF in both modes.
 
 Power
 -----
@@ -637,27 +637,23 @@ from these feed points. The cluster's drop to the bumps adds to it, so the total
 shared out between the cluster and the block. The strap positions are derived from this bump grid, so
 the cluster's bumps must keep the grid and its offset, or the block's drop must be judged again.
 
-.. list-table:: Static IR drop, run 11
+.. list-table:: Static IR drop, run 12
    :header-rows: 1
 
    * - Rail
      - Worst drop
      - Place (um)
    * - VDD
-     - 3.026% (21.2 mV), over the 3% limit
-     - (152.1, 156.9), a clock buffer at the east end of the rows between the north pairs
+     - 2.37% (16.6 mV)
+     - (66.6, 143.9), a clock delay buffer in the rows between the SRAM rows, west of the centre
    * - VSS
-     - 2.52% (17.7 mV)
-     - (88.3, 14.0), a clock buffer at the west end of the rows between the south pairs
+     - 2.37% (16.6 mV)
+     - (3.6, 52.4), a clock buffer at the west edge of the rows between the SRAM rows
 
-Run 11 was built with the grid as it stood before the pairs at 88.432 and 148.520 um were added,
-with 17 pairs and 35 feed points for each net. Those two pairs stand at the ends of the rows between
-the west and east pairs, where run 11's worst drops lay. The grid above has not yet been judged in a
-full run. Rebuilt on run 11's routed database and solved with run 11's own solver scripts, it read
-2.37% (16.6 mV) on both rails, which is an estimate on run 11's cells and power (the run record
-"Grid trials for static drop on run 10's layout", section End pairs, on run 11's layout). The block
-drew 70.1 mW on the workload in run 11, of which 48.8 mW was in the SRAMs and 8.2 mW in the clock
-network.
+Run 12 was built with the grid above, and the figures come from the sign-off's own solver. The
+block drew 70.1 mW on the workload in run 12, of which 48.8 mW was in the SRAMs and 8.2 mW in the
+clock network. Run 11, with 17 pairs and no end pairs, read 3.026% on VDD at the east end of the
+centre region.
 
 Monitor keep-out
 ----------------
@@ -683,7 +679,7 @@ east and 15 um south of the die centre, at the block's hot spot.
 
 The rows and their rails stop at the halo. The monitor can use M1 to M4 inside the keep-out, where the
 LEF view leaves those layers open, while the rest of the cluster must route nothing there. The
-block's signal wires cross above it on M5 to M7, and M9 straps of the grid pass over it. Run 11's
+block's signal wires cross above it on M5 to M7, and M9 straps of the grid pass over it. Run 12's
 layout check found no cell and no M1 to M4 shape of the block inside.
 
 Scan
@@ -695,7 +691,7 @@ and both clocks shift together. The stitch stage writes the chain list, which th
 ``malbork_csf_scan_chains.txt``, with a line ``chain N DOMAIN LENGTH`` for each chain followed by its
 flops in shift order, the first next to ``scan_in``.
 
-.. list-table:: Chains, run 11
+.. list-table:: Chains, runs 11 and 12
    :header-rows: 1
 
    * - Chains
@@ -715,11 +711,11 @@ flops in shift order, the first next to ``scan_in``.
      - 393
      - inverted
 
-Run 11's chains hold 8,827 flops. Every scan flop is an ``SDFH``, whose only output is QN, and QN
+The chains of runs 11 and 12 are the same and hold 8,827 flops. Every scan flop is an ``SDFH``, whose only output is QN, and QN
 drives the SI pin of the next flop, so each flop inverts. A chain of n flops delivers a bit at
 ``scan_out`` n edges after it was applied at ``scan_in``, inverted when n is odd, and the flop at
 position p (0 next to ``scan_in``) holds it inverted p times. The buffers at ``scan_in`` and
-``scan_out`` do not invert. Run 11's scan shift simulation on the final netlist checked this rule on
+``scan_out`` do not invert. Run 12's scan shift simulation on the final netlist checked this rule on
 every chain, with 639 bits shifted through each. The lengths can change by a flop between runs, so
 the pattern tool must take the inversion from the netlist, or from the chain list of the run that the
 release names.
@@ -742,7 +738,7 @@ estimate:
 * the setup and hold slack of every path that starts or ends at an SRAM, at every corner and in both
   modes, and with it the block's worst slack wherever such a path is worst;
 * the clock insertion delay and skew, because the SRAM clock pins are sinks of ``clk``;
-* the power, of which 48.8 mW of run 11's 70.1 mW is in the SRAMs;
+* the power, of which 48.8 mW of run 12's 70.1 mW is in the SRAMs;
 * the static IR drop, which takes each SRAM at 3 mW;
 * DRC and LVS inside the SRAM outlines, which see an empty cell.
 

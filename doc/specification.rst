@@ -820,12 +820,10 @@ other net lies within 1 um of it. The stacks of its own net that it does not cov
 a spine as wide as a stack's M8 pad. The ties leave out no stack, and each one has a V8 array of
 14 x 14 cuts at every strap that it joins. The rails and stacks stop at the keep-out.
 
-On run 10's routed database, with the grid rebuilt to this plan, the sign-off's solver gives 2.81% on
-VDD and 2.40% on VSS (the run record "Grid trials for static drop on run 10's layout"). The highest
-drop is then at the east end of the centre region in the north SRAM row, whose straps between bump
-columns are fed only through the rows between the SRAM rows. Run 11, built with this grid, gives
-3.026% on VDD and 2.52% on VSS in the sign-off. Its clock tree draws 1.9 mW more than run 10's, and
-VDD misses the limit by 0.2 mV at that place.
+Run 11, built without the end pairs, gave 3.026% on VDD at the east end of the centre region in the
+north SRAM row, 6.9 um of rail from its VDD strap. With the end pairs, run 12 gives 2.37% on each
+rail in the sign-off (16.6 mV), with the worst pins in the rows between the SRAM rows (the run record
+"Run 12: clean make signoff, SIGNOFF PASS"). Every figure rests on the SRAMs at 3 mW each.
 
 Budgets
 -------

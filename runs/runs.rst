@@ -117,3 +117,14 @@ figure.
      - 0 from the router and 0 beyond a stock block's in the sign-off DRC
      - 113,104 cells synthesized, 120,920 after the tree, 48.15% final; IR 3.026% / 2.52%
      - ``r11_clean_signoff.rst``
+   * - 12
+     - ``make signoff`` from a clean checkout beside the locked limits, grid with end pairs in the
+       centre region; one pass to the GDS, SIGNOFF PASS with every own script passing
+     - -0.8 placed; -42.5 after global routing; -36.8 extracted before the ECO (tags); +8.4 in the
+       sign-off
+     - 0 in the sign-off
+     - +2.2 at FF, +12.3 at SS, in both modes
+     - 0
+     - 0 from the router and 0 beyond a stock block's in the sign-off DRC
+     - 113,104 cells synthesized, 120,920 after the tree, 48.15% final; IR 2.37% / 2.37%
+     - ``r12_clean_signoff.rst``

@@ -10,11 +10,11 @@ malbork_csf,excepted_endpoints,8
 malbork_csf,exceptions,8
 malbork_csf,hit_interval_to_plan,1
 malbork_csf,hit_latency_to_plan,22
-malbork_csf,hold_slack_ns,0.002048
+malbork_csf,hold_slack_ns,0.002185
 malbork_csf,max_delays_ns,2.727
 malbork_csf,period_ns,0.909
-malbork_csf,power_mw,70.1212
-malbork_csf,setup_slack_ns,0.00869
+malbork_csf,power_mw,70.1193
+malbork_csf,setup_slack_ns,0.008416
 malbork_csf,synth_cells,113104
 malbork_csf,timed_endpoints,36708
-malbork_csf,wire_length_um,663958
+malbork_csf,wire_length_um,664234
