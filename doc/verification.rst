@@ -401,7 +401,9 @@ Not covered yet
 ---------------
 
 No run makes an unaligned register access, so its SLVERR response is not tested. A tile requested
-twice is seen only through a wrong result. Gate-level simulation is left to the full sign-off run.
+twice is seen only through a wrong result. Gate-level simulation runs in the full sign-off only: in
+run 12 (the release's database) the sign-off's gatesim check passed all 22 items on the synthesized
+and final netlists, and the scan shift simulation passed all 16 chains on the final netlist.
 The coordinate bound that the proofs of mutants 7 and 106 assume is not proved on the front end's
 RTL, and it does not cover the one power-up content of stage 9 described above. That mutant 14
 changes nothing but ``res_data`` while ``res_valid`` is low is shown for the reset_core run alone.

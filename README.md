@@ -7,55 +7,74 @@ neighbouring faces, compares each texel with the pass's reference depth and retu
 fraction of lit texels as a 16-bit unorm shadow factor. A cache of 32 depth tiles sits in eight
 256x64 SRAMs, and eight light descriptors are programmed over AXI4-Lite.
 
-![placed layout, run 10](runs/r08_place_layout.png)
+![routed block, run 12](runs/r12_routed_layout.png)
 
-Placed layout of run 10, identical to run 08's: front end orange, tap generator brown, tags green, crossbar red, reduction
-and result port purple, AXI grey, bank registers light blue, SRAMs dark blue, monitor keep-out
-outlined in red.
+The routed block of run 12, the database of release 1.0, on M3 to M9: the M9 strap pairs run north
+to south, and the eight SRAMs stand in two rows of four.
 
-The block is **not signed off**. Run 11 ran `make signoff` from a clean checkout beside the locked
-limits: synthesis, scan, the power grid, placement, clock trees, routing with no violation, the ECO
-(clock trim and threshold swaps) on the routed database, fill, GDS, the whole `signoff` command and
-the project's own checks. Every check of the command passes but static IR drop on VDD, which is
-3.026% against 3% (21.2 mV, 0.2 mV over). VSS passes at 2.52%. The item is listed in
-`signoff/pending` and under open items below, so the verdict is SIGNOFF OPEN. The RTL is frozen (see
-below).
+The block is **signed off**. Run 12 ran `make signoff THREADS=12 RECORD=1` from a clean checkout of
+main at commit "Power grid: a strap pair at each end of the row regions that a pad reaches, pending
+list emptied", beside the locked limits and with an empty build folder: synthesis, scan, the power
+grid, placement, clock trees, routing with no violation, the ECO (clock trim and threshold swaps) on
+the routed database, fill, GDS, the whole `signoff` command and every own script, in one pass. The
+command gave SIGNOFF PASS with 28 checks passed and nothing pending, and every own script passed
+(record [runs/r12_clean_signoff.rst](runs/r12_clean_signoff.rst)). The RTL is frozen (see below).
 
 ## Targets and results
 
-Run 11 is `make signoff THREADS=12 RECORD=1` on a fresh clone of main; its record is
-[runs/r11_clean_signoff.rst](runs/r11_clean_signoff.rst). Its one pass from synthesis, at commit
-"Pending list emptied ahead of the clean run", gave SIGNOFF FAIL on the VDD drop, and its clk
-insertion delay was 310 ps against 300 ps. The figures below are from the second `make signoff` in
-the same checkout, after commit "ECO clock trim: the window ends at 292 ps at most, and a cell moves
-unless one above it can", which redid the ECO stage and everything after it.
+Every figure below comes from run 12 at commit "Power grid: a strap pair at each end of the row
+regions that a pad reaches, pending list emptied" unless its row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 (4,798 clocks for 2,399 intervals at 8 lanes) | sign-off bench, `+test=workload`, run 11 |
+| hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 (4,798 clocks for 2,399 intervals at 8 lanes) | sign-off bench, `+test=workload` |
 | latency, accepted to result valid, interior hit | 22 edges, 23 at 8 lanes | 23 | same |
-| testbench on RTL, eleven runs | all pass | all pass; also with the RTL assertions checked (`make assertions`, in CI) | sign-off bench, run 11 |
-| testbench on the synthesized and final netlists | all pass | 22 of 22 items | sign-off gatesim, run 11 |
-| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 18 of 20; survivors 7, 99 and 106 proved equivalent, 14 not equivalent (see open items) | sign-off mutants, run 11; `make mutant_proofs` |
-| coverage, lines / branches | 90% / 90% | 100% of 983 / 99.4% of 336 | sign-off coverage, run 11 |
-| cells (planned about 50,000) | locked bar 100,000, synthesized up to 150,000 | 113,104 synthesized, 120,920 placed after the tree (8 lanes) | sign-off size, run 11 |
-| setup at SS, placed, 909 ps with OCV and 27 ps uncertainty | WNS no worse than -45 ps (first milestone) | -0.8 ps | `resize.log`, run 11 (as runs 08 and 10) |
-| setup at SS after the tree / after global routing / before the ECO | not negative | -0.8 / -42.5 / -41.0 ps | run 11 |
-| setup, extracted, func and shift, SS / TT / FF | not negative | +8.7 / +135.1 / +192.3 ps in func; shift over +2.28 ns | sign-off slack, run 11 |
-| hold, extracted, func and shift, SS / TT / FF | not negative | +11.5 / +7.0 / +2.0 ps, both modes | same |
-| slew, capacitance, fanout | Liberty's limits | pass | sign-off electrical, run 11 |
-| clock insertion and skew at SS, late arrival, no derates | under 300 ps and 40 ps | clk 265.0 to 291.7 ps, skew 26.7 ps; aclk 271.5 to 286.8 ps, skew 15.3 ps | `check_clocks` on the SPEF views, run 11 |
-| SLVT share of cells | at most 32% | 8.99% of 120,920 | `check_layout`, run 11 |
-| starting and final utilization | 46% | 46.30% placed, 48.15% final | `check_layout`, run 11 |
-| keep-out, layers, pin sides | no cells or M1-M4 shapes; signals M1-M7, grid M8-M9 | all pass | `check_layout`, run 11 |
-| global routing overflow | zero at 46% | 0 | run 11 |
-| detailed routing | no violation | 0 (56 minutes at 12 threads) | run 11, `drt.log` |
-| DRC | no class of error beyond a stock block's | 0 beyond a stock block's | sign-off drc, run 11 |
-| LVS, routing, antennas, placement, macros, grid, lock | pass | pass (antennas: the kit has no rules) | sign-off, run 11 |
-| die area | at most 44,907 um2 (locked goal) | 236.925 x 189.540 um, 44,906.76 um2 | sign-off goals, run 11 |
-| static IR drop, one bump for each rail on a 40 um grid | at most 3% | **3.026%** VDD (21.2 mV), 2.52% VSS (run 10: 3.53% / 3.05%) | sign-off ir, run 11 |
-| power on the workload | recorded | 70.1 mW (48.8 mW in the SRAMs, 8.2 mW in the clock network) | sign-off power, run 11 |
-| scan chains | 16, every chain delivers | 16 chains, longest 575, all pass | `scan_shift` on the final netlist, run 11 |
+| testbench on RTL, eleven runs | all pass | all pass; also with the RTL assertions checked (`make assertions`, in CI) | sign-off bench |
+| testbench on the synthesized and final netlists | all pass | all pass | sign-off gatesim |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 18 of 20; survivors 7, 99 and 106 proved equivalent, 14 not equivalent (see open items) | sign-off mutants; `make mutant_proofs` |
+| coverage, lines / branches | 90% / 90% | 100% of 983 / 99.4% of 336 | sign-off coverage |
+| cells (planned about 50,000) | locked bar 100,000, synthesized up to 150,000 | 113,104 synthesized, 120,920 placed after the tree (8 lanes) | sign-off size |
+| setup at SS, placed, 909 ps with OCV and 27 ps uncertainty | WNS no worse than -45 ps (first milestone) | -0.8 ps | `resize.log` |
+| setup at SS after the tree and its repair / after global routing / before the ECO | not negative | -0.8 / -42.5 / -36.8 ps | stage logs |
+| setup, extracted, func and shift, SS / TT / FF | not negative | +8.4 / +135.8 / +193.6 ps in func; shift over +2.28 ns | sign-off slack |
+| hold, extracted, func and shift, SS / TT / FF | not negative | +12.3 / +6.9 / +2.2 ps, both modes | same |
+| slew, capacitance, fanout | Liberty's limits | pass | sign-off electrical |
+| clock insertion and skew at SS, late arrival, no derates | under 300 ps and 40 ps | clk 264.9 to 291.8 ps, skew 26.9 ps; aclk 271.0 to 287.0 ps, skew 16.0 ps | `check_clocks` on the SPEF views |
+| SLVT share of cells | at most 32% | 8.82% of 120,920 | `check_layout` |
+| starting and final utilization | 46% | 46.30% placed, 48.15% final | `check_layout` |
+| keep-out, layers, pin sides | no cells or M1-M4 shapes; signals M1-M7, grid M8-M9 | all pass | `check_layout` |
+| global routing overflow | zero at 46% | 0 | `grt.log` |
+| detailed routing | no violation | 0 (51 minutes at 12 threads) | `drt.log` |
+| DRC | no class of error beyond a stock block's | 0 beyond a stock block's | sign-off drc |
+| LVS, routing, antennas, placement, macros, grid, lock | pass | pass (antennas: the kit has no rules) | sign-off |
+| die area | at most 44,907 um2 (locked goal) | 236.925 x 189.540 um, 44,906.76 um2 | sign-off goals |
+| static IR drop, one bump for each rail on a 40 um grid | at most 3% | 2.37% VDD, 2.37% VSS (16.6 mV each; run 11: 3.026% / 2.52%) | sign-off ir |
+| power on the workload | recorded | 70.1 mW (48.8 mW in the SRAMs, 8.2 mW in the clock network) | sign-off power |
+| scan chains | 16, every chain delivers | 16 chains, longest 575, all pass | `scan_shift` on the final netlist |
+
+Timing through the SRAMs, their power and the static drop rest on the SRAM model, which has typical
+timing only and no layout, so those figures are estimates.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section, on main. Its database is run 12's, built by
+`make signoff` at commit "Power grid: a strap pair at each end of the row regions that a pad
+reaches, pending list emptied" (SIGNOFF PASS, every own script passing). Between that commit and
+the release only the view scripts, the views' read-back, the synthesis copy rule of `flow/flow.mk`
+(which keeps an unchanged netlist's date), `scripts/layout_image.py` and the documents changed, so
+`make signoff` at the release rebuilds the same database.
+
+| item | result |
+|---|---|
+| `make signoff`, run 12 | SIGNOFF PASS, 28 passed; reset_x, flow, signoff, power_sources, check_layout, check_clocks, scan_shift, views: 8 of 8 passed; 8,433 s at 12 threads |
+| `signoff run signoff/malbork_csf.toml --release` on run 12's build | SIGNOFF PASS, 29 passed (the record item among them, against run 12's `runs/signoff.csv`); not applicable: frozen, antenna, rebuilt, levels, faults |
+| `make views` at the release, from run 12's `final.odb` | GDS, LEF (580 signal pins, VDD and VSS on 19 M9 straps each, M1 to M7 obstructed except the keep-out on M1 to M4, M8 only the grid's shapes), Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, SDC for func and shift at each corner, the scan chain list |
+| `make check_views` on those views | all checks pass at SS, TT and FF in both modes; Liberty setup within 0.00 ps and clock-to-output within 1.62 ps of flat timing (`fill_req_tile[18]`); `make check_views_selftest` fails on a LEF without `fill_data[17]` and a Liberty 20 ps off, as it must |
+| `.ci/run` on a fresh clone, empty HOME | CI_RESULT |
+
+The views are described in the integration notes, section Hand-off views. They are built in
+`build/views` and are not committed.
+
 
 ## RTL freeze
 
@@ -99,29 +118,25 @@ compiler, and for `make mutant_proofs` only SBY with Z3 and Yices.
 | `make views` | GDS, LEF, Liberty (one corner a session) and SPEF per corner, netlist, and SDC by mode and corner, into `build/views` |
 | `make check_views` | the views read back: pins alike in LEF, Liberty and netlist and on their planned edges, both SDC modes on a wrapper of the block, Liberty setup and clock-to-output figures within 5 ps of flat timing at each corner |
 | `make check_layout`, `make check_clocks`, `make scan_shift`, `make check_power_sources` | the project's own checks on the final database and netlist |
-| `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`); `RECORD=1` also writes `runs/signoff.csv`; about three hours from an empty `build/` |
+| `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`); `RECORD=1` also writes `runs/signoff.csv`; about two and a half hours from an empty `build/` at 12 threads |
 
 `build/` holds every generated file and is never committed. Runs repeat exactly at a fixed thread
-count, set by `THREADS` (8 by default); runs 10 and 11 ran at 12. The ECO stage sits between detailed
+count, set by `THREADS` (8 by default); runs 10 to 12 ran at 12. The ECO stage sits between detailed
 routing and the final stage.
 
 ## Open items
 
-- Static IR drop on VDD: 3.026% against 3% (21.2 mV at a clock buffer in the north centre, between
-  the VDD straps at 145.2 and 159.8 um). The grid now has M8 ties from the channel straps to the SRAM
-  straps and pairs under the edge bumps, which took VDD from 3.53% to 3.026% and VSS from 3.05% to
-  2.52%. About half of the worst pin's drop is in the M1 and M2 rails between two straps, and run 11's
-  clock tree draws 1.9 mW more than run 10's. Narrower strap gaps beside the centre bump columns are
-  the next step, and need a new placement and route.
-- Run 11's one pass from synthesis missed the clk insertion budget (310 ps at SS) and the VDD drop;
-  the passing clock figures are from the second ECO in the same checkout. A single pass at the head
-  of main has not been run with this ECO.
-- `make signoff` rebuilds every stage after synthesis whenever synthesis reruns, because `synth.v`
-  is rewritten by date even when its content is unchanged (run 11's record).
+Nothing of the sign-off is open. These weaknesses remain:
+
 - Mutant 14 survives and is not equivalent: in the reset_core run it changes `res_data` at edges
   where `res_valid` is low, which no run checks. Mutants 7, 99 and 106 are proved equivalent by SBY,
   7 and 106 under the coordinate bound of a lookup that is not null, which is assumed from the
   specification and not proved on the front end (verification document, section Coverage and
   mutants).
+- Hold at FF closes by +2.2 ps and setup at SS by +8.4 ps, the ECO's own target. A block-level
+  integration with its own derates has little room (integration notes, section Hand-off views).
+- The Liberty views hold nominal delays, as the model writer sets the constraints' derates aside, and
+  `make check_views` compares setup and clock-to-output figures against flat timing without derates.
+  Hold figures of the Liberty are not compared.
 - The design came to about 113,000 cells against the planned 50,000, mostly in the front-end
   arithmetic (run 01).
