@@ -761,8 +761,9 @@ names, and the release section of the README names the commit and run.
      - Contents
    * - GDS
      - ``malbork_csf.gds``
-     - The full layout of the final database with its filler and decap cells. The SRAMs are empty
-       cells.
+     - The full layout of the final database with its filler and decap cells, as the sign-off
+       judged it. The kit's platform defines no metal density fill, so none is drawn. The SRAMs are
+       empty cells.
    * - LEF
      - ``malbork_csf.lef``
      - The abstract: outline, signal pins, and the M9 straps as the ``VDD`` and ``VSS`` pins. M1 to
