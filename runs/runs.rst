@@ -128,3 +128,14 @@ figure.
      - 0 from the router and 0 beyond a stock block's in the sign-off DRC
      - 113,104 cells synthesized, 120,920 after the tree, 48.15% final; IR 2.37% / 2.37%
      - ``r12_clean_signoff.rst``
+   * - 13
+     - ``make signoff`` at the release scripts on a copy of run 12's ``build/flow``: synthesis again
+       with the same netlist and no later stage, the whole ``signoff`` command, own scripts, views and
+       ``check_views``; signed off
+     - +8.4 in the sign-off (run 12's database)
+     - 0 in the sign-off
+     - +2.2 at FF, +12.3 at SS, in both modes
+     - 0
+     - 0 beyond a stock block's in the sign-off DRC
+     - as run 12
+     - ``r13_release_signoff.rst``
