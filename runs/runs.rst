@@ -139,3 +139,15 @@ figure.
      - 0 beyond a stock block's in the sign-off DRC
      - as run 12
      - ``r13_release_signoff.rst``
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit "Release 1.0: run 12's database signed off, its views read back", tagged
+``v1.0``. It rests on run 12, the one clean ``make signoff`` from synthesis to the GDS at commit
+"Power grid: a strap pair at each end of the row regions that a pad reaches, pending list emptied",
+which gave SIGNOFF PASS with every own script passing. ``signoff run --release`` on run 12's build
+gave SIGNOFF PASS with 29 passed. Run 13 signed off the same database with the release's scripts
+inside ``make signoff``, where ``make views`` built the GDS, LEF, Liberty and SPEF at SS, TT and FF,
+netlist, SDC by mode and corner and the scan chain list, and ``make check_views`` read them back with
+every check passing.
