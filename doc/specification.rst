@@ -658,7 +658,9 @@ threshold at a time until the mean arrival of ``aclk`` is within 6 ps of ``clk``
 Floorplan
 ---------
 
-The origin of every coordinate below is the centre of the core, with x to the east and y to the north.
+The origin of every coordinate below is the centre of the die, with x to the east and y to the north.
+The core centre lies 13.5 nm west of it, because the core starts 2.160 um from the west edge and
+is a whole number of sites wide (4,307).
 
 Core size
 ~~~~~~~~~
