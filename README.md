@@ -72,7 +72,7 @@ the release only the view scripts, the views' read-back, the synthesis copy rule
 | `make views` at the release, from run 12's `final.odb` | GDS, LEF (580 signal pins, VDD and VSS on 19 M9 straps each, M1 to M7 obstructed except the keep-out on M1 to M4, M8 only the grid's shapes), Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, SDC for func and shift at each corner, the scan chain list |
 | `make check_views` on those views | all checks pass at SS, TT and FF in both modes; Liberty setup within 0.00 ps and clock-to-output within 1.62 ps of flat timing (`fill_req_tile[18]`); `make check_views_selftest` fails on a LEF without `fill_data[17]` and a Liberty 20 ps off, as it must |
 | `make signoff` at the release scripts on a copy of run 12's `build/flow` (run 13, [runs/r13_release_signoff.rst](runs/r13_release_signoff.rst)) | signed off: 9 of 9 steps passed, `check_views` among them; SIGNOFF PASS, 29 passed; synthesis reran with the same netlist and no later stage ran; 3,861 s |
-| `.ci/run` on a fresh clone, empty HOME | 8 of 8 steps passed in 17 min 45 s (1,065 s, THREADS=8) at commit "README: signed off at run 12, release 1.0 section with the --release verdict and the views read back", against the 20-minute aim |
+| `.ci/run` on a fresh clone, empty HOME | 8 of 8 steps passed in 16 min 27 s (987 s, THREADS=8) at the release commit, against the 20-minute aim (17 min 45 s at commit "README: signed off at run 12, release 1.0 section with the --release verdict and the views read back") |
 
 The views are described in the integration notes, section Hand-off views. They are built in
 `build/views` and are not committed.
