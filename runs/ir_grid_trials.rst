@@ -209,7 +209,8 @@ the pin sat 6.9 um of rail from its strap. In grid b each pair is VDD west and V
 east end of every region is nearer VSS, and the pairs are spread between the SRAM pairs with no
 regard to where the rows stop.
 
-Grid d adds a pair at each end of every row region that a pad reaches, where no other pair stands
+Grid d is a fourth change to the grid, after the three trials above, aimed at the rails' share that
+the trials had measured. It adds a pair at each end of every row region that a pad reaches, where no other pair stands
 within 10 um, and fills the gaps again at 14.6 um at most. Only the centre region gains pairs (5
 to 7, at 10.0 um), and the feed rule finds 45 points a net instead of 35. A pair flush with the
 rows' end lost every stack (210 vias reported as obstructed by pdngen), so the end pairs stand 1 um
