@@ -3,7 +3,28 @@ PYTHON ?= python3
 THREADS ?= 8
 RECORD ?= 0
 FLOW_THREADS ?= $(THREADS)
-SIGNOFF_CONFIG := signoff/malbork_csf.toml
+
+# LANES=16 builds the derivative malbork_csf_x16 in build/x16, with its own sign-off
+# configuration; the default is the 8-lane block in build/flow
+LANES ?= 8
+ifeq ($(LANES),8)
+LEVEL := malbork_csf
+OUT_DIR := build
+BENCH_CHECKS := lock,design,bench
+else ifeq ($(LANES),16)
+LEVEL := malbork_csf_x16
+OUT_DIR := build/x16
+BENCH_CHECKS := lock,design,bench,goals
+CHECK_VIEWS_DIR := $(abspath build/x16/check_views)
+FLOW_DIR := $(abspath build/x16)
+VIEWS_DIR := $(abspath build/x16/views)
+FLOW_DEFINES := -DCSF_TAP_LANES=16
+FLOW_FLOORPLAN_HOOKS := $(abspath flow/scripts/regions.tcl)
+else
+$(error LANES is 8 or 16)
+endif
+export LANES
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: help lint vectors model bench mutants mutant_proofs mutant_proofs_selftest mutant_compare mutant_compare_selftest reset_x assertions assertions_selftest early ci signoff clean
@@ -13,7 +34,7 @@ help:
 	@echo "         stitch cts grt drt final views check_views check_floorplan check_layout check_clocks scan_shift early ci signoff"
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME $(RTL_FILES) tb/models/fakeram_256x64.sv tb/models/icgx1_asap7.sv --top-module malbork_csf
+	verilator --lint-only -Wall -Wno-DECLFILENAME $(FLOW_DEFINES) $(RTL_FILES) tb/models/fakeram_256x64.sv tb/models/icgx1_asap7.sv --top-module malbork_csf
 
 include flow/flow.mk
 include flow/scan.mk
@@ -68,13 +89,13 @@ mutant_compare_selftest:
 		echo "compare_ports passed mutant 28"; exit 1; fi
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(OUT_DIR)/signoff_bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff_mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(OUT_DIR)/signoff_mutants
 
 early: $(FLOW_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb -j $(THREADS) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb -j $(THREADS) --out $(OUT_DIR)/signoff_early
 
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh

@@ -53,11 +53,11 @@ check_clocks_selftest: $(FLOW_DIR)/place.odb
 check_power_sources: $(FLOW_DIR)/pdn.odb
 	SOURCES_ODB=$(FLOW_DIR)/pdn.odb SOURCES_OUT=$(FLOW_DIR)/sources.toml \
 		openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/power_sources.tcl
-	diff $(FLOW_ROOT)/signoff/malbork_csf.sources.toml $(FLOW_DIR)/sources.toml
+	diff $(FLOW_ROOT)/signoff/$(LEVEL).sources.toml $(FLOW_DIR)/sources.toml
 
 # the comparison must fail on a copy of the feed points with one point moved
 check_power_sources_selftest: $(FLOW_DIR)/pdn.odb
-	sed '0,/\["M9", /s/\["M9", /["M9", 1/' $(FLOW_ROOT)/signoff/malbork_csf.sources.toml > $(FLOW_DIR)/sources_moved.toml
+	sed '0,/\["M9", /s/\["M9", /["M9", 1/' $(FLOW_ROOT)/signoff/$(LEVEL).sources.toml > $(FLOW_DIR)/sources_moved.toml
 	SOURCES_ODB=$(FLOW_DIR)/pdn.odb SOURCES_OUT=$(FLOW_DIR)/sources.toml \
 		openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/power_sources.tcl > /dev/null
 	if diff -q $(FLOW_DIR)/sources_moved.toml $(FLOW_DIR)/sources.toml; then \

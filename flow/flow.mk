@@ -19,7 +19,8 @@ ORFS_WORK := $(FLOW_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/malbork_csf/base
 ORFS_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base RTL_DIR=$(RTL_DIR) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" ASAP7_USE_VT="$(SYNTH_VT)" NUM_CORES=$(FLOW_THREADS)
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" ASAP7_USE_VT="$(SYNTH_VT)" NUM_CORES=$(FLOW_THREADS) \
+	$(if $(FLOW_DEFINES),VERILOG_DEFINES="$(FLOW_DEFINES)")
 
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) FLOW_ROOT=$(FLOW_ROOT) FLOW_VT="$(FLOW_VT)" \
 	FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_HOME=$(FLOW_HOME)
@@ -34,7 +35,7 @@ OPENROAD_RUN = $(FLOW_ENV) /usr/bin/time -f "wall %e s, peak memory %M kB" \
 STAMP_DIR := $(FLOW_DIR)/stamps
 # synthesis takes only the clock period from the SDC, which the config names
 STAMP_synth := $(FLOW_RTL) $(FLOW_CONFIG)
-STAMP_floorplan := $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl
+STAMP_floorplan := $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_FLOORPLAN_HOOKS)
 STAMP_scan := $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/libraries.tcl
 STAMP_pdn := $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/libraries.tcl
 STAMP_place := $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_ROOT)/flow/constraints/func.sdc
@@ -43,7 +44,7 @@ STAMP_report := $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/libraries.tcl
 
 $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@echo "$(FLOW_VT) $(FLOW_DONT_USE)" | cat - $(STAMP_$*) | sha256sum > $@.new
+	@echo "$(FLOW_VT) $(FLOW_DONT_USE)$(if $(FLOW_DEFINES), $(FLOW_DEFINES))" | cat - $(STAMP_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
@@ -74,6 +75,9 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v $(STAMP_DIR)/floorplan.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/floorplan.tcl \
 		> $(FLOW_DIR)/logs/floorplan.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/floorplan.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/floorplan.log
+	$(foreach hook,$(FLOW_FLOORPLAN_HOOKS),$(OPENROAD_RUN) $(hook) \
+		> $(FLOW_DIR)/logs/$(basename $(notdir $(hook))).log 2>&1 || (tail -40 $(FLOW_DIR)/logs/$(basename $(notdir $(hook))).log; exit 1); \
+		tail -1 $(FLOW_DIR)/logs/$(basename $(notdir $(hook))).log;)
 
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb $(STAMP_DIR)/scan.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/scan.tcl \
