@@ -84,10 +84,20 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb $(STAMP_DIR)/scan.sum
 		> $(FLOW_DIR)/logs/scan.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/scan.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/scan.log
 
-$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb $(STAMP_DIR)/pdn.sum
+# pdn.odb keeps its date when a changed script gives the same grid again, so that no
+# later stage reruns for it (pdn.done marks the run)
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.done
+	test -f $@
+
+$(FLOW_DIR)/pdn.done: $(FLOW_DIR)/scan.odb $(STAMP_DIR)/pdn.sum
+	if [ -f $(FLOW_DIR)/pdn.odb ]; then mv $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/pdn_previous.odb; fi
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/pdn.tcl \
 		> $(FLOW_DIR)/logs/pdn.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/pdn.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/pdn.log
+	if cmp -s $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/pdn_previous.odb; then \
+		mv $(FLOW_DIR)/pdn_previous.odb $(FLOW_DIR)/pdn.odb; echo "pdn: same grid as before, pdn.odb kept"; \
+	else rm -f $(FLOW_DIR)/pdn_previous.odb; fi
+	touch $@
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb $(STAMP_DIR)/place.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/place.tcl \

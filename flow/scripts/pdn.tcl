@@ -132,8 +132,16 @@ foreach end $region_ends {
   }
 }
 
+# A pair under a pad within m9_pair_min of the core's edge stands in for the edge pair. At
+# 16 lanes the west region's pair fell 2.0 um from it.
 set centres [lsort -unique -real $centres]
-set edges [list [lindex $core_pairs 0] {*}$centres [lindex $core_pairs 1]]
+set edges $centres
+if {[lindex $centres 0] - [lindex $core_pairs 0] >= $m9_pair_min} {
+  set edges [linsert $edges 0 [lindex $core_pairs 0]]
+}
+if {[lindex $core_pairs 1] - [lindex $centres end] >= $m9_pair_min} {
+  lappend edges [lindex $core_pairs 1]
+}
 set pairs {}
 for {set i 0} {$i < [llength $edges] - 1} {incr i} {
   set a [lindex $edges $i]
