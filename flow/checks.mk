@@ -1,6 +1,7 @@
 CHECK_RUN = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: check_layout check_layout_selftest check_clocks check_clocks_selftest check_power_sources check_power_sources_selftest
+.PHONY: check_layout check_layout_selftest check_clocks check_clocks_selftest check_power_sources check_power_sources_selftest \
+	unit_map
 
 check_layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.odb $(VIEWS_DIR)/malbork_csf_SS.spef
 	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_START_ODB=$(FLOW_DIR)/place.odb \
@@ -63,3 +64,23 @@ check_power_sources_selftest: $(FLOW_DIR)/pdn.odb
 	if diff -q $(FLOW_DIR)/sources_moved.toml $(FLOW_DIR)/sources.toml; then \
 		echo "check_power_sources passed a moved feed point"; exit 1; fi
 	rm -f $(FLOW_DIR)/sources_moved.toml
+
+# cells coloured by unit and the place of each unit, for either variant (its FLOW_DIR), from
+# the database UNIT_MAP_ODB (default the placed one): the table, the CSV of cell boxes and the
+# picture go to reports/unit_map_<database>.*. The database is only read, never built.
+# UNIT_MAP_PARTS names parts measured besides the units (label and expression pairs).
+UNIT_MAP_ODB ?= $(FLOW_DIR)/place.odb
+UNIT_MAP_PARTS ?= {SRAM pin registers} {^g_bank.*/(addr|ce|we|wdata)_q} \
+	{read-data registers} {^g_bank.*/rdata_q} {read-data NW pair} {^g_bank\[[01]\].*/rdata_q} \
+	{read-data NE pair} {^g_bank\[[23]\].*/rdata_q} {read-data SW pair} {^g_bank\[[45]\].*/rdata_q} \
+	{read-data SE pair} {^g_bank\[[67]\].*/rdata_q} {fill registers} {^u_tile_tags/fill_q_}
+UNIT_MAP_TITLE ?= $(LEVEL), $(UNIT_MAP_ODB)
+UNIT_MAP_OUT = $(FLOW_DIR)/reports/unit_map_$(basename $(notdir $(UNIT_MAP_ODB)))
+
+unit_map:
+	mkdir -p $(FLOW_DIR)/reports
+	CHECK_ODB=$(UNIT_MAP_ODB) UNIT_MAP_CSV=$(UNIT_MAP_OUT).csv UNIT_MAP_PARTS='$(UNIT_MAP_PARTS)' \
+		openroad -no_init -no_splash -exit -threads 1 $(FLOW_ROOT)/scripts/unit_map.tcl \
+		> $(UNIT_MAP_OUT).txt 2>&1 || (cat $(UNIT_MAP_OUT).txt; exit 1)
+	cat $(UNIT_MAP_OUT).txt
+	$(PYTHON) $(FLOW_ROOT)/scripts/unit_map.py $(UNIT_MAP_OUT).csv $(UNIT_MAP_OUT).png 900 "$(UNIT_MAP_TITLE)"

@@ -1,0 +1,221 @@
+# Where each unit lies: groups the standard cells of a database by the top-level unit of
+# their hierarchical name, prints each unit's cell count, cell area, the box of its central
+# 90% of cells and its centroid, and writes every cell box with its unit to a CSV file for
+# scripts/unit_map.py to draw.
+#
+#   CHECK_ODB     database to read (default build/flow/place.odb)
+#   UNIT_MAP_CSV  CSV file to write (default unit_map.csv in the current folder)
+#   UNIT_MAP_PARTS  optional Tcl list of label and regular expression pairs; the cells whose
+#                   names (without the escapes) match an expression are also measured as a
+#                   part, printed after the groups, e.g. {read-data registers} {^g_bank.*/rdata_q}
+#
+# The flattened database keeps the hierarchy in the instance name, with / between levels,
+# e.g. u_crossbar/_11875_ or u_front_end/u_project/s5_b_carry_save; the eight banks are
+# g_bank\[0\].u_bank to g_bank\[7\].u_bank and are counted together as g_bank[*].u_bank.
+# Cells with no / belong to no unit: the tree, repair and port buffers, ties, taps, fillers
+# and decaps that the flow adds, and the top module's own few gates. Each kind is a group
+# of its own, named in brackets. SRAMs are listed as macros and counted in no group.
+#
+# Coordinates are in um from the die centre, x to the east and y to the north, as in the
+# floorplan script. The central 90% box runs from the 5th to the 95th percentile of the
+# cell centres in x and, separately, in y; the centroid is the mean of the cell centres
+# weighted by cell area.
+
+if {[info exists ::env(CHECK_ODB)]} {
+  set odb $::env(CHECK_ODB)
+} else {
+  set odb [file join [file dirname [info script]] .. build flow place.odb]
+}
+if {[info exists ::env(UNIT_MAP_CSV)]} {
+  set csv_file $::env(UNIT_MAP_CSV)
+} else {
+  set csv_file unit_map.csv
+}
+set parts {}
+if {[info exists ::env(UNIT_MAP_PARTS)]} {
+  set parts $::env(UNIT_MAP_PARTS)
+  if {[llength $parts] % 2} {
+    puts "FAIL UNIT_MAP_PARTS is not a list of label and expression pairs"
+    exit 1
+  }
+}
+if {![file exists $odb]} {
+  puts "FAIL database $odb not found"
+  exit 1
+}
+read_db $odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+
+proc ux {value} {
+  return [expr {($value - $::centre_x) / $::dbu}]
+}
+proc uy {value} {
+  return [expr {($value - $::centre_y) / $::dbu}]
+}
+proc field {text} {
+  if {[string first , $text] >= 0 || [string first \" $text] >= 0} {
+    return "\"[string map {\" \"\"} $text]\""
+  }
+  return $text
+}
+proc box_row {kind unit name master rect} {
+  return [format "%s,%s,%s,%s,%.3f,%.3f,%.3f,%.3f" $kind [field $unit] [field $name] [field $master] \
+    [ux [$rect xMin]] [uy [$rect yMin]] [ux [$rect xMax]] [uy [$rect yMax]]]
+}
+
+# the group of a cell with no unit, from its master and the names that the flow gives
+proc loose_group {name master} {
+  set type [$master getType]
+  set cell [$master getName]
+  if {$type eq "CORE_SPACER"} {
+    if {[string match DECAP* $cell]} {
+      return {(decaps)}
+    }
+    return {(fillers)}
+  }
+  if {[string match CORE_WELLTAP* $type] || [string match TAPCELL* $cell]} {
+    return {(taps)}
+  }
+  if {[regexp {^(clkbuf_|clk_|aclk_|cts_)} $name] || [string match *clock* $name]} {
+    return {(clock tree)}
+  }
+  if {[regexp {^(hold|reset_hold_)[0-9_]} $name]} {
+    return {(hold buffers)}
+  }
+  if {[regexp {^(wire|load_slew|rebuffer|clone|split|max_cap|max_length|fanout|buffer)[0-9]} $name]} {
+    return {(repair buffers)}
+  }
+  if {[regexp {^(input|output)[0-9]} $name] || [regexp {_(input|output)[0-9]*$} $name]} {
+    return {(port buffers)}
+  }
+  if {[string match TIE* $cell] || [string match *_tie_* $name]} {
+    return {(ties)}
+  }
+  return {(top-level logic)}
+}
+
+set csv [open $csv_file w]
+puts $csv "kind,unit,name,master,x1,y1,x2,y2"
+puts $csv [box_row die die die - $die]
+
+# keep-out: the hard placement blockage (with its halo) and the routing obstructions over it
+foreach blockage [$block getBlockages] {
+  set kind [expr {[$blockage isSoft] ? "soft_blockage" : "blockage"}]
+  puts $csv [box_row $kind keepout - - [$blockage getBBox]]
+}
+set obstructions {}
+foreach obstruction [$block getObstructions] {
+  set rect [$obstruction getBBox]
+  set key [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  if {[lsearch -exact $obstructions $key] < 0} {
+    lappend obstructions $key
+    puts $csv [box_row obstruction keepout - [[[$obstruction getBBox] getTechLayer] getName] $rect]
+  }
+}
+# placement regions, if the floorplan set any
+foreach region [$block getRegions] {
+  foreach boundary [$region getBoundaries] {
+    puts $csv [box_row region [$region getName] - - $boundary]
+  }
+}
+
+set macros 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  set rect [$inst getBBox]
+  if {[$master isBlock]} {
+    puts $csv [box_row macro macro $name [$master getName] $rect]
+    incr macros
+    continue
+  }
+  set slash [string first / $name]
+  if {$slash > 0} {
+    set unit [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]
+    regsub -all {\[[0-9]+\]} $unit {[*]} unit
+    set leaf [string range $name [expr {[string last / $name] + 1}] end]
+  } else {
+    set unit [loose_group $name $master]
+    set leaf $name
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set x [expr {([ux [$rect xMin]] + [ux [$rect xMax]]) / 2.0}]
+  set y [expr {([uy [$rect yMin]] + [uy [$rect yMax]]) / 2.0}]
+  # buffers that repair and hold fixing put inside a unit keep the unit's prefix
+  set repair [regexp {^(hold|wire|load_slew|rebuffer|clone|split)[0-9]} $leaf]
+  set groups [list $unit]
+  set plain [string map {\\ {}} $name]
+  foreach {label pattern} $parts {
+    if {[regexp -- $pattern $plain]} {
+      lappend groups "part: $label"
+    }
+  }
+  foreach group $groups {
+    if {![info exists count($group)]} {
+      set count($group) 0
+      set added($group) 0
+      set cell_area($group) 0.0
+      set sum_x($group) 0.0
+      set sum_y($group) 0.0
+      set xs($group) {}
+      set ys($group) {}
+    }
+    incr count($group)
+    incr added($group) $repair
+    set cell_area($group) [expr {$cell_area($group) + $area}]
+    set sum_x($group) [expr {$sum_x($group) + $area * $x}]
+    set sum_y($group) [expr {$sum_y($group) + $area * $y}]
+    lappend xs($group) $x
+    lappend ys($group) $y
+  }
+  puts $csv [box_row cell $unit $name [$master getName] $rect]
+}
+close $csv
+
+proc central {values} {
+  set sorted [lsort -real $values]
+  set last [expr {[llength $sorted] - 1}]
+  return [list [lindex $sorted [expr {int(floor(0.05 * $last))}]] \
+    [lindex $sorted [expr {int(ceil(0.95 * $last))}]]]
+}
+
+# units first, then the groups of cells that belong to no unit, then the parts asked for
+set units [lsort [lsearch -all -inline -regexp -not [array names count] {^(\(|part: )}]]
+set loose [lsort [lsearch -all -inline [array names count] (*]]
+set measured {}
+foreach {label pattern} $parts {
+  set key "part: $label"
+  if {[info exists count($key)]} {
+    lappend measured $key
+  } else {
+    puts "unit_map: no cell matches part $label ($pattern)"
+  }
+}
+puts [format "unit_map: %s, die %.3f x %.3f um, coordinates in um from the die centre" $odb \
+  [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+foreach key $obstructions {
+  lassign $key x1 y1 x2 y2
+  puts [format "unit_map: keep-out obstruction (%+.3f, %+.3f) to (%+.3f, %+.3f)" \
+    [ux $x1] [uy $y1] [ux $x2] [uy $y2]]
+  break
+}
+puts [format "%-26s %7s %6s %9s  %-17s %-17s %s" unit cells added "area um2" \
+  "central 90% x" "central 90% y" centroid]
+set total 0
+foreach unit [concat $units $loose $measured] {
+  lassign [central $xs($unit)] x1 x2
+  lassign [central $ys($unit)] y1 y2
+  set weight [expr {$cell_area($unit) > 0 ? $cell_area($unit) : 1.0}]
+  puts [format "%-26s %7d %6d %9.1f  %+7.1f to %+7.1f %+7.1f to %+7.1f (%+.1f, %+.1f)" $unit \
+    $count($unit) $added($unit) $cell_area($unit) $x1 $x2 $y1 $y2 \
+    [expr {$sum_x($unit) / $weight}] [expr {$sum_y($unit) / $weight}]]
+  if {![string match "part: *" $unit]} {
+    incr total $count($unit)
+  }
+}
+puts "unit_map: $total cells in [llength $units] units and [llength $loose] other groups,\
+  $macros macros; cell boxes in $csv_file"

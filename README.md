@@ -120,6 +120,7 @@ compiler, and for `make mutant_proofs` only SBY with Z3 and Yices.
 | `make views` | GDS, LEF, Liberty (one corner a session) and SPEF per corner, netlist, and SDC by mode and corner, into `build/views` |
 | `make check_views` | the views read back: pins alike in LEF, Liberty and netlist and on their planned edges, both SDC modes on a wrapper of the block, Liberty setup and clock-to-output figures within 5 ps of flat timing at each corner |
 | `make check_layout`, `make check_clocks`, `make scan_shift`, `make check_power_sources` | the project's own checks on the final database and netlist |
+| `make unit_map` | where each unit lies: the cells coloured by unit (`scripts/unit_map.py`) and each unit's cell count, area, central 90% box and centroid (`scripts/unit_map.tcl`), from the database `UNIT_MAP_ODB` (the placed one by default, only read), into `reports/` of the build folder; `LANES=16` for the derivative |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`); `RECORD=1` also writes `runs/signoff.csv`; about two and a half hours from an empty `build/` at 12 threads |
 
 `build/` holds every generated file and is never committed. Runs repeat exactly at a fixed thread
