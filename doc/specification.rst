@@ -12,15 +12,36 @@ ports, the handshakes and the register map are given in the interface specificat
 states the outcome wherever two requests meet on one address or resource.
 
 The parameter ``TAP_LANES`` sets the number of taps compared per cycle. It is 8 in the delivered
-block, 16 is also supported, and no other value is. It was set from the trial synthesis, in which the
-whole design came to 123,056 cells at 16 lanes and 112,287 at 8. The estimate in section Floorplan
-was about 47,000 and the statement of work names about 50,000, so 8 lanes is the nearer. At 8 lanes
-each pass takes two cycles, and the throughput and latency limits of the statement of work (section
-Function) change with it.
+block, 16 in the derivative (section 16-lane derivative), and no other value is supported. It was
+set from the trial synthesis, in which the whole design came to 123,056 cells at 16 lanes and
+112,287 at 8. The estimate in section Floorplan was about 47,000 and the statement of work names
+about 50,000, so 8 lanes is the nearer. At 8 lanes each pass takes two cycles, and the throughput
+and latency limits of the statement of work (section Function) change with it.
 
 A partition was considered and not taken. The block routes flat with its eight SRAMs, and a partition
 would add budgets and abstracts without relieving the critical cycles, which lie inside one unit or
 between the banks and the crossbar.
+
+16-lane derivative
+------------------
+
+The derivative ``malbork_csf_x16`` is the same design at ``TAP_LANES = 16``. The macro
+``CSF_TAP_LANES`` sets the default of the top's ``TAP_LANES`` in ``rtl/malbork_csf.sv``, and the
+default is 8 when the macro is not defined, so the 8-lane block builds as before. The derivative's
+design description (``designs/malbork_csf_x16.json``) defines it for simulation, synthesis and
+equivalence alike, and ``make ... LANES=16`` gives it to the flow (``-DCSF_TAP_LANES=16``) and
+builds the derivative into its own build folder, ``build/x16``, under its own sign-off
+configuration, ``signoff/malbork_csf_x16.toml``, which includes its own locked limits. The top
+module ``malbork_csf``, the ports, the clocks ``clk`` and ``aclk``, the modes ``func`` and ``shift``
+and the path groups ``crossbar`` and ``tags`` keep release 1.0's names.
+
+At 16 lanes a pass is one sub-pass. The latency is 22 edges, the bound, with no spare stage, and
+with a lookup accepted at every clock a credit is held for 23 edges against the result FIFO's 24,
+which leaves one spare credit. A timing fix must therefore close without adding a stage. On interior
+hits the block takes one lookup per clock (hit interval 1.0 of plan). The bench under the
+derivative's configuration measured both on the RTL: latency 22 and 2,399 clocks for 2,399 intervals
+at 16 lanes. The derivative's hand-off views will carry the cell name ``malbork_csf_x16``; they are
+not yet built.
 
 Function
 --------
@@ -690,10 +711,14 @@ SRAM placement
 ~~~~~~~~~~~~~~
 
 The eight SRAMs stand in four facing pairs, one pair in each quadrant, against the north and south
-core edges. The two SRAMs of a pair face each other across a shared pin channel of about 12 um, which
-holds their pin registers and read-data registers, so a pair is ``2 * 16.72 + 12 = 45.4 um`` wide. The
-channels lie about 45 um east and west of the centre line. Each row of pairs is 42 um tall, which
-leaves a middle band of about 61 um between them.
+core edges. The two SRAMs of a pair face each other across a shared pin channel of 12 um, which the
+plan gave to their pin registers and read-data registers, so a pair is ``2 * 16.72 + 12 = 45.4 um``
+wide. The plan put the channels about 45 um east and west of the centre line, with a middle band of
+about 61 um, on its core of 181 x 145 um. On release 1.0's core the channels' centres lie a quarter
+of the core width, about 58 um, east and west of the centre line (x = -64.1 to -52.1 um and +52.2 to
++64.2 um). Each row of pairs is 42 um tall (y = +50.6 to +92.6 um and -92.6 to -50.6 um), which leaves
+a middle band of 101 um between them. The north gap and the south gap are the parts of the SRAM rows
+between the two pairs, x = -35.4 to +35.5 um.
 
 The SRAM pins are on one long edge on M4, and the address, enable and clock pins lie 38 to 42 um up
 that edge in orientation N. To turn every address pin toward the middle band, the orientations are as
@@ -721,27 +746,82 @@ follows.
 Regions
 ~~~~~~~
 
-.. list-table:: Placement regions
+The flow sets no placement region. Only the SRAMs, the keep-out, the taps and the pins are placed by
+script, and placement puts every other cell where its connections pull it. The plan gave the
+crossbar and the tags regions of their own, and release 1.0 did not build them there. The table
+states where each unit of release 1.0 lies as built, measured by ``scripts/unit_map.tcl``
+(``make unit_map``) on run 12's placed database: the box of the central 90% of the unit's cells (5th
+to 95th percentile of the cell centres in x and in y) and the centroid of its cell area, in um.
+The run record "Unit positions of release 1.0, on run 12's databases" (``runs/r12_unit_positions.rst``)
+has the placed picture with the units coloured. The final database gives the same boxes within 3.5 um,
+except for the clock gates of ``csf_front_gates``, which the clock tree stage sizes and moves.
+
+.. list-table:: Unit positions as built, release 1.0 (run 12)
    :header-rows: 1
+   :widths: 24 18 40 18
 
    * - Logic
-     - Place
+     - Unit
+     - Place, central 90% of the cells
+     - Centroid
+   * - front end (stages 1 to 9)
+     - ``u_front_end``
+     - west region and the west and middle of the middle band, next to the request pins: x = -107 to
+       +13, y = -50 to +43
+     - (-48.0, -6.8)
+   * - tap generator (stage 10)
+     - ``u_tap_generator``
+     - north and north-east of the keep-out: x = +14 to +56, y = 0 to +30
+     - (+34.3, +15.5)
+   * - pass sequencer, stage 11 registers and bank address logic
+     - ``u_pass_sequencer``
+     - north-east of the tap generator, up to the north-east pair: x = +24 to +65, y = -4 to +43
+     - (+47.2, +28.2)
+   * - tags, stage 12 registers, outstanding list and fill registers
+     - ``u_tile_tags``
+     - north gap between the north pairs and the band below it: x = -29 to +33, y = +31 to +86; the
+       fill registers at the top of the north gap, next to the fill pins (x = -21 to +55, y = +73 to
+       +90)
+     - (+3.7, +54.9)
    * - SRAM pin registers (stage 13)
-     - in the pin channel of their pair
+     - ``g_bank[*].u_bank``
+     - in the pin channel of their pair (550 of 592 flops)
+     - (+0.5, +1.1)
    * - read-data registers (stage 15)
-     - at the band end of each pin channel, so that their centroid is the centre of the core
+     - ``g_bank[*].u_bank``
+     - near their pair, 100 of 512 in its channel: north-west pair at the band end of its channel and
+       east of it (x = -58 to -37, y = +36 to +50); north-east pair pulled 25 to 47 um south toward
+       the crossbar (x = +41 to +72, y = +3 to +26); south-west pair in the south row at and east of
+       its channel (x = -61 to -29, y = -79 to -58); south-east pair from its channel up into the band
+       (x = +49 to +83, y = -82 to -38)
+     - (+7.9, -16.4)
    * - crossbar and tap-slot registers (stage 16)
-     - about (-10, 0) um
-   * - tags, stage 11 and 12 registers and bank address logic
-     - about (+28, +12) um, above the keep-out and below the north-east pair
-   * - front end (stages 1 to 11)
-     - west region and the west part of the middle band, next to the request pins
-   * - compare, reduction and result FIFO (stages 17 to 22)
-     - between the crossbar and the west edge
-   * - fill registers
-     - north gap between the pairs
+     - ``u_crossbar``
+     - east of the keep-out: x = +33 to +86, y = -34 to +5
+     - (+57.4, -14.8)
+   * - compare and reduction (stages 17 to 21)
+     - ``u_compare_reduce``
+     - south-east, south of the crossbar and around the south-east pair: x = +19 to +100, y = -84 to
+       -34
+     - (+56.1, -54.1)
+   * - result FIFO (stage 22)
+     - ``u_result_port``
+     - west edge, at and below the result pins: x = -113 to -84, y = -70 to -40
+     - (-98.7, -54.9)
    * - configuration registers and AXI logic
-     - south gap between the pairs
+     - ``u_axi_config``
+     - south gap between the south pairs: x = -27 to +14, y = -90 to -56
+     - (-7.7, -74.5)
+
+The planned scheme holds for the SRAM pairs against the north and south edges with their address
+pins toward the middle band, the pin registers in the channels, the front end in the west, the fill
+registers in the north gap and the configuration registers in the south gap. It does not hold for
+the rest: the plan put the crossbar at about (-10, 0) um, the tags at about (+28, +12) um above the
+keep-out, the compare, reduction and result FIFO between the crossbar and the west edge, and the
+read-data registers at the band end of each pin channel with their centroid at the centre of the
+core. Release 1.0 meets timing as built, with the crossbar at +230.8 ps and the tags at +10.9 ps at
+SS on the extracted wires (run 12). The same target measures the 16-lane derivative from its own
+build folder (``make unit_map LANES=16``), whose positions are not yet measured.
 
 Keep-out
 ~~~~~~~~
