@@ -7,6 +7,10 @@ the RTL was written. Rows L1 to L3 come from the review of later changes to the 
 rows L4 and L5 from faults that the bench runs found in the RTL, whose fixes changed the architecture,
 and row L6 from the review of the compare stage, the chip enables without the hit decision, the
 one-hot victim choice, the Booth products, the split scaling and the longer latency.
+Rows R11 to R15 come from the review of the plan for the 16-lane derivative ``malbork_csf_x16``
+(specification, section 16-lane derivative), read against the statement of work, the plan and
+release 1.0's documents, scripts and run records. A row whose covering run names the derivative's
+first full pass is not yet covered: that pass is not yet run.
 Bench runs are named by their ``+test=`` argument. Placed timing means timing at SS in func mode after
 placement, with the path groups ``crossbar`` and ``tags``.
 
@@ -62,7 +66,9 @@ placement, with the path groups ``crossbar`` and ``tags``.
        6 x 16 um, and the tags were centred on it.
      - medium
      - The read-data registers sit at the band end of each pin channel, the crossbar at about
-       (-10, 0) um and the tags at about (+28, +12) um.
+       (-10, 0) um and the tags at about (+28, +12) um. The flow set no region for them, and release
+       1.0 built them elsewhere, clear of the keep-out (see R13 and the specification, section
+       Floorplan, Regions).
      - ``scripts/check_floorplan.tcl`` (keep-out contents), placed timing (path group ``crossbar``)
    * - R7
      - Light 0 at FACE_LOG2 10 with tile {0, +X, 10, 10} cached. After a write of 11 a lookup formed
@@ -143,4 +149,64 @@ placement, with the path groups ``crossbar`` and ``tags``.
      - The specification now states the behaviour. The reads are never issued, so they cost SRAM
        read power while misses are served and change no result.
      - ``+test=misses`` (results), the assertion ``a_no_read_with_beat``
-
+   * - R11
+     - A build of ``malbork_csf_x16``. Its design description gave the lane count as a define that no
+       RTL file read, and the top's ``TAP_LANES`` defaulted to 8, so simulation, synthesis and
+       sign-off all built 8 lanes. The throughput and latency goals are scaled by the lane count that
+       the bench reads from the block, so the 8-lane block met both (4,798 x 8 / (16 x 2,399) = 1.0
+       and 23 - 1 = 22) and would have signed off as the derivative.
+     - high
+     - The macro ``CSF_TAP_LANES`` sets the default of the top's ``TAP_LANES`` (8 when it is not
+       defined), given alike to simulation, synthesis and equivalence, and ``LANES=16`` gives it to
+       the flow. The 8-lane synthesized netlist stays byte-identical to release 1.0's. The
+       derivative's locked limits add the goal ``bench_tap_lanes`` of at least 16, which an 8-lane
+       build fails.
+     - the derivative's bench under its own configuration with its goals (``make bench LANES=16``:
+       16 lanes, hit interval 1.0 of plan, latency 22); the 8-lane synthesized netlist compared with
+       release 1.0's (run 12)
+   * - R12
+     - The derivative's grid judged on its placed design. Every worst pin of runs 10 to 12 was a clock
+       or hold buffer added after placement, and one grid read 2.81% in the trials on run 10's routed
+       database and 3.026% in run 11, whose tree had changed. The plan also scaled all power with the
+       lookup rate, but at 8 lanes every sub-pass reads the banks, so they are read once a cycle at
+       either lane count and the SRAMs stay near 48.8 mW. The rise, about 13 mW for about 84 mW in
+       all, is logic between the SRAM rows.
+     - medium
+     - The grid is sized for the logic current between the SRAM rows and judged by the solver after
+       the clock tree, its repair and the ECO. A trial on the placed design is a first estimate only.
+     - the solver's worst pins and the IR maps of VDD and VSS on the derivative's extracted database,
+       in the record of the derivative's first full pass (not yet run)
+   * - R13
+     - The crossbar's region at 16 lanes. The flow sets no region, and release 1.0's crossbar lies
+       east of the keep-out (x = +33 to +86 um, y = -34 to +5 um) with the tags in the north gap, not
+       at the places of R6. Doubled, the crossbar is about 5,400 um2, a 73 um square: centred at
+       (-10, 0) um it covers the keep-out's halo, and moved north far enough to clear it, its north
+       edge enters the north SRAM row.
+     - medium
+     - The floorplan gives the crossbar a region, found by query, in the middle band and clear of the
+       halo, with the tags beside it toward the banks. The specification states where each unit lies
+       as built (section Floorplan, Regions, for release 1.0), measured by ``scripts/unit_map.tcl``.
+     - the placed picture with the units coloured (``make unit_map LANES=16``), the path groups
+       ``crossbar`` and ``tags`` in placed timing and at SS on the extracted wires, and the centre
+       congestion map at global routing, all in the derivative's first full pass (not yet run);
+       release 1.0's positions in the run record "Unit positions of release 1.0, on run 12's
+       databases"
+   * - R14
+     - A stage added for timing at 16 lanes. The bench measures a latency of 22, the bound, and with a
+       lookup accepted at every clock a credit is held for 23 edges against the result FIFO's 24. One
+       more stage gives latency 23 and needs 24 credits, so ``req_ready`` falls and the hit interval
+       exceeds 1.0 of plan.
+     - medium
+     - The derivative has no spare stage, and a timing fix closes without one.
+     - ``+test=workload`` under the derivative's configuration (latency and hit interval): on the RTL
+       (latency 22, 2,399 clocks for 2,399 intervals), and on the synthesized and final netlists in
+       the derivative's first full pass (not yet run)
+   * - R15
+     - Both levels hand off GDS, LEF, Liberty and netlist under the cell name ``malbork_csf`` at
+       different sizes, and sub-modules such as ``csf_crossbar`` share names with different port
+       widths, so a library or chip netlist that holds both gets conflicting definitions.
+     - low
+     - The derivative's views carry the cell name ``malbork_csf_x16``, and no module in them shares a
+       name with a module of release 1.0's views whose content differs.
+     - the derivative's view read-back, which checks the cell name and the module names: a step after
+       the derivative's first full pass, not yet run
