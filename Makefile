@@ -19,7 +19,9 @@ CHECK_VIEWS_DIR := $(abspath build/x16/check_views)
 FLOW_DIR := $(abspath build/x16)
 VIEWS_DIR := $(abspath build/x16/views)
 FLOW_DEFINES := -DCSF_TAP_LANES=16
-FLOW_FLOORPLAN_HOOKS := $(abspath flow/scripts/regions.tcl)
+FLOW_SCAN_HOOKS := $(abspath flow/scripts/regions.tcl)
+FLOW_PLACE_SCRIPT := $(abspath flow/scripts/place_regions.tcl)
+FLOW_REGIONS := u_crossbar=crossbar u_tile_tags=tags
 else
 $(error LANES is 8 or 16)
 endif
@@ -46,7 +48,7 @@ vectors:
 	$(PYTHON) model/gen_vectors.py tests/cases
 
 reset_x:
-	bash scripts/check_reset_x.sh build/xprop
+	bash scripts/check_reset_x.sh $(OUT_DIR)/xprop
 
 assertions:
 	bash scripts/check_assertions.sh build/assertions

@@ -35,10 +35,12 @@ OPENROAD_RUN = $(FLOW_ENV) /usr/bin/time -f "wall %e s, peak memory %M kB" \
 STAMP_DIR := $(FLOW_DIR)/stamps
 # synthesis takes only the clock period from the SDC, which the config names
 STAMP_synth := $(FLOW_RTL) $(FLOW_CONFIG)
-STAMP_floorplan := $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_FLOORPLAN_HOOKS)
-STAMP_scan := $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/libraries.tcl
+STAMP_floorplan := $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl
+STAMP_scan := $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCAN_HOOKS)
 STAMP_pdn := $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/libraries.tcl
-STAMP_place := $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_ROOT)/flow/constraints/func.sdc
+FLOW_PLACE_SCRIPT ?= $(FLOW_SCRIPTS)/place.tcl
+STAMP_place := $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_ROOT)/flow/constraints/func.sdc \
+	$(filter-out $(FLOW_SCRIPTS)/place.tcl,$(FLOW_PLACE_SCRIPT))
 STAMP_resize := $(FLOW_SCRIPTS)/resize.tcl $(FLOW_SCRIPTS)/libraries.tcl
 STAMP_report := $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/libraries.tcl
 
@@ -75,14 +77,14 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v $(STAMP_DIR)/floorplan.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/floorplan.tcl \
 		> $(FLOW_DIR)/logs/floorplan.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/floorplan.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/floorplan.log
-	$(foreach hook,$(FLOW_FLOORPLAN_HOOKS),$(OPENROAD_RUN) $(hook) \
-		> $(FLOW_DIR)/logs/$(basename $(notdir $(hook))).log 2>&1 || (tail -40 $(FLOW_DIR)/logs/$(basename $(notdir $(hook))).log; exit 1); \
-		tail -1 $(FLOW_DIR)/logs/$(basename $(notdir $(hook))).log;)
 
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb $(STAMP_DIR)/scan.sum
 	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/scan.tcl \
 		> $(FLOW_DIR)/logs/scan.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/scan.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/scan.log
+	$(foreach hook,$(FLOW_SCAN_HOOKS),HOOK_ODB=$(FLOW_DIR)/scan.odb $(OPENROAD_RUN) $(hook) \
+		> $(FLOW_DIR)/logs/$(basename $(notdir $(hook))).log 2>&1 || (tail -40 $(FLOW_DIR)/logs/$(basename $(notdir $(hook))).log; exit 1); \
+		tail -1 $(FLOW_DIR)/logs/$(basename $(notdir $(hook))).log;)
 
 # pdn.odb keeps its date when a changed script gives the same grid again, so that no
 # later stage reruns for it (pdn.done marks the run)
@@ -100,7 +102,7 @@ $(FLOW_DIR)/pdn.done: $(FLOW_DIR)/scan.odb $(STAMP_DIR)/pdn.sum
 	touch $@
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb $(STAMP_DIR)/place.sum
-	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/place.tcl \
+	$(OPENROAD_RUN) $(FLOW_PLACE_SCRIPT) \
 		> $(FLOW_DIR)/logs/place.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/place.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/place.log
 
@@ -116,7 +118,7 @@ $(FLOW_DIR)/reports/place_timing.rpt: $(FLOW_DIR)/resize.odb $(STAMP_DIR)/report
 	tail -1 $(FLOW_DIR)/logs/report.log
 
 check_floorplan: $(FLOW_DIR)/place.odb
-	CHECK_ODB=$(FLOW_DIR)/place.odb openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+	CHECK_ODB=$(FLOW_DIR)/place.odb $(if $(FLOW_REGIONS),CHECK_REGIONS="$(FLOW_REGIONS)") openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # the check must fail on a copy of the placed design with one north SRAM turned to R0
 check_floorplan_selftest: $(FLOW_DIR)/place.odb

@@ -277,6 +277,76 @@ foreach inst [$block getInsts] {
 result scan_flops [expr {![llength $plain] && $scan > 0 && $unwired == 0}] \
   "$scan SDFH flops, [llength $plain] other flops [lrange $plain 0 4], $unwired open SE or SI pins"
 
+# Unit regions, where the variant has them (CHECK_REGIONS lists unit=region pairs): each
+# in the middle band between the SRAM rows, clear of the keep-out and its halo and of the
+# other regions, with every cell assigned to it inside it
+if {[info exists ::env(CHECK_REGIONS)]} {
+  set band_y1 $core_y1
+  set band_y2 $core_y2
+  foreach inst $srams {
+    lassign [box [$inst getBBox]] x1 y1 x2 y2
+    if {$y1 > $centre_y} {
+      set band_y2 [expr {min($band_y2, $y1)}]
+    } else {
+      set band_y1 [expr {max($band_y1, $y2)}]
+    }
+  }
+  set boxes {}
+  foreach pair $::env(CHECK_REGIONS) {
+    lassign [split $pair =] unit name
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+      result region_$name 0 "no region $name"
+      continue
+    }
+    set boundaries [$region getBoundaries]
+    if {[llength $boundaries] != 1} {
+      result region_$name 0 "[llength $boundaries] boxes, expected one"
+      continue
+    }
+    set rbox [box [lindex $boundaries 0]]
+    lassign $rbox x1 y1 x2 y2
+    set problems {}
+    if {$y1 < $band_y1 || $y2 > $band_y2 || $x1 < $core_x1 || $x2 > $core_x2} {
+      lappend problems "outside the middle band"
+    }
+    if {[overlaps $rbox $halo]} {
+      lappend problems "over the keep-out's halo"
+    }
+    foreach other $boxes {
+      if {[overlaps $rbox $other]} {
+        lappend problems "over another region"
+      }
+    }
+    lappend boxes $rbox
+    set members 0
+    set outside 0
+    set unit_cells 0
+    foreach inst [$block getInsts] {
+      if {[string match "$unit/*" [$inst getName]]} {
+        incr unit_cells
+      }
+      if {[$inst getRegion] eq "NULL" || [[$inst getRegion] getName] ne $name} continue
+      incr members
+      lassign [box [$inst getBBox]] cx1 cy1 cx2 cy2
+      if {$cx1 < $x1 - 0.001 || $cy1 < $y1 - 0.001 || $cx2 > $x2 + 0.001 || $cy2 > $y2 + 0.001} {
+        incr outside
+      }
+    }
+    # buffers that repair adds under the unit's name join no region
+    if {$members < 0.9 * $unit_cells} {
+      lappend problems "$members of $unit_cells cells of $unit in the region"
+    }
+    if {$outside} {
+      lappend problems "$outside of its cells placed outside it"
+    }
+    result region_$name [expr {![llength $problems]}] [format \
+      "%s: (%.2f, %.2f) to (%.2f, %.2f) um from the centre, %d of %d cells in it, problems: %s" \
+      $unit [expr {$x1 - $centre_x}] [expr {$y1 - $centre_y}] [expr {$x2 - $centre_x}] \
+      [expr {$y2 - $centre_y}] $members $unit_cells $problems]
+  }
+}
+
 if {$failures} {
   puts "check_floorplan: $failures checks failed on $odb"
   exit 1

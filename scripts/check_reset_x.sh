@@ -14,8 +14,14 @@ for file in $files; do
   sources="$sources $rtl/${file#rtl/}"
 done
 
+# LANES=16 builds the derivative
+defines=""
+if [ "${LANES:-8}" = 16 ]; then
+  defines="-DCSF_TAP_LANES=16"
+fi
+
 # icarus has no concurrent assertions, so only the immediate ones are kept
-if ! iverilog -g2012 -gsupported-assertions -o "$out/csf_xprop.vvp" -s csf_xprop_tb \
+if ! iverilog -g2012 -gsupported-assertions $defines -o "$out/csf_xprop.vvp" -s csf_xprop_tb \
     $sources tb/models/fakeram_256x64.sv tb/models/icgx1_asap7.sv tests/xprop/csf_xprop_tb.sv \
     > "$out/build.log" 2>&1; then
   grep -v 'constant selects in always_\* processes' "$out/build.log"

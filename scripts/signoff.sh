@@ -10,8 +10,18 @@ record=""
 if [ "${RECORD:-0}" = 1 ]; then
   record="--record"
 fi
-out=build/signoff_full
-logs=build/signoff_logs
+# LANES=16 signs off the derivative in build/x16
+lanes=${LANES:-8}
+export LANES=$lanes
+if [ "$lanes" = 16 ]; then
+  config=signoff/malbork_csf_x16.toml
+  build=build/x16
+else
+  config=signoff/malbork_csf.toml
+  build=build
+fi
+out=$build/signoff_full
+logs=$build/signoff_logs
 mkdir -p "$logs"
 passed=0
 failed=0
@@ -52,10 +62,10 @@ skip() {
   echo "FAIL $1 (not run, the flow failed)"
 }
 
-step reset_x bash scripts/check_reset_x.sh build/xprop
+step reset_x bash scripts/check_reset_x.sh $build/xprop
 verdict=""
 if step flow make final THREADS="$threads"; then
-  step signoff signoff run signoff/malbork_csf.toml -j "$threads" --out "$out" $record
+  step signoff signoff run $config -j "$threads" --out "$out" $record
   verdict=$(grep -h -o -E 'SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$logs/signoff.log" | tail -1)
   echo "signoff verdict: ${verdict:-none}"
   step power_sources make check_power_sources

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 
-read_db $flow_dir/floorplan.odb
+# runs on the scan stage's database, since the scan swap replaces every flop instance
+read_db $::env(HOOK_ODB)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -63,11 +64,15 @@ set region_fill 0.5
 set margin 1.0
 set clearance 2.0
 
+# The global placer honours a region only through a group of cells under it.
+# place_regions.tcl removes the groups after global placement.
 proc make_region {name cells x1 y1 x2 y2} {
   set region [odb::dbRegion_create $::block $name]
   odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
     $region addInst $inst
+    $group addInst $inst
   }
   puts [format "regions: %s (%.2f, %.2f) to (%.2f, %.2f) um from the die centre, %d cells" $name \
     [expr {$x1 - $::centre_x}] [expr {$y1 - $::centre_y}] [expr {$x2 - $::centre_x}] \
@@ -104,4 +109,4 @@ make_region tags $tags_cells $tx1 $ty1 $tx2 $ty2
 puts [format "regions: tags %.1f um2 of cells in %.1f um2" $tags_area \
   [expr {($tx2 - $tx1) * ($ty2 - $ty1)}]]
 
-write_db $flow_dir/floorplan.odb
+write_db $::env(HOOK_ODB)
