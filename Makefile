@@ -64,7 +64,8 @@ assertions_selftest:
 model:
 	bash formal/run_models.sh build/formal
 
-MUTANT_PROOFS_DIR ?= build/mutant_proofs
+# LANES=16 runs the proofs and the comparisons at 16 lanes (the scripts read the exported LANES)
+MUTANT_PROOFS_DIR ?= $(OUT_DIR)/mutant_proofs
 
 mutant_proofs:
 	bash formal/mutants/run_proofs.sh $(MUTANT_PROOFS_DIR)

@@ -1,5 +1,7 @@
 #!/bin/bash
-# usage: formal/mutants/compare_ports.sh BUILD_DIR PATCH RUN
+# usage: [LANES=16] formal/mutants/compare_ports.sh BUILD_DIR PATCH RUN
+# LANES (8 by default, as in the Makefile) picks the design description, whose files and
+# defines build the bench
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -11,8 +13,18 @@ build=$1
 patch_file=$2
 run=$3
 mkdir -p "$build"
+# patch refuses a relative output path through a linked folder (build may be a link), so the
+# folder is named from / on, through the link
+build=$(cd "$build" && pwd)
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || exit 1
+lanes=${LANES:-8}
+case $lanes in
+  8) design=design.json ;;
+  16) design=designs/malbork_csf_x16.json ;;
+  *) echo "COMPARE FAIL LANES is 8 or 16, not $lanes"; exit 2 ;;
+esac
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") || exit 1
+defines=$(python3 -c "import json, sys; print(' '.join('-D' + d for d in json.load(open(sys.argv[1])).get('defines') or []))" "$design") || exit 1
 input=$(sed -n '1s/^--- //p' "$patch_file")
 rm -rf "$build/rtl_mutant"
 cp -r rtl "$build/rtl_mutant"
@@ -31,7 +43,7 @@ for version in original mutant; do
   for file in $files; do
     sources="$sources $rtl/${file#rtl/}"
   done
-  if ! verilator --binary --build-jobs 1 --no-assert --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  if ! verilator --binary --build-jobs 1 --no-assert --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $defines \
       --top-module port_log -Mdir "$build/obj_$version" -o port_log \
       $sources tb/models/fakeram_256x64.sv tb/models/icgx1_asap7.sv tb/csf_tb.sv formal/mutants/port_log.sv \
       > "$build/build_$version.log" 2>&1; then
@@ -45,6 +57,11 @@ for version in original mutant; do
       exit 1
     fi
     echo "COMPARE NOTE the mutant does not pass +test=$run"
+  fi
+  # port_log prints the lane count that the build took
+  if ! grep -q "^TAP_LANES $lanes\$" "$build/$version.log"; then
+    echo "COMPARE FAIL the RTL was not built with $lanes tap lanes, see $build/$version.log"
+    exit 1
   fi
 done
 

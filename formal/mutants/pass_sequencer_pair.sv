@@ -1,5 +1,5 @@
 module pass_sequencer_pair #(
-  parameter int TAP_LANES = 8
+  parameter int TAP_LANES = `ifdef CSF_TAP_LANES `CSF_TAP_LANES `else 8 `endif
 ) (
   input logic              clk,
   input logic              core_reset_n,

@@ -1,5 +1,7 @@
 #!/bin/bash
-# usage: formal/mutants/run_proofs.sh BUILD_DIR [PROOF ...]
+# usage: [LANES=16] formal/mutants/run_proofs.sh BUILD_DIR [PROOF ...]
+# LANES (8 by default, as in the Makefile) picks the design description, whose defines reach
+# read_slang, so that the harnesses and the RTL take that lane count
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -10,6 +12,13 @@ fi
 build=$1
 shift
 source_dir=formal/mutants
+
+case ${LANES:-8} in
+  8) design=design.json ;;
+  16) design=designs/malbork_csf_x16.json ;;
+  *) echo "PROOF FAIL LANES is 8 or 16, not $LANES"; exit 2 ;;
+esac
+defines=$(python3 -c "import json, sys; print(' '.join('-D' + d for d in json.load(open(sys.argv[1])).get('defines') or []))" "$design") || exit 1
 
 # proof, SBY file, patch that makes the second copy
 table="
@@ -32,6 +41,9 @@ for tool in sby yosys yosys-smtbmc yosys-abc z3 yices-smt2 patch; do
 done
 
 mkdir -p "$build"
+# patch refuses a relative output path through a linked folder (build may be a link), so the
+# folder is named from / on, through the link
+build=$(cd "$build" && pwd)
 failed=0
 for proof in $proofs; do
   row=$(echo "$table" | awk -v name="$proof" '$1 == name')
@@ -46,6 +58,9 @@ for proof in $proofs; do
   rm -rf "$work"
   mkdir -p "$work"
   cp rtl/*.sv "$source_dir"/*.sv "$source_dir/$sby_file" "$work"/
+  if [ -n "$defines" ]; then
+    sed -i "s/^read_slang /read_slang $defines /" "$work/$sby_file"
+  fi
 
   # the patch names the RTL file it applies to and the file it writes
   if [ "$patch_file" != "-" ]; then
@@ -64,7 +79,7 @@ for proof in $proofs; do
   seconds=$(( $(date +%s) - start ))
   result=$(grep -o 'DONE ([A-Z]*' "$work/sby.log" | tail -1 | cut -d'(' -f2)
   if [ $status -eq 0 ] && [ "$result" = "PASS" ]; then
-    echo "PROOF PASS $proof, $seconds s"
+    echo "PROOF PASS $proof, $seconds s${defines:+, $defines}"
   else
     [ $status -eq 124 ] && result="TIMEOUT"
     echo "PROOF FAIL $proof: ${result:-ERROR} after $seconds s, see $work/sby.log"

@@ -1,7 +1,7 @@
 module tile_tags_miter
   import csf_pkg::*;
 #(
-  parameter int TAP_LANES = 8,
+  parameter int TAP_LANES = `ifdef CSF_TAP_LANES `CSF_TAP_LANES `else 8 `endif,
   parameter int RESET_CYCLES = 7
 ) (
   input logic                   clk,
