@@ -397,6 +397,76 @@ else differs, and the comparison shows it for one run only. ``make mutant_compar
 comparison on mutant 28 and the invalidate run and passes when it fails. On commit 2080636 the
 comparison failed on 10,870 edges that differ in more than ``res_data``, the first at edge 2,809.
 
+Derivative at 16 lanes
+----------------------
+
+``malbork_csf_x16`` is the same RTL and bench with the top's ``TAP_LANES`` at 16, set by the macro
+``CSF_TAP_LANES`` that ``designs/malbork_csf_x16.json`` defines, and signed off by
+``signoff/malbork_csf_x16.toml``. At 16 lanes the pass sequencer has no second half-pass and the
+request port does not pace its acceptance. ``make bench LANES=16`` runs lock, design, bench and goals,
+which CI runs as well (step ``function_x16``). Coverage, mutants, ``make mutant_proofs`` and ``make
+mutant_compare`` run at 16 lanes on request, outside CI. ``make assertions``, ``make reset_x``,
+gate-level simulation and the flow have not run at 16 lanes: the two scripts build 8 lanes.
+
+.. list-table:: Figures at 16 lanes
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Result
+     - Run
+   * - bench, goals
+     - 15 of 15 items: the eleven runs pass; hit_cycles 2,399 for 2,399 lookups, hit_latency_max 22,
+       tap_lanes 16; goals 3 of 3: hit_interval_to_plan 1.0 (at most 1.0), hit_latency_to_plan 22
+       (at most 22), bench_tap_lanes 16 (at least 16)
+     - ``signoff run signoff/malbork_csf_x16.toml --only lock,design,bench,goals -j 4``, CI's step
+       alone, on commit 07886c0, 59 s
+   * - coverage
+     - 100% of 978 lines, 99.4% of 332 branches (at least 90% each). The two branches not taken are
+       the ``scan_mode`` bypasses of the reset synchronizers, as at 8 lanes. Code that the lane count
+       switches off is not counted, hence fewer than the 983 lines and 336 branches at 8 lanes
+     - ``signoff run signoff/malbork_csf_x16.toml --only lock,design,bench,coverage,mutants -j 4``
+       on commit 6a75356, 6 min 25 s (its inputs are the same at 07886c0)
+   * - mutants
+     - 28 of 30 over all modules (at least 85%; mutant 1 proved equivalent by the command and
+       replaced) and 18 of 20 in control logic (at least 70%), as at 8 lanes
+     - the same run
+   * - survivors
+     - 7, 14, 99 and 106, the same changes as at 8 lanes (read off the run's ``mutated.v``: tap 11,
+       the stage 7 gate, slot 19, the low flag of row 3), so the patches in ``formal/mutants`` apply.
+       Elsewhere the draw moves with the lane count: mutant 4 lies in crossbar lane 9, and mutant 26
+       is ``issue_fx[7]`` stuck at 1, not the row cross select that ``mutant_26.patch`` holds
+     - the same run
+   * - proofs
+     - every proof PASS at 16 lanes: ``mutant_7`` 2 s, ``mutant_106_tap_generator`` 2 s,
+       ``mutant_106_pass_sequencer`` 15 s, ``mutant_106_tile_tags`` 183 s,
+       ``mutant_106_crossbar_compare`` 273 s, ``mutant_99`` 112 s; 9 min 48 s in all. The self-test
+       fails on mutants 26 and 28, as it must, in the base case on ``a_outputs_equal`` and
+       ``a_same_state``, as at 8 lanes
+     - ``make mutant_proofs LANES=16``, ``make mutant_proofs_selftest LANES=16``, tree of commit
+       07886c0
+   * - mutant 14
+     - 17 of 24,109 edges of the reset_core run differ, each in ``res_data`` alone with
+       ``res_valid`` low; the self-test fails on mutant 28 (10,104 edges differ in more than
+       ``res_data``, the first at edge 2,866)
+     - ``make mutant_compare LANES=16``, ``make mutant_compare_selftest LANES=16``, tree of commit
+       07886c0
+
+``LANES=16`` gives the proof and comparison scripts the defines of the derivative's design
+description: the harnesses' ``TAP_LANES`` follows ``CSF_TAP_LANES`` as the top's does, the
+comparison's bench is built with it and its log must show 16 lanes. The models of the four
+harnesses with a lane parameter were checked to hold 16 lanes (80 select bits). The tap generator has no lane parameter, so ``mutant_7``
+and ``mutant_106_tap_generator`` prove the same module at both lane counts.
+
+Verdicts at 16 lanes: 7, 99 and 106 are equivalent, 7 and 106 within the coordinate bound, as at 8
+lanes. 14 is not equivalent and, as at 8 lanes, changes only ``res_data`` while ``res_valid`` is low,
+which the interface leaves open, so no bench change can catch it (shown for the reset_core run
+alone, as at 8 lanes). No survivor needs a better test,
+and nothing is pending for the derivative. On the same tree without ``LANES`` the four targets
+gave the 8-lane results of section Coverage and mutants: every proof PASS (8 min 54 s), 17 of 25,143
+edges differing in ``res_data`` alone, mutants 26 and 28 failing the proofs, and mutant 28 failing
+the comparison on 10,870 edges, the first at edge 2,809.
+
 Not covered yet
 ---------------
 
