@@ -51,7 +51,7 @@ reset_x:
 	bash scripts/check_reset_x.sh $(OUT_DIR)/xprop
 
 assertions:
-	bash scripts/check_assertions.sh build/assertions
+	bash scripts/check_assertions.sh $(OUT_DIR)/assertions
 
 # the check must fail on a copy of the RTL whose tag matches ignore the slot written at the last edge
 assertions_selftest:

@@ -17,7 +17,13 @@ for file in $files; do
   sources="$sources $rtl/${file#rtl/}"
 done
 
-if ! verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+# LANES=16 builds the derivative
+defines=""
+if [ "${LANES:-8}" = 16 ]; then
+  defines="-DCSF_TAP_LANES=16"
+fi
+
+if ! verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $defines \
     --top-module csf_tb -Mdir "$out/obj" -o csf_tb_assert \
     $sources tb/models/fakeram_256x64.sv tb/models/icgx1_asap7.sv tb/csf_tb.sv \
     > "$out/build.log" 2>&1; then

@@ -58,9 +58,10 @@ proc unit_cells {pattern} {
   return [list $cells $area]
 }
 
-# Cells fill at most this share of a region, so that repair buffers and the nets that pass
-# through still find room there.
-set region_fill 0.5
+# Cells fill this share of a region, near the placer's target density of 0.60 with taps.
+# At half fill the tags spread over 73 x 58 um and their fill-to-list paths missed by 49 ps
+# at placement, and the middle band left no room for the compare and reduction.
+set region_fill 0.65
 set margin 1.0
 set clearance 2.0
 
