@@ -139,11 +139,31 @@ figure.
      - 0 beyond a stock block's in the sign-off DRC
      - as run 12
      - ``r13_release_signoff.rst``
+   * - 14
+     - release 1.0 at the derivative's scripts: ``make final`` on a copy of run 13's ``build/flow``;
+       synthesis and the power grid reran with the same netlist and grid, no later stage
+     - as run 12
+     - as run 12
+     - as run 12
+     - as run 12
+     - as run 12
+     - ``synth.v``, ``pdn.odb`` and ``final.odb`` equal to run 12's
+     - ``r14_release_unchanged.rst``
+   * - 15
+     - derivative (16 lanes): trial synthesis, outline, regions, placement and repair, four
+       placements
+     - -27.6 placed (tags -19.2, crossbar +193.6); -89.2 at half-fill regions
+     - -1,508
+     - -
+     - -
+     - -
+     - 124,776 cells synthesized, 126,420 placed; die 245.700 x 196.560 um, 46.10%
+     - ``r15_x16_placement.rst``
 
 Release 1.0
 -----------
 
-Release 1.0 is the commit "Release 1.0: run 12's database signed off, its views read back", tagged
+Release 1.0 is the commit "Release 1.0: run 12's database signed off, its views read back" (5d0b31f), tagged
 ``v1.0``. It rests on run 12, the one clean ``make signoff`` from synthesis to the GDS at commit
 "Power grid: a strap pair at each end of the row regions that a pad reaches, pending list emptied",
 which gave SIGNOFF PASS with every own script passing. ``signoff run --release`` on run 12's build

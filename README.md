@@ -57,7 +57,7 @@ timing only and no layout, so those figures are estimates.
 
 ## Release 1.0
 
-Release 1.0 is the commit "Release 1.0: run 12's database signed off, its views read back" on main,
+Release 1.0 is the commit "Release 1.0: run 12's database signed off, its views read back" (5d0b31f) on main,
 tagged `v1.0`. Its database is run 12's, built by
 `make signoff` at commit "Power grid: a strap pair at each end of the row regions that a pad
 reaches, pending list emptied" (SIGNOFF PASS, every own script passing). Between that commit and
