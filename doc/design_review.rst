@@ -163,7 +163,7 @@ placement, with the path groups ``crossbar`` and ``tags``.
        build fails.
      - the derivative's bench under its own configuration with its goals (``make bench LANES=16``:
        16 lanes, hit interval 1.0 of plan, latency 22); the 8-lane synthesized netlist compared with
-       release 1.0's (run 12)
+       release 1.0's: byte for byte equal, and no later stage reran (run 14)
    * - R12
      - The derivative's grid judged on its placed design. Every worst pin of runs 10 to 12 was a clock
        or hold buffer added after placement, and one grid read 2.81% in the trials on run 10's routed

@@ -820,8 +820,63 @@ the rest: the plan put the crossbar at about (-10, 0) um, the tags at about (+28
 keep-out, the compare, reduction and result FIFO between the crossbar and the west edge, and the
 read-data registers at the band end of each pin channel with their centroid at the centre of the
 core. Release 1.0 meets timing as built, with the crossbar at +230.8 ps and the tags at +10.9 ps at
-SS on the extracted wires (run 12). The same target measures the 16-lane derivative from its own
-build folder (``make unit_map LANES=16``), whose positions are not yet measured.
+SS on the extracted wires (run 12).
+
+The derivative sets regions for the crossbar and the tags (``flow/scripts/regions.tcl``, after the
+scan swap). Both are sized from their unit's cell area at 65% fill. The crossbar's spans the middle
+band's height just west of the keep-out's halo, and the tags' lies east of it, north of the keep-out
+and under the north-east pair. The regions steer global placement, and the groups behind them are
+removed before legalization (``flow/scripts/place_regions.tcl``), so cells that repair adds later
+are free. ``check_floorplan`` holds the regions to the band, clear of the halo and of each other,
+with every cell assigned to a region within 1 um of it.
+
+.. list-table:: Regions and unit positions as built, derivative (run 16, placed database)
+   :header-rows: 1
+   :widths: 24 18 40 18
+
+   * - Logic
+     - Unit
+     - Region, and central 90% of the cells
+     - Centroid
+   * - crossbar and tap-slot registers
+     - ``u_crossbar``
+     - region x = -29.1 to +10.0, y = -53.1 to +53.1; cells x = -27 to +7, y = -48 to +47
+     - (-9.3, -0.2)
+   * - tags
+     - ``u_tile_tags``
+     - region x = +12.0 to +68.6, y = -5.0 to +53.1; cells x = +15 to +65, y = -2 to +50
+     - (+40.1, +24.1)
+   * - front end
+     - ``u_front_end``
+     - x = -114 to +33, y = -57 to +61
+     - (-56.1, -0.6)
+   * - tap generator
+     - ``u_tap_generator``
+     - east of the tags: x = +72 to +115, y = -2 to +29
+     - (+92.1, +14.1)
+   * - pass sequencer
+     - ``u_pass_sequencer``
+     - between the tags and the tap generator: x = +42 to +101, y = +2 to +41
+     - (+76.7, +28.3)
+   * - read-data registers
+     - ``g_bank[*].u_bank``
+     - next to their pairs, on the band side: x = -60 to +49, y = -74 to +82
+     - (-6.3, +7.7)
+   * - compare and reduction
+     - ``u_compare_reduce``
+     - south-east, round the south-east pair: x = -22 to +87, y = -85 to +11
+     - (+50.7, -45.4)
+   * - result FIFO
+     - ``u_result_port``
+     - west edge by the result pins: x = -118 to -85, y = -71 to -44
+     - (-100.7, -57.4)
+   * - configuration registers and AXI logic
+     - ``u_axi_config``
+     - south gap: x = -21 to +28, y = -94 to -65
+     - (+2.2, -80.8)
+
+The derivative's core is 241.380 x 192.240 um (die 245.700 x 196.560 um), the pair centres stand at
+x = -60.3 and +60.4 um, and the middle band spans y = -54.1 to +54.1 um.
 
 Keep-out
 ~~~~~~~~
@@ -1071,3 +1126,10 @@ The die outline that the 46% starting utilization gives, and that is held from h
 
 The figures come from run 08's floorplan stage (``floorplan: die 236.925 x 189.540 um, ratio
 1.2500``).
+
+The derivative's outline, from its floorplan stage in runs 15 and 16 at 46% starting utilization,
+is 245.700 x 196.560 um, 48,294.79 um2 (core 241.380 x 192.240 um, 46,402.9 um2).
+
+One RTL change followed the freeze: the top's ``TAP_LANES`` default comes from the macro
+``CSF_TAP_LANES`` (section 16-lane derivative), because without it every tool built the derivative
+at 8 lanes (design review, R11). It leaves the 8-lane netlist byte for byte unchanged.

@@ -86,6 +86,13 @@ that commit on, an RTL change needs a reason from a report, a review or a failin
 its commit. The die outline held from here on is 236.925 x 189.540 um, 44,906.76 um2 (core
 232.578 x 185.220 um), from run 08's floorplan at 46% starting utilization.
 
+One RTL change followed the freeze, for the derivative: the default of the top's `TAP_LANES` now
+comes from the macro `CSF_TAP_LANES` (8 when it is not defined), in commit "Derivative
+malbork_csf_x16: lane count from the macro CSF_TAP_LANES, LANES=16 builds into build/x16". The
+reason is the design review's finding that the lane count never reached the RTL, so every tool built
+8 lanes for the derivative (design review, R11). Release 1.0's synthesized netlist is byte for byte
+the same after it (run 14).
+
 ## Repository
 
 | folder | content |
