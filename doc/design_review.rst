@@ -9,8 +9,7 @@ and row L6 from the review of the compare stage, the chip enables without the hi
 one-hot victim choice, the Booth products, the split scaling and the longer latency.
 Rows R11 to R15 come from the review of the plan for the 16-lane derivative ``malbork_csf_x16``
 (specification, section 16-lane derivative), read against the statement of work, the plan and
-release 1.0's documents, scripts and run records. A row whose covering run names the derivative's
-first full pass is not yet covered: that pass is not yet run.
+release 1.0's documents, scripts and run records.
 Bench runs are named by their ``+test=`` argument. Placed timing means timing at SS in func mode after
 placement, with the path groups ``crossbar`` and ``tags``.
 
@@ -175,7 +174,8 @@ placement, with the path groups ``crossbar`` and ``tags``.
      - The grid is sized for the logic current between the SRAM rows and judged by the solver after
        the clock tree, its repair and the ECO. A trial on the placed design is a first estimate only.
      - the solver's worst pins and the IR maps of VDD and VSS on the derivative's extracted database,
-       in the record of the derivative's first full pass (not yet run)
+       in the record of the derivative's first full pass (run 16: VDD 3.575% at a clock buffer north of
+       the keep-out, over the limit and listed as pending; VSS 2.82%)
    * - R13
      - The crossbar's region at 16 lanes. The flow sets no region, and release 1.0's crossbar lies
        east of the keep-out (x = +33 to +86 um, y = -34 to +5 um) with the tags in the north gap, not
@@ -188,7 +188,9 @@ placement, with the path groups ``crossbar`` and ``tags``.
        as built (section Floorplan, Regions, for release 1.0), measured by ``scripts/unit_map.tcl``.
      - the placed picture with the units coloured (``make unit_map LANES=16``), the path groups
        ``crossbar`` and ``tags`` in placed timing and at SS on the extracted wires, and the centre
-       congestion map at global routing, all in the derivative's first full pass (not yet run);
+       congestion map at global routing: run 15 (regions, placed picture, placed timing, crossbar +193.6
+       ps and tags -19.2 ps) and run 16 (crossbar +130.6 ps and tags +8.8 ps at SS extracted,
+       overflow 0);
        release 1.0's positions in the run record "Unit positions of release 1.0, on run 12's
        databases"
    * - R14
@@ -200,7 +202,10 @@ placement, with the path groups ``crossbar`` and ``tags``.
      - The derivative has no spare stage, and a timing fix closes without one.
      - ``+test=workload`` under the derivative's configuration (latency and hit interval): on the RTL
        (latency 22, 2,399 clocks for 2,399 intervals), and on the synthesized and final netlists in
-       the derivative's first full pass (not yet run)
+       the derivative's first full pass (run 16: the goals met on the RTL, and the eleven runs passing
+       on both netlists in the sign-off's gatesim, 22 of 22, with no stage added; the latency and
+       interval figures are read from the RTL run only, so on the netlists they are not measured; the
+       sign-off's equivalence check, which passed, holds the netlists to the RTL)
    * - R15
      - Both levels hand off GDS, LEF, Liberty and netlist under the cell name ``malbork_csf`` at
        different sizes, and sub-modules such as ``csf_crossbar`` share names with different port

@@ -405,8 +405,10 @@ Derivative at 16 lanes
 ``signoff/malbork_csf_x16.toml``. At 16 lanes the pass sequencer has no second half-pass and the
 request port does not pace its acceptance. ``make bench LANES=16`` runs lock, design, bench and goals,
 which CI runs as well (step ``function_x16``). Coverage, mutants, ``make mutant_proofs`` and ``make
-mutant_compare`` run at 16 lanes on request, outside CI. ``make assertions``, ``make reset_x``,
-gate-level simulation and the flow have not run at 16 lanes: the two scripts build 8 lanes.
+mutant_compare`` run at 16 lanes on request, outside CI. ``make assertions LANES=16`` passed all
+eleven runs with the RTL assertions, and ``make reset_x LANES=16`` passed (RESET X PASS after 372
+clk cycles), both at commit d516e20. Run 16 simulated the eleven runs on the derivative's
+synthesized and final netlists (gatesim, 22 of 22) and shifted its scan chains.
 
 .. list-table:: Figures at 16 lanes
    :header-rows: 1

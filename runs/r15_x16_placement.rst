@@ -1,5 +1,5 @@
 Run 15: the 16-lane derivative, trial synthesis, outline and placement
-=====================================================================
+======================================================================
 
 Run 15 took the derivative ``malbork_csf_x16`` from synthesis to placed timing in ``build/x16``,
 stage by stage with ``make ... LANES=16 THREADS=8``, at the commits named below. It fixed the

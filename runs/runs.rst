@@ -159,6 +159,17 @@ figure.
      - -
      - 124,776 cells synthesized, 126,420 placed; die 245.700 x 196.560 um, 46.10%
      - ``r15_x16_placement.rst``
+   * - 16
+     - derivative's first full pass: ``make signoff LANES=16`` from a clean checkout, synthesis to
+       GDS with the ECO, the whole ``signoff`` run and own scripts; SIGNOFF FAIL on ``ir`` and
+       ``electrical``, ``check_clocks`` fails insertion and ``check_views`` one figure
+     - +8.1 in the sign-off (-79.5 at global routing, -46.5 before the ECO)
+     - 0 in the sign-off
+     - +2.1 at FF, +9.5 at SS, in both modes
+     - 0
+     - 0 from the router and 0 beyond a stock block's in the sign-off DRC
+     - 124,776 cells synthesized, 133,530 final, 48.32% final; IR 3.575% / 2.82%
+     - ``r16_x16_first_pass.rst``
 
 Release 1.0
 -----------

@@ -29,9 +29,14 @@ open=0
 failures=""
 
 # A failing step of the project's own stands as open when signoff/pending lists its
-# name as a key without a colon, as the signoff command does with its own rows.
+# name as a key without a colon, as the signoff command does with its own rows. The
+# derivative's steps are listed with the suffix _x16.
+suffix=""
+if [ "$lanes" = 16 ]; then
+  suffix=_x16
+fi
 pending() {
-  [ -f signoff/pending ] && grep -q -E "^$1([[:space:]]|$)" signoff/pending
+  [ -f signoff/pending ] && grep -q -E "^$1$suffix([[:space:]]|$)" signoff/pending
 }
 
 step() {
@@ -43,7 +48,7 @@ step() {
     echo "PASS $name ($((SECONDS - started)) s)"
   elif pending "$name"; then
     open=$((open + 1))
-    echo "OPEN $name ($((SECONDS - started)) s), listed in signoff/pending, see $logs/$name.log"
+    echo "OPEN $name ($((SECONDS - started)) s), listed in signoff/pending as $name$suffix, see $logs/$name.log"
     return 1
   else
     failed=$((failed + 1))

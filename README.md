@@ -12,7 +12,8 @@ fraction of lit texels as a 16-bit unorm shadow factor. A cache of 32 depth tile
 The routed block of run 12, the database of release 1.0, on M3 to M9: the M9 strap pairs run north
 to south, and the eight SRAMs stand in two rows of four.
 
-The block is **signed off**. Run 12 ran `make signoff THREADS=12 RECORD=1` from a clean checkout of
+Release 1.0, the 8-lane block, is **signed off**; the 16-lane derivative `malbork_csf_x16` is not
+(section The 16-lane derivative). Run 12 ran `make signoff THREADS=12 RECORD=1` from a clean checkout of
 main at commit "Power grid: a strap pair at each end of the row regions that a pad reaches, pending
 list emptied", beside the locked limits and with an empty build folder: synthesis, scan, the power
 grid, placement, clock trees, routing with no violation, the ECO (clock trim and threshold swaps) on
@@ -50,6 +51,7 @@ regions that a pad reaches, pending list emptied" unless its row names another s
 | die area | at most 44,907 um2 (locked goal) | 236.925 x 189.540 um, 44,906.76 um2 | sign-off goals |
 | static IR drop, one bump for each rail on a 40 um grid | at most 3% | 2.37% VDD, 2.37% VSS (16.6 mV each; run 11: 3.026% / 2.52%) | sign-off ir |
 | power on the workload | recorded | 70.1 mW (48.8 mW in the SRAMs, 8.2 mW in the clock network) | sign-off power |
+| views read back (`make check_views`) | within 5 ps of flat timing | **fails one figure**: `req_ready` fall clock-to-output at FF 5.02 ps off; views under release 1.0's cell name | `check_views` |
 | scan chains | 16, every chain delivers | 16 chains, longest 575, all pass | `scan_shift` on the final netlist |
 
 Timing through the SRAMs, their power and the static drop rest on the SRAM model, which has typical
@@ -77,6 +79,55 @@ the release only the view scripts, the views' read-back, the synthesis copy rule
 The views are described in the integration notes, section Hand-off views. They are built in
 `build/views` and are not committed.
 
+
+## The 16-lane derivative
+
+`malbork_csf_x16` is the same design at 16 tap lanes, the planned lane count, which takes one
+interior lookup per clock on cache hits. The macro `CSF_TAP_LANES` sets the top's lane count, and
+`make ... LANES=16` builds the derivative into `build/x16` under `signoff/malbork_csf_x16.toml`,
+which includes the locked limits of that name. Release 1.0 builds as before (run 14). The derivative
+is **not signed off**: run 16 is its first full pass from a clean checkout, and its misses stand in
+`signoff/pending` with their figures and causes. Closure, its views and its release are the next
+work.
+
+Figures come from run 16, `make signoff LANES=16 THREADS=12 RECORD=1` on a clean checkout at commit
+"Derivative regions at 65% fill: placed WNS at SS -89.2 to -27.6 ps; floorplan check allows the
+legalizer's reach; assertions take LANES" (d516e20), unless the row names another source (record
+[runs/r16_x16_first_pass.rst](runs/r16_x16_first_pass.rst)).
+
+| target | limit | measured | source |
+|---|---|---|---|
+| lanes, as the bench reads them from the block | at least 16 | 16 | sign-off goals |
+| hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 (2,399 clocks for 2,399 intervals) | sign-off bench, `+test=workload` |
+| latency, accepted to result valid, interior hit | 22 edges | 22 | same |
+| testbench on RTL, on the synthesized and final netlists | all pass | all pass (15 of 15, 22 of 22); the RTL assertions pass in all eleven runs (`make assertions LANES=16`) | sign-off bench and gatesim |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 18 of 20; survivors 7, 99 and 106 proved equivalent, 14 not equivalent, as for release 1.0 | sign-off mutants; `make mutant_proofs LANES=16` (verification document) |
+| coverage, lines / branches | 90% / 90% | 100% of 978 / 99.4% of 332 | sign-off coverage |
+| cells (planned about 50,000) | locked bar 100,000, at most 150,000 | 124,776 synthesized, 133,530 after the tree and the ECO | sign-off size |
+| outline at 46% starting utilization, 1.25:1 | fixed from synthesis | 245.700 x 196.560 um, 48,294.79 um2 (core 241.380 x 192.240 um) | floorplan stage |
+| crossbar and tags regions | in the middle band, clear of the keep-out's halo | crossbar x = -29.1 to +10.0 um over the band, tags east of it and north of the keep-out; all cells within 1 um | `check_floorplan` (CI for release 1.0; on run 16's placement) |
+| setup at SS, placed, 909 ps with OCV and 27 ps uncertainty | within about 5% of the period | -27.6 ps (tags -19.2, crossbar +193.6) | `reports/place_summary.txt` |
+| setup, extracted, func and shift, SS / TT / FF | not negative | +8.1 / +114.0 / +172.6 ps in func; shift over +2.22 ns | sign-off slack |
+| hold, extracted, func and shift, SS / TT / FF | not negative | +9.5 / +6.1 / +2.1 ps, both modes | same |
+| slew, capacitance, fanout | Liberty's limits | **fails**: 2 pins at SS up to 1.9 ps over 320 ps | sign-off electrical |
+| clock insertion and skew at SS | under 300 ps and 40 ps | **fails insertion**: clk 284.4 to 312.9 ps, skew 28.5 ps; aclk 293.7 to 310.5 ps, skew 16.8 ps | `check_clocks` |
+| SLVT share of cells | at most 32% | 11.89% of 133,530 | `check_layout` |
+| starting and final utilization | 46% | 46.02% placed, 48.32% final | `check_layout` |
+| keep-out, layers, pin sides | no cells or M1-M4 shapes; signals M1-M7, grid M8-M9 | all pass | `check_layout` |
+| global routing overflow | zero at 46% | 0 | `grt.log` |
+| detailed routing | no violation | 0 (85 minutes at 12 threads, 41.0 GB of 47) | `drt.log` |
+| DRC, LVS, routing, placement, macros, grid, lock | pass | pass | sign-off |
+| static IR drop | at most 3% | **fails on VDD**: 3.575% (25.0 mV); VSS 2.82% | sign-off ir |
+| power on the workload | recorded | 76.1 mW (48.8 mW in the SRAMs, 13.2 mW in the clock network) | sign-off power |
+| views read back (`make check_views`) | within 5 ps of flat timing | **fails one figure**: `req_ready` fall clock-to-output at FF 5.02 ps off; views under release 1.0's cell name | `check_views` |
+| scan chains | 16, every chain delivers | 16 chains stitched by placement (14 clk of 603 or 604 flops, 2 aclk of 393), 9,230 flops; all 16 deliver (668 bits through each) | `stitch.log`, `scan_shift` |
+
+Closed for the derivative: function at 16 lanes with its goals, the outline, the regions and the
+floorplan check, placed timing, setup and hold after extraction, routing, DRC and LVS. Open, each in
+`signoff/pending` with its figure and cause: the drop on VDD, two slew pins, the clock insertion
+budget, and one clock-to-output figure of the views 0.02 ps beyond the read-back's limit. Not built
+yet: the derivative's hand-off views under its own cell name `malbork_csf_x16`.
+For release 1.0 nothing of the sign-off is open (section Open items).
 
 ## RTL freeze
 
@@ -123,12 +174,12 @@ compiler, and for `make mutant_proofs` only SBY with Z3 and Yices.
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make mutant_proofs`, `make mutant_compare` | the formal proofs of surviving mutants 7, 99 and 106, and the port comparison of mutant 14 (outside CI, about ten minutes) |
 | `make vectors` | regenerates `tests/cases` from the reference model |
-| `make synth floorplan scan pdn place resize report stitch cts grt drt eco final` | the flow stages, each from the previous stage's database in `build/flow`; a stage reruns when its scripts or settings change |
+| `make synth floorplan scan pdn place resize report stitch cts grt drt eco final` | the flow stages, each from the previous stage's database in `build/flow` (`build/x16` with `LANES=16`); a stage reruns when its scripts or settings change |
 | `make views` | GDS, LEF, Liberty (one corner a session) and SPEF per corner, netlist, and SDC by mode and corner, into `build/views` |
 | `make check_views` | the views read back: pins alike in LEF, Liberty and netlist and on their planned edges, both SDC modes on a wrapper of the block, Liberty setup and clock-to-output figures within 5 ps of flat timing at each corner |
 | `make check_layout`, `make check_clocks`, `make scan_shift`, `make check_power_sources` | the project's own checks on the final database and netlist |
 | `make unit_map` | where each unit lies: the cells coloured by unit (`scripts/unit_map.py`) and each unit's cell count, area, central 90% box and centroid (`scripts/unit_map.tcl`), from the database `UNIT_MAP_ODB` (the placed one by default, only read), into `reports/` of the build folder; `LANES=16` for the derivative |
-| `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`); `RECORD=1` also writes `runs/signoff.csv`; about two and a half hours from an empty `build/` at 12 threads |
+| `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`); `RECORD=1` also writes `runs/signoff.csv`; about two and a half hours from an empty `build/` at 12 threads, three and a half for the derivative (`LANES=16`), whose own steps are listed in `signoff/pending` with the suffix `_x16` |
 
 `build/` holds every generated file and is never committed. Runs repeat exactly at a fixed thread
 count, set by `THREADS` (8 by default); runs 10 to 12 ran at 12. The ECO stage sits between detailed
@@ -136,17 +187,21 @@ routing and the final stage.
 
 ## Open items
 
-Nothing of the sign-off is open. These weaknesses remain:
+For release 1.0 nothing of the sign-off is open; the derivative's open items are listed in its
+section above and in `signoff/pending`. These weaknesses remain for both:
 
 - Mutant 14 survives and is not equivalent: in the reset_core run it changes `res_data` at edges
   where `res_valid` is low, which no run checks. Mutants 7, 99 and 106 are proved equivalent by SBY,
   7 and 106 under the coordinate bound of a lookup that is not null, which is assumed from the
   specification and not proved on the front end (verification document, section Coverage and
   mutants).
-- Hold at FF closes by +2.2 ps and setup at SS by +8.4 ps, the ECO's own target. A block-level
+- Hold at FF closes by +2.2 ps and setup at SS by +8.4 ps, the ECO's own target (derivative: +2.1
+  and +8.1 ps). A block-level
   integration with its own derates has little room (integration notes, section Hand-off views).
 - The Liberty views hold nominal delays, as the model writer sets the constraints' derates aside, and
   `make check_views` compares setup and clock-to-output figures against flat timing without derates.
   Hold figures of the Liberty are not compared.
 - The design came to about 113,000 cells against the planned 50,000, mostly in the front-end
-  arithmetic (run 01).
+  arithmetic (run 01); the derivative to about 125,000.
+- The bench prints the latency and interval figures that the goals read only from the RTL run; on
+  the netlists the runs pass but those figures are not compared.
