@@ -129,6 +129,11 @@ budget, and one clock-to-output figure of the views 0.02 ps beyond the read-back
 yet: the derivative's hand-off views under its own cell name `malbork_csf_x16`.
 For release 1.0 nothing of the sign-off is open (section Open items).
 
+`.ci/run` on a fresh clone with an empty HOME at commit "Run 16: the derivative's first full pass
+from a clean checkout, SIGNOFF FAIL on the VDD drop and two slew pins; misses listed in
+signoff/pending" (190d698): 9 of 9 steps passed in 18 min 36 s at THREADS=8, the derivative's
+lock, design, bench and goals among them (55 s).
+
 ## RTL freeze
 
 The RTL is frozen at the commit "Clock gates read their own copy of the stall register" (see the
