@@ -95,3 +95,9 @@ max = 22.0
 [[goal]]
 figure = "bench_tap_lanes"
 min = 16.0
+
+# outline of the derivative, fixed from its trial synthesis: 245.700 x 196.560 um, the
+# rectangle of 1.25 wide to 1 tall that 46% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 48295.0
