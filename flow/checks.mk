@@ -3,12 +3,12 @@ CHECK_RUN = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads 4
 .PHONY: check_layout check_layout_selftest check_clocks check_clocks_selftest check_power_sources check_power_sources_selftest \
 	unit_map
 
-check_layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.odb $(VIEWS_DIR)/malbork_csf_SS.spef
+check_layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.odb $(VIEWS_DIR)/$(LEVEL)_SS.spef
 	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_START_ODB=$(FLOW_DIR)/place.odb \
-		CHECK_SPEF=$(VIEWS_DIR)/malbork_csf_SS.spef $(CHECK_RUN) $(FLOW_ROOT)/scripts/check_layout.tcl
+		CHECK_SPEF=$(VIEWS_DIR)/$(LEVEL)_SS.spef $(CHECK_RUN) $(FLOW_ROOT)/scripts/check_layout.tcl
 
 # the check must fail on a copy of the final design with one logic cell moved into the keep-out
-check_layout_selftest: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.odb $(VIEWS_DIR)/malbork_csf_SS.spef
+check_layout_selftest: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.odb $(VIEWS_DIR)/$(LEVEL)_SS.spef
 	printf '%s\n' 'read_db $(FLOW_DIR)/final.odb' \
 		'set block [ord::get_db_block]' \
 		'foreach blockage [$$block getBlockages] {' \
@@ -25,17 +25,17 @@ check_layout_selftest: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.odb $(VIEWS_DIR)/
 		'write_db $(FLOW_DIR)/moved_cell.odb' > $(FLOW_DIR)/move_cell.tcl
 	openroad -no_init -no_splash -exit $(FLOW_DIR)/move_cell.tcl > /dev/null
 	if CHECK_ODB=$(FLOW_DIR)/moved_cell.odb CHECK_START_ODB=$(FLOW_DIR)/place.odb \
-		CHECK_SPEF=$(VIEWS_DIR)/malbork_csf_SS.spef $(CHECK_RUN) $(FLOW_ROOT)/scripts/check_layout.tcl \
+		CHECK_SPEF=$(VIEWS_DIR)/$(LEVEL)_SS.spef $(CHECK_RUN) $(FLOW_ROOT)/scripts/check_layout.tcl \
 		> $(FLOW_DIR)/moved_cell.log 2>&1; then \
 		echo "check_layout passed a cell in the keep-out"; exit 1; fi
 	grep '^FAIL keepout_cells' $(FLOW_DIR)/moved_cell.log
 	rm -f $(FLOW_DIR)/moved_cell.odb $(FLOW_DIR)/move_cell.tcl $(FLOW_DIR)/moved_cell.log
 
-check_clocks: $(FLOW_DIR)/final.odb $(foreach corner,SS TT FF,$(VIEWS_DIR)/malbork_csf_$(corner).spef)
+check_clocks: $(FLOW_DIR)/final.odb $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(LEVEL)_$(corner).spef)
 	mkdir -p $(FLOW_DIR)/logs
 	status=0; \
 	for corner in SS TT FF; do \
-		CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_CORNER=$$corner CHECK_SPEF=$(VIEWS_DIR)/malbork_csf_$$corner.spef \
+		CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_CORNER=$$corner CHECK_SPEF=$(VIEWS_DIR)/$(LEVEL)_$$corner.spef \
 			$(CHECK_RUN) $(FLOW_ROOT)/scripts/check_clocks.tcl \
 			> $(FLOW_DIR)/logs/check_clocks_$$corner.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL|check_clocks)' $(FLOW_DIR)/logs/check_clocks_$$corner.log; \

@@ -1,59 +1,60 @@
 VIEWS_DIR ?= $(FLOW_ROOT)/build/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+VIEW_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) LEVEL=$(LEVEL) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: views views_clean check_views check_views_selftest
 
-views: $(VIEWS_DIR)/malbork_csf.gds $(VIEWS_DIR)/malbork_csf.lef $(VIEWS_DIR)/malbork_csf.v \
-	$(VIEWS_DIR)/malbork_csf_scan_chains.txt \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/malbork_csf_$(corner).lib $(VIEWS_DIR)/malbork_csf_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/malbork_csf_$(mode)_$(corner).sdc))
+views: $(VIEWS_DIR)/$(LEVEL).gds $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL).v \
+	$(VIEWS_DIR)/$(LEVEL)_scan_chains.txt \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib $(VIEWS_DIR)/$(LEVEL)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(mode)_$(corner).sdc))
 
-$(VIEWS_DIR)/malbork_csf.gds: $(FLOW_DIR)/final.gds
+# the top cell takes the level's name; the kit's cells and the SRAM keep theirs
+$(VIEWS_DIR)/$(LEVEL).gds: $(FLOW_DIR)/final.gds $(FLOW_SCRIPTS)/gds_view.py
+	mkdir -p $(VIEWS_DIR)
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_view.py $< $@ $(LEVEL)
+
+$(VIEWS_DIR)/$(LEVEL)_scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/malbork_csf_scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/malbork_csf.lef: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/views.tcl
+$(VIEWS_DIR)/$(LEVEL).lef: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/views.tcl
 	mkdir -p $(VIEWS_DIR)/logs
 	VIEW=lef $(VIEW_RUN) $(FLOW_SCRIPTS)/views.tcl \
 		> $(VIEWS_DIR)/logs/lef.log 2>&1 || (tail -40 $(VIEWS_DIR)/logs/lef.log; exit 1)
 
-$(VIEWS_DIR)/malbork_csf.v: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/views.tcl
+$(VIEWS_DIR)/$(LEVEL).v: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/views.tcl
 	mkdir -p $(VIEWS_DIR)/logs
 	VIEW=netlist $(VIEW_RUN) $(FLOW_SCRIPTS)/views.tcl \
 		> $(VIEWS_DIR)/logs/netlist.log 2>&1 || (tail -40 $(VIEWS_DIR)/logs/netlist.log; exit 1)
 
 # one extraction writes the file of every corner
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/malbork_csf_$(corner).spef) &: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/views.tcl
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).spef) &: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/views.tcl
 	mkdir -p $(VIEWS_DIR)/logs
 	VIEW=spef $(VIEW_RUN) $(FLOW_SCRIPTS)/views.tcl \
 		> $(VIEWS_DIR)/logs/spef.log 2>&1 || (tail -40 $(VIEWS_DIR)/logs/spef.log; exit 1)
 
-$(VIEWS_DIR)/malbork_csf_%.lib: $(VIEWS_DIR)/malbork_csf_%.spef $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/views.tcl \
+$(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEWS_DIR)/$(LEVEL)_%.spef $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/views.tcl \
 		$(FLOW_ROOT)/flow/constraints/func.sdc
 	mkdir -p $(VIEWS_DIR)/logs
 	VIEW=lib VIEW_CORNER=$* $(VIEW_RUN) $(FLOW_SCRIPTS)/views.tcl \
 		> $(VIEWS_DIR)/logs/lib_$*.log 2>&1 || (tail -40 $(VIEWS_DIR)/logs/lib_$*.log; exit 1)
 
-# One session for each mode and corner (malbork_csf_MODE_CORNER.sdc), because the port delays
+# One session for each mode and corner, because the port delays
 # carry the clock latency of their corner. The one extraction writes every corner's SPEF.
-$(VIEWS_DIR)/malbork_csf_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/malbork_csf_$(corner).spef) \
+$(VIEWS_DIR)/$(LEVEL)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).spef) \
 		$(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/sdc_view.tcl $(foreach mode,$(VIEW_MODES),$(FLOW_ROOT)/flow/constraints/$(mode).sdc)
 	mkdir -p $(VIEWS_DIR)/logs
 	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) $(VIEW_RUN) $(FLOW_SCRIPTS)/sdc_view.tcl \
 		> $(VIEWS_DIR)/logs/sdc_$*.log 2>&1 || (tail -40 $(VIEWS_DIR)/logs/sdc_$*.log; exit 1)
 
 CHECK_VIEWS_DIR ?= $(FLOW_ROOT)/build/check_views
-CHECK_VIEWS_RUN = $(FLOW_ENV) /usr/bin/time -f "wall %e s, peak memory %M kB" openroad -no_init -no_splash -exit -threads 1
+CHECK_VIEWS_RUN = $(FLOW_ENV) LEVEL=$(LEVEL) /usr/bin/time -f "wall %e s, peak memory %M kB" openroad -no_init -no_splash -exit -threads 1
 CHECK_VIEWS_FLAT := $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS_DIR)/flat_$(corner).txt)
 
 # flat timing of the final database, one corner a session and the three side by side
-$(CHECK_VIEWS_FLAT) &: $(FLOW_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/malbork_csf_$(corner).spef) \
+$(CHECK_VIEWS_FLAT) &: $(FLOW_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).spef) \
 		$(FLOW_ROOT)/flow/constraints/func.sdc $(FLOW_ROOT)/scripts/check_views_flat.tcl $(FLOW_SCRIPTS)/libraries.tcl
 	mkdir -p $(CHECK_VIEWS_DIR)/logs
 	set --; \
@@ -92,17 +93,17 @@ CHECK_VIEWS_FAULT := $(CHECK_VIEWS_DIR)/selftest
 
 check_views_selftest: views $(CHECK_VIEWS_FLAT)
 	rm -rf $(CHECK_VIEWS_FAULT) && mkdir -p $(CHECK_VIEWS_FAULT)/views
-	for view in malbork_csf.gds malbork_csf.v malbork_csf_SS.spef malbork_csf_func_SS.sdc; do \
+	for view in $(LEVEL).gds $(LEVEL).v $(LEVEL)_SS.spef $(LEVEL)_func_SS.sdc; do \
 		ln -s $(VIEWS_DIR)/$$view $(CHECK_VIEWS_FAULT)/views/$$view; \
 	done
 	awk '/^  PIN fill_data\[17\]$$/ {skip = 1} !skip {print} /^  END fill_data\[17\]$$/ {skip = 0}' \
-		$(VIEWS_DIR)/malbork_csf.lef > $(CHECK_VIEWS_FAULT)/views/malbork_csf.lef
+		$(VIEWS_DIR)/$(LEVEL).lef > $(CHECK_VIEWS_FAULT)/views/$(LEVEL).lef
 	awk 'index($$0, "pin(\"req_valid\")") {pin = 1} pin && /setup_rising/ {setup = 1} \
 		setup && /rise_constraint/ {rise = 1} \
 		rise && /values\(/ {match($$0, /[-0-9.]+/); \
 			$$0 = substr($$0, 1, RSTART - 1) sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 20) substr($$0, RSTART + RLENGTH); \
 			pin = 0; setup = 0; rise = 0} {print}' \
-		$(VIEWS_DIR)/malbork_csf_SS.lib > $(CHECK_VIEWS_FAULT)/views/malbork_csf_SS.lib
+		$(VIEWS_DIR)/$(LEVEL)_SS.lib > $(CHECK_VIEWS_FAULT)/views/$(LEVEL)_SS.lib
 	if CHECK_CORNER=SS CHECK_MODE=func CHECK_DIR=$(CHECK_VIEWS_FAULT) CHECK_FIGURES=$(CHECK_VIEWS_DIR)/flat_SS.txt \
 		VIEWS_DIR=$(CHECK_VIEWS_FAULT)/views $(CHECK_VIEWS_RUN) $(FLOW_ROOT)/scripts/check_views.tcl \
 		> $(CHECK_VIEWS_FAULT)/check_views.log 2>&1; then \

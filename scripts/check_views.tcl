@@ -4,6 +4,7 @@ set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set views_dir $::env(VIEWS_DIR)
 set check_dir $::env(CHECK_DIR)
+set level $::env(LEVEL)
 set failures 0
 
 proc result {name ok detail} {
@@ -22,12 +23,12 @@ proc examples {items} {
 }
 
 # every view present
-set lef $views_dir/malbork_csf.lef
-set netlist $views_dir/malbork_csf.v
-set liberty $views_dir/malbork_csf_$corner.lib
-set sdc $views_dir/malbork_csf_${mode}_$corner.sdc
+set lef $views_dir/$level.lef
+set netlist $views_dir/$level.v
+set liberty $views_dir/${level}_$corner.lib
+set sdc $views_dir/${level}_${mode}_$corner.sdc
 set missing {}
-foreach file [list $views_dir/malbork_csf.gds $lef $netlist $liberty $views_dir/malbork_csf_$corner.spef $sdc] {
+foreach file [list $views_dir/$level.gds $lef $netlist $liberty $views_dir/${level}_$corner.spef $sdc] {
   if {![file exists $file] || [file size $file] == 0} {
     lappend missing [file tail $file]
   }
@@ -48,9 +49,9 @@ if {[catch {read_lef $lef} message]} {
   puts "FAIL lef: [file tail $lef] does not load: $message"
   exit 1
 }
-set master [[ord::get_db] findMaster malbork_csf]
+set master [[ord::get_db] findMaster $level]
 if {$master eq "NULL"} {
-  puts "FAIL lef: no macro malbork_csf in [file tail $lef]"
+  puts "FAIL lef: no macro $level in [file tail $lef]"
   exit 1
 }
 
@@ -108,8 +109,8 @@ while {[gets $source line] >= 0} {
   }
 }
 close $source
-if {$module ne "malbork_csf" || ![llength $ports]} {
-  puts "FAIL netlist: [file tail $netlist] has no module malbork_csf with ports (found '$module')"
+if {$module ne $level || ![llength $ports]} {
+  puts "FAIL netlist: [file tail $netlist] has no module $level with ports (found '$module')"
   exit 1
 }
 
@@ -129,9 +130,9 @@ if {$failed || [regexp -line {^\[(WARNING|ERROR) [^\]]*\].*$} $log message]} {
   puts "FAIL liberty_$corner: [file tail $liberty] does not load: $message"
   exit 1
 }
-set cells [get_lib_cells -quiet */malbork_csf]
+set cells [get_lib_cells -quiet */$level]
 if {[llength $cells] != 1} {
-  puts "FAIL liberty_$corner: [llength $cells] cells malbork_csf in the libraries read"
+  puts "FAIL liberty_$corner: [llength $cells] cells $level in the libraries read"
   exit 1
 }
 
@@ -157,9 +158,9 @@ $iterator finish
 
 # the block in a wrapper of its own ports
 file mkdir $check_dir
-set wrapper $check_dir/malbork_csf_wrapper.v
+set wrapper $check_dir/${level}_wrapper.v
 set target [open $wrapper w]
-puts $target "module malbork_csf_wrapper ([join [lmap port $ports {lindex $port 0}] {, }]);"
+puts $target "module ${level}_wrapper ([join [lmap port $ports {lindex $port 0}] {, }]);"
 foreach port $ports {
   lassign $port name direction msb lsb
   if {$msb eq ""} {
@@ -168,13 +169,13 @@ foreach port $ports {
     puts $target "  $direction \[$msb:$lsb\] $name;"
   }
 }
-puts $target "  malbork_csf u_block ([join [lmap port $ports {format {.%s(%s)} [lindex $port 0] [lindex $port 0]}] {, }]);"
+puts $target "  $level u_block ([join [lmap port $ports {format {.%s(%s)} [lindex $port 0] [lindex $port 0]}] {, }]);"
 puts $target "endmodule"
 close $target
 
 read_verilog $wrapper
 utl::teeStringBegin
-set failed [catch {link_design malbork_csf_wrapper} message]
+set failed [catch {link_design ${level}_wrapper} message]
 set log [utl::teeStringEnd]
 if {$failed || [regexp -line {^\[(WARNING|ERROR) [^\]]*\].*$} $log message]} {
   puts "FAIL wrapper_$corner: the block does not link: $message"

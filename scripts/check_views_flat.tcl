@@ -2,13 +2,14 @@ source [file join [file dirname [info script]] .. flow scripts libraries.tcl]
 
 set corner $::env(CHECK_CORNER)
 set views_dir $::env(VIEWS_DIR)
+set level $::env(LEVEL)
 set figures_file $::env(CHECK_FIGURES)
 if {[info exists ::env(CHECK_ODB)]} {
   set odb $::env(CHECK_ODB)
 } else {
   set odb $flow_dir/final.odb
 }
-set spef $views_dir/malbork_csf_$corner.spef
+set spef $views_dir/${level}_$corner.spef
 set func_sdc $::env(FLOW_ROOT)/flow/constraints/func.sdc
 foreach file [list $odb $spef $func_sdc] {
   if {![file exists $file]} {

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] libraries.tcl]
 
 set views_dir $::env(VIEWS_DIR)
 set view $::env(VIEW)
+set level $::env(LEVEL)
 read_db $flow_dir/final.odb
+set design [[ord::get_db_block] getName]
 
 switch $view {
   lef {
@@ -44,7 +46,19 @@ switch $view {
     if {![dict exists $shapes M8] || ![dict exists $shapes M9]} {
       error "the unbloated abstract has no M8 or no M9 shapes"
     }
-    set bloated [lef_lines $views_dir/work/abstract_bloated.lef]
+    # the macro and its GDS structure carry the level's name
+    set renamed 0
+    set bloated {}
+    foreach line [lef_lines $views_dir/work/abstract_bloated.lef] {
+      if {[regexp "^(MACRO|  FOREIGN|END) ${design}(\\M.*)\$" $line -> keyword rest]} {
+        set line "$keyword $level$rest"
+        incr renamed
+      }
+      lappend bloated $line
+    }
+    if {$renamed != 3} {
+      error "the abstract names $design on $renamed lines, 3 expected"
+    }
     lassign [obstructions $bloated] start end layers
 
     # every M9 shape lies on a supply strap
@@ -101,7 +115,7 @@ switch $view {
       error "the keep-out is obstructed on $opened layers, 4 expected"
     }
 
-    set target [open $views_dir/malbork_csf.lef w]
+    set target [open $views_dir/$level.lef w]
     puts $target [join [lrange $bloated 0 $start] \n]
     dict for {layer rects} $layers {
       puts $target "    LAYER $layer ;"
@@ -113,18 +127,52 @@ switch $view {
   }
 
   netlist {
-    write_verilog $views_dir/malbork_csf.v
+    set netlist $views_dir/$level.v
+    write_verilog $netlist
+    if {$level ne $design} {
+      set source [open $netlist]
+      set text [read $source]
+      close $source
+      if {![string match "module $design (*" $text]} {
+        error "$netlist does not begin with the module $design"
+      }
+      set target [open $netlist w]
+      puts -nonewline $target "module $level[string range $text [string length "module $design"] end]"
+      close $target
+    }
   }
 
   spef {
     # The kit has one set of extraction rules, so every corner gets the same extraction.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     foreach corner {SS TT FF} {
-      set spef $views_dir/malbork_csf_$corner.spef
+      set spef $views_dir/${level}_$corner.spef
       file delete $spef
       write_spef $spef
       if {![file exists $spef] || [file size $spef] == 0} {
         error "no parasitics written to $spef"
+      }
+
+      # design name in the header
+      if {$level ne $design} {
+        file rename -force $spef $spef.part
+        set source [open $spef.part]
+        set target [open $spef w]
+        set renamed 0
+        while {!$renamed && [gets $source line] >= 0} {
+          if {$line eq "*DESIGN \"$design\""} {
+            set line "*DESIGN \"$level\""
+            set renamed 1
+          }
+          puts $target $line
+        }
+        fcopy $source $target
+        close $source
+        close $target
+        file delete $spef.part
+        if {!$renamed} {
+          error "no design name $design in the header of $spef"
+        }
       }
     }
   }
@@ -162,9 +210,9 @@ switch $view {
     set ::clock_tree_built 1
     read_constraints $model_sdc
     set_propagated_clock [all_clocks]
-    read_spef $views_dir/malbork_csf_$corner.spef
-    set lib $views_dir/malbork_csf_$corner.lib
-    write_timing_model -library_name malbork_csf_$corner -cell_name malbork_csf $lib
+    read_spef $views_dir/${level}_$corner.spef
+    set lib $views_dir/${level}_$corner.lib
+    write_timing_model -library_name ${level}_$corner -cell_name $level $lib
 
     # The model writer lists VDD and VSS as signal inputs, which the netlist does not have.
     # They are turned into pg_pins on a voltage map, as in the kit's cell libraries.
