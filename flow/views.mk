@@ -3,12 +3,14 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) LEVEL=$(LEVEL) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: views views_clean check_views check_views_selftest
+.PHONY: views views_clean check_views check_views_selftest release_view_names
 
-views: $(VIEWS_DIR)/$(LEVEL).gds $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL).v \
+VIEW_FILES := $(VIEWS_DIR)/$(LEVEL).gds $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL).v \
 	$(VIEWS_DIR)/$(LEVEL)_scan_chains.txt \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib $(VIEWS_DIR)/$(LEVEL)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(mode)_$(corner).sdc))
+
+views: $(VIEW_FILES)
 
 # the top cell takes the level's name; the kit's cells and the SRAM keep theirs
 $(VIEWS_DIR)/$(LEVEL).gds: $(FLOW_DIR)/final.gds $(FLOW_SCRIPTS)/gds_view.py
@@ -53,6 +55,17 @@ CHECK_VIEWS_DIR ?= $(FLOW_ROOT)/build/check_views
 CHECK_VIEWS_RUN = $(FLOW_ENV) LEVEL=$(LEVEL) /usr/bin/time -f "wall %e s, peak memory %M kB" openroad -no_init -no_splash -exit -threads 1
 CHECK_VIEWS_FLAT := $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS_DIR)/flat_$(corner).txt)
 
+# Release 1.0's netlist modules and GDS cells with a digest of each, which the names of
+# either level's views are held to, so that a chip holding both gets no two different
+# modules or cells of one name. Written from release 1.0's own views.
+RELEASE_LEVEL := malbork_csf
+RELEASE_VIEW_NAMES := $(FLOW_ROOT)/flow/release_view_names.txt
+VIEW_NAMES_RUN = $(PYTHON_EXE) $(FLOW_ROOT)/scripts/view_names.py
+
+release_view_names: views
+	test "$(LEVEL)" = $(RELEASE_LEVEL)
+	$(VIEW_NAMES_RUN) list --level $(LEVEL) --views $(VIEWS_DIR) --output $(RELEASE_VIEW_NAMES)
+
 # flat timing of the final database, one corner a session and the three side by side
 $(CHECK_VIEWS_FLAT) &: $(FLOW_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).spef) \
 		$(FLOW_ROOT)/flow/constraints/func.sdc $(FLOW_ROOT)/scripts/check_views_flat.tcl $(FLOW_SCRIPTS)/libraries.tcl
@@ -72,11 +85,17 @@ $(CHECK_VIEWS_FLAT) &: $(FLOW_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(
 	done; \
 	exit $$status
 
-# each corner's Liberty and each mode's constraints in a session of their own
+# names once for the level, then each corner's Liberty and each mode's constraints in a
+# session of their own
 check_views: views $(CHECK_VIEWS_FLAT)
 	status=0; \
+	log=$(CHECK_VIEWS_DIR)/logs/view_names.log; \
+	$(VIEW_NAMES_RUN) check --level $(LEVEL) --views $(VIEWS_DIR) --release-list $(RELEASE_VIEW_NAMES) \
+		> $$log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|view_names)' $$log; \
+	grep -q '^view_names' $$log || tail -20 $$log; \
 	for corner in $(VIEW_CORNERS); do \
-		for mode in func shift; do \
+		for mode in $(VIEW_MODES); do \
 			log=$(CHECK_VIEWS_DIR)/logs/views_$${corner}_$$mode.log; \
 			CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DIR=$(CHECK_VIEWS_DIR) \
 				CHECK_FIGURES=$(CHECK_VIEWS_DIR)/flat_$$corner.txt VIEWS_DIR=$(VIEWS_DIR) \
@@ -87,22 +106,23 @@ check_views: views $(CHECK_VIEWS_FLAT)
 	done; \
 	exit $$status
 
-# the check must fail on a LEF without fill_data[17] and on a Liberty whose req_valid
-# setup is 20 ps over the flat figure
+# The check must fail on a LEF without fill_data[17], on a Liberty whose req_valid setup
+# and hold are 20 ps over the flat figures, and on a netlist whose top module takes release
+# 1.0's name with other content.
 CHECK_VIEWS_FAULT := $(CHECK_VIEWS_DIR)/selftest
 
 check_views_selftest: views $(CHECK_VIEWS_FLAT)
-	rm -rf $(CHECK_VIEWS_FAULT) && mkdir -p $(CHECK_VIEWS_FAULT)/views
+	rm -rf $(CHECK_VIEWS_FAULT) && mkdir -p $(CHECK_VIEWS_FAULT)/views $(CHECK_VIEWS_FAULT)/names
 	for view in $(LEVEL).gds $(LEVEL).v $(LEVEL)_SS.spef $(LEVEL)_func_SS.sdc; do \
 		ln -s $(VIEWS_DIR)/$$view $(CHECK_VIEWS_FAULT)/views/$$view; \
 	done
 	awk '/^  PIN fill_data\[17\]$$/ {skip = 1} !skip {print} /^  END fill_data\[17\]$$/ {skip = 0}' \
 		$(VIEWS_DIR)/$(LEVEL).lef > $(CHECK_VIEWS_FAULT)/views/$(LEVEL).lef
-	awk 'index($$0, "pin(\"req_valid\")") {pin = 1} pin && /setup_rising/ {setup = 1} \
-		setup && /rise_constraint/ {rise = 1} \
+	awk 'index($$0, "pin(\"req_valid\")") {pin = 1} pin && /(setup|hold)_rising/ {check = 1} \
+		check && /rise_constraint/ {rise = 1} \
 		rise && /values\(/ {match($$0, /[-0-9.]+/); \
 			$$0 = substr($$0, 1, RSTART - 1) sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 20) substr($$0, RSTART + RLENGTH); \
-			pin = 0; setup = 0; rise = 0} {print}' \
+			check = 0; rise = 0} /^    }$$/ {pin = 0} {print}' \
 		$(VIEWS_DIR)/$(LEVEL)_SS.lib > $(CHECK_VIEWS_FAULT)/views/$(LEVEL)_SS.lib
 	if CHECK_CORNER=SS CHECK_MODE=func CHECK_DIR=$(CHECK_VIEWS_FAULT) CHECK_FIGURES=$(CHECK_VIEWS_DIR)/flat_SS.txt \
 		VIEWS_DIR=$(CHECK_VIEWS_FAULT)/views $(CHECK_VIEWS_RUN) $(FLOW_ROOT)/scripts/check_views.tcl \
@@ -111,6 +131,17 @@ check_views_selftest: views $(CHECK_VIEWS_FLAT)
 	grep -E '^(FAIL|check_views)' $(CHECK_VIEWS_FAULT)/check_views.log
 	grep -q '^FAIL pin_names_SS: .*fill_data\[17\] not in the LEF' $(CHECK_VIEWS_FAULT)/check_views.log
 	grep -q '^FAIL setup_SS: .*req_valid rise differs by 20.00 ps' $(CHECK_VIEWS_FAULT)/check_views.log
+	grep -q '^FAIL hold_SS: .*req_valid rise differs by 20.00 ps' $(CHECK_VIEWS_FAULT)/check_views.log
+	for view in $(filter-out $(LEVEL).v,$(notdir $(filter $(VIEWS_DIR)/%,$(VIEW_FILES)))); do \
+		ln -s $(VIEWS_DIR)/$$view $(CHECK_VIEWS_FAULT)/names/$$view; \
+	done
+	awk 'NR == 1 {sub(/^module [^ ]+ /, "module $(RELEASE_LEVEL) ")} !added && /^ *wire / {print " wire selftest_wire;"; added = 1} \
+		{print}' $(VIEWS_DIR)/$(LEVEL).v > $(CHECK_VIEWS_FAULT)/names/$(LEVEL).v
+	if $(VIEW_NAMES_RUN) check --level $(LEVEL) --views $(CHECK_VIEWS_FAULT)/names --release-list $(RELEASE_VIEW_NAMES) \
+		> $(CHECK_VIEWS_FAULT)/view_names.log 2>&1; then \
+		echo "view_names passed a netlist module of release 1.0's name with other content"; exit 1; fi
+	grep -E '^(FAIL|view_names)' $(CHECK_VIEWS_FAULT)/view_names.log
+	grep -q '^FAIL module_names: .*other content: $(RELEASE_LEVEL)$$' $(CHECK_VIEWS_FAULT)/view_names.log
 
 views_clean:
 	rm -rf $(VIEWS_DIR)

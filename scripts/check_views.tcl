@@ -252,10 +252,12 @@ dict for {name pin} $lef_pins {
 result pin_sides_$corner [expr {![llength $misplaced]}] \
   "[dict size $lef_pins] LEF pins against the outline [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um; misplaced: [examples $misplaced]"
 
-# Flat figures against the Liberty's. Setup is the scalar setup_rising value, which has no
-# slew index because the model is written without driving cells. Clock to output is the
-# rising_edge arc looked up at the load on the wrapper's port: 4 fF from the constraints
-# plus the pin capacitance, which the model takes from the block's own net to the pin.
+# Flat figures against the Liberty's. Setup and hold are the scalar setup_rising and
+# hold_rising values, which have no slew index because the model is written without driving
+# cells. Clock to output is the rising_edge arc looked up at the load on the wrapper's port:
+# 4 fF from the constraints plus the pin capacitance, which the model takes from the block's
+# own net to the pin. The model holds one clock-to-output figure, the latest, so early
+# arrivals at the outputs are not compared.
 set figures_file $::env(CHECK_FIGURES)
 if {![file exists $figures_file]} {
   puts "FAIL figures_$corner: no flat figures in $figures_file"
@@ -267,7 +269,7 @@ set untimed {}
 set source [open $figures_file]
 while {[gets $source line] >= 0} {
   switch [lindex $line 0] {
-    setup - output {
+    setup - hold - output {
       dict set flat [lrange $line 0 4] [lindex $line 5]
     }
     constant - unloaded {
@@ -285,9 +287,15 @@ foreach edge [concat {*}[get_timing_edges -of_objects [get_cells u_block]]] {
   switch [$edge role] {
     setup {
       set kind setup
+      set side max
+    }
+    hold {
+      set kind hold
+      set side min
     }
     "Reg Clk to Q" {
       set kind output
+      set side max
     }
     default {
       continue
@@ -297,12 +305,12 @@ foreach edge [concat {*}[get_timing_edges -of_objects [get_cells u_block]]] {
   set clock [[$edge from_pin] port_name]
   foreach arc [$edge timing_arcs] {
     set key [list $kind $pin $clock [$arc from_edge_name] [$arc to_edge_name]]
-    dict set model $key [expr {[$edge arc_delay $arc [sta::cmd_scene] max] * 1e12}]
+    dict set model $key [expr {[$edge arc_delay $arc [sta::cmd_scene] $side] * 1e12}]
   }
 }
 
 set tolerance 5.0
-foreach kind {setup output} {
+foreach kind {setup hold output} {
   set keys [lsort -unique [concat [dict keys $flat] [dict keys $model]]]
   set compared 0
   set largest 0.0

@@ -69,7 +69,9 @@ foreach clock [all_clocks] {
 
 # Setup at an input is the worst path to each clock, taken as the data delay from the pin
 # less the capture clock's latency plus the register's setup time. The reset inputs'
-# set_max_delay paths count the same way, as they do in the model.
+# set_max_delay paths count the same way, as they do in the model. Hold is the worst
+# shortest path to each clock, the capture clock's latency less the data delay plus the
+# register's hold time.
 foreach port [all_inputs] {
   set name [get_full_name $port]
   set pin [sta::get_port_pin $port]
@@ -97,6 +99,17 @@ foreach port [all_inputs] {
       set clock_edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
       puts $figures [format "setup %s %s %s %s %.3f" $name [dict get $clock_ports [get_name [$end target_clk]]] \
         $clock_edge $edge [expr {$setup * 1e12}]]
+    }
+    foreach end [find_timing_paths -${edge}_from $port -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+      if {![$end is_check] || [$end target_clk] eq "NULL"} {
+        puts $figures "unchecked $name $edge [get_full_name [$end pin]] min"
+        continue
+      }
+      set start [[$end path] start_path]
+      set hold [expr {[$end target_clk_delay] - ([$end data_arrival_time] - [$start arrival]) + [$end margin]}]
+      set clock_edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
+      puts $figures [format "hold %s %s %s %s %.3f" $name [dict get $clock_ports [get_name [$end target_clk]]] \
+        $clock_edge $edge [expr {$hold * 1e12}]]
     }
   }
 }
