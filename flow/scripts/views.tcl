@@ -214,6 +214,55 @@ switch $view {
     set lib $views_dir/${level}_$corner.lib
     write_timing_model -library_name ${level}_$corner -cell_name $level $lib
 
+    # The model writer extends each output's delay by its driving cell's delay into a lumped
+    # load, which leaves out the resistance of the wire between that cell and the pin, so a
+    # load on a long output net came out early (req_ready at FF, 5 ps at 4 fF). Each output
+    # table is therefore measured on the parasitics instead: the latest arrival and the slew
+    # at the pin with a load on the pin, from none to 92 fF beyond the pin's own capacitance.
+    # The derates that the writer set aside are left out here too.
+    unset_timing_derate
+    set loads {0 2.88 5.76 11.52 23.04 46.08 92.16}
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      dict set clock_ports [get_name $clock] [get_full_name [lindex [$clock sources] 0]]
+    }
+    set measured {}
+    foreach load $loads {
+      # The timer keeps a net's reduced parasitics, with the load they were first reduced
+      # with, until the parasitics are read again.
+      set_load $load [all_outputs]
+      read_spef $views_dir/${level}_$corner.spef
+      report_worst_slack -max -digits 1
+      foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+        foreach edge {rise fall} {
+          set latest {}
+          set paths [$vertex path_iterator $edge max]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} {
+              set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+              set delay [expr {[$path arrival] - [[sta::find_clock $clock] time $clock_edge]}]
+              set key [list $name [dict get $clock_ports $clock] $clock_edge $edge]
+              if {![dict exists $latest $key] || $delay > [dict get $latest $key]} {
+                dict set latest $key $delay
+              }
+            }
+          }
+          $paths finish
+          set slew [get_property $port slew_max_$edge]
+          dict for {key delay} $latest {
+            dict lappend measured $key [format %.5f [expr {$delay * 1e12}]] [format %.5f $slew]
+          }
+        }
+      }
+    }
+    if {![dict size $measured]} {
+      error "no output arc measured"
+    }
+    puts "lib: [dict size $measured] output arcs measured at [llength $loads] loads"
+
     # The model writer lists VDD and VSS as signal inputs, which the netlist does not have.
     # They are turned into pg_pins on a voltage map, as in the kit's cell libraries.
     set source [open $lib]
@@ -230,8 +279,52 @@ switch $view {
         error "no pin $supply in $lib"
       }
     }
+
+    # measured output tables in place of the writer's
+    set lines {}
+    set replaced {}
+    set unmeasured {}
+    set pin ""
+    set table 0
+    foreach line [split $text \n] {
+      if {[regexp {^    pin\("(.*)"\) \{$} $line -> pin]} {
+        set capacitance 0
+      } elseif {[regexp {^      capacitance : ([-0-9.eE+]+);$} $line -> capacitance]} {
+      } elseif {[regexp {^      timing\(\) \{$} $line]} {
+        set related ""
+        set clock_edge ""
+        set table 0
+      } elseif {[regexp {^        related_pin : "(\S+)";$} $line -> related]} {
+      } elseif {[regexp {^        timing_type : (ris|fall)ing_edge;$} $line -> clock_edge]} {
+        set clock_edge [string map {ris rise} $clock_edge]
+      } elseif {[regexp {^        (\w+)\(\S+\) \{$} $line -> group]} {
+        set table [regexp {^(cell_(rise|fall)|(rise|fall)_transition)$} $group -> - cell_edge slew_edge]
+        if {$table} {
+          set column [expr {$cell_edge ne "" ? "delay" : "slew"}]
+          set key [list $pin $related $clock_edge [expr {$cell_edge ne "" ? $cell_edge : $slew_edge}]]
+          set table [expr {$clock_edge ne "" && [dict exists $measured $key]}]
+          if {$clock_edge ne "" && !$table} {
+            lappend unmeasured $key
+          }
+        }
+      } elseif {$table && [regexp {^          index_1\(} $line]} {
+        set line "          index_1(\"[join [lmap load $loads {format %.5f [expr {$capacitance + $load}]}] {, }]\");"
+      } elseif {$table && [regexp {^          values\(} $line]} {
+        set line "          values(\"[join [lmap {delay slew} [dict get $measured $key] {set $column}] ,]\");"
+        dict lappend replaced $key $column
+      }
+      lappend lines $line
+    }
+    if {[llength $unmeasured]} {
+      error "output tables without a measurement in $lib: [lrange $unmeasured 0 9]"
+    }
+    dict for {key values} $measured {
+      if {![dict exists $replaced $key] || [lsort [dict get $replaced $key]] ne {delay slew}} {
+        error "output arc $key of the measured timing has no table pair in $lib"
+      }
+    }
     set target [open $lib w]
-    puts -nonewline $target $text
+    puts -nonewline $target [join $lines \n]
     close $target
   }
 
