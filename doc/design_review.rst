@@ -213,5 +213,8 @@ placement, with the path groups ``crossbar`` and ``tags``.
      - low
      - The derivative's views carry the cell name ``malbork_csf_x16``, and no module in them shares a
        name with a module of release 1.0's views whose content differs.
-     - the derivative's view read-back, which checks the cell name and the module names: a step after
-       the derivative's first full pass, not yet run
+     - ``make check_views LANES=16``: its items ``cell_names`` (the cell name in the LEF, Liberty,
+       netlist, SPEF and GDS) and ``module_names`` and ``gds_cell_names`` (each netlist module and GDS
+       cell that shares a name with release 1.0's views has the same content, against the list
+       ``flow/release_view_names.txt``); ``make check_views_selftest`` fails on a netlist whose top
+       module takes release 1.0's name

@@ -749,8 +749,15 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the final database, and ``make check_views``
-reads them back. The views of a release come from the final database of the run that the release
-names, and the release section of the README names the commit and run.
+reads them back. With ``LANES=16`` both work on the derivative in ``build/x16/views``. The views of a
+release come from the final database of the run that the release names, and the release section of
+the README names the commit and run.
+
+Every view carries the cell name of its level, ``malbork_csf`` for release 1.0 and ``malbork_csf_x16``
+for the derivative, in its file name and inside it: the LEF macro and its ``FOREIGN`` structure, the
+Liberty cell and library (``malbork_csf_x16_SS`` and so on), the netlist's top module, the SPEF design
+and the GDS top cell. The table gives release 1.0's file names. The kit's cells, the SRAM and the via
+cells keep their names in the GDS, and a cell of one name has the same content in both levels.
 
 .. list-table::
    :header-rows: 1
@@ -797,7 +804,23 @@ constraints aside. With the block's own derates, run 11's database at SS puts th
 input 15 to 40 ps above the Liberty's, and clock to output 20 to 30 ps later. A cell delay derate on
 the macro's arcs covers the second, but not the first, since setup checks are not derated as delays.
 
+The clock-to-output tables are measured on the block's parasitics with the load on the pin, at 0,
+2.88, 5.76, 11.52, 23.04, 46.08 and 92.16 fF beyond the pin's own capacitance, which is the first
+index point. The model writer's own tables add the driving cell's delay into a lumped load and leave
+out the resistance of the wire to the pin, so on a long output net they come out early. Each table
+holds the latest arrival, so the model has no separate early clock-to-output figure for hold checks
+at the receiving registers.
+
 ``make check_views`` requires the same pins with the same directions in the LEF, the Liberty and the
 netlist, every LEF pin on the edge and layer given under Pins, the SDC views of both modes to load on a
-one-instance wrapper of the block, and every setup and clock-to-output figure of the Liberty within
-5 ps of the block's flat timing on the corner's SPEF, taken without derates as the model is.
+one-instance wrapper of the block, and every setup, hold and clock-to-output figure of the Liberty
+within 5 ps of the block's flat timing on the corner's SPEF, taken without derates as the model is.
+The flat setup and hold figures at an input come from its longest and shortest path to each clock,
+and the clock-to-output figure at an output from its latest arrival with the constraints' output load.
+
+The check also requires the level's cell name in every view as listed above, and it holds the names
+of the netlist's modules and of the GDS cells to release 1.0's, which ``flow/release_view_names.txt``
+lists with a digest of each (written by ``make release_view_names`` from release 1.0's views, run
+12's database). A name that both hold with different content fails, because a chip that places
+both levels would get two different definitions of one name. For release 1.0 itself every name is
+in the list, so the item fails when a rebuilt view no longer matches the released one.

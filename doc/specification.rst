@@ -40,8 +40,8 @@ with a lookup accepted at every clock a credit is held for 23 edges against the 
 which leaves one spare credit. A timing fix must therefore close without adding a stage. On interior
 hits the block takes one lookup per clock (hit interval 1.0 of plan). The bench under the
 derivative's configuration measured both on the RTL: latency 22 and 2,399 clocks for 2,399 intervals
-at 16 lanes. The derivative's hand-off views are to carry the cell name ``malbork_csf_x16``. So far
-``make signoff LANES=16`` builds them under release 1.0's name, for its own checks (run 16).
+at 16 lanes. The derivative's hand-off views carry the cell name ``malbork_csf_x16`` (integration
+notes, section Hand-off views). Run 16 built them under release 1.0's name.
 
 Function
 --------
