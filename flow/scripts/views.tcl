@@ -216,11 +216,38 @@ switch $view {
 
     # The model writer extends each output's delay by its driving cell's delay into a lumped
     # load, which leaves out the resistance of the wire between that cell and the pin, so a
-    # load on a long output net came out early (req_ready at FF, 5 ps at 4 fF). Each output
-    # table is therefore measured on the parasitics instead: the latest arrival and the slew
-    # at the pin with a load on the pin, from none to 92 fF beyond the pin's own capacitance.
-    # The derates that the writer set aside are left out here too.
+    # load on a long output net came out early. Each output table is therefore measured on
+    # the parasitics instead: the latest arrival and the slew at the pin with a load on the
+    # pin, from none to 92 fF beyond the pin's own capacitance. The derates that the writer
+    # set aside are left out here too.
     unset_timing_derate
+
+    # The timer keeps a net's reduced parasitics, with the load they were first reduced
+    # with, until the net's parasitics are read again. A copy of the SPEF with the nets that
+    # reach an output pin and nothing else is read at each load.
+    set source [open $views_dir/${level}_$corner.spef]
+    set text [read $source]
+    close $source
+    set start [string first "\n*D_NET " $text]
+    set outputs_spef $views_dir/work/${level}_${corner}_outputs.spef
+    set target [open $outputs_spef w]
+    puts -nonewline $target [string range $text 0 $start]
+    set kept 0
+    while {$start >= 0} {
+      set next [string first "\n*D_NET " $text [expr {$start + 1}]]
+      set net [string range $text [expr {$start + 1}] [expr {$next < 0 ? "end" : $next}]]
+      if {[regexp {\n\*P \S+ O\s} $net]} {
+        puts -nonewline $target $net
+        incr kept
+      }
+      set start $next
+    }
+    close $target
+    unset text
+    if {$kept != [llength [all_outputs]]} {
+      error "$kept output nets in the SPEF for [llength [all_outputs]] outputs"
+    }
+
     set loads {0 2.88 5.76 11.52 23.04 46.08 92.16}
     set clock_ports {}
     foreach clock [all_clocks] {
@@ -228,10 +255,8 @@ switch $view {
     }
     set measured {}
     foreach load $loads {
-      # The timer keeps a net's reduced parasitics, with the load they were first reduced
-      # with, until the parasitics are read again.
       set_load $load [all_outputs]
-      read_spef $views_dir/${level}_$corner.spef
+      read_spef $outputs_spef
       report_worst_slack -max -digits 1
       foreach port [all_outputs] {
         set name [get_full_name $port]
