@@ -66,10 +66,17 @@ check_power_sources_selftest: $(FLOW_DIR)/pdn.odb
 	rm -f $(FLOW_DIR)/sources_moved.toml
 
 # cells coloured by unit and the place of each unit, for either variant (its FLOW_DIR), from
-# the database UNIT_MAP_ODB (default the placed one): the table, the CSV of cell boxes and the
-# picture go to reports/unit_map_<database>.*. The database is only read, never built.
-# UNIT_MAP_PARTS names parts measured besides the units (label and expression pairs).
-UNIT_MAP_ODB ?= $(FLOW_DIR)/place.odb
+# the database UNIT_MAP_ODB (default the placed one, or that of UNIT_MAP_STAGE): the table, the
+# CSV of cell boxes and the picture go to reports/unit_map_<database>.*. The database is only
+# read, never built. UNIT_MAP_PARTS names parts measured besides the units (label and expression
+# pairs). UNIT_MAP_STAGE=final also draws the fillers and decaps, outlines the SRAMs and counts
+# the cells of the ECO's swap list beside the database by group.
+UNIT_MAP_STAGE ?= place
+UNIT_MAP_ODB ?= $(FLOW_DIR)/$(UNIT_MAP_STAGE).odb
+ifeq ($(UNIT_MAP_STAGE),final)
+UNIT_MAP_SWAPS ?= $(dir $(UNIT_MAP_ODB))reports/eco_swaps.txt
+UNIT_MAP_DRAW ?= --fill-cells --outline-sram
+endif
 UNIT_MAP_PARTS ?= {SRAM pin registers} {^g_bank.*/(addr|ce|we|wdata)_q} \
 	{read-data registers} {^g_bank.*/rdata_q} {read-data NW pair} {^g_bank\[[01]\].*/rdata_q} \
 	{read-data NE pair} {^g_bank\[[23]\].*/rdata_q} {read-data SW pair} {^g_bank\[[45]\].*/rdata_q} \
@@ -80,7 +87,9 @@ UNIT_MAP_OUT = $(FLOW_DIR)/reports/unit_map_$(basename $(notdir $(UNIT_MAP_ODB))
 unit_map:
 	mkdir -p $(FLOW_DIR)/reports
 	CHECK_ODB=$(UNIT_MAP_ODB) UNIT_MAP_CSV=$(UNIT_MAP_OUT).csv UNIT_MAP_PARTS='$(UNIT_MAP_PARTS)' \
+		UNIT_MAP_SWAPS=$(UNIT_MAP_SWAPS) \
 		openroad -no_init -no_splash -exit -threads 1 $(FLOW_ROOT)/scripts/unit_map.tcl \
 		> $(UNIT_MAP_OUT).txt 2>&1 || (cat $(UNIT_MAP_OUT).txt; exit 1)
 	cat $(UNIT_MAP_OUT).txt
-	$(PYTHON) $(FLOW_ROOT)/scripts/unit_map.py $(UNIT_MAP_OUT).csv $(UNIT_MAP_OUT).png 900 "$(UNIT_MAP_TITLE)"
+	$(PYTHON) $(FLOW_ROOT)/scripts/unit_map.py $(UNIT_MAP_OUT).csv $(UNIT_MAP_OUT).png 900 "$(UNIT_MAP_TITLE)" \
+		$(UNIT_MAP_DRAW)

@@ -1,13 +1,15 @@
 """Draws the cells of a database coloured by unit, from the CSV that scripts/unit_map.tcl writes,
 with the die outline, the SRAMs, the keep-out and any placement region, into a PNG picture.
 
-usage: unit_map.py UNITS.csv PICTURE.png [WIDTH [TITLE]]
+usage: unit_map.py UNITS.csv PICTURE.png [WIDTH [TITLE]] [--fill-cells] [--outline-sram]
 
 WIDTH is the picture's width in pixels (default 900). Coordinates are in um from the die centre;
 the grid lines are 20 um apart, labelled every 40 um. Each pixel takes the colour of the unit with
 the most cell area in it, pale where the cells cover less than a quarter of it. Fillers and decaps are not
-drawn. The standard library alone is used, so any python3 runs it.
+drawn unless --fill-cells is given, and then only in pixels that no other cell touches. The SRAMs are
+filled boxes, or outlines with --outline-sram. The standard library alone is used, so any python3 runs it.
 """
+import argparse
 import csv
 import struct
 import sys
@@ -28,6 +30,7 @@ COLOURS = {
     "u_core_reset": (0, 0, 0),
     "u_axi_reset": (0, 0, 0),
     "(clock tree)": (0, 200, 210),
+    "(leaf delay buffers)": (190, 0, 110),
     "(hold buffers)": (250, 150, 160),
     "(repair buffers)": (70, 70, 70),
     "(port buffers)": (0, 115, 115),
@@ -37,6 +40,7 @@ COLOURS = {
 }
 SPARE = [(128, 0, 0), (0, 0, 160), (128, 128, 0), (0, 150, 90), (255, 100, 0), (100, 60, 0)]
 HIDDEN = {"(fillers)", "(decaps)"}
+FILL_COLOURS = {"(decaps)": (236, 229, 208), "(fillers)": (214, 222, 236)}
 SRAM = (30, 40, 120)
 KEEPOUT = (220, 0, 0)
 WHITE = (255, 255, 255)
@@ -166,12 +170,19 @@ def read_rows(path):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit(__doc__)
-    width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
-    rows = read_rows(sys.argv[1])
-    title = sys.argv[4] if len(sys.argv) > 4 else sys.argv[1]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("units")
+    parser.add_argument("picture")
+    parser.add_argument("width", nargs="?", type=int, default=900)
+    parser.add_argument("title", nargs="?")
+    parser.add_argument("--fill-cells", action="store_true")
+    parser.add_argument("--outline-sram", action="store_true")
+    options = parser.parse_args()
+    width = options.width
+    rows = read_rows(options.units)
+    title = options.title or options.units
     die = rows["die"][0][1]
+    hidden = set() if options.fill_cells else HIDDEN
 
     # units in the order of the table, then the other groups; each with its colour
     counts = {}
@@ -179,23 +190,27 @@ def main():
         counts[unit] = counts.get(unit, 0) + 1
     order = sorted((u for u in counts if not u.startswith("(")), key=lambda u: u.replace("g_bank", "u_bank"))
     order += sorted(u for u in counts if u.startswith("(") and u not in HIDDEN)
-    colours = {}
+    order += sorted(u for u in counts if u in HIDDEN - hidden)
+    colours = dict(FILL_COLOURS)
     spare = iter(SPARE * 4)
     for unit in order:
-        colours[unit] = COLOURS.get(unit) or next(spare)
+        colours[unit] = colours.get(unit) or COLOURS.get(unit) or next(spare)
 
     # plot area with margins for the labels, a title line above and the legend below
     left, top, right = 46, 28, 10
     scale = (width - left - right) / (die[2] - die[0])
     plot_w = round((die[2] - die[0]) * scale)
     plot_h = round((die[3] - die[1]) * scale)
-    columns = max(1, min(3, width // 300))
-    column_w = (width - 2 * 8) // columns
     legend = [(unit, colours[unit], f"{unit} {counts[unit]:,}") for unit in order]
     legend.append(("SRAM", SRAM, f"SRAM {len(rows['macro'])}"))
     legend.append(("keep-out", KEEPOUT, "keep-out"))
     for name in sorted({name for name, _ in rows["region"]}):
         legend.append(("region", (0, 0, 0), f"region {name}"))
+    columns = max(1, min(3, width // 300))
+    longest = max(len(label) for _, _, label in legend)
+    while columns > 1 and 12 * longest + 22 > (width - 2 * 8) // columns:
+        columns -= 1
+    column_w = (width - 2 * 8) // columns
     legend_top = top + plot_h + 26
     height = legend_top + 20 * ((len(legend) + columns - 1) // columns) + 4
     picture = Picture(width, height)
@@ -225,11 +240,13 @@ def main():
                 label = f"{k * step:+d}" if k else "0"
                 picture.text(left - 5 - text_width(label), y - 7, label)
 
-    # cell area of each unit in each pixel
+    # cell area of each unit in each pixel, fillers and decaps apart
     area = {}
+    fill_area = {}
     for unit, (x1, y1, x2, y2) in rows["cell"]:
-        if unit in HIDDEN:
+        if unit in hidden:
             continue
+        pixels = fill_area if unit in HIDDEN else area
         a1, a2 = px(x1), px(x2)
         b1, b2 = py(y2), py(y1)
         for y in range(int(b1), int(b2 - 1e-9) + 1):
@@ -237,7 +254,7 @@ def main():
             for x in range(int(a1), int(a2 - 1e-9) + 1):
                 share = (min(a2, x + 1) - max(a1, x)) * cover_y
                 if share > 0:
-                    cell = area.setdefault((x, y), {})
+                    cell = pixels.setdefault((x, y), {})
                     cell[unit] = cell.get(unit, 0.0) + share
     # two shades keep the picture to few colours: full where cells cover a quarter of the
     # pixel or more, pale below that
@@ -245,9 +262,15 @@ def main():
         unit = max(shares, key=shares.get)
         amount = 1.0 if sum(shares.values()) >= 0.25 else 0.45
         picture.put(x, y, blend(WHITE, colours[unit], amount))
+    for (x, y), shares in fill_area.items():
+        if (x, y) not in area:
+            picture.put(x, y, colours[max(shares, key=shares.get)])
 
     for _, (x1, y1, x2, y2) in rows["macro"]:
-        picture.fill(round(px(x1)), round(py(y2)), round(px(x2)), round(py(y1)), SRAM)
+        if options.outline_sram:
+            picture.frame(round(px(x1)), round(py(y2)), round(px(x2)), round(py(y1)), SRAM, 2)
+        else:
+            picture.fill(round(px(x1)), round(py(y2)), round(px(x2)), round(py(y1)), SRAM)
     for _, (x1, y1, x2, y2) in rows["region"]:
         picture.frame(round(px(x1)), round(py(y2)), round(px(x2)), round(py(y1)), (0, 0, 0), 1, 4)
     for _, (x1, y1, x2, y2) in rows["blockage"]:
@@ -260,16 +283,16 @@ def main():
     for index, (_, rgb, label) in enumerate(legend):
         x = 8 + (index % columns) * column_w
         y = legend_top + 20 * (index // columns)
-        if label == "keep-out":
+        if label == "keep-out" or (label.startswith("SRAM") and options.outline_sram):
             picture.frame(x, y, x + 12, y + 12, rgb, 2)
         elif label.startswith("region"):
             picture.frame(x, y, x + 12, y + 12, rgb, 1, 2)
         else:
             picture.fill(x, y, x + 13, y + 13, rgb)
         picture.text(x + 18, y, label[:(column_w - 22) // 12])
-    picture.save(sys.argv[2])
+    picture.save(options.picture)
     drawn = sum(counts[u] for u in order)
-    print(f"unit_map: {sys.argv[2]}, {width} x {height} pixels, {drawn:,} cells in {len(order)} groups"
+    print(f"unit_map: {options.picture}, {width} x {height} pixels, {drawn:,} cells in {len(order)} groups"
           f" at {scale:.2f} pixels a um")
 
 

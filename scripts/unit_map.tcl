@@ -8,6 +8,8 @@
 #   UNIT_MAP_PARTS  optional Tcl list of label and regular expression pairs; the cells whose
 #                   names (without the escapes) match an expression are also measured as a
 #                   part, printed after the groups, e.g. {read-data registers} {^g_bank.*/rdata_q}
+#   UNIT_MAP_SWAPS  optional swap list of the ECO stage (reports/eco_swaps.txt); its cells are
+#                   counted by group
 #
 # The flattened database keeps the hierarchy in the instance name, with / between levels,
 # e.g. u_crossbar/_11875_ or u_front_end/u_project/s5_b_carry_save; the eight banks are
@@ -42,6 +44,26 @@ if {[info exists ::env(UNIT_MAP_PARTS)]} {
 if {![file exists $odb]} {
   puts "FAIL database $odb not found"
   exit 1
+}
+
+# cells that the ECO swapped keep their names, and with them their unit
+set swap_file {}
+if {[info exists ::env(UNIT_MAP_SWAPS)] && $::env(UNIT_MAP_SWAPS) ne ""} {
+  set swap_file $::env(UNIT_MAP_SWAPS)
+  if {![file exists $swap_file]} {
+    puts "FAIL swap list $swap_file not found"
+    exit 1
+  }
+  set source [open $swap_file]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^(\S+) \S+ \S+$} [string trim $line] -> swapped_name]} {
+      set swapped($swapped_name) 1
+    } elseif {[string trim $line] ne ""} {
+      puts "FAIL swap list line not read: $line"
+      exit 1
+    }
+  }
+  close $source
 }
 read_db $odb
 set block [ord::get_db_block]
@@ -80,7 +102,10 @@ proc loose_group {name master} {
   if {[string match CORE_WELLTAP* $type] || [string match TAPCELL* $cell]} {
     return {(taps)}
   }
-  if {[regexp {^(clkbuf_|clk_|aclk_|cts_)} $name] || [string match *clock* $name]} {
+  if {[string match clk_leaf_delay_* $name]} {
+    return {(leaf delay buffers)}
+  }
+  if {[regexp {^(clkbuf_|clk_|aclk_|cts_|delaybuf_)} $name] || [string match *clock* $name]} {
     return {(clock tree)}
   }
   if {[regexp {^(hold|reset_hold_)[0-9_]} $name]} {
@@ -154,6 +179,10 @@ foreach inst [$block getInsts] {
       lappend groups "part: $label"
     }
   }
+  if {[info exists swapped($name)]} {
+    incr swaps_in($unit)
+    unset swapped($name)
+  }
   foreach group $groups {
     if {![info exists count($group)]} {
       set count($group) 0
@@ -219,3 +248,18 @@ foreach unit [concat $units $loose $measured] {
 }
 puts "unit_map: $total cells in [llength $units] units and [llength $loose] other groups,\
   $macros macros; cell boxes in $csv_file"
+
+if {$swap_file ne ""} {
+  set missing [array names swapped]
+  if {[llength $missing] > 0} {
+    puts "FAIL [llength $missing] cells of $swap_file are not in the database, e.g. [lindex $missing 0]"
+    exit 1
+  }
+  set found 0
+  set listed {}
+  foreach group [lsort [array names swaps_in]] {
+    incr found $swaps_in($group)
+    lappend listed "$group $swaps_in($group)"
+  }
+  puts "unit_map: $found cells swapped by the ECO ($swap_file), each in its group: [join $listed {, }]"
+}
