@@ -248,6 +248,75 @@ of 20,523 crossbar cells and 16,025 of 16,029 tag cells assigned, none over 1 um
    The derivative's routed block, M3 to M9 (``scripts/layout_image.py`` on ``final.gds`` with GDS
    layers 30, 40, 50, 60, 70, 80 and 90), on its die of 245.700 x 196.560 um.
 
+Units on the final database
+---------------------------
+
+The picture was drawn after the run from its ``final.odb`` and the ECO's swap list, which were only
+read, by ``scripts/unit_map.tcl`` and ``scripts/unit_map.py`` as of commit "unit_map:
+UNIT_MAP_STAGE selects the database; the final one draws fillers and decaps, outlines the SRAMs, and
+counts the ECO's swapped cells by group; leaf delay buffers a group of their own; the placed picture
+unchanged"::
+
+    make unit_map LANES=16 UNIT_MAP_STAGE=final UNIT_MAP_ODB=<run 16's build/x16>/final.odb \
+        UNIT_MAP_TITLE="malbork_csf_x16, run 16, final.odb"
+
+The target writes ``reports/unit_map_final.png`` and its table, and the picture is committed as
+``r16_final_units.png``. Each unit's central 90% box and centroid lie within 2.3 um of the placed
+database's, with two exceptions. The front end reaches 3.8 um further south (y = -61.2 um), and the
+42 clock gates of ``u_front_gates`` spread over x = -40.6 to +45.4 um, because the tree stage sizes
+and moves them. The final database adds the following cells of no unit.
+
+.. list-table:: Cells of no unit added after placement, run 16's final database
+   :header-rows: 1
+
+   * - group
+     - names
+     - cells
+     - area (um2)
+     - centroid (um)
+   * - clock tree
+     - ``clkbuf_*``, ``delaybuf_*``, ``clk_port_buffer*``, ``sram_clock_buffer_*``, ``aclk_balance_*``
+     - 719
+     - 239.6
+     - (-1.7, -10.0)
+   * - leaf delay buffers
+     - ``clk_leaf_delay_*``
+     - 1,185
+     - 311.0
+     - (-2.5, -6.2)
+   * - hold buffers
+     - ``hold*``, ``reset_hold_*``
+     - 2,920
+     - 212.9
+     - (-15.0, -2.8)
+   * - repair buffers
+     - ``wire*``, ``load_slew*``, ``rebuffer*``, ``clone*``
+     - 694 (154 placed)
+     - 129.2
+     - (+0.2, -7.6)
+   * - decaps
+     - ``FILLER_*`` of a ``DECAP`` master
+     - 102,456
+     - 21,304.2
+     - (+11.3, +4.0)
+   * - fillers
+     - ``FILLER_*``
+     - 71,743
+     - 1,500.6
+     - (-12.9, -3.8)
+
+A further 2,694 hold and repair buffers carry a unit's prefix and are counted in that unit. The
+6,576 cells of the ECO's swap list keep their names, so each is counted in its own group: 4,830 in
+units (front end 2,648, tap generator 957, tags 612, compare and reduction 534) and 1,746 in the
+clock tree, the leaf delay buffers and the buffers of no unit. The 6,503 taps are those of placement.
+
+.. figure:: r16_final_units.png
+
+   Cells of run 16's final database coloured by unit. Clock tree buffers are cyan, leaf delay
+   buffers magenta and hold buffers pink. Decaps (beige) and fillers (pale blue) are drawn only where
+   no other cell lies. The SRAMs are outlined in dark blue, the keep-out in red with its halo dotted,
+   and the crossbar and tags regions are dashed.
+
 What failed or went unchecked
 -----------------------------
 
