@@ -7,7 +7,8 @@ the texture L1 and the address stage. Its core runs on ``clk`` at 1.1 GHz and it
 handshakes and registers are defined in the interface specification, and the function in the
 specification. Figures measured on a layout name the run that measured them. The hand-off views come
 from the final database of the run that the release names, and the release section of the README
-names the commit and run.
+names the commit and run. The notes describe release 1.0, and the 16-lane derivative
+``malbork_csf_x16`` differs from it only as its own section states.
 
 Outline
 -------
@@ -801,3 +802,290 @@ the macro's arcs covers the second, but not the first, since setup checks are no
 netlist, every LEF pin on the edge and layer given under Pins, the SDC views of both modes to load on a
 one-instance wrapper of the block, and every setup and clock-to-output figure of the Liberty within
 5 ps of the block's flat timing on the corner's SPEF, taken without derates as the model is.
+
+16-lane derivative
+------------------
+
+The derivative ``malbork_csf_x16`` is the same block built at 16 tap lanes (specification, section
+16-lane derivative). On cache hits it accepts one interior lookup every clock, where release 1.0
+accepts one every two, and its ID register reads 0x0C5F0110. The ports, handshakes, registers,
+clocks, modes, resets, port budgets, boundary conditions, keep-out rule and scan rule are those of
+release 1.0 given above. The derivative is not signed off. Its first full pass, run 16, missed the
+static drop on VDD, two slew pins, the clock insertion budget and one figure of the views' read-back
+(record "Run 16: the derivative's first full pass, from a clean checkout"). Every figure of the
+derivative in this section comes from run 16.
+
+.. list-table:: Differences from release 1.0
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (run 12)
+     - Derivative (run 16)
+   * - tap lanes, ID bits 7:0
+     - 8
+     - 16
+   * - lookups accepted on interior hits
+     - one every two clocks
+     - one every clock
+   * - latency, accepted to result valid
+     - 23 edges
+     - 22 edges
+   * - die
+     - 236.925 x 189.540 um, 44,906.76 um2
+     - 245.700 x 196.560 um, 48,294.79 um2
+   * - core
+     - 232.578 x 185.220 um
+     - 241.380 x 192.240 um
+   * - placement regions
+     - none
+     - crossbar and tags, in the middle band
+   * - cells after the tree and the ECO
+     - 120,920
+     - 133,530
+   * - signal pins
+     - 580
+     - 580, the same ports in the same order
+   * - scan flops
+     - 8,827 in 16 chains
+     - 9,230 in 16 chains
+   * - bumps of each rail
+     - 25, 5 columns by 5 rows
+     - 35, 7 columns by 5 rows
+   * - power on the workload
+     - 70.1 mW, 8.2 mW in the clock network
+     - 76.1 mW, 13.2 mW in the clock network
+   * - static drop, VDD and VSS
+     - 2.37% and 2.37%
+     - 3.575% and 2.82%, over the 3% limit on VDD
+   * - ``clk`` insertion at SS
+     - 264.9 to 291.8 ps
+     - 284.4 to 312.9 ps, over the 300 ps budget
+   * - cell name of the views
+     - ``malbork_csf``
+     - ``malbork_csf_x16``
+
+Outline
+~~~~~~~
+
+Coordinates are measured from the lower-left corner of the derivative's die, as for release 1.0.
+The outline comes from run 16's floorplan stage (``floorplan: die 245.700 x 196.560 um, ratio
+1.2500`` and ``floorplan: core 241.380 x 192.240 um (712 rows, 4470 sites)``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+     - y (um)
+     - Size
+   * - die
+     - 0 to 245.700
+     - 0 to 196.560
+     - 245.700 x 196.560 um, 48,294.79 um2
+   * - core (standard-cell rows)
+     - 2.160 to 243.540
+     - 2.160 to 194.400
+     - 241.380 x 192.240 um
+   * - die centre
+     - 122.850
+     - 98.280
+     -
+   * - monitor keep-out
+     - 135.850 to 149.850
+     - 76.280 to 90.280
+     - 14 x 14 um
+   * - keep-out with its 1 um halo
+     - 134.850 to 150.850
+     - 75.280 to 91.280
+     - 16 x 16 um
+
+The keep-out keeps its place relative to the die centre (20 um east and 15 um south) and is kept
+free as described under Monitor keep-out. The placement regions of the crossbar and the tags lie
+inside the core and change nothing at the boundary.
+
+Pins
+~~~~
+
+The derivative has release 1.0's 580 signal pins on the same edges, layers and pitches, in the same
+order, with the same size. Each pin keeps its offset from the die centre to within 0.02 um, so its
+position is release 1.0's (section Pins) moved 3.504 um north on the west edge and 4.368 um east on
+the north and south edges. The positions below were read from run 16's final database.
+
+.. list-table:: Pins by interface and edge, derivative (run 16)
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Pin centres (um)
+   * - result
+     - ``res_valid``, ``res_ready``, ``res_data[31:0]``
+     - west
+     - M4
+     - 34
+     - y = 49.020 to 68.028
+   * - request
+     - ``req_valid``, ``req_ready``, ``req_data[127:0]``
+     - west
+     - M4
+     - 130
+     - y = 73.212 to 147.516
+   * - tile request
+     - ``fill_req_valid``, ``fill_req_ready``, ``fill_req_tile[19:0]``
+     - north
+     - M5
+     - 22
+     - x = 95.676 to 99.708
+   * - fill
+     - ``fill_valid``, ``fill_ready``, ``fill_data[255:0]``
+     - north
+     - M5
+     - 258
+     - x = 100.668 to 150.012
+   * - AXI4-Lite
+     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - south
+     - M5
+     - 98
+     - x = 92.892 to 120.828
+   * - clocks and resets
+     - ``aclk``, ``aresetn``, ``clk``, ``rst_n``
+     - south
+     - M5
+     - 4
+     - x = 122.268 to 123.132
+   * - scan
+     - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - M5
+     - 34
+     - x = 124.572 to 134.076
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, as for release 1.0. Their positions follow
+from the derivative's floorplan and are not listed here. They are those of the LEF view of the run
+that a release of the derivative names.
+
+The bump grid has a pitch of 40 um and is centred on the derivative's own die, with a row and a
+column on its centre lines. Its columns stand at x = 2.850, 42.850, 82.850, 122.850, 162.850, 202.850
+and 242.850 um and its rows at y = 18.280, 58.280, 98.280, 138.280 and 178.280 um, so the grid is
+offset differently from release 1.0's. One bump for each rail stands at every grid point, and its pad
+is 16 um wide. A strap of the bump's rail is fed at the bump's height when its centre line lies
+under the pad, that is within 8 um of the column. ``scripts/power_sources.tcl`` writes these feed
+points from the power grid database into ``signoff/malbork_csf_x16.sources.toml``, and ``make
+check_power_sources LANES=16`` requires the committed file to equal the points of the grid just
+built. Each SRAM is taken at 3 mW, and the limit of 3% per rail covers the block's own grid from
+these feed points, as for release 1.0.
+
+Run 16 drew 76.1 mW on the workload at TT, of which 48.8 mW was in the SRAMs and 13.2 mW in the
+clock network. The sign-off's solver gave a drop of 3.575% (25.0 mV) on VDD, at a clock buffer north
+of the keep-out (148.8, 147.2), and 2.82% (19.7 mV) on VSS.
+
+Clocks and timing views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, modes, uncertainties and the 15 ps limit on the offset between ``clk`` and ``aclk`` at
+the pins are release 1.0's (section Clocks). The trees have 8,452 ``clk`` sinks, 8 of them SRAMs,
+and 786 ``aclk`` sinks, and their insertion delay is 15 to 26 ps longer than release 1.0's at every
+corner. In run 16 the paths from ``aclk`` to ``clk`` keep +14.6 ps of hold at FF with the 23 ps
+uncertainty.
+
+.. list-table:: Clock insertion delay, run 16
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion
+     - clk skew
+     - aclk insertion
+     - aclk skew
+   * - SS
+     - 284.4 to 312.9 ps
+     - 28.5 ps
+     - 293.7 to 310.5 ps
+     - 16.8 ps
+   * - TT
+     - 228.4 to 257.4 ps
+     - 29.0 ps
+     - 214.6 to 229.0 ps
+     - 14.4 ps
+   * - FF
+     - 198.5 to 233.9 ps
+     - 35.4 ps
+     - 169.9 to 183.1 ps
+     - 13.2 ps
+
+The hand-off views carry the cell name ``malbork_csf_x16`` and have the content given under Hand-off
+views. ``make views LANES=16`` writes them into ``build/x16/views``, and ``make check_views
+LANES=16`` reads them back. The timing views of each corner are listed below with run 16's worst
+slack on the extracted wires.
+
+.. list-table:: Timing views by corner, with run 16's worst slack
+   :header-rows: 1
+   :widths: 8 20 20 28 8 8 8
+
+   * - Corner
+     - Liberty, func mode
+     - SPEF
+     - SDC, func and shift modes
+     - Setup, func
+     - Setup, shift
+     - Hold, both modes
+   * - SS
+     - ``malbork_csf_x16_SS.lib``
+     - ``malbork_csf_x16_SS.spef``
+     - ``malbork_csf_x16_func_SS.sdc``, ``malbork_csf_x16_shift_SS.sdc``
+     - +8.1 ps
+     - over +2.22 ns
+     - +9.5 ps
+   * - TT
+     - ``malbork_csf_x16_TT.lib``
+     - ``malbork_csf_x16_TT.spef``
+     - ``malbork_csf_x16_func_TT.sdc``, ``malbork_csf_x16_shift_TT.sdc``
+     - +114.0 ps
+     - over +2.22 ns
+     - +6.1 ps
+   * - FF
+     - ``malbork_csf_x16_FF.lib``
+     - ``malbork_csf_x16_FF.spef``
+     - ``malbork_csf_x16_func_FF.sdc``, ``malbork_csf_x16_shift_FF.sdc``
+     - +172.6 ps
+     - over +2.22 ns
+     - +2.1 ps
+
+The other views are the GDS ``malbork_csf_x16.gds``, the LEF ``malbork_csf_x16.lef``, the netlist
+``malbork_csf_x16.v`` and the scan chain list ``malbork_csf_x16_scan_chains.txt``. Run 16 built the
+same set under release 1.0's name for its own checks, and its read-back passed every item except the
+clock-to-output figure of ``req_ready`` (fall) at FF, 5.02 ps from flat timing against the limit of
+5 ps. Views under the derivative's name have not been read back yet.
+
+Scan
+~~~~
+
+The chain rule is that of release 1.0 (section Scan). Run 16's chains hold 9,230 flops.
+
+.. list-table:: Chains, run 16
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops in each
+     - Data at ``scan_out``
+   * - 1, 2, 4 to 13
+     - clk
+     - 603
+     - inverted
+   * - 0, 3
+     - clk
+     - 604
+     - not inverted
+   * - 14, 15
+     - aclk
+     - 393
+     - inverted
+
+As for release 1.0, the lengths can change by a flop between runs, so the pattern tool must take the
+inversion from the chain list of the run that the release names.
