@@ -174,8 +174,9 @@ figure.
 Release 1.0
 -----------
 
-Release 1.0 is the commit "Release 1.0: run 12's database signed off, its views read back" (5d0b31f), tagged
-``v1.0``. It rests on run 12, the one clean ``make signoff`` from synthesis to the GDS at commit
+Release 1.0 is the commit "Release 1.0: run 12's database signed off, its views read back" (5d0b31f)
+on main. No tag marks it, so it is checked out by its hash. It rests on run 12, the one clean
+``make signoff`` from synthesis to the GDS at commit
 "Power grid: a strap pair at each end of the row regions that a pad reaches, pending list emptied",
 which gave SIGNOFF PASS with every own script passing. ``signoff run --release`` on run 12's build
 gave SIGNOFF PASS with 29 passed. Run 13 signed off the same database with the release's scripts

@@ -51,7 +51,7 @@ regions that a pad reaches, pending list emptied" unless its row names another s
 | die area | at most 44,907 um2 (locked goal) | 236.925 x 189.540 um, 44,906.76 um2 | sign-off goals |
 | static IR drop, one bump for each rail on a 40 um grid | at most 3% | 2.37% VDD, 2.37% VSS (16.6 mV each; run 11: 3.026% / 2.52%) | sign-off ir |
 | power on the workload | recorded | 70.1 mW (48.8 mW in the SRAMs, 8.2 mW in the clock network) | sign-off power |
-| views read back (`make check_views`) | within 5 ps of flat timing | **fails one figure**: `req_ready` fall clock-to-output at FF 5.02 ps off; views under release 1.0's cell name | `check_views` |
+| views read back (`make check_views`) | within 5 ps of flat timing | all pass at SS, TT and FF in both modes; Liberty setup within 0.00 ps and clock-to-output within 1.62 ps (`fill_req_tile[18]` at SS) of flat timing | `check_views` in run 13, on run 12's database |
 | scan chains | 16, every chain delivers | 16 chains, longest 575, all pass | `scan_shift` on the final netlist |
 
 Timing through the SRAMs, their power and the static drop rest on the SRAM model, which has typical
@@ -59,8 +59,10 @@ timing only and no layout, so those figures are estimates.
 
 ## Release 1.0
 
-Release 1.0 is the commit "Release 1.0: run 12's database signed off, its views read back" (5d0b31f) on main,
-tagged `v1.0`. Its database is run 12's, built by
+Release 1.0 is the commit "Release 1.0: run 12's database signed off, its views read back"
+(5d0b31f729005f0ef22d6e768fecee0015b419e1) on main. The repository carries no tag for it, so it is
+checked out by its hash (`git checkout 5d0b31f`), or found by its message with
+`git log -F --grep "Release 1.0: run 12"`. Its database is run 12's, built by
 `make signoff` at commit "Power grid: a strap pair at each end of the row regions that a pad
 reaches, pending list emptied" (SIGNOFF PASS, every own script passing). Between that commit and
 the release only the view scripts, the views' read-back, the synthesis copy rule of `flow/flow.mk`
@@ -183,8 +185,18 @@ compiler, and for `make mutant_proofs` only SBY with Z3 and Yices.
 | `make views` | GDS, LEF, Liberty (one corner a session) and SPEF per corner, netlist, and SDC by mode and corner, into `build/views` |
 | `make check_views` | the views read back: pins alike in LEF, Liberty and netlist and on their planned edges, both SDC modes on a wrapper of the block, Liberty setup and clock-to-output figures within 5 ps of flat timing at each corner |
 | `make check_layout`, `make check_clocks`, `make scan_shift`, `make check_power_sources` | the project's own checks on the final database and netlist |
-| `make unit_map` | where each unit lies: the cells coloured by unit (`scripts/unit_map.py`) and each unit's cell count, area, central 90% box and centroid (`scripts/unit_map.tcl`), from the database `UNIT_MAP_ODB` (the placed one by default, only read), into `reports/` of the build folder; `LANES=16` for the derivative |
-| `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`); `RECORD=1` also writes `runs/signoff.csv`; about two and a half hours from an empty `build/` at 12 threads, three and a half for the derivative (`LANES=16`), whose own steps are listed in `signoff/pending` with the suffix `_x16` |
+| `make unit_map` | where each unit lies: the cells coloured by unit (`scripts/unit_map.py`) and each unit's cell count, area, central 90% box and centroid (`scripts/unit_map.tcl`), from the database `UNIT_MAP_ODB` (only read), by default that of `UNIT_MAP_STAGE` (`place`), into `reports/` of the build folder; `UNIT_MAP_STAGE=final` also draws the fillers and decaps, outlines the SRAMs and counts the ECO's swapped cells by group; `LANES=16` for the derivative |
+| `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`); `RECORD=1` also writes `runs/signoff.csv`; `LANES=16` for the derivative, whose own steps are listed in `signoff/pending` with the suffix `_x16`; measured times below |
+
+| `make signoff THREADS=12` | build folder at the start | total | flow | detailed routing |
+|---|---|---|---|---|
+| release 1.0, run 12 | empty | 8,433 s | 5,855 s | 3,065 s, 36.0 GB peak |
+| release 1.0, run 13 | a copy of run 12's `build/flow` | 3,861 s | 213 s, synthesis only | not run |
+| derivative, run 16 (`LANES=16`) | empty | 13,672 s | 9,229 s | 5,081 s, 41.0 GB peak |
+
+A clean `make signoff THREADS=12` of release 1.0 at commit "Grid trials: end pairs named as the fourth
+change to the grid" (08e05fe) took 12,755 s, with 4,688 s in detailed routing, and gave every figure
+equal to run 12's.
 
 `build/` holds every generated file and is never committed. Runs repeat exactly at a fixed thread
 count, set by `THREADS` (8 by default); runs 10 to 12 ran at 12. The ECO stage sits between detailed
