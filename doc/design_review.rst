@@ -64,9 +64,9 @@ placement, with the path groups ``crossbar`` and ``tags``.
        keep-out's rows (-23 to -7 um with halo). A 37 um crossbar there overlapped the keep-out by
        6 x 16 um, and the tags were centred on it.
      - medium
-     - The read-data registers sit at the band end of each pin channel, the crossbar at about
-       (-10, 0) um and the tags at about (+28, +12) um. The flow set no region for them, and release
-       1.0 built them elsewhere, clear of the keep-out (see R13 and the specification, section
+     - The plan put the read-data registers at the band end of each pin channel, the crossbar at
+       about (-10, 0) um and the tags at about (+28, +12) um. The flow set no region for them, and
+       release 1.0 built them elsewhere, clear of the keep-out (see R13 and the specification, section
        Floorplan, Regions).
      - ``scripts/check_floorplan.tcl`` (keep-out contents), placed timing (path group ``crossbar``)
    * - R7
