@@ -209,9 +209,12 @@ set trim_skew 32.0
 set trim_insertion 292.0
 set trim_shift 8.0
 set trim_mean 6.0
+# Release 1.0's tree was in the window after six rounds. The derivative's was still 22 ps
+# late after twelve, each round then moving several hundred cells (run 16).
+set trim_rounds 24
 set trimmed {}
 unset_timing_derate
-for {set round 1} {$round <= 12} {incr round} {
+for {set round 1} {$round <= $trim_rounds} {incr round} {
   set arrivals [clock_arrivals clk]
   set sorted [lsort -real [dict values $arrivals]]
   set skew [expr {[lindex $sorted end] - [lindex $sorted 0]}]

@@ -164,12 +164,67 @@ foreach centre $pairs {
   set last $centre
 }
 
+# A pad feeds a strap whose centre lies under it.
+proc fed {x} {
+  foreach bump $::bumps {
+    if {abs($x - $bump) <= $::bump_pad / 2.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# At 16 lanes the bump columns 40 um apart fed VDD only 50 um apart over the middle band,
+# where the tags and the clock tree draw most (run 16: 3.575% at x = 149 um). A pair with
+# one strap under a pad is turned where that shortens the rows between fed straps of each
+# net, judged by the sum of the squared gaps, the edges of the core counted twice.
+proc fed_gaps {turned} {
+  set total 0.0
+  foreach net {VDD VSS} {
+    set fed {}
+    foreach centre $::pairs {
+      set nets [expr {($centre in $::sram_centres) != ($centre in $turned) ? {VSS VDD} : {VDD VSS}}]
+      foreach strap_net $nets side {-1 1} {
+        set x [expr {$centre + $side * $::m9_pair / 2.0}]
+        if {$strap_net eq $net && [fed $x]} {
+          lappend fed $x
+        }
+      }
+    }
+    set fed [lsort -real $fed]
+    set total [expr {$total + pow(2.0 * ([lindex $fed 0] - $::core_x0), 2) + \
+      pow(2.0 * ($::core_x1 - [lindex $fed end]), 2)}]
+    for {set i 1} {$i < [llength $fed]} {incr i} {
+      set total [expr {$total + pow([lindex $fed $i] - [lindex $fed [expr {$i - 1}]], 2)}]
+    }
+  }
+  return $total
+}
+set turned {}
+if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach centre $pairs {
+      if {$centre in $sram_centres || $centre in $turned} continue
+      set west [fed [expr {$centre - $m9_pair / 2.0}]]
+      set east [fed [expr {$centre + $m9_pair / 2.0}]]
+      if {$west == $east} continue
+      if {[fed_gaps [concat $turned [list $centre]]] < [fed_gaps $turned]} {
+        lappend turned $centre
+        set changed 1
+      }
+    }
+  }
+  puts "pdn: [llength $turned] pairs turned at [join [lmap c $turned {format %.3f $c}] {, }] um"
+}
+
 # Straps on the 1 nm grid. A pair is VDD west and VSS east, and an SRAM's pair the other
 # way round, so that each M8 tie below runs between two straps of its own net with no strap
 # between them.
 set straps {}
 foreach centre $pairs {
-  set nets [expr {$centre in $sram_centres ? {VSS VDD} : {VDD VSS}}]
+  set nets [expr {($centre in $sram_centres) != ($centre in $turned) ? {VSS VDD} : {VDD VSS}}]
   foreach net $nets side {-1 1} {
     lappend straps [list [expr {round(($centre + $side * $m9_pair / 2.0) * 1000) / 1000.0}] $net]
   }
@@ -233,15 +288,6 @@ set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set v8 [$tech findLayer V8]
 set half [expr {round($m8_width * $dbu / 2.0)}]
-
-proc fed {x} {
-  foreach bump $::bumps {
-    if {abs($x - $bump) <= $::bump_pad / 2.0} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # the nearest strap of a net under a pad, from x towards direction
 proc fed_strap {net x direction} {

@@ -9,4 +9,12 @@ proc detailed_placement {args} {
   block_detailed_placement {*}$args
 }
 
+# Two nets from the banks into the crossbar region passed repair on the placement estimate
+# and ended 0.5 and 1.9 ps over the 320 ps slew limit once routed (run 16), so the first
+# repair keeps a third of the limit in hand.
+rename repair_design block_repair_design
+proc repair_design {args} {
+  block_repair_design -slew_margin 30 -cap_margin 20 {*}$args
+}
+
 source [file join [file dirname [info script]] place.tcl]
