@@ -14,7 +14,7 @@ BENCH_CHECKS := lock,design,bench
 else ifeq ($(LANES),16)
 LEVEL := malbork_csf_x16
 OUT_DIR := build/x16
-BENCH_CHECKS := lock,design,bench,goals
+BENCH_CHECKS := lock,design,bench
 CHECK_VIEWS_DIR := $(abspath build/x16/check_views)
 FLOW_DIR := $(abspath build/x16)
 VIEWS_DIR := $(abspath build/x16/views)

@@ -957,6 +957,14 @@ other net lies within 1 um of it. The stacks of its own net that it does not cov
 a spine as wide as a stack's M8 pad. The ties leave out no stack, and each one has a V8 array of
 14 x 14 cuts at every strap that it joins. The rails and stacks stop at the keep-out.
 
+At 16 lanes the same rules on the wider die left VDD fed only 50.4 um apart over the middle band,
+between the straps at 120.4 and 170.8 um, and VSS as far apart between 74.9 and 125.4 um. The
+derivative's grid therefore turns a pair that has one strap under a pad, where that shortens the
+rows between fed straps of each net, judged by the sum of the squared gaps (the core's edges counted
+twice). Four pairs turn (at 34.4, 90.6, 155.1 and 211.3 um), and the longest stretch without a fed
+strap becomes 40.5 um on VDD and 40.4 um on VSS. The rule applies to the derivative only, and
+release 1.0's grid is unchanged.
+
 Run 11, built without the end pairs, gave 3.026% on VDD at the east end of the centre region in the
 north SRAM row, 6.9 um of rail from its VDD strap. With the end pairs, run 12 gives 2.37% on each
 rail in the sign-off (16.6 mV), with the worst pins in the rows between the SRAM rows (the run record

@@ -403,8 +403,10 @@ Derivative at 16 lanes
 ``malbork_csf_x16`` is the same RTL and bench with the top's ``TAP_LANES`` at 16, set by the macro
 ``CSF_TAP_LANES`` that ``designs/malbork_csf_x16.json`` defines, and signed off by
 ``signoff/malbork_csf_x16.toml``. At 16 lanes the pass sequencer has no second half-pass and the
-request port does not pace its acceptance. ``make bench LANES=16`` runs lock, design, bench and goals,
-which CI runs as well (step ``function_x16``). Coverage, mutants, ``make mutant_proofs`` and ``make
+request port does not pace its acceptance. ``make bench LANES=16`` runs lock, design and bench,
+which CI runs as well (step ``function_x16``). The goals are judged in the whole sign-off run only,
+because the derivative's limits hold its die area as a goal, which a run without a layout cannot
+measure, so the goals check fails there. Coverage, mutants, ``make mutant_proofs`` and ``make
 mutant_compare`` run at 16 lanes on request, outside CI. ``make assertions LANES=16`` passed all
 eleven runs with the RTL assertions, and ``make reset_x LANES=16`` passed (RESET X PASS after 372
 clk cycles), both at commit d516e20. Run 16 simulated the eleven runs on the derivative's

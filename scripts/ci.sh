@@ -1,6 +1,6 @@
 #!/bin/bash
 # landing checks: function, flow through global placement, early sign-off, floorplan targets;
-# for the 16-lane derivative malbork_csf_x16 its bench and goals only, not its flow
+# for the 16-lane derivative malbork_csf_x16 its bench only, not its flow or goals
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,7 +28,7 @@ step() {
 
 
 step function signoff run signoff/malbork_csf.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_function"
-step function_x16 signoff run signoff/malbork_csf_x16.toml --only lock,design,bench,goals -j "$threads" --out "$out/signoff_x16"
+step function_x16 signoff run signoff/malbork_csf_x16.toml --only lock,design,bench -j "$threads" --out "$out/signoff_x16"
 step reset_x bash scripts/check_reset_x.sh "$out/xprop"
 step assertions bash scripts/check_assertions.sh "$out/assertions"
 step vectors bash -c "python3 model/gen_vectors.py $out/cases && diff -r -q $out/cases tests/cases"

@@ -176,7 +176,7 @@ compiler, and for `make mutant_proofs` only SBY with Z3 and Yices.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (`scripts/ci.sh`). For the 8-lane block: lock, design, bench, coverage and mutants; the four-state reset check; the RTL assertions; the vectors against the generator; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check; the IR-drop feed points against the grid. For the 16-lane derivative `malbork_csf_x16`: lock, design, bench and goals only, not its flow |
+| `make ci` | the landing checks (`scripts/ci.sh`). For the 8-lane block: lock, design, bench, coverage and mutants; the four-state reset check; the RTL assertions; the vectors against the generator; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check; the IR-drop feed points against the grid. For the 16-lane derivative `malbork_csf_x16`: lock, design and bench only, not its flow; its goals are judged in `make signoff LANES=16`, since the die-area goal needs a layout |
 | `make bench`, `make mutants`, `make assertions`, `make reset_x` | the function checks one at a time |
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make mutant_proofs`, `make mutant_compare` | the formal proofs of surviving mutants 7, 99 and 106, and the port comparison of mutant 14 (outside CI, about ten minutes) |
