@@ -301,6 +301,38 @@ report_tree trimmed
 
 set swapped {}
 set held {}
+
+# At 16 lanes the driver of every input pin whose slew at SS reaches eco_slew_target takes its
+# SLVT twin within the hold guard, as the routed database takes no new buffer. Run 17 left a
+# bank's address register driving 72 um of wire to 323.1 ps against the 320 ps limit. The
+# setup rounds below may take such a swap back for hold like any other.
+if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
+  set eco_slew_target 300.0
+  set drivers {}
+  foreach pin [get_pins -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < $eco_slew_target} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    dict set drivers [$inst getName] [list $inst [sta_instance $inst] [get_full_name $pin] $slew]
+  }
+  set made 0
+  dict for {inst_name objects} $drivers {
+    lassign $objects inst cell pin_name slew
+    set twin [slvt_twin [$inst getMaster]]
+    if {$twin eq "" || [hold_slack $cell] < $eco_hold_guard} {
+      puts [format "eco: slew %.1f ps at %s, driver %s kept" $slew $pin_name $inst_name]
+      continue
+    }
+    dict set swapped $inst_name [[$inst getMaster] getName]
+    replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
+    incr made
+    puts [format "eco: slew %.1f ps at %s, driver %s to SLVT" $slew $pin_name $inst_name]
+  }
+  puts "eco: $made drivers of [dict size $drivers] swapped for slew"
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set paths [find_timing_paths -scenes slow -path_delay max -sort_by_slack \
     -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_setup_target]
