@@ -173,9 +173,10 @@ placement, with the path groups ``crossbar`` and ``tags``.
      - medium
      - The grid is sized for the logic current between the SRAM rows and judged by the solver after
        the clock tree, its repair and the ECO. A trial on the placed design is a first estimate only.
-     - the solver's worst pins and the IR maps of VDD and VSS on the derivative's extracted database,
-       in the record of the derivative's first full pass (run 16: VDD 3.575% at a clock buffer north of
-       the keep-out, over the limit and listed as pending; VSS 2.82%)
+     - the solver's worst pins and the IR maps of VDD and VSS on the derivative's extracted database:
+       run 16, release 1.0's rules on the larger die, VDD 3.575% at a clock buffer north of the
+       keep-out, VSS 2.82%; run 17, with pairs turned so that each net is fed at every bump column,
+       VDD 3.084% at the same buffer and VSS 2.85%. VDD is still over the limit and listed as pending
    * - R13
      - The crossbar's region at 16 lanes. The flow sets no region, and release 1.0's crossbar lies
        east of the keep-out (x = +33 to +86 um, y = -34 to +5 um) with the tags in the north gap, not
@@ -189,8 +190,9 @@ placement, with the path groups ``crossbar`` and ``tags``.
      - the placed picture with the units coloured (``make unit_map LANES=16``), the path groups
        ``crossbar`` and ``tags`` in placed timing and at SS on the extracted wires, and the centre
        congestion map at global routing: run 15 (regions, placed picture, placed timing, crossbar +193.6
-       ps and tags -19.2 ps) and run 16 (crossbar +130.6 ps and tags +8.8 ps at SS extracted,
-       overflow 0);
+       ps and tags -19.2 ps), run 16 (crossbar +130.6 ps and tags +8.8 ps at SS extracted,
+       overflow 0) and run 17 (crossbar +204.5 ps and tags +8.8 ps at SS extracted, overflow 0, the
+       final picture with the units coloured in its record);
        release 1.0's positions in the run record "Unit positions of release 1.0, on run 12's
        databases"
    * - R14

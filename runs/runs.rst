@@ -170,6 +170,19 @@ figure.
      - 0 from the router and 0 beyond a stock block's in the sign-off DRC
      - 124,776 cells synthesized, 133,530 final, 48.32% final; IR 3.575% / 2.82%
      - ``r16_x16_first_pass.rst``
+   * - 17
+     - derivative's closure pass: ``make signoff LANES=16`` from a clean checkout with turned grid
+       pairs, placement repair margins and a 24-round clock trim; first pass SIGNOFF FAIL (stale feed
+       points, one slew pin), second pass from the ECO on with the feed points regenerated and the
+       ECO's slew step passed its flow step, then was cut off with the machine during the sign-off
+       run, and its build was lost
+     - +8.3 in the sign-off (-73.8 at global routing, -108.5 before the ECO)
+     - 0 in the sign-off
+     - +0.3 at FF, +5.7 at SS, in both modes
+     - 0
+     - 0 from the router and 0 beyond a stock block's in the sign-off DRC
+     - 133,922 cells final, 48.41% final; IR 3.084% / 2.85%
+     - ``r17_x16_closure.rst``
 
 Release 1.0
 -----------

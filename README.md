@@ -76,6 +76,9 @@ the release only the view scripts, the views' read-back, the synthesis copy rule
 | `make views` at the release, from run 12's `final.odb` | GDS, LEF (580 signal pins, VDD and VSS on 19 M9 straps each, M1 to M7 obstructed except the keep-out on M1 to M4, M8 only the grid's shapes), Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, SDC for func and shift at each corner, the scan chain list |
 | `make check_views` on those views | all checks pass at SS, TT and FF in both modes; Liberty setup within 0.00 ps and clock-to-output within 1.62 ps of flat timing (`fill_req_tile[18]`); `make check_views_selftest` fails on a LEF without `fill_data[17]` and a Liberty 20 ps off, as it must |
 | `make signoff` at the release scripts on a copy of run 12's `build/flow` (run 13, [runs/r13_release_signoff.rst](runs/r13_release_signoff.rst)) | signed off: 9 of 9 steps passed, `check_views` among them; SIGNOFF PASS, 29 passed; synthesis reran with the same netlist and no later stage ran; 3,861 s |
+| the derivative's scripts on run 12's database (a copy of its `build/flow`, run 17's record) | `make final` at commit "Derivative: feed points regenerated from the turned grid; ECO takes the driver of any pin at 300 ps of slew or more to SLVT" (d6ef533) reran synthesis, the grid and the ECO, whose scripts had changed, and gave run 12's `synth.v`, `pdn.odb`, `eco.odb` and `final.odb` byte for byte; the GDS differs only in its time stamps |
+| `make views check_views` at commit "Merge main into s8-views" (a615030) on that database | all checks pass at SS, TT and FF in both modes: Liberty setup and hold within 0.00 ps, clock-to-output within 0.12 ps of flat timing; cell, module and GDS cell names as in `flow/release_view_names.txt`. The Liberty's output tables are now measured on the parasitics, so they differ from the released ones; every other view is byte for byte the same, the SPEF but for its date |
+| `signoff run signoff/malbork_csf.toml --release` at a615030 on that database | SIGNOFF PASS, 29 passed, the record item against run 12's figures among them |
 | `.ci/run` on a fresh clone, empty HOME | 8 of 8 steps passed in 16 min 27 s (987 s, THREADS=8) at the release commit, against the 20-minute aim (17 min 45 s at commit "README: signed off at run 12, release 1.0 section with the --release verdict and the views read back") |
 
 The views are described in the integration notes, section Hand-off views. They are built in
@@ -212,12 +215,13 @@ section above and in `signoff/pending`. These weaknesses remain for both:
   7 and 106 under the coordinate bound of a lookup that is not null, which is assumed from the
   specification and not proved on the front end (verification document, section Coverage and
   mutants).
-- Hold at FF closes by +2.2 ps and setup at SS by +8.4 ps, the ECO's own target (derivative: +2.1
-  and +8.1 ps). A block-level
+- Hold at FF closes by +2.2 ps and setup at SS by +8.4 ps, the ECO's own target (derivative, run
+  17: +0.3 and +8.3 ps; run 16 gave +2.1 ps of hold at FF, and the longer clock trim of run 17 took
+  1.8 ps of it). A block-level
   integration with its own derates has little room (integration notes, section Hand-off views).
 - The Liberty views hold nominal delays, as the model writer sets the constraints' derates aside, and
-  `make check_views` compares setup and clock-to-output figures against flat timing without derates.
-  Hold figures of the Liberty are not compared.
+  `make check_views` compares setup, hold and clock-to-output figures against flat timing without
+  derates.
 - The design came to about 113,000 cells against the planned 50,000, mostly in the front-end
   arithmetic (run 01); the derivative to about 125,000.
 - The bench prints the latency and interval figures that the goals read only from the RTL run; on
