@@ -61,8 +61,49 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list [list $tree_buffer B
 
 # Each SRAM gets its own buffer next to its clock pin, fed from the net that feeds the
 # leaf buffer of the nearest ungated register, so it sees the registers' arrival.
+#
+# At 16 lanes the nearest register of bank 0's SRAM stood 32 um from its pin (runs 16 and
+# 17), so the buffer at the pin hung 32 um of wire on a parent net, and that SRAM was the
+# latest sink of clk, to which the leaf balancing then raised every leaf. There the buffer
+# stands beside the leaf buffer nearest the pin, on that buffer's input net, and drives
+# the wire to the pin itself: the parent net takes one more input and no long wire.
+set x16 [expr {[info exists ::env(LANES)] && $::env(LANES) == 16}]
+set leaf_drivers {}
+foreach inst $free_registers {
+  set leaf_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$leaf_driver ne "NULL" && [$leaf_driver getInst] ni $leaf_drivers} {
+    lappend leaf_drivers [$leaf_driver getInst]
+  }
+}
 set index 0
 foreach pin $sram_pins {
+  if {$x16} {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set nearest ""
+    set distance 0
+    foreach inst $leaf_drivers {
+      lassign [[$inst findITerm A] getAvgXY] found x y
+      set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $d < $distance} {
+        set nearest $inst
+        set distance $d
+      }
+    }
+    set parent [[$nearest findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set location [$nearest getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked from %s beside leaf buffer %s, %.1f um from its pin" \
+      [[$pin getInst] getName] [$parent getName] [$nearest getName] [expr {double($distance) / $dbu}]]
+    incr index
+    continue
+  }
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   set distance 0
@@ -120,9 +161,12 @@ report_tree gates
 # The builder balances the gated and free branches coarsely (about 55 ps apart at the slow
 # corner on the placement estimate). Each clk leaf net more than leaf_window behind the
 # latest gets a delay buffer ahead of its sinks, for up to four passes.
-proc leaf_arrivals {} {
+# At 16 lanes the SRAM clock pins set no target: the leaves are balanced to the latest
+# register leaf, and an SRAM leaf behind it gets a delay buffer like any other.
+proc leaf_arrivals {{registers_only 0}} {
   set leaves {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set skip [expr {$registers_only ? [::clock_arrival::macros] : {}}]
+  dict for {pin corners} [dict get [::clock_arrival::latencies $skip] clk] {
     set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
     set time [expr {1e12 * [dict get $corners slow]}]
     if {![dict exists $leaves $net] || $time > [dict get $leaves $net]} {
@@ -135,7 +179,7 @@ set leaf_window 24.0
 set delayed 0
 for {set pass 1} {$pass <= 4} {incr pass} {
   set leaves [leaf_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+  set latest [tcl::mathfunc::max {*}[dict values [leaf_arrivals $x16]]]
   set count 0
   dict for {name time} $leaves {
     if {$time >= $latest - $leaf_window} continue
@@ -157,6 +201,34 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
 }
 puts "cts: $delayed leaf delay buffers"
+
+# At 16 lanes bank 0's nearest leaf buffer stands 34 um from its SRAM's clock pin, and that
+# SRAM came 8 ps after the latest register in the trial of this step (364.0 against 356.0
+# ps at the slow corner, placement estimate). Taking its buffer's input one level up the
+# tree made it 53 ps earlier and the latest register 4.7 ps later, by the load on the upper
+# net. An SRAM clock later than the latest register therefore keeps its tap, and its
+# buffer takes the SLVT twin.
+proc late_clock {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+if {$x16} {
+  set register_latest 0.0
+  foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set register_latest [expr {max($register_latest, [late_clock $pin])}]
+  }
+  set fast_buffer [string map {_L _SL} $tree_buffer]
+  foreach pin $sram_pins {
+    set name [[$pin getInst] getName]
+    set arrival [late_clock [sta::find_pin $name/clk]]
+    if {$arrival <= $register_latest} continue
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    replace_cell [$buffer getName] $fast_buffer
+    estimate_parasitics -placement
+    puts [format "cts: %s clock %.1f ps late, after the latest register at %.1f ps; %s to %s, %.1f ps" \
+      $name $arrival $register_latest [$buffer getName] $fast_buffer [late_clock [sta::find_pin $name/clk]]]
+  }
+}
 report_tree leaves
 
 # aclk is clk divided by two outside the block, so both trees must have the same insertion
