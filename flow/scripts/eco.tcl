@@ -407,6 +407,89 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {!$made} break
 }
 
+# At 16 lanes a path from an input port can miss hold once the trees are trimmed: run 18's
+# sign-off read -2.84 ps at FF from scan_in[11] to the scan input of
+# u_front_end/u_project/s8_depth[0][36], whose gated leaf came 24 ps after the clock's mean at
+# FF behind two leaf delay buffers at LVT, while the port's budget launches at the mean. The
+# routed database takes no hold buffer, so the capture clock comes forward instead: a clock
+# cell above the endpoint with at most hold_leaf_sinks sinks takes its faster twin, nearest
+# the sink first, and stays only if the endpoint's hold improves, no hold gets worse than
+# before at either corner and setup at SS stays at its worst before or at eco_setup_target.
+proc worst_of {delay} {
+  return [expr {min([worst_slack slow $delay], [worst_slack fast $delay])}]
+}
+proc clock_sinks {inst} {
+  set count 0
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || $output eq "" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[$load findITerm Y] ne "NULL" && [$load findITerm Y] ne "" && [[$load getMaster] getType] eq "CORE"} {
+      incr count [clock_sinks $load]
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
+  set hold_leaf_sinks 32
+  set tried {}
+  set fixed 0
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
+    set target ""
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+      set start [get_property $path startpoint]
+      if {![get_property $start is_port]} continue
+      set end_pin [get_property $path endpoint]
+      set slack [get_property $path slack]
+      set iterm [[sta::sta_to_db_pin $end_pin] getInst]
+      set iterm [$iterm findITerm CLK]
+      while {$iterm ne "NULL" && $iterm ne ""} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} break
+        set inst [$driver getInst]
+        if {[clock_sinks $inst] > $hold_leaf_sinks} break
+        if {![dict exists $tried [$inst getName]] && [vt_step [$inst getMaster] 1] ne ""} {
+          set target [list $inst $end_pin $slack]
+          break
+        }
+        set iterm [$inst findITerm A]
+      }
+      if {$target ne ""} break
+    }
+    if {$target eq ""} break
+    lassign $target inst end_pin slack
+    set name [$inst getName]
+    dict set tried $name 1
+    set setup_before [worst_slack slow max]
+    set hold_before_step [worst_of min]
+    set old [[$inst getMaster] getName]
+    trim_cell $inst [vt_step [$inst getMaster] 1]
+    set setup_now [worst_slack slow max]
+    set hold_now [worst_of min]
+    set end_now [get_property [lindex [find_timing_paths -path_delay min -to $end_pin] 0] slack]
+    if {$end_now > $slack && $hold_now >= $hold_before_step \
+        && $setup_now >= min($setup_before, $eco_setup_target)} {
+      incr fixed
+      puts [format "eco: hold %.1f to %.1f ps at %s, %s from %s to %s" $slack $end_now \
+        [get_full_name $end_pin] $name $old [[$inst getMaster] getName]]
+    } else {
+      replace_cell [sta_instance $inst] [lindex [get_lib_cells */$old] 0]
+      if {[dict get $trimmed $name] eq $old} {
+        dict unset trimmed $name
+      }
+      puts [format "eco: hold at %s, %s kept at %s (end %.1f ps, hold %.1f ps, setup %.1f ps)" \
+        [get_full_name $end_pin] $name $old $end_now $hold_now $setup_now]
+    }
+  }
+  puts "eco: $fixed clock cells taken faster for hold from input ports"
+}
+
 report_slack eco_after
 foreach corner {slow fast} {
   set after [worst_slack $corner min]
