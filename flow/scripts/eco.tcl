@@ -413,8 +413,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # FF behind two leaf delay buffers at LVT, while the port's budget launches at the mean. The
 # routed database takes no hold buffer, so the capture clock comes forward instead: a clock
 # cell above the endpoint with at most hold_leaf_sinks sinks takes its faster twin, nearest
-# the sink first, and stays only if the endpoint's hold improves, no hold gets worse than
-# before at either corner and setup at SS stays at its worst before or at eco_setup_target.
+# the sink first, and then the capture register itself, whose faster twins need less hold
+# time; each stays only if the endpoint's hold improves, no hold gets worse than before at
+# either corner and setup at SS stays at its worst before or at eco_setup_target. Endpoints
+# under eco_hold_floor are taken, since the sign-off read that endpoint 2.1 ps worse than this
+# stage's extraction did (-2.84 against -0.7 ps).
 proc worst_of {delay} {
   return [expr {min([worst_slack slow $delay], [worst_slack fast $delay])}]
 }
@@ -442,23 +445,28 @@ if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
   for {set attempt 1} {$attempt <= 12} {incr attempt} {
     set target ""
     foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 \
-        -endpoint_path_count 1 -slack_max 0.0] {
+        -endpoint_path_count 1 -slack_max $eco_hold_floor] {
       set start [get_property $path startpoint]
       if {![get_property $start is_port]} continue
       set end_pin [get_property $path endpoint]
       set slack [get_property $path slack]
-      set iterm [[sta::sta_to_db_pin $end_pin] getInst]
-      set iterm [$iterm findITerm CLK]
+      set register [[sta::sta_to_db_pin $end_pin] getInst]
+      set chain {}
+      set iterm [$register findITerm CLK]
       while {$iterm ne "NULL" && $iterm ne ""} {
         set driver [[$iterm getNet] getFirstOutput]
         if {$driver eq "NULL" || $driver eq ""} break
         set inst [$driver getInst]
         if {[clock_sinks $inst] > $hold_leaf_sinks} break
+        lappend chain $inst
+        set iterm [$inst findITerm A]
+      }
+      lappend chain $register
+      foreach inst $chain {
         if {![dict exists $tried [$inst getName]] && [vt_step [$inst getMaster] 1] ne ""} {
           set target [list $inst $end_pin $slack]
           break
         }
-        set iterm [$inst findITerm A]
       }
       if {$target ne ""} break
     }
@@ -476,6 +484,7 @@ if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
     if {$end_now > $slack && $hold_now >= $hold_before_step \
         && $setup_now >= min($setup_before, $eco_setup_target)} {
       incr fixed
+      dict unset tried $name
       puts [format "eco: hold %.1f to %.1f ps at %s, %s from %s to %s" $slack $end_now \
         [get_full_name $end_pin] $name $old [[$inst getMaster] getName]]
     } else {
@@ -487,7 +496,7 @@ if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
         [get_full_name $end_pin] $name $old $end_now $hold_now $setup_now]
     }
   }
-  puts "eco: $fixed clock cells taken faster for hold from input ports"
+  puts "eco: $fixed cells taken faster for hold from input ports"
 }
 
 report_slack eco_after
