@@ -833,17 +833,17 @@ The derivative ``malbork_csf_x16`` is the same block built at 16 tap lanes (spec
 16-lane derivative). On cache hits it accepts one interior lookup every clock, where release 1.0
 accepts one every two, and its ID register reads 0x0C5F0110. The ports, handshakes, registers,
 clocks, modes, resets, port budgets, boundary conditions, keep-out rule and scan rule are those of
-release 1.0 given above. The derivative is not signed off. Its first full pass, run 16, missed the
-static drop on VDD, two slew pins, the clock insertion budget and one figure of the views' read-back
-(record "Run 16: the derivative's first full pass, from a clean checkout"). Every figure of the
-derivative in this section comes from run 16.
+release 1.0 given above. The derivative is not signed off. Its latest full pass, run 18, missed
+hold at FF on one input-port path by 2.84 ps and clk's insertion budget at SS by 9.7 ps (record "Run
+18: the derivative's third closure attempt, from a clean checkout"). Figures of the derivative in
+this section come from run 18 unless they name run 16, whose pins and floorplan run 18 repeats.
 
 .. list-table:: Differences from release 1.0
    :header-rows: 1
 
    * - Item
      - Release 1.0 (run 12)
-     - Derivative (run 16)
+     - Derivative (run 18)
    * - tap lanes, ID bits 7:0
      - 8
      - 16
@@ -864,7 +864,7 @@ derivative in this section comes from run 16.
      - crossbar and tags, in the middle band
    * - cells after the tree and the ECO
      - 120,920
-     - 133,530
+     - 133,398
    * - signal pins
      - 580
      - 580, the same ports in the same order
@@ -876,13 +876,13 @@ derivative in this section comes from run 16.
      - 35, 7 columns by 5 rows
    * - power on the workload
      - 70.1 mW, 8.2 mW in the clock network
-     - 76.1 mW, 13.2 mW in the clock network
+     - 74.7 mW, 11.8 mW in the clock network
    * - static drop, VDD and VSS
      - 2.37% and 2.37%
-     - 3.575% and 2.82%, over the 3% limit on VDD
+     - 2.57% and 2.82%
    * - ``clk`` insertion at SS
      - 264.9 to 291.8 ps
-     - 284.4 to 312.9 ps, over the 300 ps budget
+     - 278.5 to 309.7 ps, over the 300 ps budget at bank 0's SRAM clock pin
    * - cell name of the views
      - ``malbork_csf``
      - ``malbork_csf_x16``
@@ -1004,9 +1004,12 @@ check_power_sources LANES=16`` requires the committed file to equal the points o
 built. Each SRAM is taken at 3 mW, and the limit of 3% per rail covers the block's own grid from
 these feed points, as for release 1.0.
 
-Run 16 drew 76.1 mW on the workload at TT, of which 48.8 mW was in the SRAMs and 13.2 mW in the
-clock network. The sign-off's solver gave a drop of 3.575% (25.0 mV) on VDD, at a clock buffer north
-of the keep-out (148.8, 147.2), and 2.82% (19.7 mV) on VSS.
+Run 18 drew 74.7 mW on the workload at TT, of which 48.8 mW was in the SRAMs and 11.8 mW in the
+clock network. The sign-off's solver gave a drop of 2.5719% (18.0 mV) on VDD, at an SRAM clock
+buffer (88.182, 154.17), and 2.8187% (19.7 mV) on VSS, at another (176.094, 48.06). Run 16, with
+release 1.0's grid rules, read 3.575% on VDD at a clock buffer north of the keep-out; the grid's
+pairs under the bump pads and the pair over the keep-out are turned since (specification, section
+Power grid).
 
 Clocks and timing views
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1014,10 +1017,10 @@ Clocks and timing views
 The clocks, modes, uncertainties and the 15 ps limit on the offset between ``clk`` and ``aclk`` at
 the pins are release 1.0's (section Clocks). The trees have 8,452 ``clk`` sinks, 8 of them SRAMs,
 and 786 ``aclk`` sinks, and their insertion delay is 15 to 26 ps longer than release 1.0's at every
-corner. In run 16 the paths from ``aclk`` to ``clk`` keep +14.6 ps of hold at FF with the 23 ps
-uncertainty.
+corner. In run 18 the paths from ``aclk`` to ``clk`` keep +11.3 ps of hold at FF with the 23 ps
+uncertainty (``check_clocks``).
 
-.. list-table:: Clock insertion delay, run 16
+.. list-table:: Clock insertion delay, run 18
    :header-rows: 1
 
    * - Corner
@@ -1026,27 +1029,27 @@ uncertainty.
      - aclk insertion
      - aclk skew
    * - SS
-     - 284.4 to 312.9 ps
-     - 28.5 ps
-     - 293.7 to 310.5 ps
-     - 16.8 ps
+     - 278.5 to 309.7 ps
+     - 31.2 ps
+     - 282.0 to 299.2 ps
+     - 17.2 ps
    * - TT
-     - 228.4 to 257.4 ps
-     - 29.0 ps
-     - 214.6 to 229.0 ps
-     - 14.4 ps
+     - 221.2 to 253.8 ps
+     - 32.6 ps
+     - 208.0 to 222.9 ps
+     - 14.8 ps
    * - FF
-     - 198.5 to 233.9 ps
-     - 35.4 ps
-     - 169.9 to 183.1 ps
-     - 13.2 ps
+     - 190.1 to 226.6 ps
+     - 36.5 ps
+     - 166.3 to 180.0 ps
+     - 13.7 ps
 
 The hand-off views carry the cell name ``malbork_csf_x16`` and have the content given under Hand-off
 views. ``make views LANES=16`` writes them into ``build/x16/views``, and ``make check_views
-LANES=16`` reads them back. The timing views of each corner are listed below with run 16's worst
-slack on the extracted wires.
+LANES=16`` reads them back. The timing views of each corner are listed below with run 18's worst
+slack in the sign-off.
 
-.. list-table:: Timing views by corner, with run 16's worst slack
+.. list-table:: Timing views by corner, with run 18's worst slack
    :header-rows: 1
    :widths: 8 20 20 28 8 8 8
 
@@ -1061,29 +1064,31 @@ slack on the extracted wires.
      - ``malbork_csf_x16_SS.lib``
      - ``malbork_csf_x16_SS.spef``
      - ``malbork_csf_x16_func_SS.sdc``, ``malbork_csf_x16_shift_SS.sdc``
-     - +8.1 ps
-     - over +2.22 ns
-     - +9.5 ps
+     - +3.6 ps
+     - over +2.20 ns
+     - +10.2 ps
    * - TT
      - ``malbork_csf_x16_TT.lib``
      - ``malbork_csf_x16_TT.spef``
      - ``malbork_csf_x16_func_TT.sdc``, ``malbork_csf_x16_shift_TT.sdc``
-     - +114.0 ps
-     - over +2.22 ns
-     - +6.1 ps
+     - +117.9 ps
+     - over +2.20 ns
+     - +4.5 ps
    * - FF
      - ``malbork_csf_x16_FF.lib``
      - ``malbork_csf_x16_FF.spef``
      - ``malbork_csf_x16_func_FF.sdc``, ``malbork_csf_x16_shift_FF.sdc``
-     - +172.6 ps
-     - over +2.22 ns
-     - +2.1 ps
+     - +169.3 ps
+     - over +2.20 ns
+     - -2.84 ps, one input-port path
 
 The other views are the GDS ``malbork_csf_x16.gds``, the LEF ``malbork_csf_x16.lef``, the netlist
-``malbork_csf_x16.v`` and the scan chain list ``malbork_csf_x16_scan_chains.txt``. Run 16 built the
-same set under release 1.0's name for its own checks, and its read-back passed every item except the
-clock-to-output figure of ``req_ready`` (fall) at FF, 5.02 ps from flat timing against the limit of
-5 ps. Views under the derivative's name have not been read back yet.
+``malbork_csf_x16.v`` and the scan chain list ``malbork_csf_x16_scan_chains.txt``. Run 18's
+read-back passed every item at SS, TT and FF in both modes: the cell name in every view, no netlist
+module and no differing GDS cell named as in release 1.0's views, and the Liberty's setup and hold
+figures within 0.00 ps and its clock-to-output figures within 0.20 ps of flat timing. These views
+come from a database that is not signed off (hold at FF and clk's insertion, above), and no release
+of the derivative names them yet.
 
 Scan
 ~~~~

@@ -647,7 +647,11 @@ Clock trees
 The tree builder runs on the placed design with the SRAM clock pins taken off the net, because it
 would otherwise put the eight SRAMs on a tree of their own, clocked well ahead of the registers. Each
 SRAM then gets its own ``BUFx12`` beside its clock pin, fed from the net above the leaf buffer of the
-nearest ungated register. The builder balances the gated branches against the ungated ones only
+nearest ungated register. At 16 lanes the nearest register of bank 0's SRAM stands 32 um from its
+pin, so there the SRAM's buffer stands beside the leaf buffer nearest the pin, on that buffer's input
+net, and drives the wire to the pin itself; the leaves are balanced to the latest register and not
+to the SRAMs, and an SRAM that still arrives after the latest register takes the ``SLVT`` twin of its
+buffer. The builder balances the gated branches against the ungated ones only
 coarsely, so the stage adds the following steps, in this order, on the placement estimate at SS:
 
 .. list-table::
@@ -675,6 +679,13 @@ topmost clock cell that can move, with a sink past one end of the window and its
 it after a shift of 8 ps, moves one threshold (RVT, LVT, SLVT, which share footprint and pins) toward
 the window, in rounds until no cell qualifies. The cells above every ``aclk`` sink then move one
 threshold at a time until the mean arrival of ``aclk`` is within 6 ps of ``clk``'s.
+
+At 16 lanes the ECO stage then takes a hold path from an input port under the 2 ps hold floor, whose
+capture clock can come after the clock's mean at which the port's budget launches: the clock cells
+above its register with at most 32 sinks, nearest the register first, and then the register itself,
+move one threshold faster, each only where the endpoint's hold improves, no hold at either corner
+gets worse and setup at SS keeps its worst or the 8 ps target. The routed database takes no new
+buffer, so a path that these moves do not mend stays a miss.
 
 Floorplan
 ---------
@@ -962,8 +973,12 @@ between the straps at 120.4 and 170.8 um, and VSS as far apart between 74.9 and 
 derivative's grid therefore turns a pair that has one strap under a pad, where that shortens the
 rows between fed straps of each net, judged by the sum of the squared gaps (the core's edges counted
 twice). Four pairs turn (at 34.4, 90.6, 155.1 and 211.3 um), and the longest stretch without a fed
-strap becomes 40.5 um on VDD and 40.4 um on VSS. The rule applies to the derivative only, and
-release 1.0's grid is unchanged.
+strap becomes 40.5 um on VDD and 40.4 um on VSS. Turning the pair at 155.1 um left VSS on both sides
+of the column north of the keep-out (146.9 and 152.6 um) and VDD 15.7 um apart there, where run 17's
+worst VDD pin stood (3.084%, a clock buffer of the tags region). The pair over the keep-out (144.4
+um), which no pad reaches, therefore turns as well, and a VDD strap passes 1.9 um from that buffer;
+the feed points do not change. The rules apply to the derivative only, and release 1.0's grid is
+unchanged.
 
 Run 11, built without the end pairs, gave 3.026% on VDD at the east end of the centre region in the
 north SRAM row, 6.9 um of rail from its VDD strap. With the end pairs, run 12 gives 2.37% on each

@@ -183,6 +183,18 @@ figure.
      - 0 from the router and 0 beyond a stock block's in the sign-off DRC
      - 133,922 cells final, 48.41% final; IR 3.084% / 2.85%
      - ``r17_x16_closure.rst``
+   * - 18
+     - derivative's third closure attempt: ``make signoff LANES=16`` from a clean checkout with the
+       pair over the keep-out turned, SRAM clock buffers beside the nearest leaf buffer and the leaves
+       balanced to the registers; SIGNOFF FAIL on one hold endpoint at FF, ``check_clocks`` open on
+       clk's insertion (309.7 ps); drop and slew closed.
+     - +3.6 in the sign-off (-69.2 at global routing, -85.7 before the ECO)
+     - 0 in the sign-off
+     - -2.84 at FF (one port path), +10.2 at SS, in both modes
+     - 0
+     - 0 from the router and 0 beyond a stock block's in the sign-off DRC
+     - 133,398 cells final, 48.25% final; IR 2.5719% / 2.8187%
+     - ``r18_x16_closure.rst``
 
 Release 1.0
 -----------

@@ -79,6 +79,7 @@ the release only the view scripts, the views' read-back, the synthesis copy rule
 | the derivative's scripts on run 12's database (a copy of its `build/flow`, run 17's record) | `make final` at commit "Derivative: feed points regenerated from the turned grid; ECO takes the driver of any pin at 300 ps of slew or more to SLVT" (d6ef533) reran synthesis, the grid and the ECO, whose scripts had changed, and gave run 12's `synth.v`, `pdn.odb`, `eco.odb` and `final.odb` byte for byte; the GDS differs only in its time stamps |
 | `make views check_views` at commit "Merge main into s8-views" (a615030) on that database | all checks pass at SS, TT and FF in both modes: Liberty setup and hold within 0.00 ps, clock-to-output within 0.12 ps of flat timing; cell, module and GDS cell names as in `flow/release_view_names.txt`. The Liberty's output tables are now measured on the parasitics, so they differ from the released ones; every other view is byte for byte the same, the SPEF but for its date |
 | `signoff run signoff/malbork_csf.toml --release` at a615030 on that database | SIGNOFF PASS, 29 passed, the record item against run 12's figures among them |
+| the derivative's grid and tree changes (commit cd98da3) for 8 lanes | the flow to the tree step at 3 threads at d6ef533 and at cd98da3 gave the same `synth.v`, `pdn.odb`, `resize.odb`, `stitch.odb` and `cts_tree.odb` byte for byte (`place.odb` differs in two instances' records, which the repair's legalization removes; run 18's record). The scripts of later stages, and the ECO's port hold step of the following commits, act only at 16 lanes. Run 12's build was lost with the machine that held it, so release 1.0's database was not rebuilt at these commits |
 | `.ci/run` on a fresh clone, empty HOME | 8 of 8 steps passed in 16 min 27 s (987 s, THREADS=8) at the release commit, against the 20-minute aim (17 min 45 s at commit "README: signed off at run 12, release 1.0 section with the --release verdict and the views read back") |
 
 The views are described in the integration notes, section Hand-off views. They are built in
@@ -90,54 +91,52 @@ The views are described in the integration notes, section Hand-off views. They a
 `malbork_csf_x16` is the same design at 16 tap lanes, the planned lane count, which takes one
 interior lookup per clock on cache hits. The macro `CSF_TAP_LANES` sets the top's lane count, and
 `make ... LANES=16` builds the derivative into `build/x16` under `signoff/malbork_csf_x16.toml`,
-which includes the locked limits of that name. Release 1.0 builds as before (run 14). The derivative
-is **not signed off**: run 16 is its first full pass from a clean checkout, and its misses stand in
-`signoff/pending` with their figures and causes. Closure, its views and its release are the next
-work.
+which includes the locked limits of that name. Release 1.0 builds as before. The derivative is
+**not signed off**: its latest full pass from a clean checkout, run 18, gave SIGNOFF FAIL on one
+hold endpoint at FF, and `check_clocks` is open on clk's insertion budget. Both stand in
+`signoff/pending` with their figures and causes. No release 1.1 has been made.
 
-Figures come from run 16, `make signoff LANES=16 THREADS=12 RECORD=1` on a clean checkout at commit
-"Derivative regions at 65% fill: placed WNS at SS -89.2 to -27.6 ps; floorplan check allows the
-legalizer's reach; assertions take LANES" (d516e20), unless the row names another source (record
-[runs/r16_x16_first_pass.rst](runs/r16_x16_first_pass.rst)).
+Figures come from run 18, `make signoff LANES=16 THREADS=12 RECORD=1` on a clean checkout at commit
+"Derivative: the grid pair over the keep-out turned (VDD strap 1.9 um from run 17's worst VDD pin);
+SRAM clock buffers beside the nearest leaf buffer, leaves balanced to the registers' latest, a late
+SRAM's buffer to SLVT" (cd98da3), unless the row names another source (record
+[runs/r18_x16_closure.rst](runs/r18_x16_closure.rst)).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lanes, as the bench reads them from the block | at least 16 | 16 | sign-off goals |
 | hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 (2,399 clocks for 2,399 intervals) | sign-off bench, `+test=workload` |
 | latency, accepted to result valid, interior hit | 22 edges | 22 | same |
-| testbench on RTL, on the synthesized and final netlists | all pass | all pass (15 of 15, 22 of 22); the RTL assertions pass in all eleven runs (`make assertions LANES=16`) | sign-off bench and gatesim |
+| testbench on RTL, on the synthesized and final netlists | all pass | all pass; the RTL assertions pass in all eleven runs (`make assertions LANES=16`) | sign-off bench and gatesim |
 | mutants, all modules / control logic | 85% / 70% | 28 of 30 / 18 of 20; survivors 7, 99 and 106 proved equivalent, 14 not equivalent, as for release 1.0 | sign-off mutants; `make mutant_proofs LANES=16` (verification document) |
-| coverage, lines / branches | 90% / 90% | 100% of 978 / 99.4% of 332 | sign-off coverage |
-| cells (planned about 50,000) | locked bar 100,000, at most 150,000 | 124,776 synthesized, 133,530 after the tree and the ECO | sign-off size |
-| outline at 46% starting utilization, 1.25:1 | fixed from synthesis | 245.700 x 196.560 um, 48,294.79 um2 (core 241.380 x 192.240 um) | floorplan stage |
-| crossbar and tags regions | in the middle band, clear of the keep-out's halo | crossbar x = -29.1 to +10.0 um over the band, tags east of it and north of the keep-out; all cells within 1 um | `check_floorplan` (CI for release 1.0; on run 16's placement) |
-| setup at SS, placed, 909 ps with OCV and 27 ps uncertainty | within about 5% of the period | -27.6 ps (tags -19.2, crossbar +193.6) | `reports/place_summary.txt` |
-| setup, extracted, func and shift, SS / TT / FF | not negative | +8.1 / +114.0 / +172.6 ps in func; shift over +2.22 ns | sign-off slack |
-| hold, extracted, func and shift, SS / TT / FF | not negative | +9.5 / +6.1 / +2.1 ps, both modes | same |
-| slew, capacitance, fanout | Liberty's limits | **fails**: 2 pins at SS up to 1.9 ps over 320 ps | sign-off electrical |
-| clock insertion and skew at SS | under 300 ps and 40 ps | **fails insertion**: clk 284.4 to 312.9 ps, skew 28.5 ps; aclk 293.7 to 310.5 ps, skew 16.8 ps | `check_clocks` |
-| SLVT share of cells | at most 32% | 11.89% of 133,530 | `check_layout` |
-| starting and final utilization | 46% | 46.02% placed, 48.32% final | `check_layout` |
+| cells (planned about 50,000) | locked bar 100,000, at most 150,000 | 124,780 synthesized, 133,398 after the tree and the ECO | sign-off size, `check_layout` |
+| die area | at most 48,295 um2 (locked goal) | 245.700 x 196.560 um, 48,294.79 um2 (core 241.380 x 192.240 um) | sign-off goals |
+| crossbar and tags regions | in the middle band, clear of the keep-out's halo | crossbar x = -29.1 to +10.0 um over the band, tags east of it and north of the keep-out | `regions.log` |
+| setup, extracted, func and shift, SS / TT / FF | not negative | +3.6 / +117.9 / +169.3 ps in func; shift over +2.20 ns | sign-off slack |
+| hold, extracted, func and shift, SS / TT / FF | not negative | +10.2 / +4.5 ps at SS / TT; **fails at FF**: -2.84 ps on one endpoint, `scan_in[11]` to the scan input of `u_front_end/u_project/s8_depth[0][36]`, both modes | same |
+| slew, capacitance, fanout | Liberty's limits | pass: worst slew 298.9 ps of 320 ps (run 17: 323.1 ps) | sign-off electrical |
+| clock insertion and skew at SS, late arrival, no derates | under 300 ps and 40 ps | **fails insertion on clk**: 278.5 to 309.7 ps, skew 31.2 ps, the latest sink bank 0's SRAM clock pin; aclk 282.0 to 299.2 ps, skew 17.2 ps, passes | `check_clocks` |
+| SLVT share of cells | at most 32% | 9.68% of 133,398 | `check_layout` |
+| starting and final utilization | 46% | 46.15% placed, 48.25% final | `check_layout` |
 | keep-out, layers, pin sides | no cells or M1-M4 shapes; signals M1-M7, grid M8-M9 | all pass | `check_layout` |
 | global routing overflow | zero at 46% | 0 | `grt.log` |
-| detailed routing | no violation | 0 (85 minutes at 12 threads, 41.0 GB of 47) | `drt.log` |
+| detailed routing | no violation | 0 (56 minutes at 12 threads, 41.0 GB of 47) | `drt.log` |
 | DRC, LVS, routing, placement, macros, grid, lock | pass | pass | sign-off |
-| static IR drop | at most 3% | **fails on VDD**: 3.575% (25.0 mV); VSS 2.82% | sign-off ir |
-| power on the workload | recorded | 76.1 mW (48.8 mW in the SRAMs, 13.2 mW in the clock network) | sign-off power |
-| views read back (`make check_views`) | within 5 ps of flat timing | **fails one figure**: `req_ready` fall clock-to-output at FF 5.02 ps off; views under release 1.0's cell name | `check_views` |
-| scan chains | 16, every chain delivers | 16 chains stitched by placement (14 clk of 603 or 604 flops, 2 aclk of 393), 9,230 flops; all 16 deliver (668 bits through each) | `stitch.log`, `scan_shift` |
+| static IR drop | at most 3% | 2.5719% VDD (18.0 mV), 2.8187% VSS (19.7 mV); run 17: 3.084% VDD | sign-off ir |
+| power on the workload | recorded | 74.69 mW (48.82 mW in the SRAMs, 11.82 mW in the clock network; run 16: 76.1 and 13.2 mW) | sign-off power |
+| views read back (`make check_views LANES=16`) | within 5 ps of flat timing | all pass at SS, TT and FF in both modes, under the cell name `malbork_csf_x16`: setup and hold within 0.00 ps, clock-to-output within 0.20 ps (`fill_req_tile[9]` fall at SS); no netlist module and no differing GDS cell shares a name with release 1.0's views | `check_views` |
+| scan chains | 16, every chain delivers | 16 chains, all deliver | `scan_shift` |
 
-Closed for the derivative: function at 16 lanes with its goals, the outline, the regions and the
-floorplan check, placed timing, setup and hold after extraction, routing, DRC and LVS. Open, each in
-`signoff/pending` with its figure and cause: the drop on VDD, two slew pins, the clock insertion
-budget, and one clock-to-output figure of the views 0.02 ps beyond the read-back's limit. Not built
-yet: the derivative's hand-off views under its own cell name `malbork_csf_x16`.
+Closed for the derivative: function at 16 lanes with its goals, the outline, the regions, placed
+timing, setup after extraction at every corner, hold at SS and TT, slew and load, the static drop on
+both rails, aclk's insertion, routing, DRC and LVS. Open, each in `signoff/pending` with its figure
+and cause: hold at FF on the one port path, and clk's insertion at SS (bank 0's SRAM clock pin, 34
+um from the nearest leaf buffer, 10 ps after the latest register).
 For release 1.0 nothing of the sign-off is open (section Open items).
 
-`.ci/run` on a fresh clone with an empty HOME at commit "Run 16: the derivative's first full pass
-from a clean checkout, SIGNOFF FAIL on the VDD drop and two slew pins; misses listed in
-signoff/pending" (190d698): 9 of 9 steps passed in 18 min 36 s at THREADS=8, the derivative's
-lock, design, bench and goals among them (55 s).
+`.ci/run` on a fresh clone with an empty HOME at commit cd98da3: 9 of 9 steps passed in 14 min 28 s
+at THREADS=4, run beside run 18's placement stages, the derivative's lock, design and bench among
+them (40 s).
 
 ## RTL freeze
 
@@ -186,7 +185,7 @@ compiler, and for `make mutant_proofs` only SBY with Z3 and Yices.
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make synth floorplan scan pdn place resize report stitch cts grt drt eco final` | the flow stages, each from the previous stage's database in `build/flow` (`build/x16` with `LANES=16`); a stage reruns when its scripts or settings change |
 | `make views` | GDS, LEF, Liberty (one corner a session) and SPEF per corner, netlist, and SDC by mode and corner, into `build/views` |
-| `make check_views` | the views read back: pins alike in LEF, Liberty and netlist and on their planned edges, both SDC modes on a wrapper of the block, Liberty setup and clock-to-output figures within 5 ps of flat timing at each corner |
+| `make check_views` | the views read back: the cell name in every view, module and GDS cell names against release 1.0's views, pins alike in LEF, Liberty and netlist and on their planned edges, both SDC modes on a wrapper of the block, Liberty setup, hold and clock-to-output figures within 5 ps of flat timing at each corner |
 | `make check_layout`, `make check_clocks`, `make scan_shift`, `make check_power_sources` | the project's own checks on the final database and netlist |
 | `make unit_map` | where each unit lies: the cells coloured by unit (`scripts/unit_map.py`) and each unit's cell count, area, central 90% box and centroid (`scripts/unit_map.tcl`), from the database `UNIT_MAP_ODB` (only read), by default that of `UNIT_MAP_STAGE` (`place`), into `reports/` of the build folder; `UNIT_MAP_STAGE=final` also draws the fillers and decaps, outlines the SRAMs and counts the ECO's swapped cells by group; `LANES=16` for the derivative |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the own checks (`scripts/signoff.sh`); `RECORD=1` also writes `runs/signoff.csv`; `LANES=16` for the derivative, whose own steps are listed in `signoff/pending` with the suffix `_x16`; measured times below |
@@ -196,6 +195,7 @@ compiler, and for `make mutant_proofs` only SBY with Z3 and Yices.
 | release 1.0, run 12 | empty | 8,433 s | 5,855 s | 3,065 s, 36.0 GB peak |
 | release 1.0, run 13 | a copy of run 12's `build/flow` | 3,861 s | 213 s, synthesis only | not run |
 | derivative, run 16 (`LANES=16`) | empty | 13,672 s | 9,229 s | 5,081 s, 41.0 GB peak |
+| derivative, run 18 (`LANES=16`) | empty | 10,061 s | 6,054 s | 3,353 s, 41.0 GB peak |
 
 A clean `make signoff THREADS=12` of release 1.0 at commit "Grid trials: end pairs named as the fourth
 change to the grid" (08e05fe) took 12,755 s, with 4,688 s in detailed routing, and gave every figure
@@ -215,10 +215,14 @@ section above and in `signoff/pending`. These weaknesses remain for both:
   7 and 106 under the coordinate bound of a lookup that is not null, which is assumed from the
   specification and not proved on the front end (verification document, section Coverage and
   mutants).
-- Hold at FF closes by +2.2 ps and setup at SS by +8.4 ps, the ECO's own target (derivative, run
-  17: +0.3 and +8.3 ps; run 16 gave +2.1 ps of hold at FF, and the longer clock trim of run 17 took
-  1.8 ps of it). A block-level
-  integration with its own derates has little room (integration notes, section Hand-off views).
+- Hold at FF closes by +2.2 ps and setup at SS by +8.4 ps, the ECO's own target. The derivative has
+  less: run 16 gave +2.1 ps of hold at FF, run 17 +0.3 ps, and run 18 misses by 2.84 ps on one
+  input-port path, with setup at SS +3.6 ps. A block-level integration with its own derates has
+  little room (integration notes, section Hand-off views).
+- At 16 lanes the tags group loses 71 ps of setup at SS between the repair and extraction (run 18;
+  92 ps in run 17), and the ECO then takes about 3,300 cells to SLVT to close it. In run 17 the worst
+  path before the ECO ran through a chain of weak buffers that broadcasts the pass key across the
+  tags region; the cause is not fixed.
 - The Liberty views hold nominal delays, as the model writer sets the constraints' derates aside, and
   `make check_views` compares setup, hold and clock-to-output figures against flat timing without
   derates.
