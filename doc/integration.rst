@@ -835,8 +835,10 @@ accepts one every two, and its ID register reads 0x0C5F0110. The ports, handshak
 clocks, modes, resets, port budgets, boundary conditions, keep-out rule and scan rule are those of
 release 1.0 given above. The derivative is not signed off. Its latest full pass, run 18, missed
 hold at FF on one input-port path by 2.84 ps and clk's insertion budget at SS by 9.7 ps (record "Run
-18: the derivative's third closure attempt, from a clean checkout"). Figures of the derivative in
-this section come from run 18 unless they name run 16, whose pins and floorplan run 18 repeats.
+18: the derivative's third closure attempt, from a clean checkout"); its second pass, which reran
+the ECO with a step for such paths on a copy of the routed database, passes the sign-off command
+with clk's insertion still over budget. Figures of the derivative in this section come from run 18
+unless they name run 16, whose pins and floorplan run 18 repeats, or the second pass.
 
 .. list-table:: Differences from release 1.0
    :header-rows: 1
@@ -1080,7 +1082,7 @@ slack in the sign-off.
      - ``malbork_csf_x16_func_FF.sdc``, ``malbork_csf_x16_shift_FF.sdc``
      - +169.3 ps
      - over +2.20 ns
-     - -2.84 ps, one input-port path
+     - -2.84 ps, one input-port path; +0.75 ps in the second pass
 
 The other views are the GDS ``malbork_csf_x16.gds``, the LEF ``malbork_csf_x16.lef``, the netlist
 ``malbork_csf_x16.v`` and the scan chain list ``malbork_csf_x16_scan_chains.txt``. Run 18's

@@ -296,3 +296,56 @@ The final database with the units coloured, the fillers and decaps drawn and the
 on run 18's build). The SRAM pin registers' central 90% spans x = -29.1 to +64.5 um from the die's
 centre: the placement still draws them toward the middle band.
 
+
+Second pass: the ECO's port hold step
+-------------------------------------
+
+The hold miss was answered in the ECO stage, for 16 lanes only (commits "ECO at 16 lanes: a hold
+miss from an input port is mended by taking the capture leaf's clock cells faster" and "ECO at 16
+lanes, port hold step: endpoints under the 2 ps hold floor, the capture register's faster twin as a
+last candidate", fa9366a and 7eb9a69; specification, section Clock trees). A copy of run 18's build
+folder then ran ``make signoff LANES=16 THREADS=12 RECORD=1`` again at 7eb9a69, in a clone of its
+own, so that only the ECO and the stages after it reran; the first pass's folder was left as it was.
+The first try of the step (fa9366a, stopping at 0 ps) was stopped after its ECO, since it left the
+endpoint at +0.4 ps on the ECO's extraction, which the sign-off had read 2.1 ps worse in the first
+pass.
+
+The ECO's log of the step::
+
+    eco: hold -0.7 to 0.4 ps at u_front_end/u_project/s8_depth[0][36]$_SDFF_PP0_/SI, clk_leaf_delay_7152711 from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL
+    eco: hold 0.4 to 1.2 ps at u_front_end/u_project/s8_depth[0][36]$_SDFF_PP0_/SI, clk_leaf_delay_2832279 from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL
+    eco: hold at u_front_end/u_project/s8_depth[0][36]$_SDFF_PP0_/SI, u_front_end/u_project/s8_depth\[0\]\[36\]$_SDFF_PP0_ kept at SDFHx1_ASAP7_75t_R (end -1.4 ps, hold -1.4 ps, setup 3.5 ps)
+    eco: 2 cells taken faster for hold from input ports
+
+The LVT twin of the register needs more hold time than its RVT cell, so that move was taken back.
+The flow step passed in 651 s, and the ECO's own report gave fast hold +0.7 ps and every other
+figure as in the first pass.
+
+.. list-table:: ``signoff run signoff/malbork_csf_x16.toml``, second pass
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack, func and shift
+     - setup +4.0 / +118.1 / +171.2 ps at SS / TT / FF in func, over +2.20 ns in shift; hold +10.2 /
+       +6.3 / +0.75 ps at SS / TT / FF in both modes, the worst at FF now a bank's write data into its
+       SRAM (``g_bank[1].u_bank/wdata_q[53]`` to ``wd_in[53]``); every item passes
+   * - ir, electrical
+     - every item passes with the first pass's figures; each check failed only on its stale row in
+       ``signoff/pending`` (the clone was at 7eb9a69, before the rows were removed)
+   * - verdict
+     - SIGNOFF FAIL, 26 passed; failed: ir and electrical, on those rows alone
+
+With the rows removed (commit 8302373, which changed only ``signoff/pending``), ``signoff run
+signoff/malbork_csf_x16.toml`` on the second pass's build, into a folder of its own, gave **SIGNOFF
+PASS**, 29 passed (the record item among them, against the second pass's ``runs/signoff.csv``); not
+applicable: frozen, antenna, rebuilt, levels, faults. It is the derivative's first sign-off pass. It
+is not a sign-off of the derivative in the project's sense, which needs one ``make signoff`` from an
+empty build folder with every own step passing: this database comes from a copy of the first pass's
+routed database, and ``check_clocks`` is still open on clk's insertion (278.5 to 309.7 ps, the same
+tree). Of the second pass's own steps, ``power_sources``, ``check_layout`` (SLVT 9.68%, 48.25%
+final) and ``scan_shift`` passed and ``check_clocks`` is open as above. ``views`` (1,294 s) and ``check_views``
+(513 s) passed with the first pass's figures: setup and hold within 0.00 ps and clock-to-output
+within 0.20 ps of flat timing at every corner, and the names as before. The second pass's
+``make signoff`` itself ended with 7 steps passed, ``check_clocks`` open and ``signoff`` failed on
+the stale rows, before the rerun above.

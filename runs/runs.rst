@@ -187,10 +187,12 @@ figure.
      - derivative's third closure attempt: ``make signoff LANES=16`` from a clean checkout with the
        pair over the keep-out turned, SRAM clock buffers beside the nearest leaf buffer and the leaves
        balanced to the registers; SIGNOFF FAIL on one hold endpoint at FF, ``check_clocks`` open on
-       clk's insertion (309.7 ps); drop and slew closed.
-     - +3.6 in the sign-off (-69.2 at global routing, -85.7 before the ECO)
+       clk's insertion (309.7 ps); drop and slew closed. Second pass on a copy of its routed
+       database with the ECO's port hold step: SIGNOFF PASS, 29 passed (with the pending list
+       corrected), ``check_clocks`` still open
+     - +3.6 in the sign-off, +4.0 in the second pass (-69.2 at global routing, -85.7 before the ECO)
      - 0 in the sign-off
-     - -2.84 at FF (one port path), +10.2 at SS, in both modes
+     - -2.84 at FF (one port path), +10.2 at SS, in both modes; second pass +0.75 at FF
      - 0
      - 0 from the router and 0 beyond a stock block's in the sign-off DRC
      - 133,398 cells final, 48.25% final; IR 2.5719% / 2.8187%

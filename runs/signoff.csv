@@ -29,11 +29,11 @@ malbork_csf_x16,excepted_endpoints,8
 malbork_csf_x16,exceptions,8
 malbork_csf_x16,hit_interval_to_plan,1
 malbork_csf_x16,hit_latency_to_plan,22
-malbork_csf_x16,hold_slack_ns,-0.00284
+malbork_csf_x16,hold_slack_ns,0.000746
 malbork_csf_x16,max_delays_ns,2.727
 malbork_csf_x16,period_ns,0.909
-malbork_csf_x16,power_mw,74.6883
-malbork_csf_x16,setup_slack_ns,0.003595
+malbork_csf_x16,power_mw,74.6886
+malbork_csf_x16,setup_slack_ns,0.004034
 malbork_csf_x16,synth_cells,124776
 malbork_csf_x16,timed_endpoints,38318
 malbork_csf_x16,wire_length_um,801588

@@ -92,15 +92,21 @@ The views are described in the integration notes, section Hand-off views. They a
 interior lookup per clock on cache hits. The macro `CSF_TAP_LANES` sets the top's lane count, and
 `make ... LANES=16` builds the derivative into `build/x16` under `signoff/malbork_csf_x16.toml`,
 which includes the locked limits of that name. Release 1.0 builds as before. The derivative is
-**not signed off**: its latest full pass from a clean checkout, run 18, gave SIGNOFF FAIL on one
-hold endpoint at FF, and `check_clocks` is open on clk's insertion budget. Both stand in
-`signoff/pending` with their figures and causes. No release 1.1 has been made.
+**not signed off**. Its latest full pass from a clean checkout, run 18, gave SIGNOFF FAIL on one
+hold endpoint at FF. The ECO's port hold step then mended that path on a copy of run 18's routed
+database (run 18's second pass, which reran the ECO and the stages after it), where `signoff run
+signoff/malbork_csf_x16.toml` gives **SIGNOFF PASS**, 29 passed. Still open: `check_clocks` on clk's
+insertion budget at SS (309.7 ps against 300 ps), listed in `signoff/pending` with its cause, and
+the clean `make signoff LANES=16` that would sign off the derivative with every own step passing.
+No release 1.1 has been made.
 
 Figures come from run 18, `make signoff LANES=16 THREADS=12 RECORD=1` on a clean checkout at commit
 "Derivative: the grid pair over the keep-out turned (VDD strap 1.9 um from run 17's worst VDD pin);
 SRAM clock buffers beside the nearest leaf buffer, leaves balanced to the registers' latest, a late
-SRAM's buffer to SLVT" (cd98da3), unless the row names another source (record
-[runs/r18_x16_closure.rst](runs/r18_x16_closure.rst)).
+SRAM's buffer to SLVT" (cd98da3), unless the row names another source; rows marked "second pass"
+come from the second pass at commit "ECO at 16 lanes, port hold step: endpoints under the 2 ps hold
+floor, the capture register's faster twin as a last candidate" (7eb9a69) and its sign-off run with
+the pending list of 8302373 (record [runs/r18_x16_closure.rst](runs/r18_x16_closure.rst)).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -112,8 +118,8 @@ SRAM's buffer to SLVT" (cd98da3), unless the row names another source (record
 | cells (planned about 50,000) | locked bar 100,000, at most 150,000 | 124,780 synthesized, 133,398 after the tree and the ECO | sign-off size, `check_layout` |
 | die area | at most 48,295 um2 (locked goal) | 245.700 x 196.560 um, 48,294.79 um2 (core 241.380 x 192.240 um) | sign-off goals |
 | crossbar and tags regions | in the middle band, clear of the keep-out's halo | crossbar x = -29.1 to +10.0 um over the band, tags east of it and north of the keep-out | `regions.log` |
-| setup, extracted, func and shift, SS / TT / FF | not negative | +3.6 / +117.9 / +169.3 ps in func; shift over +2.20 ns | sign-off slack |
-| hold, extracted, func and shift, SS / TT / FF | not negative | +10.2 / +4.5 ps at SS / TT; **fails at FF**: -2.84 ps on one endpoint, `scan_in[11]` to the scan input of `u_front_end/u_project/s8_depth[0][36]`, both modes | same |
+| setup, extracted, func and shift, SS / TT / FF | not negative | second pass: +4.0 / +118.1 / +171.2 ps in func; shift over +2.20 ns (first pass +3.6 / +117.9 / +169.3 ps) | sign-off slack |
+| hold, extracted, func and shift, SS / TT / FF | not negative | second pass: +10.2 / +6.3 / +0.75 ps, both modes, the worst at FF a bank's write data into its SRAM. First pass: **-2.84 ps at FF** on one endpoint, `scan_in[11]` to the scan input of `u_front_end/u_project/s8_depth[0][36]` | same |
 | slew, capacitance, fanout | Liberty's limits | pass: worst slew 298.9 ps of 320 ps (run 17: 323.1 ps) | sign-off electrical |
 | clock insertion and skew at SS, late arrival, no derates | under 300 ps and 40 ps | **fails insertion on clk**: 278.5 to 309.7 ps, skew 31.2 ps, the latest sink bank 0's SRAM clock pin; aclk 282.0 to 299.2 ps, skew 17.2 ps, passes | `check_clocks` |
 | SLVT share of cells | at most 32% | 9.68% of 133,398 | `check_layout` |
@@ -128,10 +134,11 @@ SRAM's buffer to SLVT" (cd98da3), unless the row names another source (record
 | scan chains | 16, every chain delivers | 16 chains, all deliver | `scan_shift` |
 
 Closed for the derivative: function at 16 lanes with its goals, the outline, the regions, placed
-timing, setup after extraction at every corner, hold at SS and TT, slew and load, the static drop on
-both rails, aclk's insertion, routing, DRC and LVS. Open, each in `signoff/pending` with its figure
-and cause: hold at FF on the one port path, and clk's insertion at SS (bank 0's SRAM clock pin, 34
-um from the nearest leaf buffer, 10 ps after the latest register).
+timing, setup and hold after extraction at every corner (hold at FF on the second pass), slew and
+load, the static drop on both rails, aclk's insertion, routing, DRC, LVS and the views' read-back.
+Open, in `signoff/pending` with its figure and cause: clk's insertion at SS (bank 0's SRAM clock
+pin, 34 um from the nearest leaf buffer, 10 ps after the latest register), after three attempts.
+Not done: one clean `make signoff LANES=16` at the scripts of 7eb9a69, and release 1.1.
 For release 1.0 nothing of the sign-off is open (section Open items).
 
 `.ci/run` on a fresh clone with an empty HOME at commit cd98da3: 9 of 9 steps passed in 14 min 28 s
