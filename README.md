@@ -141,9 +141,10 @@ pin, 34 um from the nearest leaf buffer, 10 ps after the latest register), after
 Not done: one clean `make signoff LANES=16` at the scripts of 7eb9a69, and release 1.1.
 For release 1.0 nothing of the sign-off is open (section Open items).
 
-`.ci/run` on a fresh clone with an empty HOME at commit cd98da3: 9 of 9 steps passed in 14 min 28 s
-at THREADS=4, run beside run 18's placement stages, the derivative's lock, design and bench among
-them (40 s).
+`.ci/run` on a fresh clone with an empty HOME at commit "Pending: the derivative's hold rows removed"
+(8302373), after which only documents changed: 9 of 9 steps passed in 19 min 49 s at THREADS=4,
+run beside the second pass's views and their read-back, the derivative's lock, design and bench
+among them (54 s). At cd98da3 the same steps took 14 min 28 s beside run 18's placement.
 
 ## RTL freeze
 
