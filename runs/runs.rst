@@ -197,6 +197,28 @@ figure.
      - 0 from the router and 0 beyond a stock block's in the sign-off DRC
      - 133,398 cells final, 48.25% final; IR 2.5719% / 2.8187%
      - ``r18_x16_closure.rst``
+   * - 19
+     - derivative from a clean checkout at the released scripts (7eb9a69): ``make signoff LANES=16``;
+       every database equal to run 18's second pass; SIGNOFF PASS, 28 passed, 8 own steps passed,
+       ``check_clocks`` open on clk's insertion (309.7 ps)
+     - +4.0 in the sign-off (-69.2 at global routing, -85.7 before the ECO)
+     - 0 in the sign-off
+     - +0.75 at FF, +10.2 at SS, in both modes
+     - 0
+     - 0 from the router and 0 beyond a stock block's in the sign-off DRC
+     - 133,398 cells final, 48.25% final; IR 2.5719% / 2.8187%
+     - ``r19_x16_clean_signoff.rst``
+   * - 20
+     - release 1.0's database rebuilt from an empty build folder at the scripts of release 1.1
+       (3eb848a): ``make final`` and ``signoff run signoff/malbork_csf.toml --release``; SIGNOFF
+       PASS, 29 passed, every compared figure equal to run 12's
+     - +8.4 in the sign-off
+     - 0 in the sign-off
+     - +2.2 at FF, in both modes
+     - 0
+     - 0 from the router and 0 beyond a stock block's in the sign-off DRC
+     - 120,920 cells final; IR 2.374% / 2.369%
+     - ``r20_release_rebuild.rst``
 
 Release 1.0
 -----------
@@ -210,3 +232,13 @@ gave SIGNOFF PASS with 29 passed. Run 13 signed off the same database with the r
 inside ``make signoff``, where ``make views`` built the GDS, LEF, Liberty and SPEF at SS, TT and FF,
 netlist, SDC by mode and corner and the scan chain list, and ``make check_views`` read them back with
 every check passing.
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit "Release 1.1: malbork_csf and malbork_csf_x16, both rebuilt from an empty
+build folder at one set of scripts" on main, with no tag. Both variants were rebuilt at its scripts
+from an empty build folder: run 19 for the derivative (``make signoff LANES=16``: SIGNOFF PASS, and
+SIGNOFF PASS with ``--release``; 8 of 9 own steps passed, ``check_clocks`` open on clk's insertion at
+SS) and run 20 for release 1.0's 8-lane block (``make final`` and ``--release``: SIGNOFF PASS, with
+run 12's figures).
