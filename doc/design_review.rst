@@ -178,7 +178,7 @@ placement, with the path groups ``crossbar`` and ``tags``.
        keep-out, VSS 2.82%; run 17, with pairs turned so that each net is fed at every bump column,
        VDD 3.084% at the same buffer and VSS 2.85%; run 18, with the pair over the keep-out turned as
        well, VDD 2.5719% and VSS 2.8187%, both at SRAM clock buffers and within the limit, the maps in
-       its record
+       its record; run 19, the clean run at the released scripts, repeats these figures
    * - R13
      - The crossbar's region at 16 lanes. The flow sets no region, and release 1.0's crossbar lies
        east of the keep-out (x = +33 to +86 um, y = -34 to +5 um) with the tags in the north gap, not
@@ -195,7 +195,8 @@ placement, with the path groups ``crossbar`` and ``tags``.
        ps and tags -19.2 ps), run 16 (crossbar +130.6 ps and tags +8.8 ps at SS extracted,
        overflow 0), run 17 (crossbar +204.5 ps and tags +8.8 ps at SS extracted, overflow 0, the
        final picture with the units coloured in its record) and run 18 (crossbar +198.4 ps and tags
-       +9.3 ps at SS extracted, overflow 0, the final picture and the congestion map in its record);
+       +9.3 ps at SS extracted, overflow 0, the final picture and the congestion map in its record) and
+       run 19 (the same figures from a clean run, its final picture in its record);
        release 1.0's positions in the run record "Unit positions of release 1.0, on run 12's
        databases"
    * - R14
@@ -222,6 +223,6 @@ placement, with the path groups ``crossbar`` and ``tags``.
        netlist, SPEF and GDS) and ``module_names`` and ``gds_cell_names`` (each netlist module and GDS
        cell that shares a name with release 1.0's views has the same content, against the list
        ``flow/release_view_names.txt``); ``make check_views_selftest`` fails on a netlist whose top
-       module takes release 1.0's name. Run 18: all three pass on the derivative's views (one netlist
+       module takes release 1.0's name. Runs 18 and 19: all three pass on the derivative's views (one netlist
        module, none named as in release 1.0's; 208 GDS cells, 187 named as in release 1.0's and equal
        to them)

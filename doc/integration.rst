@@ -833,12 +833,14 @@ The derivative ``malbork_csf_x16`` is the same block built at 16 tap lanes (spec
 16-lane derivative). On cache hits it accepts one interior lookup every clock, where release 1.0
 accepts one every two, and its ID register reads 0x0C5F0110. The ports, handshakes, registers,
 clocks, modes, resets, port budgets, boundary conditions, keep-out rule and scan rule are those of
-release 1.0 given above. The derivative is not signed off. Its latest full pass, run 18, missed
-hold at FF on one input-port path by 2.84 ps and clk's insertion budget at SS by 9.7 ps (record "Run
-18: the derivative's third closure attempt, from a clean checkout"); its second pass, which reran
-the ECO with a step for such paths on a copy of the routed database, passes the sign-off command
-with clk's insertion still over budget. Figures of the derivative in this section come from run 18
-unless they name run 16, whose pins and floorplan run 18 repeats, or the second pass.
+release 1.0 given above. Run 19, a clean ``make signoff LANES=16`` at the scripts of release 1.1
+(record "Run 19: the derivative from a clean checkout at the released scripts"), passes the sign-off
+command; the project's own clock check stays open on clk's insertion budget at SS, which the latest
+sink, bank 0's SRAM clock pin, misses by 9.7 ps (309.7 ps against 300 ps). Run 19's databases are
+byte for byte those of run 18's second pass. Figures of the derivative in this section come from
+run 18 unless they name run 16, whose pins and floorplan run 18 repeats, or run 19; where run 18's
+first pass and run 19 differ (the hold at FF of one input-port path, which run 19's ECO mends),
+the tables give both.
 
 .. list-table:: Differences from release 1.0
    :header-rows: 1
@@ -1006,7 +1008,7 @@ check_power_sources LANES=16`` requires the committed file to equal the points o
 built. Each SRAM is taken at 3 mW, and the limit of 3% per rail covers the block's own grid from
 these feed points, as for release 1.0.
 
-Run 18 drew 74.7 mW on the workload at TT, of which 48.8 mW was in the SRAMs and 11.8 mW in the
+Runs 18 and 19 drew 74.7 mW on the workload at TT, of which 48.8 mW was in the SRAMs and 11.8 mW in the
 clock network. The sign-off's solver gave a drop of 2.5719% (18.0 mV) on VDD, at an SRAM clock
 buffer (88.182, 154.17), and 2.8187% (19.7 mV) on VSS, at another (176.094, 48.06). Run 16, with
 release 1.0's grid rules, read 3.575% on VDD at a clock buffer north of the keep-out; the grid's
@@ -1019,10 +1021,10 @@ Clocks and timing views
 The clocks, modes, uncertainties and the 15 ps limit on the offset between ``clk`` and ``aclk`` at
 the pins are release 1.0's (section Clocks). The trees have 8,452 ``clk`` sinks, 8 of them SRAMs,
 and 786 ``aclk`` sinks, and their insertion delay is 15 to 26 ps longer than release 1.0's at every
-corner. In run 18 the paths from ``aclk`` to ``clk`` keep +11.3 ps of hold at FF with the 23 ps
+corner. In runs 18 and 19 the paths from ``aclk`` to ``clk`` keep +11.3 ps of hold at FF with the 23 ps
 uncertainty (``check_clocks``).
 
-.. list-table:: Clock insertion delay, run 18
+.. list-table:: Clock insertion delay, runs 18 and 19 (the same tree)
    :header-rows: 1
 
    * - Corner
@@ -1048,10 +1050,10 @@ uncertainty (``check_clocks``).
 
 The hand-off views carry the cell name ``malbork_csf_x16`` and have the content given under Hand-off
 views. ``make views LANES=16`` writes them into ``build/x16/views``, and ``make check_views
-LANES=16`` reads them back. The timing views of each corner are listed below with run 18's worst
+LANES=16`` reads them back. The timing views of each corner are listed below with run 19's worst
 slack in the sign-off.
 
-.. list-table:: Timing views by corner, with run 18's worst slack
+.. list-table:: Timing views by corner, with run 19's worst slack
    :header-rows: 1
    :widths: 8 20 20 28 8 8 8
 
@@ -1066,31 +1068,31 @@ slack in the sign-off.
      - ``malbork_csf_x16_SS.lib``
      - ``malbork_csf_x16_SS.spef``
      - ``malbork_csf_x16_func_SS.sdc``, ``malbork_csf_x16_shift_SS.sdc``
-     - +3.6 ps
+     - +4.0 ps
      - over +2.20 ns
      - +10.2 ps
    * - TT
      - ``malbork_csf_x16_TT.lib``
      - ``malbork_csf_x16_TT.spef``
      - ``malbork_csf_x16_func_TT.sdc``, ``malbork_csf_x16_shift_TT.sdc``
-     - +117.9 ps
+     - +118.1 ps
      - over +2.20 ns
-     - +4.5 ps
+     - +6.3 ps
    * - FF
      - ``malbork_csf_x16_FF.lib``
      - ``malbork_csf_x16_FF.spef``
      - ``malbork_csf_x16_func_FF.sdc``, ``malbork_csf_x16_shift_FF.sdc``
-     - +169.3 ps
+     - +171.2 ps
      - over +2.20 ns
-     - -2.84 ps, one input-port path; +0.75 ps in the second pass
+     - +0.75 ps (run 18's first pass: -2.84 ps, one input-port path)
 
 The other views are the GDS ``malbork_csf_x16.gds``, the LEF ``malbork_csf_x16.lef``, the netlist
-``malbork_csf_x16.v`` and the scan chain list ``malbork_csf_x16_scan_chains.txt``. Run 18's
-read-back passed every item at SS, TT and FF in both modes: the cell name in every view, no netlist
+``malbork_csf_x16.v`` and the scan chain list ``malbork_csf_x16_scan_chains.txt``. Run 19's
+read-back, as run 18's, passed every item at SS, TT and FF in both modes: the cell name in every view, no netlist
 module and no differing GDS cell named as in release 1.0's views, and the Liberty's setup and hold
 figures within 0.00 ps and its clock-to-output figures within 0.20 ps of flat timing. These views
-come from a database that is not signed off (hold at FF and clk's insertion, above), and no release
-of the derivative names them yet.
+come from run 19's database, which passes the sign-off command with clk's insertion at SS open in the
+project's own clock check (above); release 1.1 names them with that open item.
 
 Scan
 ~~~~

@@ -12,8 +12,12 @@ fraction of lit texels as a 16-bit unorm shadow factor. A cache of 32 depth tile
 The routed block of run 12, the database of release 1.0, on M3 to M9: the M9 strap pairs run north
 to south, and the eight SRAMs stand in two rows of four.
 
-Release 1.0, the 8-lane block, is **signed off**; the 16-lane derivative `malbork_csf_x16` is not
-(section The 16-lane derivative). Run 12 ran `make signoff THREADS=12 RECORD=1` from a clean checkout of
+Release 1.1 holds both variants (section Release 1.1). Release 1.0, the 8-lane block, is **signed
+off** (run 12), and its database, rebuilt from an empty build folder at release 1.1's scripts (run
+20), passes `signoff run --release` with run 12's figures. The 16-lane derivative `malbork_csf_x16` passes the sign-off command from a clean checkout
+(run 19: SIGNOFF PASS, and SIGNOFF PASS with `--release`), and one of the project's own checks stays
+open on it: `check_clocks` on clk's insertion at SS, 309.7 ps against the 300 ps budget, after three
+attempts (section The 16-lane derivative). Run 12 ran `make signoff THREADS=12 RECORD=1` from a clean checkout of
 main at commit "Power grid: a strap pair at each end of the row regions that a pad reaches, pending
 list emptied", beside the locked limits and with an empty build folder: synthesis, scan, the power
 grid, placement, clock trees, routing with no violation, the ECO (clock trim and threshold swaps) on
@@ -80,10 +84,31 @@ the release only the view scripts, the views' read-back, the synthesis copy rule
 | `make views check_views` at commit "Merge main into s8-views" (a615030) on that database | all checks pass at SS, TT and FF in both modes: Liberty setup and hold within 0.00 ps, clock-to-output within 0.12 ps of flat timing; cell, module and GDS cell names as in `flow/release_view_names.txt`. The Liberty's output tables are now measured on the parasitics, so they differ from the released ones; every other view is byte for byte the same, the SPEF but for its date |
 | `signoff run signoff/malbork_csf.toml --release` at a615030 on that database | SIGNOFF PASS, 29 passed, the record item against run 12's figures among them |
 | the derivative's grid and tree changes (commit cd98da3) for 8 lanes | the flow to the tree step at 3 threads at d6ef533 and at cd98da3 gave the same `synth.v`, `pdn.odb`, `resize.odb`, `stitch.odb` and `cts_tree.odb` byte for byte (`place.odb` differs in two instances' records, which the repair's legalization removes; run 18's record). The scripts of later stages, and the ECO's port hold step of the following commits, act only at 16 lanes. Run 12's build was lost with the machine that held it, so release 1.0's database was not rebuilt at these commits |
+| run 20: release 1.0's database rebuilt from an empty build folder at commit 3eb848a (the scripts of release 1.1), `make final THREADS=12` ([runs/r20_release_rebuild.rst](runs/r20_release_rebuild.rst)) | the flow 5,931 s of work; the congestion picture of global routing byte for byte run 12's, detailed routing's violation counts (12,888, 2,058, 0) and the ECO's report (14 clock cells trimmed, 942 swaps, clk setup +8.4 ps at SS, hold +2.2 ps at FF) as run 12's. `signoff run signoff/malbork_csf.toml --release` on it: **SIGNOFF PASS**, 29 passed, the record item against run 12's figures among them (setup +8.416 ps, hold +2.185 ps, 70.12 mW, drop 2.374% / 2.369%). The own steps of `make signoff` were not rerun on it |
 | `.ci/run` on a fresh clone, empty HOME | 8 of 8 steps passed in 16 min 27 s (987 s, THREADS=8) at the release commit, against the 20-minute aim (17 min 45 s at commit "README: signed off at run 12, release 1.0 section with the --release verdict and the views read back") |
 
 The views are described in the integration notes, section Hand-off views. They are built in
 `build/views` and are not committed.
+
+## Release 1.1
+
+Release 1.1 holds both variants at one set of scripts: release 1.0's 8-lane block `malbork_csf`
+and the 16-lane derivative `malbork_csf_x16`. It is the commit "Release 1.1: malbork_csf and
+malbork_csf_x16, both rebuilt from an empty build folder at one set of scripts" on main, found with
+`git log -F --grep "Release 1.1:"`; no tag marks it. Both variants were built from an empty build
+folder at the scripts of commit "ECO at 16 lanes, port hold step: endpoints under the 2 ps hold
+floor, the capture register's faster twin as a last candidate" (7eb9a69), through a clone of commit
+3eb848a, after which only documents, records and the pending list changed.
+
+| item | `malbork_csf` (8 lanes, release 1.0) | `malbork_csf_x16` (16 lanes) |
+|---|---|---|
+| clean build | run 20: `make final THREADS=12` from an empty build folder, 5,931 s of work; the same database as run 12's by every figure compared ([runs/r20_release_rebuild.rst](runs/r20_release_rebuild.rst)) | run 19: `make signoff LANES=16 THREADS=12 RECORD=1` from an empty build folder, 11,787 s; its databases byte for byte those of run 18's second pass ([runs/r19_x16_clean_signoff.rst](runs/r19_x16_clean_signoff.rst)) |
+| `signoff run` | run 12: SIGNOFF PASS, 28 passed | run 19: SIGNOFF PASS, 28 passed (record written, not compared) |
+| `signoff run ... --release` | run 20: **SIGNOFF PASS**, 29 passed, none of the command's checks open | run 19: **SIGNOFF PASS**, 29 passed, none of the command's checks open (the own `check_clocks` is not one of them) |
+| own steps | run 12 (every own step passing); run 20 ran the flow and the release check only | 8 of 9 passed; `check_clocks` open on clk's insertion at SS, 309.7 ps against 300 ps (`signoff/pending`) |
+| views and their read-back | run 13 and the row of a615030 above | run 19: all checks pass at SS, TT and FF in both modes under `malbork_csf_x16`; setup and hold within 0.00 ps, clock-to-output within 0.20 ps |
+| closed | everything in the section Targets and results | everything in the derivative's table but clk's insertion |
+| open | nothing of the sign-off; the weaknesses under Open items | clk's insertion at SS; thin margins (hold +0.75 ps at FF, setup +4.0 ps at SS); the weaknesses under Open items |
 
 
 ## The 16-lane derivative
@@ -91,22 +116,26 @@ The views are described in the integration notes, section Hand-off views. They a
 `malbork_csf_x16` is the same design at 16 tap lanes, the planned lane count, which takes one
 interior lookup per clock on cache hits. The macro `CSF_TAP_LANES` sets the top's lane count, and
 `make ... LANES=16` builds the derivative into `build/x16` under `signoff/malbork_csf_x16.toml`,
-which includes the locked limits of that name. Release 1.0 builds as before. The derivative is
-**not signed off**. Its latest full pass from a clean checkout, run 18, gave SIGNOFF FAIL on one
-hold endpoint at FF. The ECO's port hold step then mended that path on a copy of run 18's routed
-database (run 18's second pass, which reran the ECO and the stages after it), where `signoff run
-signoff/malbork_csf_x16.toml` gives **SIGNOFF PASS**, 29 passed. Still open: `check_clocks` on clk's
-insertion budget at SS (309.7 ps against 300 ps), listed in `signoff/pending` with its cause, and
-the clean `make signoff LANES=16` that would sign off the derivative with every own step passing.
-No release 1.1 has been made.
+which includes the locked limits of that name. Release 1.0 builds as before. Run 19, `make signoff
+LANES=16 THREADS=12 RECORD=1` from a clean checkout with an empty build folder at the scripts of
+release 1.1, gave **SIGNOFF PASS** (28 passed) and `signoff run signoff/malbork_csf_x16.toml
+--release` on its build gave **SIGNOFF PASS**, 29 passed, the record item among them. Of the project's own steps, 8 of 9 passed;
+`check_clocks` is open on clk's insertion budget at SS (309.7 ps against 300 ps), listed in
+`signoff/pending` with its cause after three attempts, so `scripts/signoff.sh` ends "not signed
+off". Every other target of the derivative is met.
 
-Figures come from run 18, `make signoff LANES=16 THREADS=12 RECORD=1` on a clean checkout at commit
-"Derivative: the grid pair over the keep-out turned (VDD strap 1.9 um from run 17's worst VDD pin);
-SRAM clock buffers beside the nearest leaf buffer, leaves balanced to the registers' latest, a late
-SRAM's buffer to SLVT" (cd98da3), unless the row names another source; rows marked "second pass"
-come from the second pass at commit "ECO at 16 lanes, port hold step: endpoints under the 2 ps hold
-floor, the capture register's faster twin as a last candidate" (7eb9a69) and its sign-off run with
-the pending list of 8302373 (record [runs/r18_x16_closure.rst](runs/r18_x16_closure.rst)).
+Figures come from run 19 at commit "README: .ci/run at 8302373, 9 of 9 in 19 min 49 s" (3eb848a),
+whose scripts are those of commit "ECO at 16 lanes, port hold step: endpoints under the 2 ps hold
+floor, the capture register's faster twin as a last candidate" (7eb9a69), unless the row names
+another source (record [runs/r19_x16_clean_signoff.rst](runs/r19_x16_clean_signoff.rst)). Run 19's
+databases are byte for byte those of run 18's second pass (record
+[runs/r18_x16_closure.rst](runs/r18_x16_closure.rst)), which had given the same figures on a copy
+of run 18's routed database.
+
+![derivative, final database, run 19](runs/r19_final_units.png)
+
+The derivative's final database of run 19, the units coloured, the SRAMs, the keep-out and both
+regions outlined (`make unit_map LANES=16 UNIT_MAP_STAGE=final`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -118,15 +147,15 @@ the pending list of 8302373 (record [runs/r18_x16_closure.rst](runs/r18_x16_clos
 | cells (planned about 50,000) | locked bar 100,000, at most 150,000 | 124,780 synthesized, 133,398 after the tree and the ECO | sign-off size, `check_layout` |
 | die area | at most 48,295 um2 (locked goal) | 245.700 x 196.560 um, 48,294.79 um2 (core 241.380 x 192.240 um) | sign-off goals |
 | crossbar and tags regions | in the middle band, clear of the keep-out's halo | crossbar x = -29.1 to +10.0 um over the band, tags east of it and north of the keep-out | `regions.log` |
-| setup, extracted, func and shift, SS / TT / FF | not negative | second pass: +4.0 / +118.1 / +171.2 ps in func; shift over +2.20 ns (first pass +3.6 / +117.9 / +169.3 ps) | sign-off slack |
-| hold, extracted, func and shift, SS / TT / FF | not negative | second pass: +10.2 / +6.3 / +0.75 ps, both modes, the worst at FF a bank's write data into its SRAM. First pass: **-2.84 ps at FF** on one endpoint, `scan_in[11]` to the scan input of `u_front_end/u_project/s8_depth[0][36]` | same |
+| setup, extracted, func and shift, SS / TT / FF | not negative | +4.0 / +118.1 / +171.2 ps in func (run 18's first pass, before the ECO's port hold step: +3.6 / +117.9 / +169.3 ps); shift over +2.20 ns | sign-off slack |
+| hold, extracted, func and shift, SS / TT / FF | not negative | +10.2 / +6.3 / +0.75 ps, both modes, the worst at FF a bank's write data into its SRAM (run 18's first pass, before the ECO's port hold step: -2.84 ps at FF, `scan_in[11]` to the scan input of `u_front_end/u_project/s8_depth[0][36]`) | same |
 | slew, capacitance, fanout | Liberty's limits | pass: worst slew 298.9 ps of 320 ps (run 17: 323.1 ps) | sign-off electrical |
 | clock insertion and skew at SS, late arrival, no derates | under 300 ps and 40 ps | **fails insertion on clk**: 278.5 to 309.7 ps, skew 31.2 ps, the latest sink bank 0's SRAM clock pin; aclk 282.0 to 299.2 ps, skew 17.2 ps, passes | `check_clocks` |
 | SLVT share of cells | at most 32% | 9.68% of 133,398 | `check_layout` |
 | starting and final utilization | 46% | 46.15% placed, 48.25% final | `check_layout` |
 | keep-out, layers, pin sides | no cells or M1-M4 shapes; signals M1-M7, grid M8-M9 | all pass | `check_layout` |
 | global routing overflow | zero at 46% | 0 | `grt.log` |
-| detailed routing | no violation | 0 (56 minutes at 12 threads, 41.0 GB of 47) | `drt.log` |
+| detailed routing | no violation | 0 (63 minutes at 12 threads, 40.5 GB peak of 47) | `drt.log` |
 | DRC, LVS, routing, placement, macros, grid, lock | pass | pass | sign-off |
 | static IR drop | at most 3% | 2.5719% VDD (18.0 mV), 2.8187% VSS (19.7 mV); run 17: 3.084% VDD | sign-off ir |
 | power on the workload | recorded | 74.69 mW (48.82 mW in the SRAMs, 11.82 mW in the clock network; run 16: 76.1 and 13.2 mW) | sign-off power |
@@ -134,12 +163,15 @@ the pending list of 8302373 (record [runs/r18_x16_closure.rst](runs/r18_x16_clos
 | scan chains | 16, every chain delivers | 16 chains, all deliver | `scan_shift` |
 
 Closed for the derivative: function at 16 lanes with its goals, the outline, the regions, placed
-timing, setup and hold after extraction at every corner (hold at FF on the second pass), slew and
-load, the static drop on both rails, aclk's insertion, routing, DRC, LVS and the views' read-back.
-Open, in `signoff/pending` with its figure and cause: clk's insertion at SS (bank 0's SRAM clock
-pin, 34 um from the nearest leaf buffer, 10 ps after the latest register), after three attempts.
-Not done: one clean `make signoff LANES=16` at the scripts of 7eb9a69, and release 1.1.
-For release 1.0 nothing of the sign-off is open (section Open items).
+timing, setup and hold after extraction at every corner, slew and load, the static drop on both
+rails, aclk's insertion, routing, DRC, LVS, the views and their read-back, all from one clean run
+(run 19). Open, in `signoff/pending` with its figure and cause: clk's insertion at SS, best figure
+309.7 ps (runs 17 to 19), after three attempts: bank 0's SRAM clock pin stands 33.9 um from the
+nearest leaf buffer and its clock arrives 10 ps after the latest register, with every cell above it
+already at SLVT, so the ECO's trim has nothing left to move. The next step is a buffer of its own
+for that SRAM, fed from a higher level of the tree with a delay matched to the registers, or bank
+0's pin registers held beside its SRAM. For release 1.0 nothing of the sign-off is open (section
+Open items).
 
 `.ci/run` on a fresh clone with an empty HOME at commit "Pending: the derivative's hold rows removed"
 (8302373), after which only documents changed: 9 of 9 steps passed in 19 min 49 s at THREADS=4,
@@ -204,6 +236,8 @@ compiler, and for `make mutant_proofs` only SBY with Z3 and Yices.
 | release 1.0, run 13 | a copy of run 12's `build/flow` | 3,861 s | 213 s, synthesis only | not run |
 | derivative, run 16 (`LANES=16`) | empty | 13,672 s | 9,229 s | 5,081 s, 41.0 GB peak |
 | derivative, run 18 (`LANES=16`) | empty | 10,061 s | 6,054 s | 3,353 s, 41.0 GB peak |
+| derivative, run 19 (`LANES=16`) | empty | 11,787 s | 7,204 s | 3,766 s, 40.5 GB peak |
+| release 1.0, run 20 (`make final`, then `--release`) | empty | flow and `--release` only | 5,931 s | 2,862 s, 36.4 GB peak |
 
 A clean `make signoff THREADS=12` of release 1.0 at commit "Grid trials: end pairs named as the fourth
 change to the grid" (08e05fe) took 12,755 s, with 4,688 s in detailed routing, and gave every figure
@@ -224,10 +258,11 @@ section above and in `signoff/pending`. These weaknesses remain for both:
   specification and not proved on the front end (verification document, section Coverage and
   mutants).
 - Hold at FF closes by +2.2 ps and setup at SS by +8.4 ps, the ECO's own target. The derivative has
-  less: run 16 gave +2.1 ps of hold at FF, run 17 +0.3 ps, and run 18 misses by 2.84 ps on one
-  input-port path, with setup at SS +3.6 ps. A block-level integration with its own derates has
+  less: run 16 gave +2.1 ps of hold at FF, run 17 +0.3 ps, run 18 missed by 2.84 ps on one
+  input-port path, and run 19, with the ECO's port hold step, holds +0.75 ps at FF with setup at SS
+  +4.0 ps, under the ECO's own +8 ps target. A block-level integration with its own derates has
   little room (integration notes, section Hand-off views).
-- At 16 lanes the tags group loses 71 ps of setup at SS between the repair and extraction (run 18;
+- At 16 lanes the tags group loses 71 ps of setup at SS between the repair and extraction (runs 18 and 19;
   92 ps in run 17), and the ECO then takes about 3,300 cells to SLVT to close it. In run 17 the worst
   path before the ECO ran through a chain of weak buffers that broadcasts the pass key across the
   tags region; the cause is not fixed.
