@@ -94,8 +94,9 @@ The views are described in the integration notes, section Hand-off views. They a
 
 Release 1.1 holds both variants at one set of scripts: release 1.0's 8-lane block `malbork_csf`
 and the 16-lane derivative `malbork_csf_x16`. It is the commit "Release 1.1: malbork_csf and
-malbork_csf_x16, both rebuilt from an empty build folder at one set of scripts" on main, found with
-`git log -F --grep "Release 1.1:"`; no tag marks it. Both variants were built from an empty build
+malbork_csf_x16, both rebuilt from an empty build folder at one set of scripts"
+(3079d847a28c5264273e0363a11d51fdf4e2c173) on main. No tag marks it, so it is checked out by its hash
+(`git checkout 3079d84`) or found with `git log -F --grep "Release 1.1:"`. Both variants were built from an empty build
 folder at the scripts of commit "ECO at 16 lanes, port hold step: endpoints under the 2 ps hold
 floor, the capture register's faster twin as a last candidate" (7eb9a69), through a clone of commit
 3eb848a, after which only documents, records and the pending list changed.
@@ -109,6 +110,7 @@ floor, the capture register's faster twin as a last candidate" (7eb9a69), throug
 | views and their read-back | run 13 and the row of a615030 above | run 19: all checks pass at SS, TT and FF in both modes under `malbork_csf_x16`; setup and hold within 0.00 ps, clock-to-output within 0.20 ps |
 | closed | everything in the section Targets and results | everything in the derivative's table but clk's insertion |
 | open | nothing of the sign-off; the weaknesses under Open items | clk's insertion at SS; thin margins (hold +0.75 ps at FF, setup +4.0 ps at SS); the weaknesses under Open items |
+| `.ci/run` on a fresh clone of the release commit, empty HOME | 9 of 9 steps passed in 18 min 1 s (1,081 s, THREADS=8) | the same run: the derivative's lock, design and bench among its steps (54 s) |
 
 
 ## The 16-lane derivative
@@ -173,10 +175,10 @@ for that SRAM, fed from a higher level of the tree with a delay matched to the r
 0's pin registers held beside its SRAM. For release 1.0 nothing of the sign-off is open (section
 Open items).
 
-`.ci/run` on a fresh clone with an empty HOME at commit "Pending: the derivative's hold rows removed"
-(8302373), after which only documents changed: 9 of 9 steps passed in 19 min 49 s at THREADS=4,
-run beside the second pass's views and their read-back, the derivative's lock, design and bench
-among them (54 s). At cd98da3 the same steps took 14 min 28 s beside run 18's placement.
+`.ci/run` on a fresh clone of release 1.1 (3079d84) with an empty HOME: 9 of 9 steps passed in 18
+min 1 s at THREADS=8, the derivative's lock, design and bench among them (54 s), beside a trial of
+the derivative's tree step at 12 threads for part of the time. Earlier, at commit "Pending: the
+derivative's hold rows removed" (8302373), 19 min 49 s at THREADS=4.
 
 ## RTL freeze
 
