@@ -219,6 +219,17 @@ figure.
      - 0 from the router and 0 beyond a stock block's in the sign-off DRC
      - 120,920 cells final; IR 2.374% / 2.369%
      - ``r20_release_rebuild.rst``
+   * - 21
+     - derivative, trial of the tree step on a copy of run 19's build, to global routing: a late
+       SRAM's clock buffer moved to the upper tree buffer (banks 0 and 1 at the registers' mean on
+       the placement estimate)
+     - -65.9 at global routing (run 19: -69.2)
+     - -
+     - clk -10.6 at FF at global routing (run 19: -5.8)
+     - 0
+     - not routed
+     - 944 leaf delay buffers, 4,440 hold buffers
+     - ``r21_x16_sram_clock_trial.rst``
 
 Release 1.0
 -----------

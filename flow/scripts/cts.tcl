@@ -204,10 +204,16 @@ puts "cts: $delayed leaf delay buffers"
 
 # At 16 lanes bank 0's nearest leaf buffer stands 34 um from its SRAM's clock pin, and that
 # SRAM came 8 ps after the latest register in the trial of this step (364.0 against 356.0
-# ps at the slow corner, placement estimate). Taking its buffer's input one level up the
-# tree made it 53 ps earlier and the latest register 4.7 ps later, by the load on the upper
-# net. An SRAM clock later than the latest register therefore keeps its tap, and its
-# buffer takes the SLVT twin.
+# ps at the slow corner, placement estimate) and 10 ps after it in the sign-off (runs 18
+# and 19, 309.7 ps). Taking its buffer's input one level up the tree, with the buffer
+# beside the leaf buffer, made it 53 ps earlier and the latest register 4.7 ps later, by
+# the wire that it added to the upper net. An SRAM clock later than the latest register
+# therefore moves its buffer to the upper buffer: the buffer takes the upper buffer's
+# input net and stands beside it, so that the upper net takes one more input and no long
+# wire, and the buffer drives the wire to the pin itself (run 21, the tree step on run 19's
+# placement: banks 0 and 1 from 356.5 and 348.8 ps to 339.8 and 329.4 ps at the slow
+# corner, the registers' mean 340.3 ps, the latest register 1.1 ps later). An SRAM clock
+# still later than the latest register takes the SLVT twin of its buffer.
 proc late_clock {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -223,10 +229,23 @@ if {$x16} {
     set arrival [late_clock [sta::find_pin $name/clk]]
     if {$arrival <= $register_latest} continue
     set buffer [[[$pin getNet] getFirstOutput] getInst]
+    set parent [[$buffer findITerm A] getNet]
+    set upper [[$parent getFirstOutput] getInst]
+    set upper_net [[$upper findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper_net
+    set location [$upper getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    detailed_placement
+    estimate_parasitics -placement
+    set moved [late_clock [sta::find_pin $name/clk]]
+    puts [format "cts: %s clock %.1f ps late, after the latest register at %.1f ps; %s from %s beside %s, %.1f ps" \
+      $name $arrival $register_latest [$buffer getName] [$upper_net getName] [$upper getName] $moved]
+    if {$moved <= $register_latest} continue
     replace_cell [$buffer getName] $fast_buffer
     estimate_parasitics -placement
-    puts [format "cts: %s clock %.1f ps late, after the latest register at %.1f ps; %s to %s, %.1f ps" \
-      $name $arrival $register_latest [$buffer getName] $fast_buffer [late_clock [sta::find_pin $name/clk]]]
+    puts [format "cts: %s still late; %s to %s, %.1f ps" $name [$buffer getName] $fast_buffer \
+      [late_clock [sta::find_pin $name/clk]]]
   }
 }
 report_tree leaves

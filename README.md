@@ -170,9 +170,14 @@ rails, aclk's insertion, routing, DRC, LVS, the views and their read-back, all f
 (run 19). Open, in `signoff/pending` with its figure and cause: clk's insertion at SS, best figure
 309.7 ps (runs 17 to 19), after three attempts: bank 0's SRAM clock pin stands 33.9 um from the
 nearest leaf buffer and its clock arrives 10 ps after the latest register, with every cell above it
-already at SLVT, so the ECO's trim has nothing left to move. The next step is a buffer of its own
-for that SRAM, fed from a higher level of the tree with a delay matched to the registers, or bank
-0's pin registers held beside its SRAM. For release 1.0 nothing of the sign-off is open (section
+already at SLVT, so the ECO's trim has nothing left to move. A fourth attempt is in the tree step's
+script after release 1.1 (16 lanes only) and has not been in a full run: an SRAM clock that still
+comes after the latest register moves its buffer to the upper tree buffer's input net, beside that
+buffer. On run 19's placement it put banks 0 and 1 at 339.8 and 329.4 ps against the registers'
+mean of 340.3 ps at the tree step, the latest register 1.1 ps later, and global routing kept
+overflow 0 with setup as good or better in every group, clk hold at FF 4.8 ps worse (run 21,
+[runs/r21_x16_sram_clock_trial.rst](runs/r21_x16_sram_clock_trial.rst)). The next clean
+`make signoff LANES=16` decides it. For release 1.0 nothing of the sign-off is open (section
 Open items).
 
 `.ci/run` on a fresh clone of release 1.1 (3079d84) with an empty HOME: 9 of 9 steps passed in 18
