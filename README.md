@@ -99,7 +99,9 @@ malbork_csf_x16, both rebuilt from an empty build folder at one set of scripts"
 (`git checkout 3079d84`) or found with `git log -F --grep "Release 1.1:"`. Both variants were built from an empty build
 folder at the scripts of commit "ECO at 16 lanes, port hold step: endpoints under the 2 ps hold
 floor, the capture register's faster twin as a last candidate" (7eb9a69), through a clone of commit
-3eb848a, after which only documents, records and the pending list changed.
+3eb848a, after which only documents, records and the pending list changed. After release 1.1,
+main carries one change of the derivative's tree step (16 lanes only), the fourth attempt at
+clk's insertion, judged to global routing in run 21 and not yet in a full run.
 
 | item | `malbork_csf` (8 lanes, release 1.0) | `malbork_csf_x16` (16 lanes) |
 |---|---|---|
