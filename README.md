@@ -185,7 +185,8 @@ Open items).
 `.ci/run` on a fresh clone of release 1.1 (3079d84) with an empty HOME: 9 of 9 steps passed in 18
 min 1 s at THREADS=8, the derivative's lock, design and bench among them (54 s), beside a trial of
 the derivative's tree step at 12 threads for part of the time. Earlier, at commit "Pending: the
-derivative's hold rows removed" (8302373), 19 min 49 s at THREADS=4.
+derivative's hold rows removed" (8302373), 19 min 49 s at THREADS=4. At commit 0646933, with the
+derivative's tree-step change of run 21, 9 of 9 in 16 min 16 s at THREADS=8.
 
 ## RTL freeze
 
