@@ -5,6 +5,9 @@ One row for each run that decided something. Figures are copied from the run's o
 its record. WNS and TNS are setup at SS in the func mode; a dash means the stage did not report the
 figure.
 
+A run repeats its results at a fixed thread count, set by ``THREADS`` (8 by default). Runs 10 to 12
+ran at 12 threads. ``build/`` holds every generated file and is not committed.
+
 .. list-table::
    :header-rows: 1
 
@@ -231,25 +234,9 @@ figure.
      - 944 leaf delay buffers, 4,440 hold buffers
      - ``r21_x16_sram_clock_trial.rst``
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0 is the commit "Release 1.0: run 12's database signed off, its views read back" (5d0b31f)
-on main. No tag marks it, so it is checked out by its hash. It rests on run 12, the one clean
-``make signoff`` from synthesis to the GDS at commit
-"Power grid: a strap pair at each end of the row regions that a pad reaches, pending list emptied",
-which gave SIGNOFF PASS with every own script passing. ``signoff run --release`` on run 12's build
-gave SIGNOFF PASS with 29 passed. Run 13 signed off the same database with the release's scripts
-inside ``make signoff``, where ``make views`` built the GDS, LEF, Liberty and SPEF at SS, TT and FF,
-netlist, SDC by mode and corner and the scan chain list, and ``make check_views`` read them back with
-every check passing.
-
-Release 1.1
------------
-
-Release 1.1 is the commit "Release 1.1: malbork_csf and malbork_csf_x16, both rebuilt from an empty
-build folder at one set of scripts" on main, with no tag. Both variants were rebuilt at its scripts
-from an empty build folder: run 19 for the derivative (``make signoff LANES=16``: SIGNOFF PASS, and
-SIGNOFF PASS with ``--release``; 8 of 9 own steps passed, ``check_clocks`` open on clk's insertion at
-SS) and run 20 for release 1.0's 8-lane block (``make final`` and ``--release``: SIGNOFF PASS, with
-run 12's figures).
+Release 1.0 rests on run 12 and release 1.1 on runs 19 and 20. Each release's commit, hash and
+results, the 16-lane derivative's table of targets and results, the landing checks' times, the RTL
+freeze and the repository's folders are kept in ``releases.rst``.
