@@ -53,21 +53,58 @@ foreach iterm [$sram_clock getITerms] {
 puts "cts: [llength $sram_pins] SRAM clock pins taken off [$sram_clock getName], [llength $free_registers] ungated registers"
 
 
+set x16 [expr {[info exists ::env(LANES)] && $::env(LANES) == 16}]
+
+# At 16 lanes the upper nets of clk, the trunk from the south edge and the gate trees'
+# branches of up to 170 um, carry most of the insertion delay. Every clock net that feeds
+# only tree cells takes twice the width and spacing on the clock layers, which halves its
+# resistance. M2 and M3 keep their width, for the pin access. The estimates read the rule,
+# so the balancing below sees it (run 22).
+proc double_upper_clock_nets {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_double]
+  if {$rule eq "NULL"} {
+    set rule [odb::dbTechNonDefaultRule_create $block clock_double]
+    foreach {name factor} {M2 1 M3 1 M4 2 M5 2 M6 2 M7 2} {
+      set layer [[[ord::get_db] getTech] findLayer $name]
+      set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+      $layer_rule setWidth [expr {$factor * [$layer getWidth]}]
+      $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
+    }
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    set upper 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        set upper 0
+        break
+      }
+    }
+    if {$upper && [llength [$net getITerms]] > 1} {
+      $net setNonDefaultRule $rule
+      incr count
+    }
+  }
+  return $count
+}
+
 # Clusters are left to the tree builder. Fixed clusters of 24 registers within 12 to 20 um
 # gave 65 to 95 ps of skew at the slow corner on this placement, against 52 ps.
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list [list $tree_buffer BUFx16f_ASAP7_75t_L] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+if {$x16} {
+  puts "cts: [double_upper_clock_nets] upper clock nets at double width"
+}
 
 # Each SRAM gets its own buffer next to its clock pin, fed from the net that feeds the
-# leaf buffer of the nearest ungated register, so it sees the registers' arrival.
-#
-# At 16 lanes the nearest register of bank 0's SRAM stood 32 um from its pin (runs 16 and
-# 17), so the buffer at the pin hung 32 um of wire on a parent net, and that SRAM was the
-# latest sink of clk, to which the leaf balancing then raised every leaf. There the buffer
-# stands beside the leaf buffer nearest the pin, on that buffer's input net, and drives
-# the wire to the pin itself: the parent net takes one more input and no long wire.
-set x16 [expr {[info exists ::env(LANES)] && $::env(LANES) == 16}]
+# leaf buffer of the nearest ungated register, so it sees the registers' arrival. At 16
+# lanes bank 0's nearest register stands over 30 um from its pin, so the buffer stands
+# beside the nearest leaf buffer instead and drives the wire to the pin (runs 17 and 18).
 set leaf_drivers {}
 foreach inst $free_registers {
   set leaf_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
@@ -153,6 +190,9 @@ set port [$block findBTerm clk]
 lassign [$port getFirstPinLocation] found port_x port_y
 insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [[$port getNet] getName] \
   -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu + 2.0}]] -buffer_name clk_port_buffer
+if {$x16} {
+  double_upper_clock_nets
+}
 detailed_placement
 estimate_parasitics -placement
 puts "cts: $gates clock gates to ICGx4, buffer at the clk port"
@@ -194,6 +234,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     incr count
   }
   if {!$count} break
+  if {$x16} {
+    double_upper_clock_nets
+  }
   detailed_placement
   estimate_parasitics -placement
   set leaves [leaf_arrivals]
@@ -202,18 +245,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts "cts: $delayed leaf delay buffers"
 
-# At 16 lanes bank 0's nearest leaf buffer stands 34 um from its SRAM's clock pin, and that
-# SRAM came 8 ps after the latest register in the trial of this step (364.0 against 356.0
-# ps at the slow corner, placement estimate) and 10 ps after it in the sign-off (runs 18
-# and 19, 309.7 ps). Taking its buffer's input one level up the tree, with the buffer
-# beside the leaf buffer, made it 53 ps earlier and the latest register 4.7 ps later, by
-# the wire that it added to the upper net. An SRAM clock later than the latest register
-# therefore moves its buffer to the upper buffer: the buffer takes the upper buffer's
-# input net and stands beside it, so that the upper net takes one more input and no long
-# wire, and the buffer drives the wire to the pin itself (run 21, the tree step on run 19's
-# placement: banks 0 and 1 from 356.5 and 348.8 ps to 339.8 and 329.4 ps at the slow
-# corner, the registers' mean 340.3 ps, the latest register 1.1 ps later). An SRAM clock
-# still later than the latest register takes the SLVT twin of its buffer.
+# An SRAM clock that still comes after the latest register takes its buffer's input one
+# level up the tree, with the buffer beside the upper buffer, and then the SLVT twin of
+# the buffer if it is still late (run 21).
 proc late_clock {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -278,6 +312,9 @@ proc add_root_buffers {count} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$::port getNet] getName] -location $::location \
       -buffer_name ${::early}_balance_$::added
     incr ::added
+  }
+  if {$::x16} {
+    double_upper_clock_nets
   }
   estimate_parasitics -placement
 }
