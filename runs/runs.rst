@@ -233,6 +233,17 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - not routed
      - 944 leaf delay buffers, 4,440 hold buffers
      - ``r21_x16_sram_clock_trial.rst``
+   * - 22
+     - derivative, trials on copies of run 19's databases to global routing: four tree settings
+       (later, dropped), upper clock nets at double width (n1), the pass key broadcast rebuilt (pA,
+       dropped) and its registers copied for each quarter of their loads (k1, with n1's tree)
+     - k1: -51.1 at global routing, tags -22.0 (run 19: -69.2, tags -44.9)
+     - -
+     - k1: clk -0.4 at FF at global routing (run 19: -5.8)
+     - 0
+     - not routed
+     - n1: 519 leaf delay buffers (944); k1: 3,044 hold buffers, 8,546 clk registers
+     - ``r22_x16_tree_and_key_trials.rst``
 
 Releases
 --------
