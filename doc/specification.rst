@@ -649,9 +649,19 @@ would otherwise put the eight SRAMs on a tree of their own, clocked well ahead o
 SRAM then gets its own ``BUFx12`` beside its clock pin, fed from the net above the leaf buffer of the
 nearest ungated register. At 16 lanes the nearest register of bank 0's SRAM stands 32 um from its
 pin, so there the SRAM's buffer stands beside the leaf buffer nearest the pin, on that buffer's input
-net, and drives the wire to the pin itself; the leaves are balanced to the latest register and not
-to the SRAMs, and an SRAM that still arrives after the latest register takes the ``SLVT`` twin of its
-buffer. The builder balances the gated branches against the ungated ones only
+net, and drives the wire to the pin itself. The leaves are balanced to the latest register and not
+to the SRAMs. An SRAM that still arrives after the latest register then takes its buffer's input
+from one level higher, with the buffer placed beside that upper buffer, and only if it is still late
+the ``SLVT`` twin of its buffer.
+
+At 16 lanes every ``clk`` and ``aclk`` net that feeds only tree cells (buffers and clock gates) is
+given the non-default rule ``clock_double``, twice the width and spacing on M4 to M7 and the
+default on M2 and M3 for pin access. These nets are the trunk from the south edge to the die centre
+and the upper branches of the gate trees, up to 170 um long, and the rule halves their resistance.
+The rule is applied right after the builder and after each later buffer insertion, and the placement
+estimate reads it, so the balancing steps below see the same tree as routing.
+
+The builder balances the gated branches against the ungated ones only
 coarsely, so the stage adds the following steps, in this order, on the placement estimate at SS:
 
 .. list-table::
@@ -840,6 +850,15 @@ and under the north-east pair. The regions steer global placement, and the group
 removed before legalization (``flow/scripts/place_regions.tcl``), so cells that repair adds later
 are free. ``check_floorplan`` holds the regions to the band, clear of the halo and of each other,
 with every cell assigned to a region within 1 um of it.
+
+The pass key (``p_key`` of ``csf_pass_sequencer``) reaches the 32 tag comparators of each port.
+At 16 lanes the derivative's placement script takes out the buffers that synthesis put into that
+broadcast, places the block once, and copies each key register with 8 loads or more three times,
+one register for each quarter of its loads split at the median of their spread, with the inverters
+between them. Placement then runs again and ``repair_design`` buffers the shorter nets. The copies
+are equal registers of the same clock gate, which the equivalence check proves as clones, and they
+join the scan chains like any other scan flop. The reason is in the run record "Run 22: the
+derivative's tree and pass key broadcast, trials to global routing".
 
 .. list-table:: Regions and unit positions as built, derivative (run 16, placed database)
    :header-rows: 1
