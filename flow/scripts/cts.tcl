@@ -57,19 +57,21 @@ set x16 [expr {[info exists ::env(LANES)] && $::env(LANES) == 16}]
 
 # At 16 lanes the upper nets of clk, the trunk from the south edge and the gate trees'
 # branches of up to 170 um, carry most of the insertion delay. Every clock net that feeds
-# only tree cells takes twice the width and spacing on the clock layers, which halves its
-# resistance. M2 and M3 keep their width, for the pin access. The estimates read the rule,
-# so the balancing below sees it (run 22).
-proc double_upper_clock_nets {} {
+# only tree cells takes a wire three tracks wide on M4 to M7 (120 nm and 160 nm), which
+# cuts its resistance about five times. The kit's width table allows no width between
+# one track and three, and a rule of twice the width left the router with violations that
+# did not clear (run 23). M2 and M3 keep their width, for the pin access. The estimates
+# read the rule, so the balancing below sees it.
+proc widen_upper_clock_nets {} {
   set block [ord::get_db_block]
-  set rule [$block findNonDefaultRule clock_double]
+  set rule [$block findNonDefaultRule clock_wide]
   if {$rule eq "NULL"} {
-    set rule [odb::dbTechNonDefaultRule_create $block clock_double]
-    foreach {name factor} {M2 1 M3 1 M4 2 M5 2 M6 2 M7 2} {
+    set rule [odb::dbTechNonDefaultRule_create $block clock_wide]
+    foreach {name tracks} {M2 0 M3 0 M4 2 M5 2 M6 2 M7 2} {
       set layer [[[ord::get_db] getTech] findLayer $name]
       set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-      $layer_rule setWidth [expr {$factor * [$layer getWidth]}]
-      $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
+      $layer_rule setWidth [expr {[$layer getWidth] + $tracks * [$layer getPitch]}]
+      $layer_rule setSpacing [$layer getSpacing]
     }
   }
   set count 0
@@ -98,7 +100,7 @@ set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list [list $tree_buffer BUFx16f_ASAP7_75t_L] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 if {$x16} {
-  puts "cts: [double_upper_clock_nets] upper clock nets at double width"
+  puts "cts: [widen_upper_clock_nets] upper clock nets widened"
 }
 
 # Each SRAM gets its own buffer next to its clock pin, fed from the net that feeds the
@@ -191,7 +193,7 @@ lassign [$port getFirstPinLocation] found port_x port_y
 insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [[$port getNet] getName] \
   -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu + 2.0}]] -buffer_name clk_port_buffer
 if {$x16} {
-  double_upper_clock_nets
+  widen_upper_clock_nets
 }
 detailed_placement
 estimate_parasitics -placement
@@ -235,7 +237,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   if {!$count} break
   if {$x16} {
-    double_upper_clock_nets
+    widen_upper_clock_nets
   }
   detailed_placement
   estimate_parasitics -placement
@@ -314,7 +316,7 @@ proc add_root_buffers {count} {
     incr ::added
   }
   if {$::x16} {
-    double_upper_clock_nets
+    widen_upper_clock_nets
   }
   estimate_parasitics -placement
 }

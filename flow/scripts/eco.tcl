@@ -407,17 +407,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {!$made} break
 }
 
-# At 16 lanes a path from an input port can miss hold once the trees are trimmed: run 18's
-# sign-off read -2.84 ps at FF from scan_in[11] to the scan input of
-# u_front_end/u_project/s8_depth[0][36], whose gated leaf came 24 ps after the clock's mean at
-# FF behind two leaf delay buffers at LVT, while the port's budget launches at the mean. The
-# routed database takes no hold buffer, so the capture clock comes forward instead: a clock
-# cell above the endpoint with at most hold_leaf_sinks sinks takes its faster twin, nearest
-# the sink first, and then the capture register itself, whose faster twins need less hold
-# time; each stays only if the endpoint's hold improves, no hold gets worse than before at
-# either corner and setup at SS stays at its worst before or at eco_setup_target. Endpoints
-# under eco_hold_floor are taken, since the sign-off read that endpoint 2.1 ps worse than this
-# stage's extraction did (-2.84 against -0.7 ps).
+# At 16 lanes a path from an input port can miss hold once the trees are trimmed, because
+# its budget launches at the clock's mean and a gated leaf can come well after it (run 18).
+# The routed database takes no hold buffer, so the capture clock comes forward instead: a
+# clock cell above the endpoint with at most hold_leaf_sinks sinks takes its faster twin,
+# nearest the sink first, and then the capture register itself. Each swap stays only if the
+# endpoint's hold improves, no hold gets worse at either corner and setup at SS keeps its
+# worst or eco_setup_target. The floor is eco_hold_floor, since the sign-off read that
+# endpoint 2.1 ps worse than this stage's extraction.
 proc worst_of {delay} {
   return [expr {min([worst_slack slow $delay], [worst_slack fast $delay])}]
 }

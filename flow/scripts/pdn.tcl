@@ -218,14 +218,10 @@ if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
   }
   puts "pdn: [llength $turned] pairs turned at [join [lmap c $turned {format %.3f $c}] {, }] um"
 
-  # Turning the pair at 155.1 um put VSS on both sides of the column between 146.9 and
-  # 152.6 um, north of the keep-out, and VDD 15.7 um apart there: run 17's worst VDD pin, a
-  # clock buffer of the tags region at x = 148.8 um, stood 7.0 um from the nearest VDD strap
-  # (3.084%, 21.6 mV). The pair over the keep-out, which no pad reaches, is turned as well,
-  # so that a VDD strap passes 1.9 um from that buffer. On the placement and tree of run
-  # 17's scripts, with the placement's power estimate at a uniform activity, the drop at that
-  # buffer fell from 16.7 to 13.2 mV on VDD and rose from 15.7 to 17.4 mV on VSS, with
-  # neither rail's worst pin higher.
+  # The pair at 155.1 um is turned so that VDD and VSS alternate north of the keep-out, and
+  # the pair over the keep-out, which no pad reaches, is turned as well, so that a VDD strap
+  # passes near the tags region's clock buffers (run 17's worst VDD pin stood 7.0 um from
+  # the nearest VDD strap; run 18's record has the trial).
   set keepout [[lindex [$block getObstructions] 0] getBBox]
   foreach centre $pairs {
     if {$centre in $sram_centres || $centre in $turned || $centre in $channels} continue
