@@ -655,11 +655,13 @@ from one level higher, with the buffer placed beside that upper buffer, and only
 the ``SLVT`` twin of its buffer.
 
 At 16 lanes every ``clk`` and ``aclk`` net that feeds only tree cells (buffers and clock gates) is
-given the non-default rule ``clock_double``, twice the width and spacing on M4 to M7 and the
-default on M2 and M3 for pin access. These nets are the trunk from the south edge to the die centre
-and the upper branches of the gate trees, up to 170 um long, and the rule halves their resistance.
-The rule is applied right after the builder and after each later buffer insertion, and the placement
-estimate reads it, so the balancing steps below see the same tree as routing.
+given the non-default rule ``clock_wide``, a wire three tracks wide on M4 to M7 (120 nm on M4 and
+M5, 160 nm on M6 and M7, widths of the kit's width table) and the default on M2 and M3 for pin
+access. These nets are the trunk from the south edge to the die centre and the upper branches of
+the gate trees, up to 170 um long, and the rule cuts their resistance about five times. The rule is
+applied right after the builder and after each later buffer insertion. The placement estimate does
+not read its widths on the clock layers, so the balancing steps below see default widths, and the
+ECO's trim rebalances the tree on the extracted wires.
 
 The builder balances the gated branches against the ungated ones only
 coarsely, so the stage adds the following steps, in this order, on the placement estimate at SS:

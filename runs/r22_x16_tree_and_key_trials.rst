@@ -92,9 +92,12 @@ Trials of the tree
 Grouping the gates more closely or splitting the branches further made each tree deeper, and the
 balancing then raised every leaf. A first attempt at 12 gates to a group within 150 um stopped the
 tree builder on an assertion (``cts::SinkClustering::findBestMatching``, signal 6). A probe on run
-21's ``cts.odb`` showed that the placement estimate and the global routing estimate both read a
+21's ``cts.odb`` showed that the placement estimate and the global routing estimate both move with a
 per-net rule: with the rule on 1,072 upper nets, global routing gave 303.9 to 341.9 ps against 338.8
-to 379.6 ps and no overflow. Trial n1 therefore applies the rule in the tree step, right after the
+to 379.6 ps and no overflow. Runs 23 and 24 later showed that the estimates follow the rule's widths
+on M2 and M3, which the trials doubled as well, and not those on the clock layers, so the trials'
+gains at the tree step and at global routing are not gains of the routed clock nets (run 24's
+record). Trial n1 therefore applies the rule in the tree step, right after the
 builder and after each later buffer insertion, so that the leaf and aclk balancing see it. The
 commit keeps M2 and M3 at their own width under the rule, for the pin access, since the clock nets
 are routed on M4 to M7; n1 and k1 had them doubled as well.

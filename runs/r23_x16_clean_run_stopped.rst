@@ -45,7 +45,7 @@ Stages
      - overflow 0; tags -21.9, clk -56.0, aclk -6.9, crossbar +161.0 (run 19: -44.9, -69.2, -15.0,
        +202.0); clk hold at FF -2.8 (run 19: -5.8)
    * - detailed routing
-     - stopped after 2 h 10 min
+     - stopped after 7,919 s
      - 27,256 violations after the first iteration (run 19: 23,258), then 4,869, 4,013, 1,109, 764,
        602, 513, 425, 388, 361, 319, 287 and 268; peak memory 42.4 GB by the router's count and
        43.8 GB used on the machine of 47 GB

@@ -244,6 +244,28 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - not routed
      - n1: 519 leaf delay buffers (944); k1: 3,044 hold buffers, 8,546 clk registers
      - ``r22_x16_tree_and_key_trials.rst``
+   * - 23
+     - derivative, ``make signoff LANES=16`` from a clean checkout at d20a7b4 (upper clock nets at
+       twice the width, pass key registers copied); stopped in detailed routing after 12 iterations,
+       the rule's widths being outside the kit's width table
+     - -56.0 at global routing, tags -21.9 (run 19: -69.2, tags -44.9)
+     - -
+     - clk -2.8 at FF at global routing (run 19: -5.8)
+     - 0
+     - 268 router violations when stopped (run 19: 0 after 8 iterations)
+     - 366 leaf delay buffers, 3,637 hold buffers, 131,965 cells after the hold repair
+     - ``r23_x16_clean_run_stopped.rst``
+   * - 24
+     - derivative, ``make signoff LANES=16`` at d559a3f (three-track clock rule) on a copy of run 23's
+       build folder, rerun from the tree step; detailed routing had not ended when this row was
+       written
+     - -53.0 at global routing, tags -21.8
+     - -
+     - clk -5.4 at FF at global routing
+     - 0
+     - 27,424 after the router's first iteration
+     - as run 23 up to the hold repair
+     - ``r24_x16_wide_clock_rule.rst``
 
 Releases
 --------

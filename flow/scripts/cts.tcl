@@ -60,8 +60,9 @@ set x16 [expr {[info exists ::env(LANES)] && $::env(LANES) == 16}]
 # only tree cells takes a wire three tracks wide on M4 to M7 (120 nm and 160 nm), which
 # cuts its resistance about five times. The kit's width table allows no width between
 # one track and three, and a rule of twice the width left the router with violations that
-# did not clear (run 23). M2 and M3 keep their width, for the pin access. The estimates
-# read the rule, so the balancing below sees it.
+# did not clear (run 23). M2 and M3 keep their width, for the pin access. The placement
+# estimate does not read the rule's widths on the clock layers (run 24), so the balancing
+# below sees default widths and the ECO's trim rebalances on the extracted wires.
 proc widen_upper_clock_nets {} {
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_wide]

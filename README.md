@@ -56,10 +56,13 @@ passed, all of the project's scripts passing). Its database, rebuilt at the scri
 For `malbork_csf_x16` all targets but clk's insertion are closed, from one clean run (run 19:
 SIGNOFF PASS, also with `--release`, and 8 of 9 of the project's steps passed). It is open on:
 
-- clk's insertion at SS, 309.7 ps against 300 ps, after three attempts (`check_clocks_x16` in
-  `signoff/pending`, with its cause). The latest sink is bank 0's SRAM clock pin, 10 ps after the
-  latest register. A fourth attempt, in the tree step since release 1.1, was run only to global
-  routing (run 21). The next clean `make signoff LANES=16` decides it.
+- clk's insertion at SS, 309.7 ps against 300 ps (`check_clocks_x16` in `signoff/pending`, with its
+  cause and attempts). The latest sink is bank 0's SRAM clock pin, 10 ps after the latest register,
+  with every cell above it at SLVT. Main now carries a fifth attempt, run 22's trials to global
+  routing: the upper clock nets on a wide rule and the pass key registers copied for each quarter of
+  their loads. Its clean run (run 23) was stopped in detailed routing, since the rule's first widths
+  were not in the kit's width table. The rule now takes three-track wires, and a run from run 23's
+  placement at those scripts (run 24) had not ended when this was written.
 - thin margins, hold +0.75 ps at FF and setup +4.0 ps at SS, under the ECO's +8 ps target.
 
 These weaknesses remain:
@@ -71,7 +74,9 @@ These weaknesses remain:
 - The 8-lane block closes hold at FF by +2.2 ps and setup at SS by +8.4 ps, the ECO's target. An
   integration with its own derates has little room (integration notes, section Hand-off views).
 - At 16 lanes the tags group loses 71 ps of setup at SS between the repair and extraction (runs 18
-  and 19), and the ECO takes about 3,300 cells to SLVT to close it. The cause is not fixed.
+  and 19), and the ECO takes about 3,300 cells to SLVT to close it. Run 22 read the cause, the pass
+  key broadcast's weak buffer trees, whose extracted wires came out 19 to 44% above the estimate.
+  The key register copies that address it have no extracted figure yet.
 - The Liberty views hold nominal delays, and `make check_views` compares them with flat timing
   without derates (integration notes, section Hand-off views).
 - The design has about 113,000 cells at 8 lanes and 125,000 at 16 against the planned 50,000,
@@ -107,9 +112,11 @@ THREADS=12`, from an empty build folder unless stated:
 | 16 lanes, run 16 | 13,672 s | 9,229 s | 5,081 s, 41.0 GB peak |
 | 16 lanes, run 18 | 10,061 s | 6,054 s | 3,353 s, 41.0 GB peak |
 | 16 lanes, run 19 | 11,787 s | 7,204 s | 3,766 s, 40.5 GB peak |
+| 16 lanes, run 23, stopped in detailed routing | - | - | stopped after 7,919 s, 42.4 GB peak |
 
 `.ci/run` on a fresh clone with an empty HOME passed 9 of 9 steps in 18 min 1 s at release 1.1
-(THREADS=8) and in 16 min 16 s at commit 0646933, against the 20-minute aim.
+(THREADS=8) and in 16 min 16 s at commit 0646933, against the 20-minute aim. At commit d559a3f it
+passed 9 of 9 in 18 min 54 s at THREADS=3, beside run 24 at 12 threads.
 
 ## Releases
 
@@ -120,7 +127,8 @@ No tag marks a release, so each is checked out by its hash.
 | 1.0 | "Release 1.0: run 12's database signed off, its views read back" (5d0b31f729005f0ef22d6e768fecee0015b419e1) | `malbork_csf`, run 12's database |
 | 1.1 | "Release 1.1: malbork_csf and malbork_csf_x16, both rebuilt from an empty build folder at one set of scripts" (3079d847a28c5264273e0363a11d51fdf4e2c173) | both, runs 19 and 20 |
 
-Since release 1.1, main carries one change to the derivative's tree step (run 21). The release
+Since release 1.1, main carries changes to the derivative's tree step and placement (runs 21 to 24)
+that no finished clean run has judged yet. The release
 records, the derivative's full table and the landing times are in
 [runs/releases.rst](runs/releases.rst). Each run has a row in [runs/runs.rst](runs/runs.rst) and a
 record beside it.
