@@ -26,7 +26,8 @@ Stages
      - overflow 0; tags -21.8, clk -53.0, aclk -4.8, crossbar +167.6 (run 23: -21.9, -56.0, -6.9,
        +161.0); clk hold at FF -5.4 (run 23: -2.8)
    * - detailed routing
-     - 27,424 violations after the first iteration (run 23: 27,256; run 19: 23,258)
+     - 27,424 violations after the first iteration (run 23: 27,256; run 19: 23,258) and 4,461 after
+       the second (run 23: 4,869; run 19: 3,898), read at 13:31 UTC
 
 The tree step and both repairs gave run 23's figures to 0.1 ps, although the rule's widths on M4 to
 M7 differ between the two runs. The placement estimate does not read the rule's widths on the clock
@@ -38,5 +39,7 @@ whose rules differ only on M4 to M7, it did not; the estimator's code was not re
 What was not checked
 --------------------
 
-At the time of writing detailed routing had not ended, so no extracted timing, clock insertion or
-sign-off figure exists for this rule.
+The record was closed at 13:31 UTC with detailed routing in its third iteration, and the run ends
+with the working session. Whether the router clears the three-track rule, and every extracted
+timing, clock insertion and sign-off figure of this rule, is therefore not known: the next clean
+``make signoff LANES=16`` at main decides them.

@@ -263,7 +263,8 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - -
      - clk -5.4 at FF at global routing
      - 0
-     - 27,424 after the router's first iteration
+     - 27,424 after the router's first iteration, 4,461 after the second (run 23: 4,869); the run
+       ended with the working session
      - as run 23 up to the hold repair
      - ``r24_x16_wide_clock_rule.rst``
 

@@ -62,7 +62,7 @@ SIGNOFF PASS, also with `--release`, and 8 of 9 of the project's steps passed). 
   routing: the upper clock nets on a wide rule and the pass key registers copied for each quarter of
   their loads. Its clean run (run 23) was stopped in detailed routing, since the rule's first widths
   were not in the kit's width table. The rule now takes three-track wires, and a run from run 23's
-  placement at those scripts (run 24) had not ended when this was written.
+  placement at those scripts (run 24) was still in detailed routing when the working session ended.
 - thin margins, hold +0.75 ps at FF and setup +4.0 ps at SS, under the ECO's +8 ps target.
 
 These weaknesses remain:
