@@ -22,6 +22,9 @@ FLOW_DEFINES := -DCSF_TAP_LANES=16
 FLOW_SCAN_HOOKS := $(abspath flow/scripts/regions.tcl)
 FLOW_PLACE_SCRIPT := $(abspath flow/scripts/place_regions.tcl)
 FLOW_REGIONS := u_crossbar=crossbar u_tile_tags=tags
+# detailed routing of the derivative peaked at 42.4 GB of the machine's 47 at 12 threads
+# (run 23), so it runs at 8 whatever THREADS is
+DRT_THREADS := 8
 else
 $(error LANES is 8 or 16)
 endif

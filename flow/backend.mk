@@ -45,7 +45,7 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb $(STAMP_DIR)/grt.sum
 	tail -1 $(FLOW_DIR)/logs/grt.log
 
 $(FLOW_DIR)/drt.odb: $(FLOW_DIR)/grt.odb $(STAMP_DIR)/drt.sum
-	$(OPENROAD_RUN) $(FLOW_SCRIPTS)/drt.tcl \
+	$(DRT_RUN) $(FLOW_SCRIPTS)/drt.tcl \
 		> $(FLOW_DIR)/logs/drt.log 2>&1 || (tail -40 $(FLOW_DIR)/logs/drt.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/drt.log
 

@@ -26,6 +26,10 @@ FLOW_ENV := FLOW_DIR=$(FLOW_DIR) FLOW_ROOT=$(FLOW_ROOT) FLOW_VT="$(FLOW_VT)" \
 	FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_HOME=$(FLOW_HOME)
 OPENROAD_RUN = $(FLOW_ENV) /usr/bin/time -f "wall %e s, peak memory %M kB" \
 	openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+# detailed routing's own thread count, which the derivative pins below THREADS for memory
+DRT_THREADS ?= $(FLOW_THREADS)
+DRT_RUN = $(FLOW_ENV) /usr/bin/time -f "wall %e s, peak memory %M kB" \
+	openroad -no_init -no_splash -exit -threads $(DRT_THREADS)
 
 .PHONY: synth floorplan scan pdn place report check_floorplan check_floorplan_selftest flow_clean FORCE
 
