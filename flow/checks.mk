@@ -1,7 +1,7 @@
 CHECK_RUN = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: check_layout check_layout_selftest check_clocks check_clocks_selftest check_power_sources check_power_sources_selftest \
-	unit_map
+	unit_map eco_groups
 
 check_layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.odb $(VIEWS_DIR)/$(LEVEL)_SS.spef
 	CHECK_ODB=$(FLOW_DIR)/final.odb CHECK_START_ODB=$(FLOW_DIR)/place.odb \
@@ -93,3 +93,13 @@ unit_map:
 	cat $(UNIT_MAP_OUT).txt
 	$(PYTHON) $(FLOW_ROOT)/scripts/unit_map.py $(UNIT_MAP_OUT).csv $(UNIT_MAP_OUT).png 900 "$(UNIT_MAP_TITLE)" \
 		$(UNIT_MAP_DRAW)
+
+# the ECO's threshold swaps counted by the path group of the worst path under the ECO's target
+# through each cell, on the routed database before the ECO with the ECO's clock trim applied
+# (a report, read only; reports/eco_groups.txt)
+ECO_TARGET := $(shell sed -n 's/^set eco_setup_target *//p' $(FLOW_SCRIPTS)/eco.tcl)
+eco_groups:
+	ECO_TARGET=$(ECO_TARGET) $(FLOW_ENV) openroad -no_init -no_splash -exit -threads 2 \
+		$(FLOW_ROOT)/scripts/eco_groups.tcl > $(FLOW_DIR)/reports/eco_groups.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/reports/eco_groups.log; exit 1)
+	grep '^eco_groups:' $(FLOW_DIR)/reports/eco_groups.log | tee $(FLOW_DIR)/reports/eco_groups.txt
