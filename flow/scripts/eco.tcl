@@ -407,14 +407,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {!$made} break
 }
 
-# At 16 lanes a path from an input port can miss hold once the trees are trimmed, because
-# its budget launches at the clock's mean and a gated leaf can come well after it (run 18).
-# The routed database takes no hold buffer, so the capture clock comes forward instead: a
-# clock cell above the endpoint with at most hold_leaf_sinks sinks takes its faster twin,
-# nearest the sink first, and then the capture register itself. Each swap stays only if the
-# endpoint's hold improves, no hold gets worse at either corner and setup at SS keeps its
-# worst or eco_setup_target. The floor is eco_hold_floor, since the sign-off read that
-# endpoint 2.1 ps worse than this stage's extraction.
+# At 16 lanes a hold path can end under eco_hold_floor at FF once the trees are trimmed: from an
+# input port, whose budget launches at the clock's mean while a gated leaf comes well after it
+# (run 18), and, with the upper clock nets on three-track wires, also into an SRAM whose clock
+# pin comes 36 ps after its write data registers (run 25: fill_data[187] at -4.1 ps and bank 0's
+# wd_in[29] at -3.0 ps in the sign-off, 10 endpoints under 0, all with over 59 ps of setup at
+# SS). The routed database takes no hold buffer, so each such endpoint tries, in turn, the data
+# cells of its path at their slower twin, from the start, then the clock cells above the
+# capture pin with at most hold_leaf_sinks sinks at their faster twin, nearest the sink first,
+# and then the capture register itself. Each swap stays only if the endpoint's hold improves,
+# no hold gets worse at either corner and setup at SS keeps its worst or eco_setup_target. The
+# floor is eco_hold_floor, since the sign-off read that endpoint 2.1 ps worse than this
+# stage's extraction (run 18) and run 25's worst 0.5 ps worse.
 proc worst_of {delay} {
   return [expr {min([worst_slack slow $delay], [worst_slack fast $delay])}]
 }
@@ -435,53 +439,78 @@ proc clock_sinks {inst} {
   }
   return $count
 }
+# the candidates of one hold path in the order they are tried, each an instance and its step
+proc hold_candidates {path} {
+  global hold_leaf_sinks
+  set end_pin [get_property $path endpoint]
+  set register [[sta::sta_to_db_pin $end_pin] getInst]
+  set start_inst ""
+  set start [get_property $path startpoint]
+  if {![get_property $start is_port]} {
+    set start_inst [[sta::sta_to_db_pin $start] getInst]
+  }
+  set candidates {}
+  set seen {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {$inst eq $start_inst || $inst eq $register || [dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    lappend candidates [list $inst -1]
+  }
+  set chain {}
+  set iterm [$register findITerm CLK]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    set iterm [$register findITerm clk]
+  }
+  while {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} break
+    set inst [$driver getInst]
+    if {[clock_sinks $inst] > $hold_leaf_sinks} break
+    lappend chain [list $inst 1]
+    set iterm [$inst findITerm A]
+  }
+  lappend chain [list $register 1]
+  return [concat $candidates $chain]
+}
 if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
   set hold_leaf_sinks 32
   set tried {}
   set fixed 0
-  for {set attempt 1} {$attempt <= 12} {incr attempt} {
+  for {set attempt 1} {$attempt <= 48} {incr attempt} {
     set target ""
     foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 \
         -endpoint_path_count 1 -slack_max $eco_hold_floor] {
-      set start [get_property $path startpoint]
-      if {![get_property $start is_port]} continue
       set end_pin [get_property $path endpoint]
       set slack [get_property $path slack]
-      set register [[sta::sta_to_db_pin $end_pin] getInst]
-      set chain {}
-      set iterm [$register findITerm CLK]
-      while {$iterm ne "NULL" && $iterm ne ""} {
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL" || $driver eq ""} break
-        set inst [$driver getInst]
-        if {[clock_sinks $inst] > $hold_leaf_sinks} break
-        lappend chain $inst
-        set iterm [$inst findITerm A]
-      }
-      lappend chain $register
-      foreach inst $chain {
-        if {![dict exists $tried [$inst getName]] && [vt_step [$inst getMaster] 1] ne ""} {
-          set target [list $inst $end_pin $slack]
+      foreach candidate [hold_candidates $path] {
+        lassign $candidate inst step
+        set key "[$inst getName] $step"
+        if {![dict exists $tried $key] && [vt_step [$inst getMaster] $step] ne ""} {
+          set target [list $inst $step $end_pin $slack]
           break
         }
       }
       if {$target ne ""} break
     }
     if {$target eq ""} break
-    lassign $target inst end_pin slack
+    lassign $target inst step end_pin slack
     set name [$inst getName]
-    dict set tried $name 1
+    set key "$name $step"
+    dict set tried $key 1
     set setup_before [worst_slack slow max]
     set hold_before_step [worst_of min]
     set old [[$inst getMaster] getName]
-    trim_cell $inst [vt_step [$inst getMaster] 1]
+    trim_cell $inst [vt_step [$inst getMaster] $step]
     set setup_now [worst_slack slow max]
     set hold_now [worst_of min]
     set end_now [get_property [lindex [find_timing_paths -path_delay min -to $end_pin] 0] slack]
     if {$end_now > $slack && $hold_now >= $hold_before_step \
         && $setup_now >= min($setup_before, $eco_setup_target)} {
       incr fixed
-      dict unset tried $name
+      dict unset tried $key
       puts [format "eco: hold %.1f to %.1f ps at %s, %s from %s to %s" $slack $end_now \
         [get_full_name $end_pin] $name $old [[$inst getMaster] getName]]
     } else {
@@ -493,7 +522,7 @@ if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
         [get_full_name $end_pin] $name $old $end_now $hold_now $setup_now]
     }
   }
-  puts "eco: $fixed cells taken faster for hold from input ports"
+  puts "eco: $fixed cells stepped for hold"
 }
 
 report_slack eco_after
