@@ -413,9 +413,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # pin comes 36 ps after its write data registers (run 25: fill_data[187] at -4.1 ps and bank 0's
 # wd_in[29] at -3.0 ps in the sign-off, 10 endpoints under 0, all with over 59 ps of setup at
 # SS). The routed database takes no hold buffer, so each such endpoint tries, in turn, the data
-# cells of its path at their slower twin, from the start, then the clock cells above the
-# capture pin with at most hold_leaf_sinks sinks at their faster twin, nearest the sink first,
-# and then the capture register itself. Each swap stays only if the endpoint's hold improves,
+# cells of its path at their slower twin, from the start, the clock cells above the launching
+# register with at most hold_leaf_sinks sinks at their slower twin, the same above the capture
+# pin at their faster twin, nearest the sink first, and then the capture register itself. Each swap stays only if the endpoint's hold improves,
 # no hold gets worse at either corner and setup at SS keeps its worst or eco_setup_target. The
 # floor is eco_hold_floor, since the sign-off read that endpoint 2.1 ps worse than this
 # stage's extraction (run 18) and run 25's worst 0.5 ps worse.
@@ -459,21 +459,31 @@ proc hold_candidates {path} {
     dict set seen [$inst getName] 1
     lappend candidates [list $inst -1]
   }
+  if {$start_inst ne ""} {
+    set candidates [concat $candidates [clock_chain $start_inst -1]]
+  }
+  set chain [clock_chain $register 1]
+  lappend chain [list $register 1]
+  return [concat $candidates $chain]
+}
+# the clock cells above a register's or an SRAM's clock pin with at most hold_leaf_sinks
+# sinks, nearest the sink first, each with a step
+proc clock_chain {sink step} {
+  global hold_leaf_sinks
   set chain {}
-  set iterm [$register findITerm CLK]
+  set iterm [$sink findITerm CLK]
   if {$iterm eq "NULL" || $iterm eq ""} {
-    set iterm [$register findITerm clk]
+    set iterm [$sink findITerm clk]
   }
   while {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL" || $driver eq ""} break
     set inst [$driver getInst]
     if {[clock_sinks $inst] > $hold_leaf_sinks} break
-    lappend chain [list $inst 1]
+    lappend chain [list $inst $step]
     set iterm [$inst findITerm A]
   }
-  lappend chain [list $register 1]
-  return [concat $candidates $chain]
+  return $chain
 }
 if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
   set hold_leaf_sinks 32
