@@ -178,7 +178,9 @@ placement, with the path groups ``crossbar`` and ``tags``.
        keep-out, VSS 2.82%; run 17, with pairs turned so that each net is fed at every bump column,
        VDD 3.084% at the same buffer and VSS 2.85%; run 18, with the pair over the keep-out turned as
        well, VDD 2.5719% and VSS 2.8187%, both at SRAM clock buffers and within the limit, the maps in
-       its record; run 19, the clean run at the released scripts, repeats these figures
+       its record; run 19, the clean run at the released scripts, repeats these figures; run 25,
+       the clean run of the fifth clock attempt, VDD 2.7097% and VSS 2.5187%, both at hold buffers
+       by the SRAM rows, the maps in its record
    * - R13
      - The crossbar's region at 16 lanes. The flow sets no region, and release 1.0's crossbar lies
        east of the keep-out (x = +33 to +86 um, y = -34 to +5 um) with the tags in the north gap, not
@@ -196,7 +198,10 @@ placement, with the path groups ``crossbar`` and ``tags``.
        overflow 0), run 17 (crossbar +204.5 ps and tags +8.8 ps at SS extracted, overflow 0, the
        final picture with the units coloured in its record) and run 18 (crossbar +198.4 ps and tags
        +9.3 ps at SS extracted, overflow 0, the final picture and the congestion map in its record) and
-       run 19 (the same figures from a clean run, its final picture in its record);
+       run 19 (the same figures from a clean run, its final picture in its record); run 25, with the
+       pass key registers copied (tags -26.7 ps at SS extracted before the ECO, +16.1 ps after it,
+       crossbar +158.5 ps, overflow 0, the congestion map in its record) and run 26 (its final
+       picture in its record);
        release 1.0's positions in the run record "Unit positions of release 1.0, on run 12's
        databases"
    * - R14

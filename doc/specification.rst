@@ -683,7 +683,8 @@ coarsely, so the stage adds the following steps, in this order, on the placement
      - the two clocks must have the same insertion delay
 
 The placement estimate reads ``clk`` about 30 ps later than the extracted wires and ``aclk`` about
-the same, and the skew differs by about 12 ps between the two. The routed database is therefore
+the same, and the skew differs by about 12 ps between the two (at 16 lanes with the three-track rule,
+run 25: 304.5 to 337.4 ps estimated, 297.8 to 338.9 ps extracted before the trim). The routed database is therefore
 trimmed on its own extraction before the setup swaps of the ECO stage, with late arrivals and no OCV
 derates, as ``check_clocks`` measures them. The window of 32 ps that holds the most ``clk`` sinks is
 kept, moved down to end at 292 ps if it ends later, which leaves 8 ps under the insertion budget. The
@@ -692,12 +693,15 @@ it after a shift of 8 ps, moves one threshold (RVT, LVT, SLVT, which share footp
 the window, in rounds until no cell qualifies. The cells above every ``aclk`` sink then move one
 threshold at a time until the mean arrival of ``aclk`` is within 6 ps of ``clk``'s.
 
-At 16 lanes the ECO stage then takes a hold path from an input port under the 2 ps hold floor, whose
-capture clock can come after the clock's mean at which the port's budget launches: the clock cells
-above its register with at most 32 sinks, nearest the register first, and then the register itself,
-move one threshold faster, each only where the endpoint's hold improves, no hold at either corner
-gets worse and setup at SS keeps its worst or the 8 ps target. The routed database takes no new
-buffer, so a path that these moves do not mend stays a miss.
+At 16 lanes the ECO stage then takes each hold path under the 2 ps hold floor, at either corner, in
+up to 48 steps. Its data cells move one threshold slower, from the start; the clock cells above the
+launching register with at most 32 sinks move one threshold slower; the clock cells above the
+capture pin (a register's or an SRAM's) with at most 32 sinks, nearest the pin first, and then the
+capture register move one threshold faster. Each move stays only where the endpoint's hold
+improves, no hold at either corner gets worse and setup at SS keeps its worst or the 8 ps target.
+The routed database takes no new buffer, so a path that these moves do not mend stays a miss: a
+path from a port into a register whose clock cells are all at SLVT and whose data cell is at RVT
+has none left.
 
 Floorplan
 ---------

@@ -267,6 +267,27 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
        ended with the working session
      - as run 23 up to the hold repair
      - ``r24_x16_wide_clock_rule.rst``
+   * - 25
+     - derivative, clean ``make signoff LANES=16 THREADS=12`` at 581fcca (fifth attempt, detailed
+       routing at 8 threads); SIGNOFF FAIL on hold at FF, every other check and own step that ran
+       passing, ``check_clocks`` among them (clk 264.4 to 291.9 ps)
+     - +8.2 after the ECO (-30.0 before it, tags -26.7)
+     - -
+     - -4.1 at FF (``fill_data[187]``), 10 endpoints
+     - 0
+     - 0 (5,922 s, 38.8 GB)
+     - 131,965 cells, 47.86% final
+     - ``r25_x16_clean_run.rst``
+   * - 26
+     - derivative, ``make signoff LANES=16 THREADS=8`` at 4a2df59 (the ECO's hold step widened) on a
+       copy of run 25's build, rerun from the ECO
+     - see record
+     - -
+     - see record
+     - 0
+     - 0 (run 25's routing)
+     - 131,965 cells
+     - ``r26_x16_eco_hold_step.rst``
 
 Releases
 --------

@@ -7,8 +7,9 @@ neighbouring faces. It compares each texel with the pass's reference depth and r
 fraction of lit texels as a 16-bit unorm shadow factor. A cache of 32 depth tiles sits in eight
 256x64 SRAMs, and eight light descriptors are programmed over AXI4-Lite. The block comes in two
 variants: `malbork_csf` with 8 tap lanes, which is signed off (run 12), and `malbork_csf_x16` with
-16, which passes the sign-off command (run 19) but is not signed off, because one of the project's
-clock checks stays open.
+16. Release 1.1's derivative (run 19) passes the sign-off command with one of the project's clock
+checks open. Main's derivative (runs 25 and 26) closes that check and setup at SS, and misses hold
+at FF by 0.8 ps, so it is not signed off.
 
 ![routed block, run 12](runs/r12_routed_layout.png)
 
@@ -16,36 +17,39 @@ The routed block of run 12, release 1.0's database, on M3 to M9.
 
 ## Targets and results
 
-The 8-lane figures come from run 12 at commit 55ffe95 and the 16-lane figures from run 19 at commit
-3eb848a, unless a cell names another run. Timing through the SRAMs, their power and the static drop
-rest on the SRAM model, which has typical timing only and no layout, so those figures are estimates.
+The 8-lane figures come from run 12 at commit 55ffe95. The 16-lane figures are main's: run 25, a
+clean run at commit 581fcca, up to detailed routing, and run 26 at commit 4a2df59 (its ECO rerun on
+run 25's routed database) from the ECO on, unless a cell names another run. Release 1.1's 16-lane
+figures (run 19) are in [runs/releases.rst](runs/releases.rst). Timing through the SRAMs, their
+power and the static drop rest on the SRAM model, which has typical timing only and no layout, so
+those figures are estimates.
 
-| target | limit | `malbork_csf`, run 12 | `malbork_csf_x16`, run 19 |
+| target | limit | `malbork_csf`, run 12 | `malbork_csf_x16`, runs 25 and 26 |
 |---|---|---|---|
 | tap lanes | at least 16 for the derivative | 8 | 16 |
 | hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 (4,798 clocks for 2,399 intervals) | 1.0 (2,399 clocks for 2,399 intervals) |
 | latency, accepted to result valid, interior hit | 22 edges, 23 at 8 lanes | 23 | 22 |
-| testbench, eleven runs on RTL, and on both netlists | all pass | all pass, also with the RTL assertions | the same |
+| testbench, eleven runs on RTL, and on both netlists | all pass | all pass, also with the RTL assertions | the same (run 26) |
 | mutants, all modules / control logic | 85% / 70% | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 |
-| coverage, lines / branches | 90% / 90% | 100% of 983 / 99.4% of 336 | pass |
-| cells (planned about 50,000) | locked bar 100,000, at most 150,000 | 113,104 synthesized, 120,920 after the tree | 124,780 synthesized, 133,398 after the tree and the ECO |
+| coverage, lines / branches | 90% / 90% | 100% of 983 / 99.4% of 336 | pass (run 26) |
+| cells (planned about 50,000) | locked bar 100,000, at most 150,000 | 113,104 synthesized, 120,920 after the tree | 124,780 synthesized, 131,965 after the tree and the ECO |
 | die area | at most 44,907 / 48,295 um2 (locked goals) | 236.925 x 189.540 um, 44,906.76 um2 | 245.700 x 196.560 um, 48,294.79 um2 |
-| setup at SS, placed, after global routing, before the ECO | WNS no worse than -45 ps placed (first milestone) | -0.8 / -42.5 / -36.8 ps | -19.7 / -69.2 / -85.7 ps |
-| setup, extracted, func at SS / TT / FF, and shift | not negative | +8.4 / +135.8 / +193.6 ps, shift over +2.28 ns | +4.0 / +118.1 / +171.2 ps, shift over +2.20 ns |
-| hold, extracted, both modes, SS / TT / FF | not negative | +12.3 / +6.9 / +2.2 ps | +10.2 / +6.3 / +0.75 ps |
-| slew, capacitance, fanout | Liberty's limits | pass | pass, worst slew 298.9 ps of 320 ps |
-| clock insertion and skew at SS, late arrival, no derates | under 300 ps and 40 ps | clk 264.9 to 291.8 ps, skew 26.9 ps; aclk 271.0 to 287.0 ps, skew 16.0 ps | **clk fails**, 278.5 to 309.7 ps, skew 31.2 ps; aclk 282.0 to 299.2 ps, skew 17.2 ps |
-| SLVT share of cells | at most 32% | 8.82% of 120,920 | 9.68% of 133,398 |
-| utilization, placed / final | 46% at the start | 46.30% / 48.15% | 46.15% / 48.25% |
+| setup at SS, placed, after global routing, before the ECO | WNS no worse than -45 ps placed (first milestone) | -0.8 / -42.5 / -36.8 ps | -30.4 / -53.0 / -30.0 ps (run 25); tags -21.8 at global routing |
+| setup, extracted, func at SS / TT / FF, and shift | not negative | +8.4 / +135.8 / +193.6 ps, shift over +2.28 ns | +7.9 / +120.0 / +178.6 ps, shift over +2.20 ns (run 26; run 25: +8.2 at SS) |
+| hold, extracted, both modes, SS / TT / FF | not negative | +12.3 / +6.9 / +2.2 ps | +8.1 / +5.3 / **-0.79 ps, fails** (run 26: `scan_in[4]`, 2 endpoints; run 25: -4.1 ps, 10) |
+| slew, capacitance, fanout | Liberty's limits | pass | pass, worst slew 297.2 ps of 320 ps |
+| clock insertion and skew at SS, late arrival, no derates | under 300 ps and 40 ps | clk 264.9 to 291.8 ps, skew 26.9 ps; aclk 271.0 to 287.0 ps, skew 16.0 ps | clk 261.6 to 291.9 ps, skew 30.3 ps; aclk 279.8 to 295.1 ps, skew 15.3 ps (run 26; run 25: clk 264.4 to 291.9 ps) |
+| SLVT share of cells | at most 32% | 8.82% of 120,920 | 10.07% of 131,965 |
+| utilization, placed / final | 46% at the start | 46.30% / 48.15% | 46.23% / 47.86% |
 | keep-out, layers, pin sides | no cells or M1-M4 shapes in the keep-out; signals M1-M7, grid M8-M9 | pass | pass |
 | global routing overflow | zero at 46% | 0 | 0 |
-| detailed routing | no violation | 0 (51 minutes at 12 threads) | 0 (63 minutes at 12 threads) |
+| detailed routing | no violation | 0 (51 minutes at 12 threads) | 0 (99 minutes at 8 threads, run 25) |
 | DRC | no class of error beyond a stock block's | 0 beyond a stock block's | 0 beyond a stock block's |
 | LVS, routing, antennas, placement, macros, grid, lock | pass | pass (the kit has no antenna rules) | pass |
-| static IR drop, one bump for each rail on a 40 um grid | at most 3% | 2.37% VDD, 2.37% VSS (16.6 mV each) | 2.5719% VDD (18.0 mV), 2.8187% VSS (19.7 mV) |
-| power on the workload, total / SRAMs / clock network | recorded | 70.1 / 48.8 / 8.2 mW | 74.69 / 48.82 / 11.82 mW |
-| views read back (`make check_views`) | within 5 ps of flat timing | all pass; clock-to-output within 1.62 ps (run 13, fd5e84a) | all pass; clock-to-output within 0.20 ps |
-| scan chains | 16, every chain delivers | 16, longest 575 flops, all deliver | 16, longest 604 flops, all deliver |
+| static IR drop, one bump for each rail on a 40 um grid | at most 3% | 2.37% VDD, 2.37% VSS (16.6 mV each) | 2.7096% VDD (19.0 mV), 2.5187% VSS (17.6 mV) |
+| power on the workload, total / SRAMs / clock network | recorded | 70.1 / 48.8 / 8.2 mW | 69.99 / 48.82 / 7.21 mW |
+| views read back (`make check_views`) | within 5 ps of flat timing | all pass; clock-to-output within 1.62 ps (run 13, fd5e84a) | all pass; clock-to-output within 0.23 ps (run 26) |
+| scan chains | 16, every chain delivers | 16, longest 575 flops, all deliver | 16, longest 611 flops, all deliver |
 
 ## Closed and open
 
@@ -53,17 +57,24 @@ For `malbork_csf` every target is closed, from one clean `make signoff` (run 12:
 passed, all of the project's scripts passing). Its database, rebuilt at the scripts of release 1.1, passes
 `signoff run --release` with run 12's figures (run 20). Nothing of the sign-off is open.
 
-For `malbork_csf_x16` all targets but clk's insertion are closed, from one clean run (run 19:
-SIGNOFF PASS, also with `--release`, and 8 of 9 of the project's steps passed). It is open on:
+Release 1.1 signs off `malbork_csf_x16` with the command (run 19: SIGNOFF PASS, also with
+`--release`), with clk's insertion at SS open (309.7 ps against 300 ps). Main carries the fifth
+attempt at that insertion and the pass key register copies, and a wider hold step in the ECO. On
+main:
 
-- clk's insertion at SS, 309.7 ps against 300 ps (`check_clocks_x16` in `signoff/pending`, with its
-  cause and attempts). The latest sink is bank 0's SRAM clock pin, 10 ps after the latest register,
-  with every cell above it at SLVT. Main now carries a fifth attempt, run 22's trials to global
-  routing: the upper clock nets on a wide rule and the pass key registers copied for each quarter of
-  their loads. Its clean run (run 23) was stopped in detailed routing, since the rule's first widths
-  were not in the kit's width table. The rule now takes three-track wires, and a run from run 23's
-  placement at those scripts (run 24) was still in detailed routing when the working session ended.
-- thin margins, hold +0.75 ps at FF and setup +4.0 ps at SS, under the ECO's +8 ps target.
+- clk's insertion at SS is closed: 261.6 to 291.9 ps, skew 30.3 ps (run 26; run 25, the clean run:
+  264.4 to 291.9 ps). The upper clock nets on three-track wires routed clean, the ECO's trim changed
+  105 clock cells (run 19: 1,029), and the tree has 366 leaf delay buffers (944) for 7.21 mW of clock
+  power (11.82 mW).
+- The pass key copies took the key's broadcast off the tags group's worst paths: the group reads
+  -26.7 ps extracted before the ECO (run 19: -85.7), and the ECO took 2,647 cells to SLVT (3,334),
+  247 of them for the tags group (582). Setup at SS is +8.2 ps in run 25 and +7.9 ps in run 26. The
+  group is still -21.8 ps at global routing, and the clk group's arithmetic still takes 2,325 of the
+  swaps.
+- **Hold at FF fails**: -4.1 ps in run 25, -0.79 ps in run 26 at one scan-in path (`scan_in[4]`),
+  whose cells are at their last threshold, so the swap-only ECO cannot mend it. The tree step's hold
+  repair reads the upper clock nets at the default width. Release 1.2 is therefore not cut; the
+  derivative's clean run at a fixed tree step decides it (`runs/r26_x16_eco_hold_step.rst`).
 
 These weaknesses remain:
 
@@ -73,10 +84,8 @@ These weaknesses remain:
   end (verification document, section Coverage and mutants).
 - The 8-lane block closes hold at FF by +2.2 ps and setup at SS by +8.4 ps, the ECO's target. An
   integration with its own derates has little room (integration notes, section Hand-off views).
-- At 16 lanes the tags group loses 71 ps of setup at SS between the repair and extraction (runs 18
-  and 19), and the ECO takes about 3,300 cells to SLVT to close it. Run 22 read the cause, the pass
-  key broadcast's weak buffer trees, whose extracted wires came out 19 to 44% above the estimate.
-  The key register copies that address it have no extracted figure yet.
+- At 16 lanes the ECO still takes about 2,600 cells to SLVT (runs 25 and 26), most of them in the
+  clk group, whose worst paths before the ECO carry about 50 ps of skew between launch and capture.
 - The Liberty views hold nominal delays, and `make check_views` compares them with flat timing
   without derates (integration notes, section Hand-off views).
 - The design has about 113,000 cells at 8 lanes and 125,000 at 16 against the planned 50,000,
@@ -113,6 +122,7 @@ THREADS=12`, from an empty build folder unless stated:
 | 16 lanes, run 18 | 10,061 s | 6,054 s | 3,353 s, 41.0 GB peak |
 | 16 lanes, run 19 | 11,787 s | 7,204 s | 3,766 s, 40.5 GB peak |
 | 16 lanes, run 23, stopped in detailed routing | - | - | stopped after 7,919 s, 42.4 GB peak |
+| 16 lanes, run 25, detailed routing at 8 threads | 11,402 s | 8,725 s | 5,922 s, 38.8 GB peak |
 
 `.ci/run` on a fresh clone with an empty HOME passed 9 of 9 steps in 18 min 1 s at release 1.1
 (THREADS=8) and in 16 min 16 s at commit 0646933, against the 20-minute aim. At commit d559a3f it
@@ -127,8 +137,10 @@ No tag marks a release, so each is checked out by its hash.
 | 1.0 | "Release 1.0: run 12's database signed off, its views read back" (5d0b31f729005f0ef22d6e768fecee0015b419e1) | `malbork_csf`, run 12's database |
 | 1.1 | "Release 1.1: malbork_csf and malbork_csf_x16, both rebuilt from an empty build folder at one set of scripts" (3079d847a28c5264273e0363a11d51fdf4e2c173) | both, runs 19 and 20 |
 
-Since release 1.1, main carries changes to the derivative's tree step and placement (runs 21 to 24)
-that no finished clean run has judged yet. The release
+Since release 1.1, main carries changes to the derivative's placement, tree step and ECO (runs 21
+to 26), which only the derivative reads: release 1.0's tree step and ECO at main's scripts give run
+20's databases byte for byte (run 22's and run 26's records). Their clean run (run 25) and the ECO's rerun (run 26)
+do not sign off, so release 1.2 is not cut. The release
 records, the derivative's full table and the landing times are in
 [runs/releases.rst](runs/releases.rst). Each run has a row in [runs/runs.rst](runs/runs.rst) and a
 record beside it.
