@@ -63,10 +63,44 @@ at RVT, and every clock cell above the register (the leaf buffer and its delay b
 step, the gate's upper buffers, the gate, the trunk) is at SLVT, so no move of the step is left for
 it. A hold buffer there needs a routing ECO, which the flow does not have.
 
-The cause lies before the ECO: the tree step's hold repair works at the placement estimate with a
-12 ps margin, and that estimate reads the upper clock nets at the default width, not the
-three-track rule's (run 24's record). Where two leaves of one gate land far apart, the extracted
-fast-corner skew between them exceeds the estimate's by more than the margin.
+Where the margin went
+---------------------
+
+Hold at FF of the three endpoints that the step worked hardest, read in OpenROAD with both corners
+loaded (the flow's SDC; the placement estimate on run 25's ``cts.odb`` as the tree step's hold repair
+left it, global routing's estimate on its ``grt.odb``, and the extraction on ``drt.odb`` before the
+ECO), against the ECO's own readings:
+
+.. list-table:: Hold at FF (ps), run 25's databases
+   :header-rows: 1
+
+   * - endpoint
+     - placement estimate
+     - global routing
+     - extracted, before the ECO
+     - the ECO, before its hold step
+   * - ``s6_b_product[0][138]/SI`` (from ``scan_in[4]``)
+     - +14.6
+     - +18.6
+     - -6.3
+     - -4.7
+   * - bank 0's SRAM ``wd_in[29]``
+     - +12.5
+     - -0.7
+     - -3.6
+     - -3.0
+   * - ``fill_q_data[187]/D`` (from ``fill_data[187]``)
+     - +19.3
+     - +7.8
+     - -6.3
+     - -3.6
+
+All three lose 16 to 26 ps between the tree step's estimate, where the hold repair left its 12 ps
+margin, and the extracted wires, and the ECO's trim gives back 0.6 to 2.7 ps before its hold step.
+The estimate reads the upper clock nets at the default width, not the three-track rule's (run 24's
+record). Global routing's estimate already reads two of the three under or near the margin, so a
+hold repair at global routing, or the rule's resistance and capacitance in the tree step's
+estimate, would see them; neither was tried.
 
 Release 1.0 at these scripts
 ----------------------------
@@ -92,8 +126,8 @@ of the trim and the 26 cells of the hold step's 27 moves (one register moved twi
 What stays open
 ---------------
 
-- Hold at FF, -0.79 ps at ``scan_in[4]``: not closed. The next attempt gives the tree step's
-  estimate the three-track wires' resistance and capacitance on the upper clock nets, so that the
-  hold repair sees the extracted spread, and it needs a clean run.
+- Hold at FF, -0.79 ps at ``scan_in[4]``: not closed. Next: give the tree step's estimate the
+  three-track wires' resistance and capacitance on the upper clock nets, or repair hold again at
+  global routing, so that the repair sees the extracted spread; either needs a clean run to judge.
 - Setup at SS +7.9 ps, under the ECO's +8 ps target by 0.3 ps.
 - The tags group at global routing, -21.8 ps (run 25).

@@ -72,9 +72,10 @@ main:
   group is still -21.8 ps at global routing, and the clk group's arithmetic still takes 2,325 of the
   swaps.
 - **Hold at FF fails**: -4.1 ps in run 25, -0.79 ps in run 26 at one scan-in path (`scan_in[4]`),
-  whose cells are at their last threshold, so the swap-only ECO cannot mend it. The tree step's hold
-  repair reads the upper clock nets at the default width. Release 1.2 is therefore not cut; the
-  derivative's clean run at a fixed tree step decides it (`runs/r26_x16_eco_hold_step.rst`).
+  whose cells are at their last threshold, so the swap-only ECO cannot mend it. Such paths lose 16
+  to 26 ps of hold between the tree step's estimate, which reads the upper clock nets at the default
+  width, and extraction, more than the repair's 12 ps margin (run 26's record).
+  Release 1.2 is therefore not cut; a clean run with those causes fixed decides it.
 
 These weaknesses remain:
 
@@ -126,7 +127,8 @@ THREADS=12`, from an empty build folder unless stated:
 
 `.ci/run` on a fresh clone with an empty HOME passed 9 of 9 steps in 18 min 1 s at release 1.1
 (THREADS=8) and in 16 min 16 s at commit 0646933, against the 20-minute aim. At commit d559a3f it
-passed 9 of 9 in 18 min 54 s at THREADS=3, beside run 24 at 12 threads.
+passed 9 of 9 in 18 min 54 s at THREADS=3, beside run 24 at 12 threads, and at commit 2f78263 in
+9 min (539 s) at THREADS=8, beside a read-only timing session.
 
 ## Releases
 
