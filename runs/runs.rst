@@ -280,13 +280,14 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - ``r25_x16_clean_run.rst``
    * - 26
      - derivative, ``make signoff LANES=16 THREADS=8`` at 4a2df59 (the ECO's hold step widened) on a
-       copy of run 25's build, rerun from the ECO
-     - see record
+       copy of run 25's build, rerun from the ECO; SIGNOFF FAIL on hold at FF, every own step passing
+       (``check_clocks``: clk 261.6 to 291.9 ps)
+     - +7.9 after the ECO
      - -
-     - see record
+     - -0.79 at FF (``scan_in[4]``), 2 endpoints
      - 0
      - 0 (run 25's routing)
-     - 131,965 cells
+     - 131,965 cells, 47.86% final
      - ``r26_x16_eco_hold_step.rst``
 
 Releases
