@@ -97,10 +97,47 @@ ECO), against the ECO's own readings:
 
 All three lose 16 to 26 ps between the tree step's estimate, where the hold repair left its 12 ps
 margin, and the extracted wires, and the ECO's trim gives back 0.6 to 2.7 ps before its hold step.
-The estimate reads the upper clock nets at the default width, not the three-track rule's (run 24's
-record). Global routing's estimate already reads two of the three under or near the margin, so a
-hold repair at global routing, or the rule's resistance and capacitance in the tree step's
-estimate, would see them; neither was tried.
+Each path read stage by stage at FF, as the change of hold slack from the estimate to the extraction
+that each part brings (ps; a negative figure is a part that comes out faster at the launch side or
+slower at the capture side):
+
+.. list-table:: Where each path's hold changed between the estimate and the extraction, FF
+   :header-rows: 1
+
+   * - part of the path
+     - ``scan_in[4]`` to ``s6_b_product[0][138]``
+     - bank 0's ``wdata_q[29]`` to its SRAM
+     - ``fill_data[187]`` to ``fill_q_data[187]``
+   * - launch: the port budget's reference register (``tag_key[0][282]``) or the launching register,
+       7.7 to 7.8 ps earlier
+     - -7.8
+     - -7.7
+     - -7.8
+   * - data path from the launch to the pin, faster
+     - -9.6
+     - -14.3
+     - -10.2
+   * - capture clock
+     - -1.3 (later)
+     - +6.1 (earlier)
+     - -7.0 (later: its leaf net 16 ps slower)
+   * - library hold time and pessimism removal
+     - -2.2
+     - -0.2
+     - -0.6
+   * - hold slack
+     - -20.9
+     - -16.1
+     - -25.6
+
+The register tree's upper levels, which carry the three-track rule, come out 6 to 8 ps faster at FF
+than the estimate, which reads them at the default width (run 24's record), so every launch on that
+tree, the port budgets' reference included, moves earlier. The data paths come out 10 to 14 ps
+faster than the estimate of their wires, which uses the platform's one signal resistance and
+capacitance for every layer. Global routing's estimate already reads two of the three under or near
+the margin. A hold repair at global routing, a hold margin in the tree step that covers about 26 ps,
+or the rule's resistance and capacitance in the tree step's estimate would each see them; none was
+tried.
 
 Release 1.0 at these scripts
 ----------------------------
@@ -126,8 +163,8 @@ of the trim and the 26 cells of the hold step's 27 moves (one register moved twi
 What stays open
 ---------------
 
-- Hold at FF, -0.79 ps at ``scan_in[4]``: not closed. Next: give the tree step's estimate the
-  three-track wires' resistance and capacitance on the upper clock nets, or repair hold again at
-  global routing, so that the repair sees the extracted spread; either needs a clean run to judge.
+- Hold at FF, -0.79 ps at ``scan_in[4]``: not closed. Next: repair hold at global routing, or
+  widen the tree step's hold margin to cover the 16 to 26 ps read above, or give its estimate the
+  rule's resistance and capacitance on the upper clock nets; each needs a clean run to judge.
 - Setup at SS +7.9 ps, under the ECO's +8 ps target by 0.3 ps.
 - The tags group at global routing, -21.8 ps (run 25).

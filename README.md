@@ -73,8 +73,9 @@ main:
   swaps.
 - **Hold at FF fails**: -4.1 ps in run 25, -0.79 ps in run 26 at one scan-in path (`scan_in[4]`),
   whose cells are at their last threshold, so the swap-only ECO cannot mend it. Such paths lose 16
-  to 26 ps of hold between the tree step's estimate, which reads the upper clock nets at the default
-  width, and extraction, more than the repair's 12 ps margin (run 26's record).
+  to 26 ps of hold between the tree step's estimate and extraction, more than the repair's 12 ps
+  margin: the register tree's wide upper nets and the data wires come out faster than estimated
+  (run 26's record).
   Release 1.2 is therefore not cut; a clean run with those causes fixed decides it.
 
 These weaknesses remain:
