@@ -289,6 +289,16 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - 0 (run 25's routing)
      - 131,965 cells, 47.86% final
      - ``r26_x16_eco_hold_step.rst``
+   * - 27
+     - derivative, the tree step's hold repair with a 20 or 28 ps margin on run 25's tree, to global
+       routing (trials; 20 ps taken for the derivative)
+     - -53.0 at global routing (20 ps), tags -21.7
+     - -
+     - clk +6.3 at FF at global routing (20 ps; run 25: -5.4)
+     - 0
+     - -
+     - 134,803 cells (20 ps), 6,475 hold buffers
+     - ``r27_x16_hold_margin_trial.rst``
 
 Releases
 --------

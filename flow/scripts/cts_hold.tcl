@@ -44,7 +44,15 @@ if {$reset_buffers != 8} {
 }
 puts "cts: $reset_buffers buffers in front of the reset synchronizers"
 
-repair_timing -hold -hold_margin 12
+# At 16 lanes, with the upper clock nets on the three-track rule, three FF hold paths lost 16 to
+# 26 ps between this estimate and extraction (run 26's record: the register tree's wide upper nets
+# and the data wires come out faster than estimated), so the derivative repairs with 20 ps; at
+# global routing that took 6,475 hold buffers against 3,637 and left setup as it was (run 27).
+set hold_margin 12
+if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
+  set hold_margin 20
+}
+repair_timing -hold -hold_margin $hold_margin
 
 # slew: run 08's sign-off found eight pins up to 26 ps over the 320 ps limit at SS on the
 # extracted wires

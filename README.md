@@ -75,8 +75,9 @@ main:
   whose cells are at their last threshold, so the swap-only ECO cannot mend it. Such paths lose 16
   to 26 ps of hold between the tree step's estimate and extraction, more than the repair's 12 ps
   margin: the register tree's wide upper nets and the data wires come out faster than estimated
-  (run 26's record).
-  Release 1.2 is therefore not cut; a clean run with those causes fixed decides it.
+  (run 26's record). Main now repairs the derivative's hold at the tree step with 20 ps, which at
+  global routing took 6,475 hold buffers (3,637) and left setup as it was (run 27); no routed run
+  has judged it. Release 1.2 is therefore not cut; the next clean run decides it.
 
 These weaknesses remain:
 
@@ -140,13 +141,13 @@ No tag marks a release, so each is checked out by its hash.
 | 1.0 | "Release 1.0: run 12's database signed off, its views read back" (5d0b31f729005f0ef22d6e768fecee0015b419e1) | `malbork_csf`, run 12's database |
 | 1.1 | "Release 1.1: malbork_csf and malbork_csf_x16, both rebuilt from an empty build folder at one set of scripts" (3079d847a28c5264273e0363a11d51fdf4e2c173) | both, runs 19 and 20 |
 
-Since release 1.1, main carries changes to the derivative's placement, tree step and ECO (runs 21
-to 26), which only the derivative reads: release 1.0's tree step and ECO at main's scripts give run
-20's databases byte for byte (run 22's and run 26's records). Their clean run (run 25) and the ECO's rerun (run 26)
-do not sign off, so release 1.2 is not cut. The release
-records, the derivative's full table and the landing times are in
-[runs/releases.rst](runs/releases.rst). Each run has a row in [runs/runs.rst](runs/runs.rst) and a
-record beside it.
+Since release 1.1, main carries changes to the derivative's placement, tree step, hold repair and
+ECO (runs 21 to 27), which only the derivative reads: release 1.0's tree step, hold repair and ECO
+at main's scripts give run 20's databases byte for byte (the records of runs 22, 27 and 26). The
+derivative's clean run (run 25) and the ECO's rerun (run 26) do not sign off, and the hold margin
+of run 27 has no routed run, so release 1.2 is not cut. The release records, the derivative's full
+table and the landing times are in [runs/releases.rst](runs/releases.rst). Each run has a row in
+[runs/runs.rst](runs/runs.rst) and a record beside it.
 
 ## Tools
 
