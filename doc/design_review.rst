@@ -180,7 +180,8 @@ placement, with the path groups ``crossbar`` and ``tags``.
        well, VDD 2.5719% and VSS 2.8187%, both at SRAM clock buffers and within the limit, the maps in
        its record; run 19, the clean run at the released scripts, repeats these figures; run 25,
        the clean run of the fifth clock attempt, VDD 2.7097% and VSS 2.5187%, both at hold buffers
-       by the SRAM rows, the maps in its record
+       by the SRAM rows, the maps in its record; run 28, the signed-off clean run, VDD 2.7434% at a
+       clock buffer and VSS 2.4281% at a hold buffer of bank 2, the maps in its record
    * - R13
      - The crossbar's region at 16 lanes. The flow sets no region, and release 1.0's crossbar lies
        east of the keep-out (x = +33 to +86 um, y = -34 to +5 um) with the tags in the north gap, not
@@ -201,7 +202,9 @@ placement, with the path groups ``crossbar`` and ``tags``.
        run 19 (the same figures from a clean run, its final picture in its record); run 25, with the
        pass key registers copied (tags -26.7 ps at SS extracted before the ECO, +16.1 ps after it,
        crossbar +158.5 ps, overflow 0, the congestion map in its record) and run 26 (its final
-       picture in its record);
+       picture in its record); run 28, the signed-off clean run (tags -32.6 ps at SS extracted
+       before the ECO and +18.8 ps after it, crossbar +161.1 ps, overflow 0, the congestion map and
+       the final picture in its record);
        release 1.0's positions in the run record "Unit positions of release 1.0, on run 12's
        databases"
    * - R14

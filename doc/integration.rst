@@ -833,21 +833,17 @@ The derivative ``malbork_csf_x16`` is the same block built at 16 tap lanes (spec
 16-lane derivative). On cache hits it accepts one interior lookup every clock, where release 1.0
 accepts one every two, and its ID register reads 0x0C5F0110. The ports, handshakes, registers,
 clocks, modes, resets, port budgets, boundary conditions, keep-out rule and scan rule are those of
-release 1.0 given above. Run 19, a clean ``make signoff LANES=16`` at the scripts of release 1.1
-(record "Run 19: the derivative from a clean checkout at the released scripts"), passes the sign-off
-command; the project's own clock check stays open on clk's insertion budget at SS, which the latest
-sink, bank 0's SRAM clock pin, misses by 9.7 ps (309.7 ps against 300 ps). Run 19's databases are
-byte for byte those of run 18's second pass. Figures of the derivative in this section come from
-run 18 unless they name run 16, whose pins and floorplan run 18 repeats, or run 19; where run 18's
-first pass and run 19 differ (the hold at FF of one input-port path, which run 19's ECO mends),
-the tables give both.
+release 1.0 given above. Run 28, a clean ``make signoff LANES=16`` at commit 692e079
+(record "Run 28: the derivative signed off from a clean checkout"), passes the sign-off command and
+every one of the project's steps. Figures of the derivative in this section come from run 28 unless
+they name run 16, whose pins, outline and bump grid every later run repeats.
 
 .. list-table:: Differences from release 1.0
    :header-rows: 1
 
    * - Item
      - Release 1.0 (run 12)
-     - Derivative (run 18)
+     - Derivative (run 28)
    * - tap lanes, ID bits 7:0
      - 8
      - 16
@@ -868,7 +864,7 @@ the tables give both.
      - crossbar and tags, in the middle band
    * - cells after the tree and the ECO
      - 120,920
-     - 133,398
+     - 134,803
    * - signal pins
      - 580
      - 580, the same ports in the same order
@@ -880,13 +876,13 @@ the tables give both.
      - 35, 7 columns by 5 rows
    * - power on the workload
      - 70.1 mW, 8.2 mW in the clock network
-     - 74.7 mW, 11.8 mW in the clock network
+     - 70.1 mW, 7.2 mW in the clock network
    * - static drop, VDD and VSS
      - 2.37% and 2.37%
-     - 2.57% and 2.82%
+     - 2.74% and 2.43%
    * - ``clk`` insertion at SS
      - 264.9 to 291.8 ps
-     - 278.5 to 309.7 ps, over the 300 ps budget at bank 0's SRAM clock pin
+     - 265.3 to 292.0 ps
    * - cell name of the views
      - ``malbork_csf``
      - ``malbork_csf_x16``
@@ -1008,23 +1004,23 @@ check_power_sources LANES=16`` requires the committed file to equal the points o
 built. Each SRAM is taken at 3 mW, and the limit of 3% per rail covers the block's own grid from
 these feed points, as for release 1.0.
 
-Runs 18 and 19 drew 74.7 mW on the workload at TT, of which 48.8 mW was in the SRAMs and 11.8 mW in the
-clock network. The sign-off's solver gave a drop of 2.5719% (18.0 mV) on VDD, at an SRAM clock
-buffer (88.182, 154.17), and 2.8187% (19.7 mV) on VSS, at another (176.094, 48.06). Run 16, with
-release 1.0's grid rules, read 3.575% on VDD at a clock buffer north of the keep-out; the grid's
-pairs under the bump pads and the pair over the keep-out are turned since (specification, section
-Power grid).
+Run 28 drew 70.1 mW on the workload at TT, of which 48.8 mW was in the SRAMs and 7.2 mW in the
+clock network. The sign-off's solver gave a drop of 2.7434% (19.2 mV) on VDD, at a clock buffer
+(187.434, 159.03), and 2.4281% (17.0 mV) on VSS, at a hold buffer of bank 2 (178.551, 153.9). Run
+16, with release 1.0's grid rules, read 3.575% on VDD at a clock buffer north of the keep-out; the
+grid's pairs under the bump pads and the pair over the keep-out are turned since (specification,
+section Power grid).
 
 Clocks and timing views
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The clocks, modes, uncertainties and the 15 ps limit on the offset between ``clk`` and ``aclk`` at
-the pins are release 1.0's (section Clocks). The trees have 8,452 ``clk`` sinks, 8 of them SRAMs,
-and 786 ``aclk`` sinks, and their insertion delay is 15 to 26 ps longer than release 1.0's at every
-corner. In runs 18 and 19 the paths from ``aclk`` to ``clk`` keep +11.3 ps of hold at FF with the 23 ps
-uncertainty (``check_clocks``).
+the pins are release 1.0's (section Clocks). The trees have 8,554 ``clk`` sinks, 8 of them SRAMs,
+and 786 ``aclk`` sinks. At SS their insertion delay is release 1.0's within 9 ps, and at TT and FF it
+is 4 to 13 ps longer. In run 28 the paths from ``aclk`` to ``clk`` keep +13.5 ps of hold at FF with
+the 23 ps uncertainty (``check_clocks``).
 
-.. list-table:: Clock insertion delay, runs 18 and 19 (the same tree)
+.. list-table:: Clock insertion delay, run 28
    :header-rows: 1
 
    * - Corner
@@ -1033,27 +1029,27 @@ uncertainty (``check_clocks``).
      - aclk insertion
      - aclk skew
    * - SS
-     - 278.5 to 309.7 ps
-     - 31.2 ps
-     - 282.0 to 299.2 ps
-     - 17.2 ps
-   * - TT
-     - 221.2 to 253.8 ps
-     - 32.6 ps
-     - 208.0 to 222.9 ps
+     - 265.3 to 292.0 ps
+     - 26.7 ps
+     - 279.5 to 294.4 ps
      - 14.8 ps
+   * - TT
+     - 211.1 to 242.7 ps
+     - 31.6 ps
+     - 207.2 to 220.3 ps
+     - 13.0 ps
    * - FF
-     - 190.1 to 226.6 ps
-     - 36.5 ps
-     - 166.3 to 180.0 ps
-     - 13.7 ps
+     - 183.1 to 220.8 ps
+     - 37.6 ps
+     - 166.7 to 179.3 ps
+     - 12.6 ps
 
 The hand-off views carry the cell name ``malbork_csf_x16`` and have the content given under Hand-off
 views. ``make views LANES=16`` writes them into ``build/x16/views``, and ``make check_views
-LANES=16`` reads them back. The timing views of each corner are listed below with run 19's worst
+LANES=16`` reads them back. The timing views of each corner are listed below with run 28's worst
 slack in the sign-off.
 
-.. list-table:: Timing views by corner, with run 19's worst slack
+.. list-table:: Timing views by corner, with run 28's worst slack
    :header-rows: 1
    :widths: 8 20 20 28 8 8 8
 
@@ -1068,31 +1064,31 @@ slack in the sign-off.
      - ``malbork_csf_x16_SS.lib``
      - ``malbork_csf_x16_SS.spef``
      - ``malbork_csf_x16_func_SS.sdc``, ``malbork_csf_x16_shift_SS.sdc``
-     - +4.0 ps
-     - over +2.20 ns
-     - +10.2 ps
+     - +8.2 ps
+     - over +2.19 ns
+     - +15.9 ps
    * - TT
      - ``malbork_csf_x16_TT.lib``
      - ``malbork_csf_x16_TT.spef``
      - ``malbork_csf_x16_func_TT.sdc``, ``malbork_csf_x16_shift_TT.sdc``
-     - +118.1 ps
-     - over +2.20 ns
-     - +6.3 ps
+     - +121.7 ps
+     - over +2.41 ns
+     - +10.3 ps
    * - FF
      - ``malbork_csf_x16_FF.lib``
      - ``malbork_csf_x16_FF.spef``
      - ``malbork_csf_x16_func_FF.sdc``, ``malbork_csf_x16_shift_FF.sdc``
-     - +171.2 ps
-     - over +2.20 ns
-     - +0.75 ps (run 18's first pass: -2.84 ps, one input-port path)
+     - +180.3 ps
+     - over +2.54 ns
+     - +2.3 ps
 
 The other views are the GDS ``malbork_csf_x16.gds``, the LEF ``malbork_csf_x16.lef``, the netlist
-``malbork_csf_x16.v`` and the scan chain list ``malbork_csf_x16_scan_chains.txt``. Run 19's
-read-back, as run 18's, passed every item at SS, TT and FF in both modes: the cell name in every view, no netlist
+``malbork_csf_x16.v`` and the scan chain list ``malbork_csf_x16_scan_chains.txt``. Run 28's
+read-back passed every item at SS, TT and FF in both modes: the cell name in every view, no netlist
 module and no differing GDS cell named as in release 1.0's views, and the Liberty's setup and hold
-figures within 0.00 ps and its clock-to-output figures within 0.20 ps of flat timing. These views
-come from run 19's database, which passes the sign-off command with clk's insertion at SS open in the
-project's own clock check (above); release 1.1 names them with that open item.
+figures within 0.00 ps and its clock-to-output figures within 0.23 ps of flat timing. These views
+come from run 28's database, which passes the sign-off command and every one of the project's
+checks.
 
 Scan
 ~~~~

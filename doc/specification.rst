@@ -682,6 +682,12 @@ coarsely, so the stage adds the following steps, in this order, on the placement
        ``clk``'s
      - the two clocks must have the same insertion delay
 
+After the trees, setup is repaired at SS with a margin of 30 ps and then hold at both corners, on
+the placement estimate. The hold margin is 12 ps at 8 lanes and 20 ps at 16 lanes. At 16 lanes some
+hold paths lose 16 to 26 ps between the estimate and extraction at FF, because the wide upper
+clock nets and the data wires come out faster than estimated (run 26's record); with 12 ps the
+derivative missed hold at FF after routing, and with 20 ps it closes at +2.3 ps (run 28).
+
 The placement estimate reads ``clk`` about 30 ps later than the extracted wires and ``aclk`` about
 the same, and the skew differs by about 12 ps between the two (at 16 lanes with the three-track rule,
 run 25: 304.5 to 337.4 ps estimated, 297.8 to 338.9 ps extracted before the trim). The routed database is therefore

@@ -299,6 +299,16 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - -
      - 134,803 cells (20 ps), 6,475 hold buffers
      - ``r27_x16_hold_margin_trial.rst``
+   * - 28
+     - derivative, clean ``make signoff LANES=16 THREADS=12`` at 692e079 (the tree step's hold repair
+       at 20 ps); **SIGNOFF PASS**, all nine own steps passing (clk 265.3 to 292.0 ps)
+     - +8.2 after the ECO (-35.5 before it, tags -32.6)
+     - -
+     - +2.3 at FF
+     - 0
+     - 0 (5,430 s, 39.2 GB)
+     - 134,803 cells, 48.30% final
+     - ``r28_x16_clean_signoff.rst``
 
 Releases
 --------
