@@ -219,4 +219,6 @@ What stays open
   cell name ``malbork_csf_x16``. Setup and hold are within 0.00 ps of flat timing and clock to output
   within 0.23 ps (``fill_req_tile[12]`` fall at SS). One netlist module, none named as in release
   1.0's views, and 206 GDS cells, 187 of them named as in release 1.0's views and equal to them.
-- ``signoff run --release`` had not been run on this build when this record was written.
+- ``signoff run signoff/malbork_csf_x16.toml --release -j 6`` on this build at commit 630c79f, the
+  commit that added this record and ``runs/signoff.csv``: **SIGNOFF PASS**, 29 passed, the record
+  item among them, in 1,800 s (not applicable: frozen, antenna, rebuilt, levels, faults).

@@ -143,8 +143,53 @@ attempt at clk's insertion. It was judged to global routing in run 21 and has no
      - 9 of 9 steps passed in 18 min 1 s (1,081 s, THREADS=8).
      - The same run, with the derivative's lock, design and bench among its steps (54 s).
 
-The 16-lane derivative
-----------------------
+Release 1.2
+-----------
+
+Release 1.2 holds both variants: release 1.0's 8-lane block ``malbork_csf``, unchanged, and the
+16-lane derivative ``malbork_csf_x16`` signed off with every one of the project's steps passing. It
+is the commit on main whose message begins "Release 1.2:", found with ``git log -F --grep "Release
+1.2:"``; the README names its hash.
+
+The derivative was built by run 28, ``make signoff LANES=16 THREADS=12 RECORD=1`` on a fresh clone
+at commit 692e079 with an empty build folder (``r28_x16_clean_signoff.rst``). Between that commit and
+the release only documents, records and ``runs/signoff.csv`` changed, and both ``--release`` runs
+were made at commit 630c79f, after which only documents changed. Release 1.0's database is run
+20's: main's tree step, hold repair and ECO give run 20's ``cts.odb`` and ``eco.odb`` byte for byte
+with ``LANES=8`` (runs 22, 26 and 27), and the earlier stages' scripts are release 1.1's.
+
+.. list-table:: Release 1.2
+   :header-rows: 1
+
+   * - item
+     - ``malbork_csf`` (8 lanes, release 1.0)
+     - ``malbork_csf_x16`` (16 lanes)
+   * - clean build
+     - Run 20 at the scripts of release 1.1, ``make final THREADS=12``; run 12's database by every
+       figure compared
+     - Run 28, ``make signoff LANES=16 THREADS=12 RECORD=1``, 10,734 s, detailed routing 5,430 s at 8
+       threads with 39.2 GB peak
+   * - ``signoff run``
+     - Run 12, SIGNOFF PASS, 28 passed
+     - Run 28, **SIGNOFF PASS**, 28 passed
+   * - ``signoff run ... --release`` at the release commit
+     - **SIGNOFF PASS**, 29 passed, the record item against run 12's figures among them, on run 20's
+       database (1,665 s at ``-j 6``)
+     - **SIGNOFF PASS**, 29 passed, the record item against run 28's figures among them (1,800 s at
+       ``-j 6``)
+   * - own steps
+     - Run 12, every step passing
+     - Run 28, 9 of 9 passing, ``check_clocks`` and ``check_views`` among them
+   * - closed
+     - every target
+     - every target; setup at SS +8.2 ps, hold at FF +2.3 ps, clk 265.3 to 292.0 ps at SS
+   * - open
+     - nothing of the sign-off; the README's weaknesses
+     - the tags group is negative at global routing (-21.7 ps) and the ECO takes 2,442 cells to SLVT,
+       most for the clk group; the README's weaknesses
+
+The 16-lane derivative at release 1.1
+-------------------------------------
 
 ``malbork_csf_x16`` is the same design at 16 tap lanes, the planned lane count, which takes one
 interior lookup per clock on cache hits. The macro ``CSF_TAP_LANES`` sets the top's lane count, and
@@ -293,6 +338,59 @@ decides it.
 The derivative's hold margin at FF came down over its runs. Run 16 gave +2.1 ps, run 17 +0.3 ps, and
 run 18 missed by 2.84 ps on one input-port path. Run 19, with the ECO's port hold step, holds
 +0.75 ps at FF, with setup at SS +4.0 ps, under the ECO's +8 ps target.
+
+Run times
+---------
+
+Measured times of ``make signoff THREADS=12``, from an empty build folder unless stated.
+
+.. list-table:: ``make signoff``
+   :header-rows: 1
+
+   * - variant and run
+     - total
+     - flow
+     - detailed routing
+   * - 8 lanes, run 12
+     - 8,433 s
+     - 5,855 s
+     - 3,065 s, 36.0 GB peak
+   * - 8 lanes, run 13, on a copy of run 12's ``build/flow``
+     - 3,861 s
+     - 213 s, synthesis only
+     - not run
+   * - 8 lanes, at 08e05fe
+     - 12,755 s
+     - not recorded
+     - 4,688 s
+   * - 8 lanes, run 20, ``make final`` and ``--release`` only
+     - -
+     - 5,931 s
+     - 2,862 s, 36.4 GB peak
+   * - 16 lanes, run 16
+     - 13,672 s
+     - 9,229 s
+     - 5,081 s, 41.0 GB peak
+   * - 16 lanes, run 18
+     - 10,061 s
+     - 6,054 s
+     - 3,353 s, 41.0 GB peak
+   * - 16 lanes, run 19
+     - 11,787 s
+     - 7,204 s
+     - 3,766 s, 40.5 GB peak
+   * - 16 lanes, run 23, stopped in detailed routing
+     - -
+     - -
+     - stopped after 7,919 s, 42.4 GB peak
+   * - 16 lanes, run 25, detailed routing at 8 threads
+     - 11,402 s
+     - 8,725 s
+     - 5,922 s, 38.8 GB peak
+   * - 16 lanes, run 28, detailed routing at 8 threads
+     - 10,734 s
+     - 7,357 s
+     - 5,430 s, 39.2 GB peak
 
 Landing checks on a fresh clone
 -------------------------------

@@ -313,6 +313,7 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
 Releases
 --------
 
-Release 1.0 rests on run 12 and release 1.1 on runs 19 and 20. Each release's commit, hash and
-results, the 16-lane derivative's table of targets and results, the landing checks' times, the RTL
-freeze and the repository's folders are kept in ``releases.rst``.
+Release 1.0 rests on run 12, release 1.1 on runs 19 and 20, and release 1.2 on runs 20 and 28.
+Each release's commit, hash and results, the 16-lane derivative's table of targets and results at
+release 1.1, the run times, the landing checks' times, the RTL freeze and the repository's folders
+are kept in ``releases.rst``.
