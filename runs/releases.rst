@@ -148,8 +148,9 @@ Release 1.2
 
 Release 1.2 holds both variants: release 1.0's 8-lane block ``malbork_csf``, unchanged, and the
 16-lane derivative ``malbork_csf_x16`` signed off with every one of the project's steps passing. It
-is the commit on main whose message begins "Release 1.2:", found with ``git log -F --grep "Release
-1.2:"``; the README names its hash.
+is the commit "Release 1.2: malbork_csf and malbork_csf_x16 signed off, the derivative from a clean
+run at every project step" (958125c799e68779f8a9efa53a5587d38fa34973) on main. It is checked out with
+``git checkout 958125c`` or found with ``git log -F --grep "Release 1.2:"``.
 
 The derivative was built by run 28, ``make signoff LANES=16 THREADS=12 RECORD=1`` on a fresh clone
 at commit 692e079 with an empty build folder (``r28_x16_clean_signoff.rst``). Between that commit and

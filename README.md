@@ -109,7 +109,7 @@ No tag marks a release, so each is checked out by its hash or found by its messa
 |---|---|---|
 | 1.0 | "Release 1.0: run 12's database signed off, its views read back" (5d0b31f729005f0ef22d6e768fecee0015b419e1) | `malbork_csf`, run 12 |
 | 1.1 | "Release 1.1: malbork_csf and malbork_csf_x16, both rebuilt from an empty build folder at one set of scripts" (3079d847a28c5264273e0363a11d51fdf4e2c173) | both, runs 19 and 20, with clk's insertion at 16 lanes open |
-| 1.2 | "Release 1.2: malbork_csf and malbork_csf_x16 signed off, the derivative from a clean run at every project step" | both, runs 20 and 28 |
+| 1.2 | "Release 1.2: malbork_csf and malbork_csf_x16 signed off, the derivative from a clean run at every project step" (958125c799e68779f8a9efa53a5587d38fa34973) | both, runs 20 and 28 |
 
 ## Tools
 
