@@ -22,8 +22,8 @@ FLOW_DEFINES := -DCSF_TAP_LANES=16
 FLOW_SCAN_HOOKS := $(abspath flow/scripts/regions.tcl)
 FLOW_PLACE_SCRIPT := $(abspath flow/scripts/place_regions.tcl)
 FLOW_REGIONS := u_crossbar=crossbar u_tile_tags=tags
-# detailed routing of the derivative peaked at 42.4 GB of the machine's 47 at 12 threads
-# (run 23), so it runs at 8 whatever THREADS is
+# the derivative's detailed routing runs at 8 threads whatever THREADS is, because at 12 it
+# nearly filled the machine's memory (see run 23's record)
 DRT_THREADS := 8
 else
 $(error LANES is 8 or 16)

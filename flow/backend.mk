@@ -68,8 +68,8 @@ $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/fi
 
 # The technology file's LEF paths are written relative to the DEF's folder, where KLayout
 # looks for them. The SRAM has no layout in the platform and streams as an empty cell.
-# The GDS follows final.odb: final.def has no recipe of its own, so make would not see it
-# change and left the GDS of the database before the ECO in place.
+# The GDS depends on final.odb, because final.def has no recipe of its own and make would
+# not see it change.
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(FLOW_DIR)/final.lyt \

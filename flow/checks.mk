@@ -65,12 +65,8 @@ check_power_sources_selftest: $(FLOW_DIR)/pdn.odb
 		echo "check_power_sources passed a moved feed point"; exit 1; fi
 	rm -f $(FLOW_DIR)/sources_moved.toml
 
-# cells coloured by unit and the place of each unit, for either variant (its FLOW_DIR), from
-# the database UNIT_MAP_ODB (default the placed one, or that of UNIT_MAP_STAGE): the table, the
-# CSV of cell boxes and the picture go to reports/unit_map_<database>.*. The database is only
-# read, never built. UNIT_MAP_PARTS names parts measured besides the units (label and expression
-# pairs). UNIT_MAP_STAGE=final also draws the fillers and decaps, outlines the SRAMs and counts
-# the cells of the ECO's swap list beside the database by group.
+# unit map of the database of UNIT_MAP_STAGE or UNIT_MAP_ODB (default the placed one),
+# which is only read and never built
 UNIT_MAP_STAGE ?= place
 UNIT_MAP_ODB ?= $(FLOW_DIR)/$(UNIT_MAP_STAGE).odb
 ifeq ($(UNIT_MAP_STAGE),final)
@@ -94,9 +90,7 @@ unit_map:
 	$(PYTHON) $(FLOW_ROOT)/scripts/unit_map.py $(UNIT_MAP_OUT).csv $(UNIT_MAP_OUT).png 900 "$(UNIT_MAP_TITLE)" \
 		$(UNIT_MAP_DRAW)
 
-# the ECO's threshold swaps counted by the path group of the worst path under the ECO's target
-# through each cell, on the routed database before the ECO with the ECO's clock trim applied
-# (a report, read only; reports/eco_groups.txt)
+# ECO swaps by path group, a report on the routed database that builds nothing
 ECO_TARGET := $(shell sed -n 's/^set eco_setup_target *//p' $(FLOW_SCRIPTS)/eco.tcl)
 eco_groups:
 	ECO_TARGET=$(ECO_TARGET) $(FLOW_ENV) openroad -no_init -no_splash -exit -threads 2 \

@@ -20,9 +20,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Synthesis maps to RVT and LVT with the delay script (ABC_AREA=1) and no stock adder
-# cells. The area script left ripple adders and 24x12 products 330 ps short at SS after
-# placement (run 02). SLVT is kept for timing repair, which holds it to the 32% limit.
-# Flops and clock buffers take the first threshold named.
+# cells, because the area script left the adders and products far short of setup (see run
+# 02's record). SLVT is kept for timing repair, and flops and clock buffers take the first
+# threshold named.
 export ASAP7_USE_VT = RVT LVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

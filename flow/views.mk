@@ -43,8 +43,8 @@ $(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEWS_DIR)/$(LEVEL)_%.spef $(FLOW_DIR)/final.odb 
 	VIEW=lib VIEW_CORNER=$* $(VIEW_RUN) $(FLOW_SCRIPTS)/views.tcl \
 		> $(VIEWS_DIR)/logs/lib_$*.log 2>&1 || (tail -40 $(VIEWS_DIR)/logs/lib_$*.log; exit 1)
 
-# One session for each mode and corner, because the port delays
-# carry the clock latency of their corner. The one extraction writes every corner's SPEF.
+# One session for each mode and corner, because the port delays carry the clock latency of
+# their corner.
 $(VIEWS_DIR)/$(LEVEL)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).spef) \
 		$(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/sdc_view.tcl $(foreach mode,$(VIEW_MODES),$(FLOW_ROOT)/flow/constraints/$(mode).sdc)
 	mkdir -p $(VIEWS_DIR)/logs

@@ -1,7 +1,4 @@
 #!/bin/bash
-# usage: check_assertions.sh [build directory] [rtl directory]
-# Runs every bench run with the RTL's concurrent assertions compiled in. The sign-off
-# bench builds without --assert, so the invariants of the RTL are checked here.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,6 +20,7 @@ if [ "${LANES:-8}" = 16 ]; then
   defines="-DCSF_TAP_LANES=16"
 fi
 
+# the sign-off bench builds without --assert, so the RTL's assertions are checked here
 if ! verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $defines \
     --top-module csf_tb -Mdir "$out/obj" -o csf_tb_assert \
     $sources tb/models/fakeram_256x64.sv tb/models/icgx1_asap7.sv tb/csf_tb.sv \

@@ -51,7 +51,7 @@ foreach net [$block getNets] {
   }
 }
 # The parasitics are read from the corner's SPEF view, because the timer saw far less than
-# the routed load after an extraction in this session (clk port 9 ps against 41 ps, run 10).
+# the routed load after an extraction in this session (see run 10's record).
 if {$routed} {
   if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
     puts "FAIL the routed database needs a SPEF file in CHECK_SPEF"
@@ -90,7 +90,7 @@ foreach {from to} {clk aclk aclk clk} {
 # off. Left on, the early and late sides would add about a tenth of the latency to the skew.
 unset_timing_derate
 
-# latency of the rising edge at every register and SRAM clock pin, from the clock port
+# latency from the clock port
 set insertion_limit 300.0
 set skew_limit 40.0
 set fanout_limit 64

@@ -45,7 +45,7 @@ set ratio [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
 result outline [expr {abs($ratio - 1.25) < 0.001}] [format "die %.3f x %.3f um, ratio %.4f" \
   [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] $ratio]
 
-# utilization at first placement: cells, taps and macros over the core
+# utilization at first placement
 set used 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -291,8 +291,8 @@ if {[info exists ::env(CHECK_REGIONS)]} {
       set band_y1 [expr {max($band_y1, $y2)}]
     }
   }
-  # The regions steer global placement only, and the legalizer then moves cells at an edge
-  # across it by a few tenths of a micron (0.4 um at most at 16 lanes).
+  # The regions steer global placement only, so the legalizer may move a cell at an edge a
+  # few tenths of a micron across it.
   set legalizer_reach 1.0
   set boxes {}
   foreach pair $::env(CHECK_REGIONS) {

@@ -35,7 +35,7 @@ proc box {rect} {
   return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
 
-# utilization at the start: cells, taps and SRAMs over the core of the placed design
+# utilization at the start
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $start_odb
 set start_block [[$start_db getChip] getBlock]
@@ -80,8 +80,8 @@ set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 result slvt_share [expr {$cells > 0 && $share <= 32.0}] \
   [format "%.2f%% (%d of %d standard cells, taps, fillers and decaps left out; at most 32%%)" $share $slvt $cells]
 
-# keep-out: the hard placement blockage nearest the monitor's place, 20 um east and
-# 15 um south of the block's centre, must cover its 14 um square
+# the hard placement blockage nearest the monitor's place, 20 um east and 15 um south of
+# the block's centre, must cover the keep-out's 14 um square
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0}]

@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: check_reset_x.sh [build directory] [rtl directory]
 set -u
 cd "$(dirname "$0")/.."
 

@@ -55,7 +55,7 @@ if {$master eq "NULL"} {
   exit 1
 }
 
-# LEF pins, with the edge that each touches
+# LEF pins by edge
 set width [$master getWidth]
 set height [$master getHeight]
 set lef_pins {}
@@ -87,7 +87,7 @@ foreach mterm [$master getMTerms] {
     [lsort -unique $edges] [lsort -unique $layers]]
 }
 
-# netlist ports, from the declarations of the top module
+# netlist ports
 set netlist_pins {}
 set ports {}
 set module ""
@@ -114,7 +114,7 @@ if {$module ne $level || ![llength $ports]} {
   exit 1
 }
 
-# Liberty of the corner: the kit's cells and the SRAM, which the constraints name, and the block
+# Liberty of the corner
 set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 source $platform/liberty_suppressions.tcl
 foreach vt $thresholds {
@@ -156,7 +156,7 @@ while {[$iterator has_next]} {
 }
 $iterator finish
 
-# the block in a wrapper of its own ports
+# wrapper around the block
 file mkdir $check_dir
 set wrapper $check_dir/${level}_wrapper.v
 set target [open $wrapper w]
@@ -182,7 +182,7 @@ if {$failed || [regexp -line {^\[(WARNING|ERROR) [^\]]*\].*$} $log message]} {
   exit 1
 }
 
-# constraints of the mode on the wrapper
+# mode constraints
 if {[catch {read_constraints $sdc} message]} {
   puts "FAIL sdc_${mode}_$corner: $message"
   exit 1

@@ -30,7 +30,7 @@ foreach vt $thresholds {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $odb
 
-# the constraints the Liberty is written from: func.sdc without set_driving_cell
+# the Liberty's constraints, the functional ones without set_driving_cell
 file mkdir [file dirname $figures_file]
 set source [open $func_sdc]
 set lines [split [read $source] \n]

@@ -1,6 +1,4 @@
 #!/bin/bash
-# landing checks: function, flow through global placement, early sign-off, floorplan targets;
-# for the 16-lane derivative malbork_csf_x16 its bench only, not its flow or goals
 set -u
 cd "$(dirname "$0")/.."
 

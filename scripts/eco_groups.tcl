@@ -1,7 +1,3 @@
-# ECO threshold swaps by path group: the routed database before the ECO, with the ECO's clock
-# trim swaps applied, its extraction, and each data cell that the ECO took to SLVT counted
-# under the group of the worst path under the ECO's target (one path an endpoint, as the
-# ECO's first setup round reads them) that passes through it
 source $::env(FLOW_ROOT)/flow/scripts/libraries.tcl
 read_db $flow_dir/drt.odb
 set block [ord::get_db_block]
@@ -33,7 +29,8 @@ foreach line [split [read $f] "\n"] {
 }
 close $f
 puts "eco_groups: $clock_swaps clock cells trimmed, [dict size $data] data cells swapped"
-# the ECO's own setup target (eco_setup_target in flow/scripts/eco.tcl)
+# each swapped data cell counts under the group of its worst path below the ECO's setup
+# target, one path an endpoint as the ECO's first round reads them
 set target $::env(ECO_TARGET)
 set group_of {}
 set endpoints {}

@@ -1,13 +1,9 @@
-# Writes the feed points of the static drop analysis. Bumps stand on a 40 um grid centred
-# on the die, with a row and a column on its centre lines, one for each rail at each grid
-# point; a bump's pad is 16 um wide and lands on every M9 strap of its rail whose centre
-# line lies under it, and each such strap gets a feed point on its centre line at the
-# bump's height. The power grid stage places its straps by the same rule.
-# usage: SOURCES_ODB=build/flow/pdn.odb SOURCES_OUT=signoff/malbork_csf.sources.toml openroad -exit this
 read_db $::env(SOURCES_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+# bumps on a 40 um grid centred on the die, one for each rail at each point, as in the
+# power grid stage
 set bump_pitch 40.0
 set bump_pad 16.0
 
@@ -34,6 +30,7 @@ foreach net_name {VDD VSS} {
   for {set y [expr {fmod($height / 2.0, $bump_pitch)}]} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
     for {set x [expr {fmod($width / 2.0, $bump_pitch)}]} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
       incr bumps
+      # a feed point on every strap of the rail whose centre line lies under the pad
       foreach strap [lsort -real -index 0 $straps] {
         lassign $strap strap_x low high
         if {$y < $low || $y > $high || abs($strap_x - $x) > $bump_pad / 2.0} continue

@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: scan_shift.sh NETLIST CHAINFILE [build directory]
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 

@@ -1,5 +1,4 @@
 #!/bin/bash
-# full rebuild and sign-off
 set -u
 cd "$(dirname "$0")/.."
 

@@ -15,7 +15,7 @@ import struct
 import sys
 import zlib
 
-# colours of the earlier placed pictures (run records 02 to 08), and one for each other group
+# colours of the placement pictures in runs 02 to 08, and one for each other group
 COLOURS = {
     "u_front_end": (235, 160, 30),
     "u_front_gates": (240, 220, 0),
@@ -184,7 +184,7 @@ def main():
     die = rows["die"][0][1]
     hidden = set() if options.fill_cells else HIDDEN
 
-    # units in the order of the table, then the other groups; each with its colour
+    # legend order and colours
     counts = {}
     for unit, _ in rows["cell"]:
         counts[unit] = counts.get(unit, 0) + 1
@@ -196,7 +196,7 @@ def main():
     for unit in order:
         colours[unit] = colours.get(unit) or COLOURS.get(unit) or next(spare)
 
-    # plot area with margins for the labels, a title line above and the legend below
+    # plot area and margins
     left, top, right = 46, 28, 10
     scale = (width - left - right) / (die[2] - die[0])
     plot_w = round((die[2] - die[0]) * scale)
@@ -240,7 +240,7 @@ def main():
                 label = f"{k * step:+d}" if k else "0"
                 picture.text(left - 5 - text_width(label), y - 7, label)
 
-    # cell area of each unit in each pixel, fillers and decaps apart
+    # cell area per unit and pixel
     area = {}
     fill_area = {}
     for unit, (x1, y1, x2, y2) in rows["cell"]:

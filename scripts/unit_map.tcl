@@ -1,28 +1,3 @@
-# Where each unit lies: groups the standard cells of a database by the top-level unit of
-# their hierarchical name, prints each unit's cell count, cell area, the box of its central
-# 90% of cells and its centroid, and writes every cell box with its unit to a CSV file for
-# scripts/unit_map.py to draw.
-#
-#   CHECK_ODB     database to read (default build/flow/place.odb)
-#   UNIT_MAP_CSV  CSV file to write (default unit_map.csv in the current folder)
-#   UNIT_MAP_PARTS  optional Tcl list of label and regular expression pairs; the cells whose
-#                   names (without the escapes) match an expression are also measured as a
-#                   part, printed after the groups, e.g. {read-data registers} {^g_bank.*/rdata_q}
-#   UNIT_MAP_SWAPS  optional swap list of the ECO stage (reports/eco_swaps.txt); its cells are
-#                   counted by group
-#
-# The flattened database keeps the hierarchy in the instance name, with / between levels,
-# e.g. u_crossbar/_11875_ or u_front_end/u_project/s5_b_carry_save; the eight banks are
-# g_bank\[0\].u_bank to g_bank\[7\].u_bank and are counted together as g_bank[*].u_bank.
-# Cells with no / belong to no unit: the tree, repair and port buffers, ties, taps, fillers
-# and decaps that the flow adds, and the top module's own few gates. Each kind is a group
-# of its own, named in brackets. SRAMs are listed as macros and counted in no group.
-#
-# Coordinates are in um from the die centre, x to the east and y to the north, as in the
-# floorplan script. The central 90% box runs from the 5th to the 95th percentile of the
-# cell centres in x and, separately, in y; the centroid is the mean of the cell centres
-# weighted by cell area.
-
 if {[info exists ::env(CHECK_ODB)]} {
   set odb $::env(CHECK_ODB)
 } else {
@@ -72,6 +47,7 @@ set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
 
+# um from the die centre
 proc ux {value} {
   return [expr {($value - $::centre_x) / $::dbu}]
 }
@@ -127,7 +103,7 @@ set csv [open $csv_file w]
 puts $csv "kind,unit,name,master,x1,y1,x2,y2"
 puts $csv [box_row die die die - $die]
 
-# keep-out: the hard placement blockage (with its halo) and the routing obstructions over it
+# keep-out blockage and obstructions
 foreach blockage [$block getBlockages] {
   set kind [expr {[$blockage isSoft] ? "soft_blockage" : "blockage"}]
   puts $csv [box_row $kind keepout - - [$blockage getBBox]]
@@ -141,7 +117,7 @@ foreach obstruction [$block getObstructions] {
     puts $csv [box_row obstruction keepout - [[[$obstruction getBBox] getTechLayer] getName] $rect]
   }
 }
-# placement regions, if the floorplan set any
+# placement regions
 foreach region [$block getRegions] {
   foreach boundary [$region getBoundaries] {
     puts $csv [box_row region [$region getName] - - $boundary]
@@ -158,6 +134,7 @@ foreach inst [$block getInsts] {
     incr macros
     continue
   }
+  # the unit is the first level of the flattened name, with the eight banks counted together
   set slash [string first / $name]
   if {$slash > 0} {
     set unit [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]
@@ -205,6 +182,7 @@ foreach inst [$block getInsts] {
 }
 close $csv
 
+# the central 90% runs from the 5th to the 95th percentile
 proc central {values} {
   set sorted [lsort -real $values]
   set last [expr {[llength $sorted] - 1}]
@@ -212,7 +190,7 @@ proc central {values} {
     [lindex $sorted [expr {int(ceil(0.95 * $last))}]]]
 }
 
-# units first, then the groups of cells that belong to no unit, then the parts asked for
+# units, other groups, then parts
 set units [lsort [lsearch -all -inline -regexp -not [array names count] {^(\(|part: )}]]
 set loose [lsort [lsearch -all -inline [array names count] (*]]
 set measured {}

@@ -17,23 +17,22 @@ read_constraints $::env(FLOW_ROOT)/flow/constraints/flow.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The platform's clock wire estimate is 51 ohm/um, close to M2. The trunks run on M5 and
-# above at 19 ohm/um, so the tree is built and timed with M5's values.
+# The tree is built and timed with M5's wire values, because its trunks run on M5 and
+# above and the platform's clock estimate of 51 ohm/um is close to M2's.
 set_wire_rc -clock -layer M5
 
 source [file join [file dirname [info script]] cts_reports.tcl]
 
-# The flow constraints leave scan_en free, so its net of 8,100 scan flops gets its buffer
-# tree here, before the clock tree is built around it.
+# scan_en's net of 8,100 flops is buffered here, before the clock tree is built around it,
+# because the flow constraints leave it free.
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
 report_slack placed
 
-# The SRAM clock pins come off the net before the tree is built, because the tree builder
-# would put the eight macros on a tree of their own and clock them well before the
-# registers. Each is hung on the register tree afterwards.
+# The SRAM clock pins come off the net while the tree is built, because the builder would
+# give the macros a tree of their own that clocks them well before the registers.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -55,14 +54,11 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off [$sram_clock getName],
 
 set x16 [expr {[info exists ::env(LANES)] && $::env(LANES) == 16}]
 
-# At 16 lanes the upper nets of clk, the trunk from the south edge and the gate trees'
-# branches of up to 170 um, carry most of the insertion delay. Every clock net that feeds
-# only tree cells takes a wire three tracks wide on M4 to M7 (120 nm and 160 nm), which
-# cuts its resistance about five times. The kit's width table allows no width between
-# one track and three, and a rule of twice the width left the router with violations that
-# did not clear (run 23). M2 and M3 keep their width, for the pin access. The placement
-# estimate does not read the rule's widths on the clock layers (run 24), so the balancing
-# below sees default widths and the ECO's trim rebalances on the extracted wires.
+# At 16 lanes every clock net that feeds only tree cells gets wires three tracks wide on M4
+# to M7, because these upper nets carry most of the insertion delay and the kit allows no
+# width between one track and three (see run 23's record). M2 and M3 keep their width for
+# pin access. The placement estimate ignores the wider wires, so the ECO's trim rebalances
+# the tree on the extracted ones (see run 24's record).
 proc widen_upper_clock_nets {} {
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_wide]
@@ -95,8 +91,8 @@ proc widen_upper_clock_nets {} {
   return $count
 }
 
-# Clusters are left to the tree builder. Fixed clusters of 24 registers within 12 to 20 um
-# gave 65 to 95 ps of skew at the slow corner on this placement, against 52 ps.
+# Sink clusters are left to the tree builder, because fixed clusters gave more skew on this
+# placement.
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list [list $tree_buffer BUFx16f_ASAP7_75t_L] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
@@ -104,10 +100,10 @@ if {$x16} {
   puts "cts: [widen_upper_clock_nets] upper clock nets widened"
 }
 
-# Each SRAM gets its own buffer next to its clock pin, fed from the net that feeds the
-# leaf buffer of the nearest ungated register, so it sees the registers' arrival. At 16
-# lanes bank 0's nearest register stands over 30 um from its pin, so the buffer stands
-# beside the nearest leaf buffer instead and drives the wire to the pin (runs 17 and 18).
+# Each SRAM gets a buffer at its clock pin, fed from the net above the nearest ungated
+# register's leaf buffer, so that it sees the registers' arrival. At 16 lanes the buffer is
+# placed beside the nearest leaf buffer and drives the wire to the pin, because bank 0's
+# nearest register stands over 30 um from its pin.
 set leaf_drivers {}
 foreach inst $free_registers {
   set leaf_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
@@ -176,8 +172,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 report_tree tree
 
-# The tree builder leaves each clock gate at ICGx1, whose 37 ps into the gated root at the
-# slow corner put the gated registers last; ICGx4 has the same pins.
+# Clock gates go from ICGx1 to ICGx4, which has the same pins, because the builder's ICGx1
+# left the gated registers last on the tree.
 set gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -187,8 +183,8 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# The clk port drives 100 um of wire to the two root buffers, 41 ps from the port's
-# driving cell at the slow corner, so a buffer takes the wire at the port.
+# A buffer at the clk port drives the 100 um of wire to the two root buffers, because the
+# port's driving cell is slow on that load.
 set port [$block findBTerm clk]
 lassign [$port getFirstPinLocation] found port_x port_y
 insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [[$port getNet] getName] \
@@ -201,11 +197,9 @@ estimate_parasitics -placement
 puts "cts: $gates clock gates to ICGx4, buffer at the clk port"
 report_tree gates
 
-# The builder balances the gated and free branches coarsely (about 55 ps apart at the slow
-# corner on the placement estimate). Each clk leaf net more than leaf_window behind the
-# latest gets a delay buffer ahead of its sinks, for up to four passes.
-# At 16 lanes the SRAM clock pins set no target: the leaves are balanced to the latest
-# register leaf, and an SRAM leaf behind it gets a delay buffer like any other.
+# Each clk leaf net more than leaf_window behind the latest gets a delay buffer ahead of its
+# sinks, because the builder balances the gated and ungated branches only coarsely. At 16
+# lanes the target is the latest register leaf, and an SRAM leaf is treated like any other.
 proc leaf_arrivals {{registers_only 0}} {
   set leaves {}
   set skip [expr {$registers_only ? [::clock_arrival::macros] : {}}]
@@ -248,9 +242,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts "cts: $delayed leaf delay buffers"
 
-# An SRAM clock that still comes after the latest register takes its buffer's input one
-# level up the tree, with the buffer beside the upper buffer, and then the SLVT twin of
-# the buffer if it is still late (run 21).
+# An SRAM clock still later than the latest register moves its buffer up one level of the
+# tree, and then to the SLVT twin if it is still late (see run 21's record).
 proc late_clock {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -287,9 +280,8 @@ if {$x16} {
 }
 report_tree leaves
 
-# aclk is clk divided by two outside the block, so both trees must have the same insertion
-# delay. The earlier clock gets buffers at its root until the means at the slow corner are
-# within 10 ps.
+# The earlier of clk and aclk gets buffers at its root until the two means at the slow corner
+# are within 10 ps, because aclk is divided from clk outside the block.
 proc slow_means {} {
   set means {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {

@@ -11,8 +11,7 @@ foreach lib $slow_libs {
   read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
 
-# Hold buffers take no SLVT cell. The hold margin covers the fast corner's spread against
-# sign-off, which reads one corner at a time.
+# hold buffers take no SLVT cell
 set_dont_use [concat $::env(FLOW_DONT_USE) *_SL]
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/flow/constraints/flow.sdc
@@ -23,11 +22,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 report_slack setup
 
-# Scan shift times the reset pins as inputs of their clocks with a minimum delay of 0 from
-# the mean clock arrival at the port registers, and the first synchronizer stages are
-# clocked after that mean; these constraints leave the pins untimed. Run 08's sign-off
-# found hold misses of 16 to 22 ps there in the shift mode. Four buffers go in front of
-# each first stage's D pin.
+# Four buffers go in front of each reset synchronizer's first stage, whose D pin the flow
+# constraints leave untimed. Scan shift budgets the reset pins from the mean clock arrival
+# and clocks the first stages after it, which misses hold there (see run 08's record).
 set block [ord::get_db_block]
 set reset_buffers 0
 foreach inst [$block getInsts] {
@@ -44,18 +41,16 @@ if {$reset_buffers != 8} {
 }
 puts "cts: $reset_buffers buffers in front of the reset synchronizers"
 
-# At 16 lanes, with the upper clock nets on the three-track rule, three FF hold paths lost 16 to
-# 26 ps between this estimate and extraction (run 26's record: the register tree's wide upper nets
-# and the data wires come out faster than estimated), so the derivative repairs with 20 ps; at
-# global routing that took 6,475 hold buffers against 3,637 and left setup as it was (run 27).
+# The hold margin covers the fast corner's spread against sign-off, which reads one corner
+# at a time. At 16 lanes it is 20 ps, because the wide upper clock nets lose up to 26 ps of
+# hold between this estimate and extraction (see run 26's record).
 set hold_margin 12
 if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
   set hold_margin 20
 }
 repair_timing -hold -hold_margin $hold_margin
 
-# slew: run 08's sign-off found eight pins up to 26 ps over the 320 ps limit at SS on the
-# extracted wires
+# the slew margin covers the rise from this estimate to the extracted wires (see run 08's record)
 repair_design -slew_margin 15
 
 detailed_placement

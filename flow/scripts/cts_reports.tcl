@@ -1,6 +1,4 @@
-# Reports shared by the clock tree and the repair stages after it.
-
-# worst setup and hold slack by corner and path group
+# slack by corner and group
 proc report_slack {stage {corners {slow fast}}} {
   foreach corner $corners {
     foreach group {crossbar tags clk aclk} {
@@ -20,7 +18,7 @@ proc report_slack {stage {corners {slow fast}}} {
   }
 }
 
-# register clock arrival by clock and corner, in ps
+# register clock arrival
 proc report_tree {stage} {
   foreach clock {clk aclk} {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -38,7 +36,7 @@ proc report_tree {stage} {
   }
 }
 
-# SRAM clock arrival against the registers' mean
+# SRAM clock arrival
 proc report_sram_clocks {stage pins} {
   set means [lindex [::clock_arrival::measure clk] 2]
   foreach pin $pins {
@@ -51,7 +49,7 @@ proc report_sram_clocks {stage pins} {
   }
 }
 
-# SRAM clock pins, found by query
+# SRAM clock pins
 proc sram_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -62,7 +60,7 @@ proc sram_clock_pins {} {
   return $pins
 }
 
-# threshold share over standard cells without taps
+# slvt share without taps
 proc slvt_share {} {
   set cells 0
   set slvt 0

@@ -3,9 +3,8 @@ source [file join [file dirname [info script]] cts_reports.tcl]
 
 read_db $flow_dir/cts_tree.odb
 
-# Setup repair after the tree reads the slow corner alone. With both corners loaded,
-# repair_timing spent over ten minutes on its first move on this design (run 07); hold is
-# repaired at both corners in the next stage.
+# Setup repair reads the slow corner alone, because repair_timing was far too slow with both
+# corners loaded (see run 07's record). Hold is repaired at both corners in the next stage.
 define_corners slow
 source $platform/liberty_suppressions.tcl
 foreach lib $slow_libs {
@@ -22,11 +21,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 report_slack tree slow
 
-# SLVT stays allowed here: the share after placement repair was 3.5% of cells (run 07),
-# far under the limit of 32%, and the share is reported below.
+# SLVT stays allowed, because the share after placement repair is far under the
+# specification's limit, and the share is reported below.
 repair_design
-# The margin covers the loss from the tree's estimate to the extracted wires: +1.1 ps here
-# became -25.9 ps after detailed routing in run 08.
+# The margin covers the loss from the tree's estimate to the extracted wires (see run 08's
+# record).
 repair_timing -setup -setup_margin 30 -max_passes 5
 
 detailed_placement

@@ -12,8 +12,8 @@ if {![grt::have_routes]} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -droute_end_iter 64 -output_drc $report_dir/drt_violations.rpt -verbose 1
 
-# The routed database is kept whatever the count, so that the layout can go on to the
-# sign-off, whose DRC check judges what is left; the count is printed for the run record.
+# The routed database is kept whatever the count, so that the sign-off's DRC check judges
+# what is left.
 write_db $flow_dir/drt.odb
 
 # antennas
@@ -23,7 +23,7 @@ if {$antenna_nets} {
   puts "drt: WARNING $antenna_nets nets break the antenna rules, listed in $report_dir/drt_antennas.rpt"
 }
 
-# violations left in the router's last report
+# violations left
 set violations 0
 if {[file exists $report_dir/drt_violations.rpt]} {
   set report [open $report_dir/drt_violations.rpt]

@@ -1,13 +1,8 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] cts_reports.tcl]
 
-# Threshold swaps on the routed database. RVT, LVT and SLVT cells of one size share their
-# footprint and pin shapes (checked for every swap), so no wire changes and no router is
-# loaded; run 08 swapped through repair_timing, whose router mode took the wires off 788 nets.
-# Setup is repaired at SS on this stage's own extraction. A cell is swapped only if each of
-# its pins keeps eco_hold_guard of hold at both corners, the swaps on any hold path that
-# falls under eco_hold_floor are taken back, and the stage fails if hold ends up worse.
-# Times are in ps.
+# Thresholds are swapped within one footprint and not through repair_timing, whose router
+# mode took the wires off hundreds of nets (see run 08's record). Times are in ps.
 set eco_setup_target 8.0
 set eco_hold_guard 12.0
 set eco_hold_floor 2.0
@@ -15,7 +10,7 @@ set eco_rounds 8
 
 read_db $flow_dir/drt.odb
 
-# every wire before the swaps, to show that none changes
+# wires before the swaps
 proc wire_codes {} {
   set nets 0
   set codes 0
@@ -44,7 +39,7 @@ foreach lib $slow_libs {
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/flow/constraints/flow.sdc
 
-# the routed wires as extract.tcl wrote them, in a session of its own
+# routed parasitics
 read_spef -corner slow $flow_dir/eco_routed.spef
 read_spef -corner fast $flow_dir/eco_routed.spef
 report_slack eco_before
@@ -62,7 +57,7 @@ proc worst_slack {corner delay} {
 }
 set hold_before [dict create slow [worst_slack slow min] fast [worst_slack fast min]]
 
-# the pin shapes of a master, by pin name, as a comparable list
+# pin shapes of a master
 proc pin_shapes {master} {
   set shapes {}
   foreach mterm [$master getMTerms] {
@@ -99,7 +94,7 @@ proc slvt_twin {master} {
   return $twin
 }
 
-# worst hold slack over the pins of an instance, both corners
+# worst hold slack of a cell
 proc hold_slack {cell} {
   set worst 1e9
   foreach pin [get_pins -of_objects $cell] {
@@ -131,7 +126,7 @@ proc vt_step {master step} {
   return $candidate
 }
 
-# The late arrival at every sink of one clock at the slow corner, as check_clocks reads it
+# late arrival at every sink of one clock at the slow corner, as check_clocks reads it
 proc clock_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
@@ -197,20 +192,16 @@ proc mean_of {values} {
   return [expr {$total / [llength $values]}]
 }
 
-# Clock trim on the extracted wires, without the OCV derates. The tree was balanced on
-# placement estimates, which read clk about 30 ps late against the extraction and its
-# skew 12 ps narrow (run 10).
-# The window of trim_skew that holds the most clk sinks is kept, moved down to end at
-# trim_insertion if it ends later (run 11's tree ended at 310 ps). The topmost clock cell with
-# a sink past one end of the window, whose other sinks stay inside it after a shift of
-# trim_shift, goes one threshold faster or slower (4 to 6 ps a cell at SS). aclk then
-# follows clk's mean through the cells above all of its sinks.
+# The clock is trimmed on the extracted wires without the OCV derates, because the tree was
+# balanced on placement estimates that differ from extraction (see run 10's record). The
+# window of trim_skew that holds the most clk sinks is kept, ending by trim_insertion, and
+# the topmost clock cell with a sink outside it goes one threshold faster or slower if its
+# other sinks stay inside after a shift of trim_shift. aclk then follows clk's mean.
 set trim_skew 32.0
 set trim_insertion 292.0
 set trim_shift 8.0
 set trim_mean 6.0
-# Release 1.0's tree was in the window after six rounds. The derivative's was still 22 ps
-# late after twelve, each round then moving several hundred cells (run 16).
+# the 16-lane tree needs far more rounds than release 1.0's (see run 16's record)
 set trim_rounds 24
 set trimmed {}
 unset_timing_derate
@@ -302,10 +293,9 @@ report_tree trimmed
 set swapped {}
 set held {}
 
-# At 16 lanes the driver of every input pin whose slew at SS reaches eco_slew_target takes its
-# SLVT twin within the hold guard, as the routed database takes no new buffer. Run 17 left a
-# bank's address register driving 72 um of wire to 323.1 ps against the 320 ps limit. The
-# setup rounds below may take such a swap back for hold like any other.
+# At 16 lanes the driver of every input pin whose slew at SS reaches eco_slew_target takes
+# its SLVT twin within the hold guard, because the routed database takes no new buffer (see
+# run 17's record). The setup rounds below may take such a swap back for hold.
 if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
   set eco_slew_target 300.0
   set drivers {}
@@ -374,9 +364,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict set swapped $inst_name $old
     incr made
   }
-  # Swaps along one path add up, and a path whose cells each kept the guard can still fall
-  # under it (run 08's database: fast hold from +2.8 to -1.1 ps). The swapped cells on each
-  # hold path under eco_hold_floor are taken back to their own threshold and held.
+  # The swapped cells on each hold path under eco_hold_floor go back to their own threshold
+  # and are held, because swaps along one path add up even where each cell kept the guard
+  # (see run 08's record).
   set reverted 0
   for {set pass 1} {$pass <= 5} {incr pass} {
     set hold_paths [find_timing_paths -path_delay min -sort_by_slack \
@@ -407,18 +397,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {!$made} break
 }
 
-# At 16 lanes a hold path can end under eco_hold_floor at FF once the trees are trimmed: from an
-# input port, whose budget launches at the clock's mean while a gated leaf comes well after it
-# (run 18), and, with the upper clock nets on three-track wires, also into an SRAM whose clock
-# pin comes 36 ps after its write data registers (run 25: fill_data[187] at -4.1 ps and bank 0's
-# wd_in[29] at -3.0 ps in the sign-off, 10 endpoints under 0, all with over 59 ps of setup at
-# SS). The routed database takes no hold buffer, so each such endpoint tries, in turn, the data
-# cells of its path at their slower twin, from the start, the clock cells above the launching
-# register with at most hold_leaf_sinks sinks at their slower twin, the same above the capture
-# pin at their faster twin, nearest the sink first, and then the capture register itself. Each swap stays only if the endpoint's hold improves,
-# no hold gets worse at either corner and setup at SS keeps its worst or eco_setup_target. The
-# floor is eco_hold_floor, since the sign-off read that endpoint 2.1 ps worse than this
-# stage's extraction (run 18) and run 25's worst 0.5 ps worse.
+# At 16 lanes a hold path at FF can end under eco_hold_floor once the trees are trimmed,
+# from an input port or into an SRAM whose clock pin comes after its write data registers
+# (see runs 18 and 25). The routed database takes no hold buffer, so each such endpoint
+# tries in turn its path's data cells at their slower twin, the clock cells with at most
+# hold_leaf_sinks sinks above the launching register at their slower twin and above the
+# capture pin at their faster twin, and then the capture register. A swap stays only if the
+# endpoint improves, no hold gets worse at either corner and setup at SS keeps its worst or
+# eco_setup_target. The floor is above zero because the sign-off reads these endpoints up to
+# 2.1 ps worse than this stage's extraction (see run 18's record).
 proc worst_of {delay} {
   return [expr {min([worst_slack slow $delay], [worst_slack fast $delay])}]
 }

@@ -14,7 +14,7 @@ foreach lib $slow_libs {
   read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
 
-# fill and decap of every threshold in use, largest first, as the platform lists them
+# fill and decap cells
 set fillers {}
 foreach vt $thresholds {
   set tag [string range $vt 0 end-2]
@@ -28,7 +28,7 @@ foreach vt $thresholds {
 filler_placement $fillers
 check_placement -verbose
 
-# every supply pin, fill and repair cells included, on its net
+# supply pins on their nets
 global_connect
 set open 0
 foreach inst [$block getInsts] {
@@ -54,7 +54,7 @@ foreach obstruction [$block getObstructions] {
 }
 write_def $flow_dir/final.def
 
-# netlist without the cells that have no Liberty view (taps, fill and decap)
+# netlist without physical cells
 set physical {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
@@ -75,7 +75,7 @@ read_spef -corner fast $flow_dir/final.spef
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/flow/constraints/flow.sdc
 
-# worst and total negative slack by corner, group and check
+# slack summary
 set summary [open $report_dir/final_summary.txt w]
 foreach corner {slow fast} {
   foreach group {crossbar tags clk aclk} {
@@ -100,7 +100,7 @@ foreach corner {slow fast} {
   }
 }
 
-# register clock arrival by clock and corner
+# register clock arrival
 foreach clock {clk aclk} {
   lassign [::clock_arrival::measure $clock] name pins means
   dict for {corner mean} $means {
@@ -116,7 +116,7 @@ foreach clock {clk aclk} {
   }
 }
 
-# threshold share over standard cells without taps, fill and decap
+# slvt share
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {

@@ -78,7 +78,7 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
-# die centre is the origin of the plan
+# die centre
 set centre_x [expr {$die_width / 2.0}]
 set centre_y [expr {$die_height / 2.0}]
 
@@ -204,7 +204,7 @@ foreach row [$block getRows] {
   }
 }
 
-# rows cut at the SRAMs, then taps
+# rows and taps
 cut_rows -halo_width_x 1.08 -halo_width_y 1.08
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.08 -halo_width_y 1.08

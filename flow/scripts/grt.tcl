@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/flow/constraints/flow.sdc
 source $platform/setRC.tcl
 
-# signals on M2 to M7 and clock nets from M4 up, below the M8 and M9 grid
+# routing layers
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Capacity is held back most on M2, where the cells' pins and the rail vias crowd the

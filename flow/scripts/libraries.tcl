@@ -26,8 +26,8 @@ proc read_slow_corner {} {
   }
 }
 
-# a constraint that matches nothing only warns in OpenSTA, so any warning while the
-# SDC is read stops the stage
+# any warning while the SDC is read stops the stage, because OpenSTA only warns about a
+# constraint that matches nothing
 proc read_constraints {sdc} {
   utl::teeStringBegin
   set failed [catch {read_sdc $sdc} message]

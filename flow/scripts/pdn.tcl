@@ -13,18 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set core [$block getCoreArea]
 
-# The M9 straps are placed from the floorplan and the bump array. Bumps stand on a 40 um
-# grid centred on the die (a column on the die's centre line), each with a pad 16 um wide
-# that lands on every strap of its rail beneath it; make check_power_sources writes the
-# sign-off's feed points from the same rule. Only a strap under a pad is fed.
-# - every SRAM gets a VDD and VSS pair over its supply pins, as near its centre as the pad
-#   of the bump column above it allows;
-# - each region of rows beside the SRAMs that a pad reaches gets a pair under that pad, so
-#   that its rails reach a fed strap of each net (run 10 fed the west edge only from the
-#   rows between the SRAM rows, 24.5 mV);
-# - each channel between two SRAMs, which no pad reaches, gets a pair over its middle and
-#   M8 ties to the SRAM straps beside it;
-# - the remaining gaps get pairs evenly, no gap between pairs over m9_gap_max.
+# M9 straps go in VDD and VSS pairs placed from the floorplan and the bump array. Bumps stand
+# on a 40 um grid centred on the die, and a bump's 16 um pad feeds every strap of its rail
+# beneath it, the rule that make check_power_sources also follows for the sign-off.
+# Pairs are placed as follows:
+#   every SRAM gets a pair over its supply pins, as near its centre as a pad allows
+#   each region of rows that a pad reaches gets a pair under it, so that its rails reach a
+#   fed strap of each net (see run 10's record)
+#   each channel between two SRAMs, which no pad reaches, gets a pair over its middle and
+#   M8 ties to the SRAM straps beside it
+#   the remaining gaps get pairs evenly, none wider than m9_gap_max
 set m9_width 1.6
 set m9_pair [expr {$m9_width + 3.4}]
 set m9_gap_max 14.6
@@ -44,8 +42,8 @@ for {set y [expr {fmod($die_height / 2.0, $bump_pitch)}]} {$y < $die_height} {se
   lappend bump_rows $y
 }
 
-# centre of a pair under the pad of one of the bumps, within low to high, nearest to middle;
-# 50 nm inside the pad's edge, so that rounding to the grid keeps both straps under it
+# centre of a pair under a bump's pad, within low to high and nearest to middle, kept 50 nm
+# inside the pad's edge so that rounding to the grid leaves both straps under it
 proc pair_under_pad {low high middle} {
   set best ""
   foreach bump $::bumps {
@@ -91,8 +89,8 @@ dict for {span row} $sram_rows {
   }
 }
 set channels {}
-# pdngen drops every stack of a strap at a region's end, where the rows stop at the SRAM's
-# halo, so an end pair keeps this far inside it
+# an end pair keeps this far inside its region, because pdngen drops every stack of a strap
+# at the region's end, where the rows stop at the SRAM's halo
 set m9_end_inset 1.0
 set region_ends {}
 foreach region [lsort -unique $regions] {
@@ -110,14 +108,13 @@ foreach region [lsort -unique $regions] {
   lappend centres $centre
 }
 
-# pdngen leaves out a strap that stands 1.6 um from one of the other net (seen here), so
-# pairs keep the pair's own 3.4 um between them: at least m9_pair_min apart.
+# Pairs stand at least m9_pair_min apart, because pdngen leaves out a strap that stands
+# 1.6 um from one of the other net.
 set m9_pair_min [expr {2.0 * $m9_pair}]
 
 # A region that a pad reaches also gets a pair at each of its ends where no other pair
 # stands within m9_pair_min, so that the rows' ends are no more than a pair from a strap of
-# each net. Run 11's worst VDD pin stood at the east end of the centre region, 6.9 um of
-# rail from the nearest VDD strap, and the rails carried about half of its drop.
+# each net (see run 11's record).
 set core_pairs [list [expr {$core_x0 + $m9_pair / 2.0 + $m9_width}] \
   [expr {$core_x1 - $m9_pair / 2.0 - $m9_width}]]
 foreach end $region_ends {
@@ -132,8 +129,7 @@ foreach end $region_ends {
   }
 }
 
-# A pair under a pad within m9_pair_min of the core's edge stands in for the edge pair. At
-# 16 lanes the west region's pair fell 2.0 um from it.
+# A pair under a pad within m9_pair_min of the core's edge stands in for the edge pair.
 set centres [lsort -unique -real $centres]
 set edges $centres
 if {[lindex $centres 0] - [lindex $core_pairs 0] >= $m9_pair_min} {
@@ -164,7 +160,7 @@ foreach centre $pairs {
   set last $centre
 }
 
-# A pad feeds a strap whose centre lies under it.
+# a pad feeds a strap whose centre lies under it
 proc fed {x} {
   foreach bump $::bumps {
     if {abs($x - $bump) <= $::bump_pad / 2.0} {
@@ -174,10 +170,10 @@ proc fed {x} {
   return 0
 }
 
-# At 16 lanes the bump columns 40 um apart fed VDD only 50 um apart over the middle band,
-# where the tags and the clock tree draw most (run 16: 3.575% at x = 149 um). A pair with
-# one strap under a pad is turned where that shortens the rows between fed straps of each
-# net, judged by the sum of the squared gaps, the edges of the core counted twice.
+# At 16 lanes a pair with one strap under a pad is turned where that shortens the rows
+# between fed straps of each net, judged by the sum of the squared gaps with the core's
+# edges counted twice. Otherwise VDD is fed too sparsely over the middle band, where the
+# tags and the clock tree draw most (see run 16's record).
 proc fed_gaps {turned} {
   set total 0.0
   foreach net {VDD VSS} {
@@ -218,10 +214,8 @@ if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
   }
   puts "pdn: [llength $turned] pairs turned at [join [lmap c $turned {format %.3f $c}] {, }] um"
 
-  # The pair at 155.1 um is turned so that VDD and VSS alternate north of the keep-out, and
-  # the pair over the keep-out, which no pad reaches, is turned as well, so that a VDD strap
-  # passes near the tags region's clock buffers (run 17's worst VDD pin stood 7.0 um from
-  # the nearest VDD strap; run 18's record has the trial).
+  # The pair over the keep-out, which no pad reaches, is turned as well, so that a VDD strap
+  # passes near the tags region's clock buffers (see run 18's record).
   set keepout [[lindex [$block getObstructions] 0] getBBox]
   foreach centre $pairs {
     if {$centre in $sram_centres || $centre in $turned || $centre in $channels} continue
@@ -254,13 +248,12 @@ foreach strap $straps {
 }
 puts "pdn: [llength $pairs] M9 pairs at [join [lmap c $pairs {format %.3f $c}] {, }] um"
 add_pdn_connect -grid core -layers {M1 M2}
-# One cut column per stack: full-width stacks under the straps over the pin channels
-# walled off M3 to M8 beside the SRAM pins, and detailed routing found no path to them.
+# One cut column per stack, because full-width stacks under the straps wall off M3 to M8
+# beside the SRAM pins and leave the router no path to them.
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
-# SRAM supply pins on M4 reach the M9 straps above them by via stacks, one cut column wide
-# like the core's. Full-width stacks left M7 pads 1.6 um wide (M7.W.2, at most 640 nm) and
-# V6 cuts 34 nm apart (V6.S.1-2-3, at least 45 nm) in run 08's sign-off DRC.
+# SRAM supply pins on M4 reach the M9 straps by stacks one cut column wide like the core's,
+# because full-width stacks break the M7 width and V6 spacing rules (M7.W.2, V6.S.1-2-3).
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns 1
@@ -284,16 +277,14 @@ foreach net {VDD VSS} {
 }
 
 # M8 ties
-# A channel's straps carried its current tens of microns along M9 to the rows between the
-# SRAM rows (run 10: 10.8 of the worst pin's 24.7 mV). Ties join the channel's VDD strap to
-# the VDD strap of the SRAM west of it and its VSS strap to that of the SRAM east of it, at
-# the bump row over each SRAM row and every m8_tie_pitch from it, each on a rail of its net.
-#
-# The deck keeps an M8 shape with an edge of 1 um or more 1 um from every other M8 shape
-# (M8.S.8), and the stacks end in M8 pads 0.54 um apart. A tie therefore crosses no strap,
-# whose stacks of the other net it would have to leave out, and the pads of its own net
-# that it does not cover are joined to it by a spine as wide as a pad.
-# under 1.805 um, above which the technology LEF wants two cuts in every via onto M8
+# Ties join a channel's VDD strap to the VDD strap of the SRAM west of it and its VSS strap
+# to that of the SRAM east of it, at the bump row over each SRAM row and every m8_tie_pitch
+# from it, so that the channel's current does not run far along M9 (see run 10's record).
+# A tie crosses no strap, and the pads of its own net that it does not cover join it by a
+# spine as wide as a pad, because M8.S.8 keeps a wide M8 shape 1 um from every other one
+# and the stacks end in M8 pads 0.54 um apart.
+# the width stays under 1.805 um, above which the technology LEF wants two cuts in every
+# via onto M8
 set m8_width 1.6
 set m8_tie_pitch 10.0
 set m8_space 1.0

@@ -8,16 +8,16 @@ check_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# every switching port gets a buffer of its own, and scan_mode and scan_en are buffered
-# by name because buffer_ports skips ports held by case analysis
+# scan_mode and scan_en are buffered by name, because buffer_ports skips ports held by
+# case analysis
 buffer_ports -inputs -outputs
 foreach port {scan_mode scan_en} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name ${port}_input
 }
 
-# The timing-driven mode rebuffered the whole netlist at every pass and took over an hour
-# at 88,000 cells, so placement is wirelength-driven and timing is repaired afterwards.
+# Placement is wirelength-driven and timing is repaired afterwards, because the
+# timing-driven mode rebuffers the whole netlist at every pass and takes over an hour here.
 global_placement -density 0.60
 
 estimate_parasitics -placement

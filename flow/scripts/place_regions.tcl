@@ -1,6 +1,6 @@
-# The derivative's placement is the block's, with the unit regions steering global placement
-# only. Buffers that repair adds join no group, and the legalizer failed to move them out of
-# the regions (DPL-0036 on 14 cells), so the groups go just before legalization.
+# The unit regions steer global placement only. Their groups are removed just before
+# legalization, because repair's buffers join no group and the legalizer cannot move them
+# out of the regions (DPL-0036).
 rename detailed_placement block_detailed_placement
 proc detailed_placement {args} {
   foreach group [[ord::get_db_block] getGroups] {
@@ -9,21 +9,20 @@ proc detailed_placement {args} {
   block_detailed_placement {*}$args
 }
 
-# Two nets from the banks into the crossbar region passed repair on the placement estimate
-# and ended 0.5 and 1.9 ps over the 320 ps slew limit once routed (run 16), so the first
-# repair keeps a third of the limit in hand.
+# The first repair keeps slew and capacitance margins, because nets from the banks into the
+# crossbar region that passed on the placement estimate ended over the slew limit once
+# routed (see run 16's record).
 rename repair_design block_repair_design
 proc repair_design {args} {
   block_repair_design -slew_margin 30 -cap_margin 20 {*}$args
 }
 
-# The pass key leaves u_pass_sequencer on the gated pass clock and reaches the 32 tag
-# comparators of each port through the BUFx2 trees that synthesis built, three levels at a
-# fanout of 10 in the crowded tags region, where their routed wires came out 20 to 40%
-# above the placement estimate (run 22, on run 19's database). Those buffers are taken
-# out, each key register with 8 loads or more is copied for each quarter of its loads by
-# position after a first placement, with the inverters between them, and placement runs
-# again, so that repair_design buffers four short nets.
+# The BUFx2 trees that synthesis built from the pass key registers to the tag comparators
+# are taken out, because their routed wires in the crowded tags region came out well above
+# the placement estimate (see run 22's record). After a first placement each key register
+# with 8 loads or more is copied for each quarter of its loads by position, with the
+# inverters between them, and placement runs again, so that repair_design buffers four
+# short nets.
 proc key_registers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

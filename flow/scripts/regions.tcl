@@ -58,15 +58,15 @@ proc unit_cells {pattern} {
   return [list $cells $area]
 }
 
-# Cells fill this share of a region, near the placer's target density of 0.60 with taps.
-# At half fill the tags spread over 73 x 58 um and their fill-to-list paths missed by 49 ps
-# at placement, and the middle band left no room for the compare and reduction.
+# Cells fill this share of a region, near the placer's target density of 0.60 with taps,
+# because at half fill the tags spread too far for their fill-to-list paths and the middle
+# band left no room for the compare and reduction.
 set region_fill 0.65
 set margin 1.0
 set clearance 2.0
 
-# The global placer honours a region only through a group of cells under it.
-# place_regions.tcl removes the groups after global placement.
+# The global placer honours a region only through a group of cells under it, and the
+# groups are removed again before legalization.
 proc make_region {name cells x1 y1 x2 y2} {
   set region [odb::dbRegion_create $::block $name]
   odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
@@ -96,8 +96,8 @@ puts [format "regions: crossbar %.1f um2 of cells in %.1f um2" $crossbar_area \
   [expr {($x2 - $x1) * ($y2 - $y1)}]]
 
 # The tags sit beside the crossbar on its east side, north of the keep-out, under the
-# north-east pair's banks and next to the fill port. The gap between the north pairs, where
-# release 1.0 placed them, holds only half their area at this fill.
+# north-east pair's banks and next to the fill port, because the gap between the north
+# pairs holds only half their area at this fill.
 lassign [unit_cells u_tile_tags/*] tags_cells tags_area
 set tx1 [expr {$x2 + $clearance}]
 set ty1 [expr {[um [$keepout yMax]] + $clearance}]

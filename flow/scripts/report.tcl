@@ -62,7 +62,7 @@ puts $summary [format "slvt share %.1f%% of %d cells" [expr {100.0 * $slvt / $ce
 puts $summary [format "utilization %.2f%% of %.1f um2" [expr {100.0 * $used / $core_area}] $core_area]
 close $summary
 
-# worst paths, with start, end and logic depth for the RTL owners
+# worst paths with logic depth
 set paths [open $report_dir/place_paths.txt w]
 puts $paths [format "%-9s %9s %6s  %s" group slack levels "start -> end"]
 foreach group {crossbar tags clk aclk} {

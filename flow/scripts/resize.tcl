@@ -9,9 +9,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 estimate_parasitics -placement
 report_worst_slack -max
-# Ten passes with a 20 ps margin: three passes at 10 ps left -53.6 ps on run 07's
-# placement, ten at 20 ps left -6.8 ps (-13.0 after legalisation) in 516 s at 3 threads,
-# with SLVT at 4.1% of cells.
+# Ten passes with a 20 ps margin, because fewer passes at a smaller margin left this
+# placement far short of setup (see run 07's record).
 repair_timing -setup -setup_margin 20 -max_passes 10
 report_worst_slack -max
 

@@ -21,8 +21,7 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
 
-# each flop is replaced by an SDFH of the same drive and threshold under its own name,
-# with QN on its net, SE on scan_en and SI tied low until the chains are stitched
+# each flop becomes an SDFH of the same drive and threshold, SI tied low until stitching
 set ties_per_cell 16
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set count 0

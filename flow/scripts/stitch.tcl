@@ -144,9 +144,8 @@ if {[dict get $chains_of clk] != 14 || [dict get $chains_of aclk] != 2} {
   error "chains split as $chains_of, while the constraints put chains 0 to 13 on clk and 14 and 15 on aclk"
 }
 
-# Within
-# a domain, regions are matched to scan ports from west to east. A chain that would end on
-# a synchronizer first stage swaps its last two flops.
+# Within a domain, regions are matched to scan ports from west to east. A chain that would
+# end on a synchronizer first stage swaps its last two flops.
 set chains [dict create]
 set first_index 0
 foreach entry $by_size {
@@ -189,7 +188,7 @@ set core [$block getCoreArea]
 for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
   lassign [dict get $chains $chain_index] domain order
 
-  # scan input buffer, placed at its pin and legalized with the rest
+  # scan input buffer
   set bterm [$block findBTerm "scan_in\[$chain_index\]"]
   set port_net [$bterm getNet]
   if {$port_net eq "NULL" || [llength [$port_net getITerms]] != 0} {

@@ -8,11 +8,10 @@ set design [[ord::get_db_block] getName]
 
 switch $view {
   lef {
-    # One obstruction over the block on each layer to M7, from the bloated abstract. M8 keeps
-    # only the grid's own shapes, from an unbloated abstract whose writer joins shapes less than
-    # twenty pitches (1.6 um) apart, so that each column of stack pads becomes one bar. M9 holds
-    # nothing but the straps, which are the supply pins, so the integrator can route and land
-    # its grid over the rest.
+    # The abstract obstructs every layer to M7 over the whole block and keeps only the grid's
+    # shapes on M8 and the supply straps on M9, so that the integrator can route and land its
+    # grid over the rest. The M8 shapes come from an unbloated abstract whose writer joins
+    # shapes under 1.6 um apart, which makes each column of stack pads one bar.
     file mkdir $views_dir/work
     write_abstract_lef $views_dir/work/abstract_shapes.lef
     write_abstract_lef -bloat_occupied_layers $views_dir/work/abstract_bloated.lef
@@ -214,12 +213,10 @@ switch $view {
     set lib $views_dir/${level}_$corner.lib
     write_timing_model -library_name ${level}_$corner -cell_name $level $lib
 
-    # The model writer extends each output's delay by its driving cell's delay into a lumped
-    # load, which leaves out the resistance of the wire between that cell and the pin, so a
-    # load on a long output net came out early. Each output table is therefore measured on
-    # the parasitics instead: the latest arrival and the slew at the pin with a load on the
-    # pin, from none to 92 fF beyond the pin's own capacitance. The derates that the writer
-    # set aside are left out here too.
+    # Each output table is measured on the parasitics, at loads from none to 92 fF beyond the
+    # pin's own capacitance, because the model writer leaves out the wire resistance between
+    # the driving cell and the pin and comes out early on a long output net. The derates that
+    # the writer sets aside are left out here too.
     unset_timing_derate
 
     # The timer keeps a net's reduced parasitics, with the load they were first reduced
@@ -305,7 +302,7 @@ switch $view {
       }
     }
 
-    # measured output tables in place of the writer's
+    # measured output tables
     set lines {}
     set replaced {}
     set unmeasured {}
