@@ -69,6 +69,60 @@ The worst paths in the sign-off::
     drop  VDD      2.7434%  19.2 mV at clkbuf_5_31_0_clk_regs
     drop  VSS      2.4281%  17.0 mV at g_bank[2].u_bank/u_sram/hold3375
 
+.. list-table:: Worst slack by path group and corner (ps), at the tree's repair, global routing, before the ECO and at the final stage
+   :header-rows: 1
+
+   * - group, corner
+     - repaired, setup / hold
+     - global routing
+     - extracted, before the ECO
+     - final
+   * - crossbar, SS
+     - +148.2 / +78.7
+     - +167.4 / +80.8
+     - +159.5 / +79.9
+     - +161.1 / +79.9
+   * - tags, SS
+     - -5.5 / +56.8
+     - -21.7 / +51.8
+     - -32.6 / +48.8
+     - +18.8 / +18.0
+   * - clk, SS
+     - -24.9 / +45.8
+     - -53.0 / +39.1
+     - -30.6 / +32.5
+     - +8.2 / +15.9
+   * - aclk, SS
+     - +9.4 / +25.2
+     - -2.3 / +28.0
+     - +7.4 / +14.9
+     - +112.7 / +32.8
+   * - crossbar, FF
+     - +499.7 / +30.1
+     - +505.9 / +31.0
+     - +508.1 / +30.7
+     - +508.6 / +30.7
+   * - tags, FF
+     - +381.0 / +19.8
+     - +379.1 / +13.5
+     - +370.1 / +7.9
+     - +420.0 / +4.1
+   * - clk, FF
+     - +159.5 / +13.2
+     - +156.6 / +6.3
+     - +174.7 / -0.0
+     - +178.8 / +2.3
+   * - aclk, FF
+     - +346.2 / +20.0
+     - +344.3 / +17.9
+     - +345.1 / +15.2
+     - +377.2 / +14.9
+
+The first two columns are the flow's placement and global routing estimates, the last two the ECO's
+and the final stage's readings on the extracted wires (``cts_hold.log``, ``grt.log``, ``eco.log``,
+``final.log``). Before the ECO the clock is not yet trimmed, which is why aclk's and the hold
+figures move so much at the final stage.
+
 Stages
 ------
 
