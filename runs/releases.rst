@@ -427,6 +427,14 @@ Each ``.ci/run`` below ran on a fresh clone with an empty HOME.
      - 9 of 9
      - 16 min 16 s at THREADS=8
      - with the derivative's tree-step change of run 21
+   * - 692e079
+     - 9 of 9
+     - 9 min 3 s (543 s, THREADS=8)
+     - the scripts of run 28
+   * - 24b0695
+     - 9 of 9
+     - 13 min 33 s (812 s, THREADS=8)
+     - the script comments after release 1.2
 
 A clean ``make signoff THREADS=12`` of release 1.0 at commit "Grid trials: end pairs named as the
 fourth change to the grid" (08e05fe) took 12,755 s, with 4,688 s in detailed routing, and gave every

@@ -86,7 +86,7 @@ Weaknesses that remain in both variants:
 
 | command | what it does | measured |
 |---|---|---|
-| `.ci/run` | installs make, Python 3 and docutils, then runs `make ci` | 543 s at THREADS=8 (commit 692e079) |
+| `.ci/run` | installs make, Python 3 and docutils, then runs `make ci` | 543 s at THREADS=8 at commit 692e079, 812 s at 24b0695, on a fresh clone with an empty HOME |
 | `make ci` | lock, design, bench, coverage, mutants, reset check, RTL assertions, vectors, the flow through placement with `signoff run --early`, floorplan, scan and feed-point checks at 8 lanes; lock, design and bench at 16 | |
 | `make bench`, `make mutants`, `make assertions`, `make reset_x` | the function checks one at a time | |
 | `make model` | both Murphi models of the cache's ordering and replay rules | about 2 min |
