@@ -31,7 +31,7 @@ only and no layout, so those figures are estimates.
 | testbench on RTL and on both netlists | all pass | all pass | all pass |
 | mutants, all modules / control logic | 85% / 70% | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 |
 | coverage, lines / branches | 90% / 90% | 100% / 99.4% | 100% / 99.4% |
-| cells (planned about 50,000) | at most 150,000 | 113,104 synthesized, 120,920 final | 124,776 synthesized, 134,803 final |
+| cells (planned about 50,000) | locked bar 100,000, at most 150,000 | 113,104 synthesized, 120,920 final | 124,776 synthesized, 134,803 final |
 | die area | at most 44,907 / 48,295 um2 | 44,906.76 um2 | 48,294.79 um2 |
 | setup at SS, placed / global routing | no worse than -45 ps placed | -0.8 / -42.5 ps | -30.4 / -53.0 ps |
 | setup, extracted, SS / TT / FF | not negative | +8.4 / +135.8 / +193.6 ps | +8.2 / +121.7 / +180.3 ps |
