@@ -5,22 +5,40 @@ RECORD ?= 0
 FLOW_THREADS ?= $(THREADS)
 
 # LANES=16 builds the derivative malbork_csf_x16 in build/x16, with its own sign-off
-# configuration; the default is the 8-lane block in build/flow
+# configuration, and LANES=16 OUTLINE=compact the same design in the compact outline,
+# malbork_csf_x16c in build/x16c; the default is the 8-lane block in build/flow
 LANES ?= 8
+OUTLINE ?= full
+ifeq ($(filter $(OUTLINE),full compact),)
+$(error OUTLINE is full or compact)
+endif
 ifeq ($(LANES),8)
+ifeq ($(OUTLINE),compact)
+$(error OUTLINE=compact is a 16-lane level: give LANES=16)
+endif
 LEVEL := malbork_csf
 OUT_DIR := build
 BENCH_CHECKS := lock,design,bench
+PLANNED_UTILIZATION := 46
 else ifeq ($(LANES),16)
+ifeq ($(OUTLINE),compact)
+LEVEL := malbork_csf_x16c
+OUT_DIR := build/x16c
+PLANNED_UTILIZATION := 56
+FLOW_PLACE_SCRIPT := $(abspath flow/scripts/place_compact.tcl)
+FLOW_PLACE_SOURCES := $(abspath flow/scripts/place_regions.tcl)
+else
 LEVEL := malbork_csf_x16
 OUT_DIR := build/x16
+PLANNED_UTILIZATION := 46
+endif
 BENCH_CHECKS := lock,design,bench
-CHECK_VIEWS_DIR := $(abspath build/x16/check_views)
-FLOW_DIR := $(abspath build/x16)
-VIEWS_DIR := $(abspath build/x16/views)
+CHECK_VIEWS_DIR := $(abspath $(OUT_DIR)/check_views)
+FLOW_DIR := $(abspath $(OUT_DIR))
+VIEWS_DIR := $(abspath $(OUT_DIR)/views)
 FLOW_DEFINES := -DCSF_TAP_LANES=16
 FLOW_SCAN_HOOKS := $(abspath flow/scripts/regions.tcl)
-FLOW_PLACE_SCRIPT := $(abspath flow/scripts/place_regions.tcl)
+FLOW_PLACE_SCRIPT ?= $(abspath flow/scripts/place_regions.tcl)
 FLOW_REGIONS := u_crossbar=crossbar u_tile_tags=tags
 # the derivative's detailed routing runs at 8 threads whatever THREADS is, because at 12 it
 # nearly filled the machine's memory (see run 23's record)
@@ -28,7 +46,7 @@ DRT_THREADS := 8
 else
 $(error LANES is 8 or 16)
 endif
-export LANES
+export LANES OUTLINE
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 

@@ -97,3 +97,26 @@ eco_groups:
 		$(FLOW_ROOT)/scripts/eco_groups.tcl > $(FLOW_DIR)/reports/eco_groups.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/reports/eco_groups.log; exit 1)
 	grep '^eco_groups:' $(FLOW_DIR)/reports/eco_groups.log | tee $(FLOW_DIR)/reports/eco_groups.txt
+
+# The compact level's synthesized netlist is malbork_csf_x16's byte for byte. The digest of
+# malbork_csf_x16's netlist is committed, written by make netlist_digest LANES=16 from that
+# level's build, and the check compares the compact level's netlist with it.
+NETLIST_DIGEST := $(FLOW_ROOT)/flow/malbork_csf_x16_synth.sha256
+NETLIST_DIGEST_RUN = $(PYTHON_EXE) $(FLOW_ROOT)/scripts/netlist_digest.py
+
+.PHONY: netlist_digest check_netlist check_netlist_selftest
+
+netlist_digest: $(FLOW_DIR)/synth.v
+	test "$(LEVEL)" = malbork_csf_x16
+	$(NETLIST_DIGEST_RUN) write $< $(NETLIST_DIGEST)
+
+check_netlist: $(FLOW_DIR)/synth.v
+	$(NETLIST_DIGEST_RUN) check $< $(NETLIST_DIGEST)
+
+# the check must fail on a copy of the netlist with one cell's name changed
+check_netlist_selftest: $(FLOW_DIR)/synth.v
+	sed '0,/ INVx1_ASAP7_75t_R / s// INVx2_ASAP7_75t_R /' $< > $(FLOW_DIR)/synth_changed.v
+	! cmp -s $< $(FLOW_DIR)/synth_changed.v
+	if $(NETLIST_DIGEST_RUN) check $(FLOW_DIR)/synth_changed.v $(NETLIST_DIGEST); then \
+		echo "check_netlist passed a changed netlist"; exit 1; fi
+	rm -f $(FLOW_DIR)/synth_changed.v

@@ -31,7 +31,7 @@ DRT_THREADS ?= $(FLOW_THREADS)
 DRT_RUN = $(FLOW_ENV) /usr/bin/time -f "wall %e s, peak memory %M kB" \
 	openroad -no_init -no_splash -exit -threads $(DRT_THREADS)
 
-.PHONY: synth floorplan scan pdn place report check_floorplan check_floorplan_selftest flow_clean FORCE
+.PHONY: synth floorplan scan pdn place report check_floorplan check_floorplan_selftest check_floorplan_pads_selftest flow_clean FORCE
 
 # A stage reruns when the content of its scripts and settings changes, not their dates.
 # Each stage lists its inputs in STAMP_<stage>; the stamp file is rewritten only when
@@ -43,8 +43,9 @@ STAMP_floorplan := $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/libraries.tcl
 STAMP_scan := $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCAN_HOOKS)
 STAMP_pdn := $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/libraries.tcl
 FLOW_PLACE_SCRIPT ?= $(FLOW_SCRIPTS)/place.tcl
+# FLOW_PLACE_SOURCES names scripts that the placement script sources in turn
 STAMP_place := $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_ROOT)/flow/constraints/func.sdc \
-	$(filter-out $(FLOW_SCRIPTS)/place.tcl,$(FLOW_PLACE_SCRIPT))
+	$(filter-out $(FLOW_SCRIPTS)/place.tcl,$(FLOW_PLACE_SCRIPT)) $(FLOW_PLACE_SOURCES)
 STAMP_resize := $(FLOW_SCRIPTS)/resize.tcl $(FLOW_SCRIPTS)/libraries.tcl
 STAMP_report := $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/libraries.tcl
 
@@ -122,7 +123,8 @@ $(FLOW_DIR)/reports/place_timing.rpt: $(FLOW_DIR)/resize.odb $(STAMP_DIR)/report
 	tail -1 $(FLOW_DIR)/logs/report.log
 
 check_floorplan: $(FLOW_DIR)/place.odb
-	CHECK_ODB=$(FLOW_DIR)/place.odb $(if $(FLOW_REGIONS),CHECK_REGIONS="$(FLOW_REGIONS)") openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+	CHECK_ODB=$(FLOW_DIR)/place.odb CHECK_UTILIZATION=$(PLANNED_UTILIZATION) \
+		$(if $(FLOW_REGIONS),CHECK_REGIONS="$(FLOW_REGIONS)") openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # the check must fail on a copy of the placed design with one north SRAM turned to R0
 check_floorplan_selftest: $(FLOW_DIR)/place.odb
@@ -137,10 +139,23 @@ check_floorplan_selftest: $(FLOW_DIR)/place.odb
 		'}' \
 		'write_db $(FLOW_DIR)/turned_macro.odb' > $(FLOW_DIR)/turn_macro.tcl
 	openroad -no_init -no_splash -exit $(FLOW_DIR)/turn_macro.tcl > /dev/null
-	if CHECK_ODB=$(FLOW_DIR)/turned_macro.odb openroad -no_init -no_splash -exit \
+	if CHECK_ODB=$(FLOW_DIR)/turned_macro.odb CHECK_UTILIZATION=$(PLANNED_UTILIZATION) openroad -no_init -no_splash -exit \
 		$(FLOW_ROOT)/scripts/check_floorplan.tcl; then \
 		echo "check_floorplan passed a turned SRAM"; exit 1; fi
 	rm -f $(FLOW_DIR)/turned_macro.odb $(FLOW_DIR)/turn_macro.tcl
+
+# the floorplan must stop when an SRAM's strap pair lies under no bump pad: on the compact
+# outline with the pairs a quarter of the core width from the centre (the design review,
+# R17), in a folder of its own so that the level's floorplan is left alone
+check_floorplan_pads_selftest: $(FLOW_DIR)/synth.v
+	rm -rf $(FLOW_DIR)/pads_selftest && mkdir -p $(FLOW_DIR)/pads_selftest
+	ln -s $(FLOW_DIR)/synth.v $(FLOW_DIR)/pads_selftest/synth.v
+	test "$(OUTLINE)" = compact
+	if FLOORPLAN_PAIR_OFFSET=54.7695 $(FLOW_ENV) FLOW_DIR=$(FLOW_DIR)/pads_selftest openroad -no_init -no_splash -exit \
+		$(FLOW_SCRIPTS)/floorplan.tcl > $(FLOW_DIR)/pads_selftest/floorplan.log 2>&1; then \
+		echo "floorplan passed SRAM pairs under no bump pad"; exit 1; fi
+	grep 'no bump pad reaches' $(FLOW_DIR)/pads_selftest/floorplan.log
+	rm -rf $(FLOW_DIR)/pads_selftest
 
 flow_clean:
 	rm -rf $(FLOW_DIR)

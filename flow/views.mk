@@ -56,15 +56,21 @@ CHECK_VIEWS_RUN = $(FLOW_ENV) LEVEL=$(LEVEL) /usr/bin/time -f "wall %e s, peak m
 CHECK_VIEWS_FLAT := $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS_DIR)/flat_$(corner).txt)
 
 # Release 1.0's netlist modules and GDS cells with a digest of each, which the names of
-# either level's views are held to, so that a chip holding both gets no two different
-# modules or cells of one name. Written from release 1.0's own views.
+# every level's views are held to, so that a chip holding them gets no two different
+# modules or cells of one name. Written from release 1.0's own views; the compact level is
+# held to malbork_csf_x16's list as well, written from run 28's views.
 RELEASE_LEVEL := malbork_csf
-RELEASE_VIEW_NAMES := $(FLOW_ROOT)/flow/release_view_names.txt
+RELEASE_NAMES_malbork_csf := $(FLOW_ROOT)/flow/release_view_names.txt
+RELEASE_NAMES_malbork_csf_x16 := $(FLOW_ROOT)/flow/release_view_names_x16.txt
+RELEASE_VIEW_NAMES := $(RELEASE_NAMES_malbork_csf)
+ifeq ($(LEVEL),malbork_csf_x16c)
+RELEASE_VIEW_NAMES += $(RELEASE_NAMES_malbork_csf_x16)
+endif
 VIEW_NAMES_RUN = $(PYTHON_EXE) $(FLOW_ROOT)/scripts/view_names.py
 
 release_view_names: views
-	test "$(LEVEL)" = $(RELEASE_LEVEL)
-	$(VIEW_NAMES_RUN) list --level $(LEVEL) --views $(VIEWS_DIR) --output $(RELEASE_VIEW_NAMES)
+	test -n "$(RELEASE_NAMES_$(LEVEL))"
+	$(VIEW_NAMES_RUN) list --level $(LEVEL) --views $(VIEWS_DIR) --output $(RELEASE_NAMES_$(LEVEL))
 
 # flat timing of the final database, one corner a session and the three side by side
 $(CHECK_VIEWS_FLAT) &: $(FLOW_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).spef) \

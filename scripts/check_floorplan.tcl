@@ -56,7 +56,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / (($core_x2 - $core_x1) * ($core_y2 - $core_y1))}]
-result utilization [expr {abs($utilization - 46.0) <= 1.0}] [format "%.2f%% (46 +- 1)" $utilization]
+# each level is held to its own planned figure: 46% for the two released outlines, 56% for
+# the compact one
+set planned $::env(CHECK_UTILIZATION)
+result utilization [expr {abs($utilization - $planned) <= 1.0}] [format "%.2f%% (%s +- 1)" $utilization $planned]
 result placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # keep-out 14 um square at (+20, -15) from the centre, 1 um halo for cells

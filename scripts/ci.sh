@@ -34,6 +34,13 @@ step flow make place THREADS="$threads"
 step early signoff run signoff/malbork_csf.toml --early build/flow/place.odb -j "$threads" --out "$out/signoff_early"
 step floorplan make check_floorplan
 step power_sources make check_power_sources
+# the compact level: its lock and design, its netlist against malbork_csf_x16's, its
+# floorplan at placement and its feed points
+step design_x16c signoff run signoff/malbork_csf_x16c.toml --only lock,design -j "$threads" --out "$out/signoff_x16c"
+step flow_x16c make place LANES=16 OUTLINE=compact THREADS="$threads"
+step netlist_x16c make check_netlist LANES=16 OUTLINE=compact
+step floorplan_x16c make check_floorplan LANES=16 OUTLINE=compact
+step power_sources_x16c make check_power_sources LANES=16 OUTLINE=compact
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -9,15 +9,26 @@ record=""
 if [ "${RECORD:-0}" = 1 ]; then
   record="--record"
 fi
-# LANES=16 signs off the derivative in build/x16
+# LANES=16 signs off the derivative in build/x16, and LANES=16 OUTLINE=compact the compact
+# derivative in build/x16c
 lanes=${LANES:-8}
-export LANES=$lanes
-if [ "$lanes" = 16 ]; then
+outline=${OUTLINE:-full}
+export LANES=$lanes OUTLINE=$outline
+if [ "$lanes" = 16 ] && [ "$outline" = compact ]; then
+  config=signoff/malbork_csf_x16c.toml
+  build=build/x16c
+  suffix=_x16c
+elif [ "$lanes" = 16 ] && [ "$outline" = full ]; then
   config=signoff/malbork_csf_x16.toml
   build=build/x16
-else
+  suffix=_x16
+elif [ "$lanes" = 8 ] && [ "$outline" = full ]; then
   config=signoff/malbork_csf.toml
   build=build
+  suffix=""
+else
+  echo "signoff.sh: LANES=$lanes OUTLINE=$outline is no level"
+  exit 1
 fi
 out=$build/signoff_full
 logs=$build/signoff_logs
@@ -29,11 +40,7 @@ failures=""
 
 # A failing step of the project's own stands as open when signoff/pending lists its
 # name as a key without a colon, as the signoff command does with its own rows. The
-# derivative's steps are listed with the suffix _x16.
-suffix=""
-if [ "$lanes" = 16 ]; then
-  suffix=_x16
-fi
+# derivatives' steps are listed with the suffix _x16 or _x16c.
 pending() {
   [ -f signoff/pending ] && grep -q -E "^$1$suffix([[:space:]]|$)" signoff/pending
 }

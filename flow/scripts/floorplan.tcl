@@ -44,18 +44,29 @@ set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 
 # core from utilization, die 1.25 wide to 1 tall with an equal margin. Taps and endcaps
 # take about 0.6% of the core, and the die height h solves (1.25 h - 2 m)(h - 2 m) = core.
+# The compact outline (OUTLINE=compact) is instead the largest die of at most die_goal at
+# that ratio: its row count is rounded down, so that the goal holds.
+set compact [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"}]
 set utilization 0.46
 set aspect 1.25
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
 set tap_share 0.006
+set die_goal 40000.0
 set core_target [expr {($cell_area + $sram_area) / ($utilization - $tap_share)}]
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
+if {$compact} {
+  set rows [expr {int(floor((sqrt($die_goal / $aspect) - 2.0 * $margin) / $row_height))}]
+  while {$aspect * pow(0.004 * ceil(($rows * $row_height + 2.0 * $margin) / 0.004), 2) > $die_goal} {
+    incr rows -1
+  }
+} else {
+  set a $aspect
+  set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
+  set c [expr {4.0 * $margin * $margin - $core_target}]
+  set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+  set rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {0.004 * ceil(($core_height + 2.0 * $margin) / 0.004)}]
 set die_width [expr {$aspect * $die_height}]
@@ -65,11 +76,24 @@ set core_left [expr {$site_width * round(($die_width - $core_width) / 2.0 / $sit
 set core_bottom $margin
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
+if {$compact} {
+  set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height) + $tap_share}]
+  puts [format "floorplan: compact outline, die %.1f um2 of at most %.1f um2" \
+    [expr {$die_width * $die_height}] $die_goal]
+  if {$die_width * $die_height > $die_goal} {
+    error "die over its goal of $die_goal um2"
+  }
+}
 puts [format "floorplan: cells %.1f um2 with scan flops, SRAMs %.1f um2, tap allowance %.1f%%" \
   $cell_area $sram_area [expr {100.0 * $tap_share}]]
-puts [format "floorplan: core %.3f x %.3f um (%d rows, %d sites), %.1f um2 for %.1f um2 at %.0f%%" \
-  $core_width $core_height $rows $sites [expr {$core_width * $core_height}] $core_target \
-  [expr {100.0 * $utilization}]]
+if {$compact} {
+  puts [format "floorplan: core %.3f x %.3f um (%d rows, %d sites), %.1f um2, %.1f%% planned" \
+    $core_width $core_height $rows $sites [expr {$core_width * $core_height}] [expr {100.0 * $utilization}]]
+} else {
+  puts [format "floorplan: core %.3f x %.3f um (%d rows, %d sites), %.1f um2 for %.1f um2 at %.0f%%" \
+    $core_width $core_height $rows $sites [expr {$core_width * $core_height}] $core_target \
+    [expr {100.0 * $utilization}]]
+}
 puts [format "floorplan: die %.3f x %.3f um, ratio %.4f" $die_width $die_height \
   [expr {$die_width / $die_height}]]
 
@@ -88,7 +112,88 @@ set centre_y [expr {$die_height / 2.0}]
 set sram_width 16.72
 set sram_height 42.0
 set channel 12.0
+
+# Bump pads as the power grid stage places them: one bump for each rail on a 40 um grid
+# centred on the die, whose 16 um pad feeds an M9 strap pair (two 1.6 um straps 5 um apart)
+# whose straps lie under it, kept 50 nm inside its edge. Every SRAM needs a pair over it,
+# each strap a strap width inside its outline, under a pad, and the rows between the outer
+# SRAMs and the core's edges need a pair under a pad as well, else the grid stage stops.
+set bump_pitch 40.0
+set bump_pad 16.0
+set m9_width 1.6
+set m9_pair [expr {$m9_width + 3.4}]
+set sram_halo 1.08
+set bumps {}
+for {set x [expr {fmod($die_width / 2.0, $bump_pitch)}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+  lappend bumps $x
+}
+proc pad_reaches {low high} {
+  foreach bump $::bumps {
+    set pad_low [expr {max($low, $bump - $::bump_pad / 2.0 + $::m9_pair / 2.0 + 0.05)}]
+    set pad_high [expr {min($high, $bump + $::bump_pad / 2.0 - $::m9_pair / 2.0 - 0.05)}]
+    if {$pad_low <= $pad_high} {
+      return 1
+    }
+  }
+  return 0
+}
+proc pair_centre_x {offset} {
+  return [expr {$::core_left + $::site_width * round(($::centre_x + $offset - $::core_left) / $::site_width)}]
+}
+# the SRAMs and outer rows that no pad reaches with the pairs at offset, empty if none
+proc pads_missed {offset} {
+  set missed {}
+  foreach side {-1 1} {
+    set centre [pair_centre_x [expr {$side * $offset}]]
+    foreach x0 [list [expr {$centre - $::channel / 2.0 - $::sram_width}] [expr {$centre + $::channel / 2.0}]] {
+      set x1 [expr {$x0 + $::sram_width}]
+      if {![pad_reaches [expr {$x0 + $::m9_width + $::m9_pair / 2.0}] [expr {$x1 - $::m9_width - $::m9_pair / 2.0}]]} {
+        lappend missed [format "SRAM at x = %.3f um" $x0]
+      }
+    }
+    set inner [expr {$::m9_pair / 2.0 + $::m9_width / 2.0}]
+    if {$side < 0} {
+      set low [expr {$::core_left + $inner}]
+      set high [expr {$centre - $::channel / 2.0 - $::sram_width - $::sram_halo - $inner}]
+    } else {
+      set low [expr {$centre + $::channel / 2.0 + $::sram_width + $::sram_halo + $inner}]
+      set high [expr {$::core_right - $inner}]
+    }
+    if {![pad_reaches $low $high]} {
+      lappend missed [format "rows from %.3f to %.3f um" $low $high]
+    }
+  }
+  return $missed
+}
+
+# The released outlines keep their pairs a quarter of the core width from the centre. The
+# compact outline takes the middle of the span of offsets, on the site grid, at which every
+# pad is reached (see the design review, R17). FLOORPLAN_PAIR_OFFSET sets the offset for the
+# check's own test.
 set pair_offset [expr {$core_width / 4.0}]
+if {$compact} {
+  set fits {}
+  for {set step -400} {$step <= 400} {incr step} {
+    set offset [expr {$core_width / 4.0 + $step * $site_width}]
+    if {![llength [pads_missed $offset]]} {
+      lappend fits $offset
+    }
+  }
+  if {![llength $fits]} {
+    error "floorplan: no pair offset puts every SRAM and the outer rows under a bump pad"
+  }
+  set pair_offset [lindex $fits [expr {[llength $fits] / 2}]]
+  puts [format "floorplan: pairs under the pads for offsets %.3f to %.3f um, %.3f um taken" \
+    [lindex $fits 0] [lindex $fits end] $pair_offset]
+}
+if {[info exists ::env(FLOORPLAN_PAIR_OFFSET)]} {
+  set pair_offset $::env(FLOORPLAN_PAIR_OFFSET)
+}
+set missed [pads_missed $pair_offset]
+if {[llength $missed]} {
+  error [format "floorplan: pairs at %.3f um from the centre, no bump pad reaches %s" $pair_offset [join $missed {, }]]
+}
+puts [format "floorplan: SRAM pairs %.3f um either side of the centre, every SRAM's strap pair under a bump pad" $pair_offset]
 set pairs [list \
   [list -$pair_offset north R180 MX] \
   [list $pair_offset north R180 MX] \

@@ -12,6 +12,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set core [$block getCoreArea]
+set compact [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"}]
 
 # M9 straps go in VDD and VSS pairs placed from the floorplan and the bump array. Bumps stand
 # on a 40 um grid centred on the die, and a bump's 16 um pad feeds every strap of its rail
@@ -129,6 +130,83 @@ foreach end $region_ends {
   }
 }
 
+# The compact outline (OUTLINE=compact) draws 1.21 times run 28's current density from
+# feed points on the same bump pitch, so every pad that a pair fits under gets two pairs,
+# 10 um apart and centred on it (all four straps under the pad), in place of the SRAM and
+# region pairs above; the channels keep theirs. A strap lies wholly over an SRAM, a strap
+# width inside its outline, or clear of the SRAM and its halo. The gaps are then filled to
+# at most 15 um between pairs, one pair between two pads, so that the M8 ties below reach a
+# fed strap of their net with few straps of the other net in between (see the design
+# review, R19).
+proc strap_legal {x} {
+  set s0 [expr {$x - $::m9_width / 2.0}]
+  set s1 [expr {$x + $::m9_width / 2.0}]
+  if {$s0 < $::core_x0 || $s1 > $::core_x1} {
+    return 0
+  }
+  foreach box $::sram_boxes {
+    lassign $box x0 x1
+    if {$s1 <= $x0 - $::sram_halo || $s0 >= $x1 + $::sram_halo} continue
+    if {$x >= $x0 + $::m9_width && $x <= $x1 - $::m9_width} continue
+    return 0
+  }
+  return 1
+}
+proc pair_legal {centre} {
+  return [expr {[strap_legal [expr {$centre - $::m9_pair / 2.0}]] && [strap_legal [expr {$centre + $::m9_pair / 2.0}]]}]
+}
+if {$compact} {
+  set m9_gap_max 15.0
+  set sram_halo 1.08
+  set sram_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend sram_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  }
+  set sram_boxes [lsort -unique $sram_boxes]
+  set centres $channels
+  set sram_centres {}
+  set pad_pairs 0
+  foreach bump $bumps {
+    set taken {}
+    foreach shift {0.0 0.1 -0.1 0.2 -0.2 0.3 -0.3 0.4 -0.4} {
+      set a [expr {$bump - $m9_pair_min / 2.0 + $shift}]
+      set b [expr {$bump + $m9_pair_min / 2.0 + $shift}]
+      if {[pair_legal $a] && [pair_legal $b]} {
+        set taken [list $a $b]
+        break
+      }
+    }
+    if {![llength $taken]} {
+      foreach shift {0.0 0.1 -0.1 0.2 -0.2 0.3 -0.3 0.4 -0.4} {
+        foreach c [list [expr {$bump - $m9_pair_min / 2.0 + $shift}] [expr {$bump + $m9_pair_min / 2.0 + $shift}]] {
+          if {![llength $taken] && [pair_legal $c]} {
+            set taken [list $c]
+          }
+        }
+      }
+    }
+    puts [format "pdn: %d pairs under the pad at %.3f um" [llength $taken] $bump]
+    incr pad_pairs [llength $taken]
+    lappend centres {*}$taken
+  }
+  # every SRAM still needs a pair over it
+  foreach box $sram_boxes {
+    lassign $box x0 x1
+    set over 0
+    foreach centre $centres {
+      if {$centre - $m9_pair / 2.0 >= $x0 + $m9_width && $centre + $m9_pair / 2.0 <= $x1 - $m9_width} {
+        set over 1
+      }
+    }
+    if {!$over} {
+      error [format "pdn: no pair under a pad over the SRAM at %.3f um" $x0]
+    }
+  }
+  puts "pdn: $pad_pairs pairs under [llength $bumps] pads, [llength $channels] channel pairs"
+}
+
 # A pair under a pad within m9_pair_min of the core's edge stands in for the edge pair.
 set centres [lsort -unique -real $centres]
 set edges $centres
@@ -197,7 +275,7 @@ proc fed_gaps {turned} {
   return $total
 }
 set turned {}
-if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
+if {!$compact && [info exists ::env(LANES)] && $::env(LANES) == 16} {
   set changed 1
   while {$changed} {
     set changed 0
@@ -226,15 +304,93 @@ if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
   }
 }
 
+# In the compact outline every unfed strap gets M8 ties to the nearest fed strap of its
+# net, with the fewest straps of the other net in between, whose stacks near a tie are
+# removed. A pair is turned where that lowers the count of such crossings, then the
+# length of the ties, so that most ties cross no strap.
+proc tie_target {x net nets_of} {
+  set best ""
+  set best_cost ""
+  foreach strap [compact_straps $nets_of] {
+    lassign $strap strap_x strap_net
+    if {$strap_net ne $net || ![fed $strap_x]} continue
+    set crossed 0
+    foreach other [compact_straps $nets_of] {
+      lassign $other other_x other_net
+      if {$other_net ne $net && $other_x > min($x, $strap_x) && $other_x < max($x, $strap_x)} {
+        incr crossed
+      }
+    }
+    set cost [expr {1000.0 * $crossed + abs($strap_x - $x)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $strap_x
+      set best_cost $cost
+    }
+  }
+  return [list $best $best_cost]
+}
+proc compact_straps {nets_of} {
+  set found {}
+  foreach centre $::pairs {
+    foreach net [dict get $nets_of $centre] side {-1 1} {
+      lappend found [list [expr {round(($centre + $side * $::m9_pair / 2.0) * 1000) / 1000.0}] $net]
+    }
+  }
+  return $found
+}
+proc tie_cost {nets_of} {
+  set total 0.0
+  foreach strap [compact_straps $nets_of] {
+    lassign $strap x net
+    if {[fed $x]} continue
+    lassign [tie_target $x $net $nets_of] target cost
+    if {$target eq ""} {
+      return 1e9
+    }
+    set total [expr {$total + $cost}]
+  }
+  return $total
+}
+set nets_of [dict create]
+foreach centre $pairs {
+  dict set nets_of $centre {VDD VSS}
+}
+if {$compact} {
+  set cost [tie_cost $nets_of]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach centre $pairs {
+      set trial $nets_of
+      dict set trial $centre [lreverse [dict get $nets_of $centre]]
+      set trial_cost [tie_cost $trial]
+      if {$trial_cost < $cost} {
+        set nets_of $trial
+        set cost $trial_cost
+        set changed 1
+      }
+    }
+  }
+  puts [format "pdn: pairs turned for the ties, cost %.1f (1000 a crossed strap, 1 an um)" $cost]
+}
+
 # Straps on the 1 nm grid. A pair is VDD west and VSS east, and an SRAM's pair the other
 # way round, so that each M8 tie below runs between two straps of its own net with no strap
 # between them.
 set straps {}
 foreach centre $pairs {
   set nets [expr {($centre in $sram_centres) != ($centre in $turned) ? {VSS VDD} : {VDD VSS}}]
+  if {$compact} {
+    set nets [dict get $nets_of $centre]
+  }
   foreach net $nets side {-1 1} {
     lappend straps [list [expr {round(($centre + $side * $m9_pair / 2.0) * 1000) / 1000.0}] $net]
   }
+}
+
+foreach net {VDD VSS} {
+  set xs [lmap strap [lsearch -all -inline -index 1 $straps $net] {format %.3f [lindex $strap 0]}]
+  puts "pdn: $net straps at [join [lsort -real $xs] {, }] um"
 }
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -374,7 +530,7 @@ for {set i 0} {$i < $cuts} {incr i} {
 
 # the ties: net, the outer edges of its two straps and its rail in dbu, the straps in um
 set ties {}
-dict for {span row} $sram_rows {
+dict for {span row} [expr {$compact ? {} : $sram_rows}] {
   lassign $span y0 y1
   set y0 [expr {double($y0) / $dbu}]
   set y1 [expr {double($y1) / $dbu}]
@@ -415,8 +571,182 @@ dict for {span row} $sram_rows {
   }
 }
 
+# Compact outline: ties from every unfed strap to its target fed strap (tie_target above),
+# at the bump rows and every m8_tie_pitch from them over the core's height. Ties of one net
+# that overlap at a height are merged into one.
+if {$compact} {
+  set core_y0 [expr {double([$core yMin]) / $dbu}]
+  set core_y1 [expr {double([$core yMax]) / $dbu}]
+  set heights {}
+  foreach bump_y $bump_rows {
+    for {set y [expr {$bump_y - $m8_tie_pitch * floor(($bump_y - $core_y0) / $m8_tie_pitch)}]} {$y <= $core_y1} \
+      {set y [expr {$y + $m8_tie_pitch}]} {
+      if {$y - $core_y0 > $m8_width && $core_y1 - $y > $m8_width} {
+        lappend heights [expr {round($y * 1000) / 1000.0}]
+      }
+    }
+  }
+  set heights [lsort -unique -real $heights]
+  set spans {}
+  foreach strap $straps {
+    lassign $strap x net
+    if {[fed $x]} continue
+    lassign [tie_target $x $net $nets_of] target cost
+    if {$target eq ""} {
+      error "pdn: no fed $net strap for the strap at $x um"
+    }
+    lappend spans [list $net [expr {min($x, $target)}] [expr {max($x, $target)}] $x]
+  }
+  set merged {}
+  foreach net {VDD VSS} {
+    set current ""
+    foreach span [lsort -real -index 1 [lsearch -all -inline -index 0 $spans $net]] {
+      lassign $span span_net low high x
+      if {$current ne "" && $low <= [lindex $current 2]} {
+        lset current 2 [expr {max([lindex $current 2], $high)}]
+      } else {
+        if {$current ne ""} {
+          lappend merged $current
+        }
+        set current [list $net $low $high $x]
+      }
+    }
+    if {$current ne ""} {
+      lappend merged $current
+    }
+  }
+  # a tie lies on a rail's line of its net, since the stacks' pads of its net sit there
+  set rail_lines [dict create]
+  foreach net {VDD VSS} {
+    set lines {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M2"} {
+          lappend lines [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        }
+      }
+    }
+    dict set rail_lines $net [lsort -unique -integer $lines]
+  }
+  foreach span $merged {
+    lassign $span net low high x
+    foreach y $heights {
+      set rail ""
+      foreach line [dict get $rail_lines $net] {
+        if {$rail eq "" || abs($line - $y * $dbu) < abs($rail - $y * $dbu)} {
+          set rail $line
+        }
+      }
+      if {$rail eq "" || abs($rail - $y * $dbu) > 0.54 * $dbu} {
+        error "pdn: no $net rail line within 0.54 um of $y um"
+      }
+      lappend ties [list $net [expr {round(($low - $m9_width / 2.0) * $dbu)}] \
+        [expr {round(($high + $m9_width / 2.0) * $dbu)}] $rail $low $high]
+    }
+  }
+  puts "pdn: [llength $merged] tie spans at [llength $heights] heights"
+}
+
 set stack_map [dict create VDD [stacks [$block findNet VDD]] VSS [stacks [$block findNet VSS]]]
 set space [expr {round($m8_space * $dbu)}]
+
+# Compact outline: a tie that crosses a strap of the other net takes out that net's stacks
+# whose M8 pad stands within m8_space of the tie (M8.S.8), since M8 is the ties' layer. A
+# tie that would leave a rail of the other net with no stack moves to the nearest line of
+# its own net's rails within 4 um where none is left so, or is left out.
+if {$compact} {
+  # rails of each net as {y x0 x1}, and each rail's count of stacks
+  set rail_of [dict create]
+  set rail_stacks [dict create]
+  foreach net {VDD VSS} {
+    set by_y [dict create]
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M2"} continue
+        dict lappend by_y [expr {([$wire yMin] + [$wire yMax]) / 2}] [list [$wire xMin] [$wire xMax]]
+      }
+    }
+    dict for {key parts} [dict get $stack_map $net] {
+      lassign $key x y
+      if {![dict exists $by_y $y]} continue
+      foreach rail [dict get $by_y $y] {
+        lassign $rail rail_x0 rail_x1
+        if {$x >= $rail_x0 && $x <= $rail_x1} {
+          set id [list $net $y $rail_x0]
+          dict set rail_of $net $key $id
+          dict incr rail_stacks $id
+          break
+        }
+      }
+    }
+  }
+  # the other net's stacks that a tie at y would take out
+  proc tie_victims {other x0 x1 y} {
+    set found {}
+    set tie_low [expr {$y - $::half}]
+    set tie_high [expr {$y + $::half}]
+    dict for {key parts} [dict get $::stack_map $other] {
+      lassign [m8_pad $parts] pad_x0 pad_y0 pad_x1 pad_y1
+      if {$pad_x1 > $x0 - $::space && $pad_x0 < $x1 + $::space && \
+        $pad_y1 > $tie_low - $::space && $pad_y0 < $tie_high + $::space} {
+        lappend found $key
+      }
+    }
+    return $found
+  }
+  proc leaves_rails {other victims} {
+    set taken [dict create]
+    foreach key $victims {
+      if {[dict exists $::rail_of $other $key]} {
+        dict incr taken [dict get $::rail_of $other $key]
+      }
+    }
+    dict for {id count} $taken {
+      if {[dict get $::rail_stacks $id] - $count < 1} {
+        return 0
+      }
+    }
+    return 1
+  }
+  set removed 0
+  set moved 0
+  set dropped 0
+  set kept_ties {}
+  foreach tie $ties {
+    lassign $tie net_name x0 x1 y low high
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    set lines [lsort -integer -command [list apply {{y a b} {expr {abs($a - $y) - abs($b - $y)}}} $y] \
+      [lmap line [dict get $rail_lines $net_name] {expr {abs($line - $y) <= 4 * $dbu ? $line : [continue]}}]]
+    set placed ""
+    foreach line $lines {
+      set victims [tie_victims $other $x0 $x1 $line]
+      if {[leaves_rails $other $victims]} {
+        set placed $line
+        break
+      }
+    }
+    if {$placed eq ""} {
+      incr dropped
+      continue
+    }
+    if {$placed != $y} {
+      incr moved
+    }
+    foreach key $victims {
+      foreach box [dict get $stack_map $other $key] {
+        odb::dbSBox_destroy $box
+      }
+      dict unset stack_map $other $key
+      if {[dict exists $rail_of $other $key]} {
+        dict incr rail_stacks [dict get $rail_of $other $key] -1
+      }
+      incr removed
+    }
+    lappend kept_ties [list $net_name $x0 $x1 $placed $low $high]
+  }
+  set ties $kept_ties
+  puts "pdn: $removed stacks of the other net taken out beside the ties, $moved ties moved and $dropped left out so that every rail keeps a stack"
+}
 set replaced 0
 set spines 0
 foreach tie $ties {

@@ -60,8 +60,13 @@ proc unit_cells {pattern} {
 
 # Cells fill this share of a region, near the placer's target density of 0.60 with taps,
 # because at half fill the tags spread too far for their fill-to-list paths and the middle
-# band left no room for the compare and reduction.
+# band left no room for the compare and reduction. The compact outline fills them to 0.75,
+# near its placer's density of 0.70, so that the front end keeps the west of the band (see
+# run 29's record).
 set region_fill 0.65
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+  set region_fill 0.75
+}
 set margin 1.0
 set clearance 2.0
 
