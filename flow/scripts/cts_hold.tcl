@@ -44,9 +44,15 @@ puts "cts: $reset_buffers buffers in front of the reset synchronizers"
 # The hold margin covers the fast corner's spread against sign-off, which reads one corner
 # at a time. At 16 lanes it is 20 ps, because the wide upper clock nets lose up to 26 ps of
 # hold between this estimate and extraction (see run 26's record).
+# The compact outline's 18 ps covers the 99.9% quantile of the loss that run 29 read on its own
+# layout (17.1 ps over 15,106 endpoints, 23.0 ps at most), as 20 ps covers run 28's (19.8 ps,
+# read the same way); the ECO's hold step takes the few endpoints that lose more.
 set hold_margin 12
 if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
   set hold_margin 20
+  if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+    set hold_margin 18
+  }
 }
 repair_timing -hold -hold_margin $hold_margin
 
