@@ -43,6 +43,31 @@ derivative's configuration measured both on the RTL: latency 22 and 2,399 clocks
 at 16 lanes. The derivative's hand-off views carry the cell name ``malbork_csf_x16`` (integration
 notes, section Hand-off views). Run 16 built them under release 1.0's name.
 
+Compact derivative
+------------------
+
+The compact derivative ``malbork_csf_x16c`` is the 16-lane derivative in a smaller outline, for a
+cluster floorplan that wants the block smaller. Its RTL and its synthesized netlist are those of
+``malbork_csf_x16``, byte for byte: ``make check_netlist LANES=16 OUTLINE=compact`` compares the
+netlist's SHA-256 digest with the committed digest of ``malbork_csf_x16``'s netlist
+(``flow/malbork_csf_x16_synth.sha256``, written by ``make netlist_digest LANES=16``), and ``make
+check_netlist_selftest LANES=16 OUTLINE=compact`` fails it on a copy with one cell changed. The
+bench, coverage, mutants and proofs of the derivative therefore hold for it; its final netlist is its
+own layout's and is judged on its own by the sign-off (equivalence, gate-level runs) and by the scan
+shift. ``make ... LANES=16 OUTLINE=compact`` builds it into ``build/x16c`` under its own sign-off
+configuration, ``signoff/malbork_csf_x16c.toml``, which includes its own locked limits (the
+derivative's, with a die-area goal of at most 40,000 um2) and its own feed points. The top module,
+ports, clocks, modes, path groups and port prefixes are the other levels'. Its hand-off views carry
+the cell name ``malbork_csf_x16c``.
+
+The statement of work's 46% starting utilization sets the outline of the two released levels, and
+they keep it. The compact derivative is a derivative in another outline: a rectangle 1.25 wide to 1
+tall with a die of at most 40,000 um2, which places the same cells at about 56% starting
+utilization. ``check_floorplan`` holds each level to its own planned figure (46% for
+``malbork_csf`` and ``malbork_csf_x16``, 56% for ``malbork_csf_x16c``, each within 1 point). Every
+other target holds unchanged: clocks, uncertainty, port budgets, latency, keep-out size and offset
+from the centre, pin edges and layers, zero overflow, SLVT share and static drop.
+
 Function
 --------
 
@@ -920,6 +945,65 @@ derivative's tree and pass key broadcast, trials to global routing".
 The derivative's core is 241.380 x 192.240 um (die 245.700 x 196.560 um), the pair centres stand at
 x = -60.3 and +60.4 um, and the middle band spans y = -54.1 to +54.1 um.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact outline (``OUTLINE=compact``) is the largest die of at most 40,000 um2 at 1.25 to 1,
+with the row count rounded down so that the goal holds: 646 rows, a core of 219.078 x 174.420 um
+(4,057 sites), and a die of 223.425 x 178.740 um, 39,935.0 um2, 17% less than the derivative's
+48,294.79 um2. The cells of the scan netlist and the SRAMs take 55.7% of the core (the floorplan
+stage's ``floorplan: core 219.078 x 174.420 um (646 rows, 4057 sites), 38211.6 um2, 55.7%
+planned``), and placement reads 56.04% with the port buffers and taps (run 29's placed database).
+The core starts 2.160 um from the west and south edges, so the die centre is (111.7125, 89.370) um
+from the lower-left corner.
+
+The SRAM pair centres are set from the bump columns. A bump pad 16 um wide feeds an M9 strap pair
+(two straps of 1.6 um with centres 5 um apart) whose straps lie under it, kept 50 nm inside its edge,
+and every SRAM needs a pair over it, each strap a strap width inside its outline, under a pad. The
+rows between the outer SRAMs and the core's edges need a pair under a pad as well. On the compact
+die the bump columns stand at x = 31.713, 71.713, 111.713, 151.713 and 191.713 um, and a quarter of
+the core width (54.770 um) puts the west outer SRAM at 34.25 to 50.97 um, under no pad (design
+review, R17). The floorplan stage therefore scans the offsets on the site grid and takes the middle
+of the span at which every SRAM and both outer row regions are reached: 55.958 to 58.334 um, and
+57.145 um taken. It stops with "no bump pad reaches" when the pairs it is given miss a pad, and
+``make check_floorplan_pads_selftest LANES=16 OUTLINE=compact`` sees it stop at a quarter of the core
+width. The released outlines keep their pairs at a quarter of their core width, which the same check
+passes.
+
+.. list-table:: SRAM positions, compact outline (lower-left corner from the die centre, um)
+   :header-rows: 1
+
+   * - SRAM
+     - Orientation
+     - Position
+   * - bank 0, north-west pair, west
+     - R180
+     - (-79.839, +45.198)
+   * - bank 1, north-west pair, east
+     - MX
+     - (-51.119, +45.198)
+   * - bank 2, north-east pair, west
+     - R180
+     - (+34.425, +45.198)
+   * - bank 3, north-east pair, east
+     - MX
+     - (+63.145, +45.198)
+   * - banks 4 to 7, south pairs
+     - MY, R0, MY, R0
+     - the same x, y = -87.210
+
+The middle band between the SRAM rows spans y = -44.2 to +45.2 um, 89.4 um tall (the derivative's:
+108 um). The regions are computed from the outline as for the derivative, at a fill of 0.75 in
+place of 0.65: the crossbar's spans x = -30.75 to +10.00 um and y = -44.21 to +44.20 um (2,702.3 um2
+of cells in 3,603.0 um2), and the tags' x = +12.00 to +69.95 um and y = -5.00 to +44.20 um (2,138.4
+um2 in 2,851.2 um2). Placement runs at a target density of 0.70 in place of 0.60
+(``flow/scripts/place_compact.tcl``). At 0.60 and 0.65 fill the front end spread from the west of
+the band into the north gap, which split the projection unit across the crossbar region and left its
+carry-save paths 137 ps short at global routing (run 29's record). The keep-out keeps its place
+relative to the die centre: x = 124.713 to 138.713 um and y = 67.370 to 81.370 um from the
+lower-left corner. The pins keep their order, edges, layers and pitches, each edge centred on the
+die as for the other levels.
+
 Keep-out
 ~~~~~~~~
 
@@ -1015,6 +1099,56 @@ Run 11, built without the end pairs, gave 3.026% on VDD at the east end of the c
 north SRAM row, 6.9 um of rail from its VDD strap. With the end pairs, run 12 gives 2.37% on each
 rail in the sign-off (16.6 mV), with the worst pins in the rows between the SRAM rows (the run record
 "Run 12: clean make signoff, SIGNOFF PASS"). Every figure rests on the SRAMs at 3 mW each.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact die draws about 1.21 times run 28's current density from feed points on the same 40 um
+bump pitch. With run 28's rules its grid has 16 pairs, only the pairs under a pad are fed, the core's
+edges go 21.6 and 26.6 um without a fed strap, and the longest unfed VDD stretch over the tags grows
+to 47.6 um (design review, R19). The compact grid (``OUTLINE=compact``) is built as follows.
+
+- Every pad that two pairs fit under gets two, centred on the bump 10 um apart, so that all four
+  straps lie under the pad and each pad feeds two straps of each net. A strap lies wholly over an
+  SRAM (a strap width inside its outline) or clear of the SRAM and its 1.08 um halo. All five bump
+  columns take two pairs (at 26.713, 36.713, 66.713, 76.713, 106.713, 116.713, 146.713, 156.713,
+  186.713 and 196.713 um); the SRAM and region pairs of the other levels are not used.
+- The two channels keep a pair over their middle (54.594 and 168.858 um), and the remaining gaps are
+  filled so that no two pair centres stand more than 15 um apart (6.260, 16.486, 91.713, 131.713,
+  206.925 and 217.138 um), one pair between two pads.
+- Each pair is turned where that lowers the count of straps of the other net that the ties below
+  cross, and then their length. Twelve crossings are left, all at the two core edges, where the
+  outer pair's far strap cannot reach a fed strap of its net without one.
+- Every strap that no pad feeds gets M8 ties 1.6 um wide to the fed strap of its net that the fewest
+  straps of the other net and then the shortest tie separate from it, at the bump rows and every 10
+  um from them over the core's height (17 heights), each on a rail line of its own net. Ties of one
+  net that overlap at a height are one tie: 12 spans, 204 ties. A tie that crosses a strap of the
+  other net takes out that net's stacks whose M8 pad stands within 1 um of it (M8.S.8), 816 stacks in
+  all; a tie that would leave a rail of the other net with no stack moves to the nearest rail line
+  within 4 um where it does not, or is left out (none is). Stacks of the tie's own net that it does
+  not cover are joined to it by spines, and each tie has a V8 array at every strap of its net that
+  it passes, as for the channel ties of the other levels.
+- The stacks keep one cut column.
+
+The straps (run 29's power grid stage, the same in every run at these scripts):
+
+.. list-table:: M9 straps, compact outline (centre x from the die's lower-left corner, um)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+   * - VDD
+     - 3.760, 13.986, 24.213, 39.213, 52.094, 69.213, 79.213, 89.213, 109.213, 119.213, 129.213,
+       149.213, 154.213, 171.358, 184.213, 194.213, 204.425, 214.638
+   * - VSS
+     - 8.760, 18.986, 29.213, 34.213, 57.094, 64.213, 74.213, 94.213, 104.213, 114.213, 134.213,
+       144.213, 159.213, 166.358, 189.213, 199.213, 209.425, 219.638
+
+``scripts/power_sources.tcl`` writes 50 feed points for each rail (25 bumps, 10 fed straps) into
+``signoff/malbork_csf_x16c.sources.toml``, which ``make check_power_sources LANES=16
+OUTLINE=compact`` holds to the grid just built. The other levels' grids are unchanged: their
+floorplan, scan and power grid databases rebuilt at these scripts equal run 28's and run 20's byte
+for byte (run 29's record).
 
 Budgets
 -------
@@ -1183,6 +1317,9 @@ The figures come from run 08's floorplan stage (``floorplan: die 236.925 x 189.5
 
 The derivative's outline, from its floorplan stage in runs 15 and 16 at 46% starting utilization,
 is 245.700 x 196.560 um, 48,294.79 um2 (core 241.380 x 192.240 um, 46,402.9 um2).
+The compact derivative's outline, the largest of at most 40,000 um2 at 1.25 to 1 (section Floorplan,
+Compact outline), is 223.425 x 178.740 um, 39,935.0 um2 (core 219.078 x 174.420 um, 38,211.6 um2),
+with the same cells at about 56% starting utilization.
 
 One RTL change followed the freeze: the top's ``TAP_LANES`` default comes from the macro
 ``CSF_TAP_LANES`` (section 16-lane derivative), because without it every tool built the derivative

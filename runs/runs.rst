@@ -309,6 +309,17 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - 0 (5,430 s, 39.2 GB)
      - 134,803 cells, 48.30% final
      - ``r28_x16_clean_signoff.rst``
+   * - 29
+     - compact derivative ``malbork_csf_x16c``, trials: grids on the placed design, placement at
+       density 0.60 to 0.70, the flow to global routing at 0.70, two iterations of detailed routing
+       and the hold reading on their extraction (18 ps taken)
+     - -51.8 at global routing (density 0.60: -137.6), tags -24.7
+     - -
+     - clk -0.0 at FF at global routing; 17.1 ps lost to extraction at the 99.9% quantile
+     - 0
+     - 5,469 after two iterations (4,079 s, 36.7 GB)
+     - 135,181 cells, 56.04% placed
+     - ``r29_x16c_trials.rst``
 
 Releases
 --------
