@@ -10,6 +10,9 @@ one-hot victim choice, the Booth products, the split scaling and the longer late
 Rows R11 to R15 come from the review of the plan for the 16-lane derivative ``malbork_csf_x16``
 (specification, section 16-lane derivative), read against the statement of work, the plan and
 release 1.0's documents, scripts and run records.
+Rows R16 to R19 come from the review of the plan for the compact derivative ``malbork_csf_x16c``
+(specification, section Compact derivative), read against the statement of work, the plan and the
+16-lane derivative's scripts and run records, run 28's above all.
 Bench runs are named by their ``+test=`` argument. Placed timing means timing at SS in func mode after
 placement, with the path groups ``crossbar`` and ``tags``.
 
@@ -234,3 +237,58 @@ placement, with the path groups ``crossbar`` and ``tags``.
        module takes release 1.0's name. Runs 18 and 19: all three pass on the derivative's views (one netlist
        module, none named as in release 1.0's; 208 GDS cells, 187 named as in release 1.0's and equal
        to them)
+   * - R16
+     - The compact level starts above the statement of work's 46% utilization. Run 28's cells take
+       21,243 um2 at the floorplan, about 56% of the largest core inside 40,000 um2, and the
+       floorplan check held every level at 46 +/- 1%, so the first landing would fail, while the
+       plan also claimed that every other target holds unchanged.
+     - high
+     - The 46% starting utilization stays the outline rule of the two released levels. The compact
+       level is a derivative in another outline, and its starting utilization (56%) is stated in the
+       specification (section Compact derivative) and the README beside the released levels' 46%.
+       ``check_floorplan`` holds each level to its own planned figure (46, 46 and 56%, each within
+       1 point), and zero overflow holds at it.
+     - ``make check_floorplan`` on each level in ``make ci``; run 29 (56.04%, overflow 0 at global
+       routing); the compact level's clean run, run 30, not yet complete
+   * - R17
+     - The outer SRAMs lie under no bump pad. The floorplan script put the pair centres a quarter of
+       the core width from the centre, 54.77 um on the compact core, and the west outer SRAM (34.25
+       to 50.97 um) needs its strap pair between 38.35 and 46.87 um, which no pad reaches, so the
+       grid stage stops with "no bump pad reaches". Pairs at run 28's 60 um leave the edge regions
+       with no fed strap.
+     - high
+     - The floorplan stage sets the pair centres from the bump columns: the middle of the offsets at
+       which every SRAM's strap pair and both outer row regions lie under a pad (55.958 to 58.334 um,
+       57.145 um taken), and it stops when the pairs it is given miss a pad.
+     - ``make check_floorplan_pads_selftest LANES=16 OUTLINE=compact`` (the floorplan stops at 54.770
+       um: "no bump pad reaches SRAM at x = 34.250 um, SRAM at x = 172.482 um"); the grid stage and
+       ``make check_power_sources LANES=16 OUTLINE=compact`` on the compact level in ``make ci``; the
+       solver's worst pins at each SRAM in run 29's grid trials; run 30, not yet complete
+   * - R18
+     - The stated outline was over its goal: 223.6 x 178.9 um is 40,002 um2, and the floorplan
+       script's rounding up of the row count gives 647 rows and 223.765 x 179.012 um (40,056 um2).
+     - medium
+     - The compact outline rounds the row count down: 646 rows, a core of 219.078 x 174.420 um
+       (4,057 sites) and a die of 223.425 x 178.740 um (39,935 um2) at 1.25 to 1. The middle band is
+       89.4 um tall.
+     - the die-area goal in the compact level's sign-off and the floorplan log (``floorplan: compact
+       outline, die 39935.0 um2 of at most 40000.0 um2``): run 29; the sign-off's goal in run 30, not
+       yet complete
+   * - R19
+     - The grid plan misjudged what costs tracks and what lowers the drop. Every strap has via stacks
+       from M2 to M9 at a 0.54 um pitch along the full core height, which take M3 to M7 tracks
+       through the crossbar and tags regions. Only straps under a pad are fed, so the M9 pitch and
+       width do not shorten the rails between fed straps. With run 28's rules on the compact die the
+       longest unfed VDD stretch over the tags grows from 40.5 to 47.6 um, the core edges go 21.6 and
+       26.6 um without a fed strap, and the current density is 1.21 times run 28's, whose drop was
+       2.74%.
+     - medium
+     - Two pairs under every pad, one pair between two pads, M8 ties from every unfed strap to a fed
+       strap of its net, with the other net's stacks beside a tie taken out where every rail keeps a
+       stack, and stacks of one cut column (specification, section Power grid, Compact outline).
+       The added stacks are read in the centre's congestion map at global routing before the tree
+       is built.
+     - run 29's grid trials on the compact placement with run 28's instance power (run 28's rules:
+       VDD 2.43%, VSS 2.40%; the compact grid: VDD 1.78%, VSS 2.45%, the SRAMs the worst VSS pins)
+       and its centre congestion map at global routing (overflow 0); the solver's drop on both rails
+       after the ECO in run 30, not yet complete

@@ -11,6 +11,11 @@ The block comes in two variants, both signed off in release 1.2: `malbork_csf` w
 (run 12, rebuilt in run 20) and `malbork_csf_x16` with 16, which takes one interior lookup per clock
 on cache hits (run 28).
 
+A third level, `malbork_csf_x16c`, is `malbork_csf_x16`'s netlist in a die of 39,935 um2, 17%
+smaller, at 56% starting utilization; `make ... LANES=16 OUTLINE=compact` builds it into
+`build/x16c`. Its trials are run 29, and it is not signed off yet: its clean run, run 30, has not
+finished (specification, section Compact derivative).
+
 ![routed derivative, run 28](runs/r28_routed_layout.png)
 
 The derivative's routed block of run 28 on M3 to M9.
