@@ -249,7 +249,7 @@ placement, with the path groups ``crossbar`` and ``tags``.
        ``check_floorplan`` holds each level to its own planned figure (46, 46 and 56%, each within
        1 point), and zero overflow holds at it.
      - ``make check_floorplan`` on each level in ``make ci``; run 29 (56.04%, overflow 0 at global
-       routing); the compact level's clean run, run 30, not yet complete
+       routing); run 30, the compact level's clean run, stopped before its sign-off
    * - R17
      - The outer SRAMs lie under no bump pad. The floorplan script put the pair centres a quarter of
        the core width from the centre, 54.77 um on the compact core, and the west outer SRAM (34.25
@@ -263,7 +263,7 @@ placement, with the path groups ``crossbar`` and ``tags``.
      - ``make check_floorplan_pads_selftest LANES=16 OUTLINE=compact`` (the floorplan stops at 54.770
        um: "no bump pad reaches SRAM at x = 34.250 um, SRAM at x = 172.482 um"); the grid stage and
        ``make check_power_sources LANES=16 OUTLINE=compact`` on the compact level in ``make ci``; the
-       solver's worst pins at each SRAM in run 29's grid trials; run 30, not yet complete
+       solver's worst pins at each SRAM in run 29's grid trials; run 30 stopped before its sign-off
    * - R18
      - The stated outline was over its goal: 223.6 x 178.9 um is 40,002 um2, and the floorplan
        script's rounding up of the row count gives 647 rows and 223.765 x 179.012 um (40,056 um2).
@@ -272,8 +272,8 @@ placement, with the path groups ``crossbar`` and ``tags``.
        (4,057 sites) and a die of 223.425 x 178.740 um (39,935 um2) at 1.25 to 1. The middle band is
        89.4 um tall.
      - the die-area goal in the compact level's sign-off and the floorplan log (``floorplan: compact
-       outline, die 39935.0 um2 of at most 40000.0 um2``): run 29; the sign-off's goal in run 30, not
-       yet complete
+       outline, die 39935.0 um2 of at most 40000.0 um2``): run 29; the sign-off's goal: run 30 stopped before
+       its sign-off
    * - R19
      - The grid plan misjudged what costs tracks and what lowers the drop. Every strap has via stacks
        from M2 to M9 at a 0.54 um pitch along the full core height, which take M3 to M7 tracks
@@ -291,4 +291,4 @@ placement, with the path groups ``crossbar`` and ``tags``.
      - run 29's grid trials on the compact placement with run 28's instance power (run 28's rules:
        VDD 2.43%, VSS 2.40%; the compact grid: VDD 1.78%, VSS 2.45%, the SRAMs the worst VSS pins)
        and its centre congestion map at global routing (overflow 0); the solver's drop on both rails
-       after the ECO in run 30, not yet complete
+       after the ECO: run 30 stopped before its ECO

@@ -435,6 +435,11 @@ Each ``.ci/run`` below ran on a fresh clone with an empty HOME.
      - 9 of 9
      - 13 min 33 s (812 s, THREADS=8)
      - the script comments after release 1.2
+   * - c0bb9ad
+     - 14 of 14
+     - 18 min 56 s (1,136 s, THREADS=8)
+     - the compact level's lock, design, flow to placement (437 s), netlist, floorplan and
+       feed-point checks added; detailed routing of run 30 ran beside it at 8 threads
 
 A clean ``make signoff THREADS=12`` of release 1.0 at commit "Grid trials: end pairs named as the
 fourth change to the grid" (08e05fe) took 12,755 s, with 4,688 s in detailed routing, and gave every

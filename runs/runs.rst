@@ -320,6 +320,18 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - 5,469 after two iterations (4,079 s, 36.7 GB)
      - 135,181 cells, 56.04% placed
      - ``r29_x16c_trials.rst``
+   * - 30
+     - compact derivative, clean ``make signoff LANES=16 OUTLINE=compact THREADS=12`` at c0bb9ad
+       (the tree step's hold repair at 18 ps); detailed routing killed by the out-of-memory killer
+       beside two release checks, started again, and stopped with the session in detailed routing;
+       no sign-off
+     - -69.9 at global routing, tags -24.5
+     - -
+     - clk -3.3 at FF at global routing
+     - 0
+     - not finished (30,425 after the first iteration)
+     - 134,252 cells, 5,941 hold buffers
+     - ``r30_x16c_clean_run_stopped.rst``
 
 Releases
 --------

@@ -13,8 +13,8 @@ on cache hits (run 28).
 
 A third level, `malbork_csf_x16c`, is `malbork_csf_x16`'s netlist in a die of 39,935 um2, 17%
 smaller, at 56% starting utilization; `make ... LANES=16 OUTLINE=compact` builds it into
-`build/x16c`. Its trials are run 29, and it is not signed off yet: its clean run, run 30, has not
-finished (specification, section Compact derivative).
+`build/x16c`. It is not signed off: its clean run, run 30, stopped in detailed routing (see Closed
+and open).
 
 ![routed derivative, run 28](runs/r28_routed_layout.png)
 
@@ -72,7 +72,19 @@ most of them in the clk group's front-end arithmetic, whose worst paths carry ab
 between launch and capture. Setup at SS closes at +8.2 ps, the ECO's target, and hold at FF at
 +2.3 ps.
 
-Weaknesses that remain in both variants:
+`malbork_csf_x16c`, open: the level, its outline of 223.425 x
+178.740 um, the pair centres set from the bump columns and the grid with two strap pairs under each
+pad and M8 ties from every unfed strap are built, and `make ci` checks its lock, design, netlist
+(byte for byte `malbork_csf_x16`'s), floorplan (56.04% placed) and feed points. Run 29's trials
+took the placement to global routing with overflow 0 and read a hold margin of 18 ps for the tree
+step. Run 30, the clean run at commit c0bb9ad, had its detailed routing killed by the out-of-memory
+killer when two release checks ran beside it, was started again and stopped with the session, so no
+sign-off, view or project step has run on the compact level. At global routing it read the clk
+group at -69.9 ps at SS, 17 ps under run 28, and -3.3 ps of hold at FF. Still to do: one clean
+`make signoff LANES=16 OUTLINE=compact` run alone, `--release` on it, and release 1.3. The released
+levels' databases are unchanged at these scripts (runs 29 and 30).
+
+Weaknesses that remain in both signed-off variants:
 
 - Mutant 14 survives and is not equivalent. It changes `res_data` while `res_valid` is low, which no
   run checks. Mutants 7, 99 and 106 are proved equivalent by SBY, 7 and 106 under the coordinate
@@ -91,17 +103,18 @@ Weaknesses that remain in both variants:
 
 | command | what it does | measured |
 |---|---|---|
-| `.ci/run` | installs make, Python 3 and docutils, then runs `make ci` | 543 s at THREADS=8 at commit 692e079, 812 s at 24b0695, on a fresh clone with an empty HOME |
-| `make ci` | lock, design, bench, coverage, mutants, reset check, RTL assertions, vectors, the flow through placement with `signoff run --early`, floorplan, scan and feed-point checks at 8 lanes; lock, design and bench at 16 | |
+| `.ci/run` | installs make, Python 3 and docutils, then runs `make ci` | 1,136 s at THREADS=8 at commit c0bb9ad (14 of 14), on a fresh clone with an empty HOME |
+| `make ci` | lock, design, bench, coverage, mutants, reset check, RTL assertions, vectors, the flow through placement with `signoff run --early`, floorplan, scan and feed-point checks at 8 lanes; lock, design and bench at 16; lock, design, flow to placement, netlist, floorplan and feed-point checks of the compact level | |
 | `make bench`, `make mutants`, `make assertions`, `make reset_x` | the function checks one at a time | |
 | `make model` | both Murphi models of the cache's ordering and replay rules | about 2 min |
 | `make mutant_proofs`, `make mutant_compare` | proofs of mutants 7, 99 and 106, the port comparison of mutant 14 | about 10 min |
 | `make vectors` | regenerates `tests/cases` from the reference model | |
-| `make synth floorplan scan pdn place resize report stitch cts grt drt eco final` | the flow stages into `build/flow` (`build/x16` with `LANES=16`); a stage reruns when the content of its scripts or settings changes | |
+| `make synth floorplan scan pdn place resize report stitch cts grt drt eco final` | the flow stages into `build/flow` (`build/x16` with `LANES=16`, `build/x16c` with `LANES=16 OUTLINE=compact`); a stage reruns when the content of its scripts or settings changes | |
 | `make views`, `make check_views` | the hand-off views into `build/views`, and their read-back against flat timing | |
-| `make check_layout`, `make check_clocks`, `make scan_shift`, `make check_power_sources`, `make unit_map`, `make eco_groups` | the project's own checks and reports on the final database | |
+| `make check_layout`, `make check_clocks`, `make scan_shift`, `make check_power_sources`, `make check_netlist`, `make unit_map`, `make eco_groups` | the project's own checks and reports on the final database | |
 | `make signoff THREADS=12` | the flow to GDS, the whole `signoff` run and the project's steps; `RECORD=1` writes `runs/signoff.csv` | 8,433 s (run 12) |
 | `make signoff LANES=16 THREADS=12` | the same for the derivative, detailed routing at 8 threads | 10,734 s (run 28), 5,430 s of it in detailed routing at 39.2 GB peak |
+| `make signoff LANES=16 OUTLINE=compact THREADS=12` | the same for the compact derivative; its detailed routing peaks near 36 GB at 8 threads, so it must run alone | not finished (run 30) |
 
 `build/` holds every generated file and is not committed.
 
