@@ -19,11 +19,15 @@ unfinished, and their results are not used.
 
 ``make signoff`` was started again in the same checkout and build folder at 02:52, with nothing else
 running beside it. Make reran detailed routing alone: every earlier database kept its date and
-content. The first iteration gave 30,425 violations again, as in the killed attempt. The run was
-stopped with the session at about 04:30, in detailed routing, and its later stages, the sign-off and
-the project's steps did not run. The lesson is in the figures above: detailed routing of the compact
-level peaks near 36 GB at 8 threads, so on this 47 GB machine nothing that holds more than about
-10 GB may run beside it.
+content. The first iteration gave 30,425 violations again, as in the killed attempt, and the second
+5,523 (run 29's trial: 5,469; run 28: 4,411), after about 40 minutes. The third iteration ran slower
+than run 28's (40% done after 12 minutes). The run was stopped by hand at 04:21, in that third
+iteration, to leave the machine to the landing checks; its later
+stages, the sign-off and the project's steps did not run, and the routed database was not written.
+Pin access and the first two iterations took about 73 minutes against run 28's 53, so a clean run of
+the compact level needs more than run 28's 10,734 s, and it must run with nothing else on the
+machine: its detailed routing peaks near 36 GB at 8 threads, so on this 47 GB machine nothing that
+holds more than about 10 GB may run beside it.
 
 Stages that ran
 ---------------

@@ -323,7 +323,7 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
    * - 30
      - compact derivative, clean ``make signoff LANES=16 OUTLINE=compact THREADS=12`` at c0bb9ad
        (the tree step's hold repair at 18 ps); detailed routing killed by the out-of-memory killer
-       beside two release checks, started again, and stopped with the session in detailed routing;
+       beside two release checks, started again, and stopped by hand in detailed routing;
        no sign-off
      - -69.9 at global routing, tags -24.5
      - -

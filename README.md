@@ -78,7 +78,7 @@ pad and M8 ties from every unfed strap are built, and `make ci` checks its lock,
 (byte for byte `malbork_csf_x16`'s), floorplan (56.04% placed) and feed points. Run 29's trials
 took the placement to global routing with overflow 0 and read a hold margin of 18 ps for the tree
 step. Run 30, the clean run at commit c0bb9ad, had its detailed routing killed by the out-of-memory
-killer when two release checks ran beside it, was started again and stopped with the session, so no
+killer when two release checks ran beside it, was started again and stopped by hand in detailed routing, so no
 sign-off, view or project step has run on the compact level. At global routing it read the clk
 group at -69.9 ps at SS, 17 ps under run 28, and -3.3 ps of hold at FF. Still to do: one clean
 `make signoff LANES=16 OUTLINE=compact` run alone, `--release` on it, and release 1.3. The released
