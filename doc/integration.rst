@@ -432,7 +432,7 @@ reference.
      - 1,000
      - 0
      - 55%
-   * - ``scan_mode``, ``scan_en``, ``scan_in[13:0]``, ``rst_n``
+   * - ``scan_in[13:0]``, ``rst_n``
      - in
      - clk
      - 363.6
@@ -458,8 +458,9 @@ reference.
      - 40%
 
 In shift mode every port has 2,000 ps (40% of 5 ns) for its maximum delay and 0 ps for its minimum,
-on the clock of its chain or domain. ``rst_n``, ``scan_mode`` and ``scan_en`` are timed on ``clk`` and
-``aresetn`` on ``aclk``. In func mode the path from each reset pin to its synchronizer is bounded by
+on the clock of its chain or domain. ``rst_n`` is timed on ``clk`` and ``aresetn`` on ``aclk``.
+``scan_mode`` and ``scan_en`` are constant in each mode, so they have no budget and their switching is
+not timed. In func mode the path from each reset pin to its synchronizer is bounded by
 one period of its clock (909 ps and 1,818 ps) and has no hold check, because the synchronizer resolves
 either value.
 

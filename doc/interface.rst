@@ -380,7 +380,7 @@ Access rules
 ~~~~~~~~~~~~
 
 * ``s_axi_wstrb`` selects the bytes written in DEPTH_A, DEPTH_B, BIAS and FACE. A write with no strobe
-  set changes nothing and responds OKAY.
+  set to DEPTH_A, DEPTH_B, BIAS or FACE changes nothing and responds OKAY.
 * A write to FACE with any strobe set invalidates that light's tiles. Its new value is held until
   the tiles are cleared and takes effect at the edge at which ``s_axi_bvalid`` rises.
 * A write to INVALIDATE with ``s_axi_wstrb[0]`` set and a nonzero ``s_axi_wdata[7:0]`` invalidates the
@@ -416,8 +416,9 @@ that the order is free, the testbench must accept either outcome.
    * - FACE write and lookups of that light
      - ``s_axi_bvalid`` rises only after the light's tiles are cleared, and the new value takes
        effect at that edge by the rule above. No lookup with the new FACE_LOG2 can hit a tile cached
-       before the write. A lookup accepted earlier and still in flight at the clear may fetch tiles
-       again and sees the content that the L1 serves at the time of the fetch.
+       before the write. A lookup accepted earlier and still in flight at the clear may read tiles of
+       either map, each sub-pass with whatever is cached when it reads or what the L1 serves when it
+       fetches.
    * - invalidate and a fill in progress
      - The invalidate waits until every accepted tile request has received its 16 beats and every
        beat has been written, so the tiles in flight are installed and then cleared. No tile request

@@ -214,11 +214,11 @@ Each light holds FP32 constants A and B and a 16-bit BIAS. For each axis k the d
    * - Quantity
      - Definition
    * - TA
-     - 0 when A is zero, SAT when e_A = 255. Otherwise M = 2^23 + f_A and sh = e_A - 118. For
+     - 0 when e_A = 0, SAT when e_A = 255. Otherwise M = 2^23 + f_A and sh = e_A - 118. For
        sh >= 0 the magnitude is M << sh, saturated to SAT when it reaches 2^41. For sh < 0 it is
        M >> -sh, which is 0 when -sh >= 24. TA takes the sign of A.
    * - TB_k
-     - 0 when B is zero. SAT when e_B = 255 or zero_k. Otherwise Pb = (2^23 + f_B) * RM_k (48 bits)
+     - 0 when e_B = 0. SAT when e_B = 255 or zero_k. Otherwise Pb = (2^23 + f_B) * RM_k (48 bits)
        and sh = e_B - e_k - 15. For sh >= 0 the magnitude is Pb << sh, for sh < 0 it is Pb >> -sh
        (0 when -sh >= 48), and either is saturated to SAT when it reaches 2^41. TB_k takes the sign
        of B.
@@ -426,6 +426,10 @@ loads at edge 21 and the result is first seen valid at edge 22. At 8 lanes the s
 one edge behind, so the latency is 23. These are the limits of the statement of work (sections Targets
 and Function): 22 edges at 16 lanes and 23 at 8. No stage is spare.
 
+The bound holds for an interior hit that no earlier lookup holds up. A miss, an edge or corner
+footprint or a low ``res_ready`` ahead of it delays the lookups behind it, for as long as lookups keep
+arriving at the full rate.
+
 The two stages that the first design left spare went to the two paths that placement showed too long
 for one cycle at SS (run 03). Stage 12 compares the keys one cycle ahead, so the tag cycle starts from
 registered matches, and stage 20 splits the constant multiply of the final scaling. The chain first
@@ -575,7 +579,7 @@ A FACE write waits in a holding register while the light's tiles are cleared thr
 handshake. ``s_axi_bvalid`` rises only after the clear, and the new FACE value takes effect at that
 same edge with the rule above. No lookup that uses a new FACE_LOG2 can therefore meet a tile of the
 old one. A lookup of the light accepted before the response and still in flight may read tiles of
-either map, each pass with whatever is cached when it reads or what the L1 serves when it fetches.
+either map, each sub-pass with whatever is cached when it reads or what the L1 serves when it fetches.
 
 Clocks and modes
 ----------------
