@@ -63,6 +63,7 @@
       "+test=edges",
       "+test=misses",
       "+test=invalidate",
+      "+test=invalidate_stream",
       "+test=descriptors",
       "+test=reset_core",
       "+test=reset_axi",

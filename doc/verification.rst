@@ -113,6 +113,13 @@ Runs
      - invalidate during a fill, near a tile request, FACE write with tiles cached, lookups after
        and across the write
      - R2, R7, L1
+   * - invalidate_stream
+     - 150 INVALIDATE writes and then 150 FACE writes of light 0 back to back, each stream behind a
+       parked four-tile pass of light 0 with ten hits of light 1 behind it, and a tile of an old
+       shadow map held by a parked pass while the map changes
+     - every result of a stream before a set cycle while its writes go on, 340 invalidating writes,
+       four-tile windows, 4 lookups after the write
+     - L7
    * - descriptors
      - descriptor writes to the light in use during misses and multi-pass lookups
      - 100 lookups before and 100 after a write
@@ -147,6 +154,16 @@ Runs
 
 Every reset in the reset runs lasts the minimum length, 8 clk cycles, which is 4 aclk cycles for the
 AXI reset.
+
+The invalidate_stream run parks a four-tile pass, because at most three tile requests fit between
+one clear and the next pending invalidate when the writes follow one another at once. A two-tile
+pass could leave without the spared tiles whenever the L1 model accepted its first request within
+about three cycles, which the bench draws at random. Each stream is followed by a cycle limit that
+its results must meet. With the spared tiles the writes of the streams end near edges 1,200 and
+2,300 at either lane count, and a pass that lost its tiles at every clear would hold its results
+until near edges 6,800 and 7,900, so the limits of 3,000 and 4,200 lie about a factor of two from
+each. In the last part of the run four lookups are accepted after a write response while a tile of
+the old shadow map is spared for the parked pass, and they must read the new map.
 
 The workload run prints the figures that the throughput and latency limits use. ``hit_cycles`` is the
 number of clocks from the first to the last result of the stream, ``hit_lookups`` the number of
@@ -187,7 +204,7 @@ RTL assertions
 --------------
 
 The sign-off bench builds without assertion checking, so ``scripts/check_assertions.sh`` (``make
-assertions``) builds the same bench with Verilator's ``--assert`` and runs all eleven runs. It fails
+assertions``) builds the same bench with Verilator's ``--assert`` and runs all twelve runs. It fails
 when a run does not end in BENCH PASS or when any concurrent or immediate assertion of the RTL fails.
 Among them, ``a_match_exact`` holds the registered matches of the tag stage equal to a direct compare
 of the current table in every cycle, which is what lets the tag-stage Murphi model stand for the
@@ -492,11 +509,11 @@ Tools
    * - Command
      - Runs
    * - ``make bench``
-     - ``signoff run signoff/malbork_csf.toml --only lock,design,bench``, the eleven runs on the RTL
+     - ``signoff run signoff/malbork_csf.toml --only lock,design,bench``, the twelve runs on the RTL
    * - ``make mutants``
      - the same with the coverage and mutant checks added
    * - ``make assertions``
-     - the eleven runs with the RTL assertions checked (``scripts/check_assertions.sh``)
+     - the twelve runs with the RTL assertions checked (``scripts/check_assertions.sh``)
    * - ``make reset_x``
      - the four-state reset check in Icarus (``scripts/check_reset_x.sh``)
    * - ``make model``

@@ -1094,6 +1094,94 @@ def carry_chain(vectors):
     vectors.emit("D")
 
 
+def invalidate_stream(directory):
+    vectors = Vectors("invalidate_stream", 22, 10000)
+    rng = vectors.rng
+    size = 2048
+    used = set()
+
+    def fresh_tile(span):
+        while True:
+            face = rng.randrange(6)
+            tile_x = rng.randrange(size // 16 - 1)
+            tile_y = rng.randrange(size // 16 - 1)
+            tiles = {(face, tile_x + x, tile_y + y) for x in range(span) for y in range(span)}
+            if not tiles & used:
+                used.update(tiles)
+                return face, tile_x, tile_y
+
+    def keys_of(components):
+        _, result = vectors.expect(components, 0, 0, vectors.descriptors(), vectors.gens)
+        assert len(result["passes"]) == 1
+        return tile_keys(result)
+
+    vectors.program_random(0, 11)
+    vectors.program_random(1, 11)
+
+    vectors.comment("four tiles of light 1 that stay cached")
+    vectors.emit("F", 2, 0, 0)
+    resident = [window_at(*fresh_tile(1), 1, size, rng) for _ in range(4)]
+    for components in resident:
+        vectors.lookup(components, 1)
+    vectors.emit("D")
+
+    # At most three tile requests fit between one clear and the next pending invalidate, so a four-tile
+    # pass leaves during the writes only if the clears spare the tiles that it holds.
+    def parked_stream(address, word, limit):
+        components = window_at(*fresh_tile(2), 4, size, rng)
+        assert len(keys_of(components)) == 4
+        vectors.lookup(components, 0)
+        for index in range(10):
+            vectors.lookup(resident[index % 4], 1)
+        vectors.write(address, word, trigger=AFTER_TILE_REQUEST)
+        for _ in range(149):
+            vectors.write(address, word)
+        vectors.emit("D")
+        vectors.emit("Z", limit)
+        # J returns at once when the writes are already over, so one edge is waited for the limit to apply
+        vectors.emit("C", 1)
+        vectors.emit("J")
+        vectors.emit("Z", 10000)
+
+    # A pass that keeps its tiles lets the writes end near edge 1,200 (first stream) and 2,300 (second),
+    # and one that loses them at every clear holds its results until near edge 6,800 and 7,900, so each
+    # limit lies about a factor of two from both.
+    vectors.emit("F", 10, 0, 85)
+    vectors.comment("INVALIDATE of light 0 back to back behind a parked four-tile pass")
+    parked_stream(INVALIDATE, 0x01, 3000)
+    vectors.comment("FACE writes of light 0 back to back behind a parked four-tile pass")
+    parked_stream(*vectors.face_write(0, vectors.registers[3]), 4200)
+
+    vectors.comment("a spared tile of the old map must not reach lookups accepted after the write response")
+    face, tile_x, tile_y = fresh_tile(2)
+    inside = [window_at(face, tile_x, tile_y, 1, size, rng) for _ in range(4)]
+    corner = window_at(face, tile_x, tile_y, 4, size, rng)
+    assert keys_of(inside[0])[0] in keys_of(corner) and len(keys_of(corner)) == 4
+    vectors.lookup(inside[0], 0)
+    vectors.emit("D")
+    number = vectors.next_event
+    before = vectors.snapshot()
+    vectors.gens[0] = (vectors.gens[0] + 1) & 0xFF
+    vectors.lookup(corner, 0, mode=TAG_THEN_EXACT, event=number, before=before)
+    vectors.emit("G", 0, vectors.gens[0])
+    assert vectors.write(INVALIDATE, 0x01, trigger=AFTER_TILE_REQUEST) == number
+    vectors.emit("J")
+    for components in inside:
+        vectors.lookup(components, 0, mode=TAG_THEN_EXACT, event=number, before=before)
+    for _ in range(40):
+        vectors.write(INVALIDATE, 0x01)
+    vectors.emit("J")
+    vectors.emit("D")
+    for components in inside + [corner]:
+        vectors.lookup(components, 0)
+    vectors.need("invalidate_write", 340)
+    vectors.need("invalidate_during_fill", 3)
+    vectors.need("four_tile_window", 4)
+    vectors.need("lookup_tag_only", 1)
+    vectors.need("lookup_after_invalidate", 4)
+    return vectors.save(directory)
+
+
 def main(arguments):
     directory = arguments[0] if arguments else "tests/cases"
     os.makedirs(directory, exist_ok=True)
@@ -1103,6 +1191,7 @@ def main(arguments):
     print(reset_run(directory, "reset_core", CORE, 19))
     print(reset_run(directory, "reset_axi", AXI, 20))
     print(reset_run(directory, "reset_both", BOTH, 21))
+    print(invalidate_stream(directory))
     return 0
 
 
