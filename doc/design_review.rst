@@ -6,7 +6,9 @@ arithmetic. Every finding below was shown with a concrete failing case, and the 
 the RTL was written. Rows L1 to L3 come from the review of later changes to the architecture, and
 rows L4 and L5 from faults that the bench runs found in the RTL, whose fixes changed the architecture,
 and row L6 from the review of the compare stage, the chip enables without the hit decision, the
-one-hot victim choice, the Booth products, the split scaling and the longer latency.
+one-hot victim choice, the Booth products, the split scaling and the longer latency. Row L7 comes
+from a fault in the tag stage's rules for requests and clears, found after release 1.2 by a case
+worked through the RTL and its trace.
 Rows R11 to R15 come from the review of the plan for the 16-lane derivative ``malbork_csf_x16``
 (specification, section 16-lane derivative), read against the statement of work, the plan and
 release 1.0's documents, scripts and run records.
@@ -151,6 +153,21 @@ placement, with the path groups ``crossbar`` and ``tags``.
      - The specification now states the behaviour. The reads are never issued, so they cost SRAM
        read power while misses are served and change no result.
      - ``+test=misses`` (results), the assertion ``a_no_read_with_beat``
+   * - L7
+     - Lights 0 and 1 at FACE_LOG2 11, an L1 that accepts a tile request 8 cycles after it is
+       presented, and a light-0 pass whose window spans two missing tiles K1 and K2, with ten
+       light-1 hits behind it. INVALIDATE = 0x01 is written again as soon as each write completes.
+       Each clear took K1 as soon as it was installed, the next pending invalidate blocked the
+       request for K2, and the pass requested K1 again every 38 edges. No result of any light came
+       out for as long as the writes went on.
+     - high
+     - A clear spares the entries that the parked pass holds and clears them at the first edge at
+       which no pass is parked. After each clear the pass requests a tile that it still misses, so it
+       meets at most one clear short of a tile for each tile it misses. The invalidate's own bound,
+       the latency and the throughput are unchanged, and no stage was added.
+     - ``+test=invalidate_stream`` (fails on the RTL before the change), ``formal/tag_stage.m``
+       (bound on clears and the read of spared entries), ``formal/cache_messages.m``, the assertion
+       ``a_deferred_held``
    * - R11
      - A build of ``malbork_csf_x16``. Its design description gave the lane count as a define that no
        RTL file read, and the top's ``TAP_LANES`` defaulted to 8, so simulation, synthesis and

@@ -424,8 +424,11 @@ that the order is free, the testbench must accept either outcome.
        beat has been written, so the tiles in flight are installed and then cleared. No tile request
        is presented while the invalidate is pending.
    * - invalidate and a parked pass
-     - The clear does not wait for the parked pass. The pass stays parked, compares again after the
-       clear, and requests every tile that it then finds missing, after the invalidate completes.
+     - The clear does not wait for the parked pass and leaves the tiles that the pass holds valid
+       for it until it leaves. The pass stays parked, compares again after the clear, and requests
+       the tiles that it still misses, the first at the edge after the clear. It meets at most one
+       clear short of a tile for each tile that it misses, however many invalidating writes follow
+       one another, and no lookup accepted after a write's response reads a tile cached before it.
    * - invalidate and a tile request presented but not accepted
      - The invalidate waits for the L1 to accept the request and deliver its beats.
    * - two invalidating writes

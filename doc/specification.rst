@@ -561,8 +561,19 @@ An invalidate is pending while ``inv_req`` is high and ``inv_ack`` low, and it b
 requests. The core clears the valid bits of every entry of the named lights at the first edge at
 which the outstanding list and the fill register are both empty, and it raises ``inv_ack`` at that
 edge. A request presented and not yet accepted is already in the list, so the clear waits for its
-beats too. The wait is bounded by the beats owed, which are at most 64. A parked pass may stay parked
-across the clear. It then compares again and requests whatever it finds missing. The write response
+beats too. The wait is bounded by the beats owed, which are at most 64.
+
+The clear does not wait for a parked pass, and it spares the entries that the parked pass holds
+(valid, with a key that the pass uses). A spared entry stays valid for the pass and is cleared at
+the first edge at which no pass is parked. The pass compares again after the clear and requests a
+tile that it still misses at the next edge, while ``inv_ack`` is high and no invalidate can be
+pending, so the next clear waits for that tile and spares it too. A pass that misses n tiles
+therefore meets at most n clears that find it short of a tile, however many invalidating writes
+follow one another. Only the parked pass, and the pass that follows it into stage 12 at the edge at
+which it leaves, can read a spared entry. Both were in the pipeline before the clear, while a lookup
+accepted after the write's response reaches stage 12 only after that edge.
+
+The write response
 follows ``inv_ack``, after which ``inv_req`` falls and then ``inv_ack``. If the core is in reset while
 an invalidate is pending, the write completes without an acknowledge, because a core reset clears
 every tag.
@@ -1239,8 +1250,12 @@ list, the fill register, the victim choice and the invalidation rule (the compar
 modelled; its matches are asserted equal to a direct compare in the RTL, see the verification
 document), and with no stall or bypass
 beyond those stated above. Both check that a key is valid in at most one slot, that a valid tile
-holds only its own words, that no tile fetched before an invalidate is valid after it, that a parked
-pass always leaves and an invalidate always completes, and that nothing deadlocks.
+holds only its own words, that no tile fetched before an invalidate is valid after it except an
+entry spared for the parked pass, and that nothing deadlocks. From every state a parked pass can leave
+and an invalidate can complete (Murphi liveness properties). The tag-stage model also checks that a
+parked pass meets at most one clear that finds it short of a tile for each key it uses, and that no
+pass that entered stage 11 after a write's response reads a tile fetched before that write. The
+message model has no cycle timing, so it cannot bound the clears that a parked pass meets.
 
 .. list-table:: Model results
    :header-rows: 1
@@ -1251,14 +1266,14 @@ pass always leaves and an invalidate always completes, and that nothing deadlock
      - Run time
      - Result
    * - ``cache_messages.m``
-     - 5,541,316
-     - 18,317,328
-     - about 95 s
+     - 6,812,484
+     - 22,219,600
+     - about 75 s
      - no error
    * - ``tag_stage.m``
-     - 56,160
-     - 157,088
-     - under 2 s
+     - 197,096
+     - 544,604
+     - about 4 s
      - no error
 
 The models leave out the data path (selects, masks, texels and the crossbar), the front end, the
@@ -1289,6 +1304,10 @@ that replaced it.
    * - an invalidate clears only with no pass parked
      - the pass waits for the invalidate and the invalidate for the pass
      - the clear does not wait for a parked pass, ``+test=invalidate`` near a tile request
+   * - an invalidate clears every entry of its lights, those of a parked pass included
+     - with invalidates in a row, a two-tile pass loses each tile before it holds the other and meets
+       a third clear short of a tile (49 edges in the tag-stage model)
+     - the clear spares the parked pass's entries until no pass is parked, ``+test=invalidate_stream``
    * - the last beat in the fill register does not count as an open request
      - a tile is requested twice and valid in two slots
      - a request is open until its last beat is written, ``+test=misses`` at fill latency 0

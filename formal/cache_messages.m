@@ -47,6 +47,7 @@ var
   running: boolean;
   tag_valid: array [slot_t] of boolean;
   tag_key: array [slot_t] of key_t;
+  spared: array [slot_t] of boolean;
   memory: array [slot_t] of contents_t;
   parked: boolean;
   pass_count: count_t;
@@ -128,7 +129,7 @@ begin
       for s: slot_t do
         if tag_valid[s] & tag_key[s] = pass_key[i] then
           assert tile_whole(s) "pass reads a tile with another tile's words";
-          if map_state[key_light(pass_key[i])] = MAP_CURRENT then
+          if map_state[key_light(pass_key[i])] = MAP_CURRENT & !spared[s] then
             assert tile_current(s) "pass reads a stale tile";
           end;
         end;
@@ -149,6 +150,7 @@ begin
   undefine tag_key;
   for s: slot_t do
     tag_valid[s] := false;
+    spared[s] := false;
   end;
   clear_pass();
   list_count := 0;
@@ -209,6 +211,13 @@ rule "parked pass reads"
 begin
   check_read();
   clear_pass();
+  for s: slot_t do
+    if spared[s] then
+      tag_valid[s] := false;
+      undefine tag_key[s];
+      spared[s] := false;
+    end;
+  end;
 end;
 
 -- miss handler
@@ -278,7 +287,7 @@ begin
   end;
 end;
 
--- invalidation
+-- invalidation, sparing the parked pass's tiles until it leaves
 
 rule "invalidate clears"
   running & inv_req & !inv_ack & list_count = 0
@@ -287,8 +296,12 @@ begin
   for s: slot_t do
     if tag_valid[s] then
       if inv_lights[key_light(tag_key[s])] then
-        tag_valid[s] := false;
-        undefine tag_key[s];
+        if held(s) then
+          spared[s] := true;
+        else
+          tag_valid[s] := false;
+          undefine tag_key[s];
+        end;
       end;
     end;
   end;
@@ -423,10 +436,13 @@ invariant "beats owed only for a parked pass"
 invariant "a valid tile holds only its own words"
   forall s: slot_t do tag_valid[s] -> tile_whole(s) end;
 
-invariant "no stale tile valid once its invalidate completes"
+invariant "no stale tile valid once its invalidate completes, unless spared"
   forall s: slot_t do
-    (tag_valid[s] & map_state[key_light(tag_key[s])] = MAP_CURRENT) -> tile_current(s)
+    (tag_valid[s] & map_state[key_light(tag_key[s])] = MAP_CURRENT & !spared[s]) -> tile_current(s)
   end;
+
+invariant "a spared tile is held by the parked pass"
+  forall s: slot_t do spared[s] -> (parked & held(s)) end;
 
 -- progress (a reset also ends both, so these bind after the one reset is spent)
 

@@ -31,6 +31,7 @@ type
     count: port_count_t;
     key: array [port_t] of key_t;
     sequence: 0..1;
+    older: boolean;
   end;
 
   entry_t: record
@@ -48,11 +49,13 @@ type
   end;
 
   -- beats are written in order from beat 0, so a slot keeps the key of its
-  -- beat 0 and whether a later beat differed or was stale
+  -- beat 0 and whether a later beat differed or was stale; a stale tile is
+  -- responded once the write that cleared its light has responded
   contents_t: record
     key: key_t;
     keys_mixed: boolean;
     stale: boolean;
+    responded: boolean;
   end;
 
 var
@@ -66,6 +69,7 @@ var
   -- tag table
   tag_valid: array [slot_t] of boolean;
   tag_key: array [slot_t] of key_t;
+  deferred: array [slot_t] of boolean;
   round_robin: slot_t;
 
   -- tile requests and fills
@@ -78,6 +82,7 @@ var
   fill_ready: boolean;
   fill_register: fill_register_t;
   inv_ack: boolean;
+  parked_clears: 0..PASS_TILES + 1;
 
   -- SRAM contents in the order the pin registers load them
   memory: array [slot_t] of contents_t;
@@ -144,6 +149,7 @@ begin
   pass.count := 0;
   undefine pass.key;
   undefine pass.sequence;
+  pass.older := false;
 end;
 
 startstate "reset"
@@ -155,6 +161,7 @@ begin
   expected_sequence := 0;
   for s: slot_t do
     tag_valid[s] := false;
+    deferred[s] := false;
   end;
   undefine tag_key;
   round_robin := 0;
@@ -171,6 +178,7 @@ begin
   undefine fill_register.beat;
   undefine fill_register.stale;
   inv_ack := false;
+  parked_clears := 0;
   undefine memory;
   undefine l1_queue;
   l1_count := 0;
@@ -267,10 +275,12 @@ ruleset choice: pass_choice_t; req_ready: boolean; beat_offered: boolean do
         memory[fill_register.slot].key := fill_register.key;
         memory[fill_register.slot].keys_mixed := false;
         memory[fill_register.slot].stale := fill_register.stale;
+        memory[fill_register.slot].responded := false;
       else
         if isundefined(memory[fill_register.slot].key) then
           memory[fill_register.slot].keys_mixed := true;
           memory[fill_register.slot].stale := fill_register.stale;
+          memory[fill_register.slot].responded := false;
         elsif fill_register.key != memory[fill_register.slot].key then
           memory[fill_register.slot].keys_mixed := true;
         end;
@@ -287,7 +297,8 @@ ruleset choice: pass_choice_t; req_ready: boolean; beat_offered: boolean do
           for s: slot_t do
             if tag_valid[s] & tag_key[s] = compare.key[i] then
               assert tile_whole(s, compare.key[i]) "read of a tile with another tile's words";
-              assert !memory[s].stale "read of a tile fetched before an invalidate";
+              assert !memory[s].responded | compare.older
+                "read of a tile fetched before an invalidate, by a pass that entered after its response";
             end;
           end;
         end;
@@ -299,11 +310,25 @@ ruleset choice: pass_choice_t; req_ready: boolean; beat_offered: boolean do
       tag_valid[fill_register.slot] := true;
       tag_key[fill_register.slot] := fill_register.key;
     end;
+    -- a clear spares the parked pass's tiles, which go at the first edge with no pass parked
+    if !stall_q then
+      for s: slot_t do
+        if deferred[s] then
+          clear_slot(s);
+          deferred[s] := false;
+        end;
+      end;
+    end;
     if clear_now then
       for s: slot_t do
         if tag_valid[s] then
           if inv_lights[key_light(tag_key[s])] then
-            clear_slot(s);
+            if stall_q & held[s] then
+              deferred[s] := true;
+              memory[s].stale := true;
+            else
+              clear_slot(s);
+            end;
           end;
         end;
       end;
@@ -396,6 +421,7 @@ ruleset choice: pass_choice_t; req_ready: boolean; beat_offered: boolean do
       if choice > 0 then
         stage_pass.valid := true;
         stage_pass.sequence := next_sequence;
+        stage_pass.older := false;
         next_sequence := 1 - next_sequence;
         switch choice
           case 2, 3, 4:
@@ -416,9 +442,14 @@ ruleset choice: pass_choice_t; req_ready: boolean; beat_offered: boolean do
         end;
       end;
     end;
+    -- clears that find the parked pass short of a tile
+    if clear_now & stall_q & !all_hit & parked_clears <= PASS_TILES then
+      parked_clears := parked_clears + 1;
+    end;
     stall_q := compare.valid & !read;
     if !stall_q then
       clear_pass(parked_pass);
+      parked_clears := 0;
     end;
   end;
 end;
@@ -445,6 +476,15 @@ begin
   inv_req := false;
   undefine inv_lights;
   axi := AXI_RESPOND;
+  stage_pass.older := stage_pass.valid;
+  parked_pass.older := parked_pass.valid;
+  for s: slot_t do
+    if tag_valid[s] then
+      if memory[s].stale then
+        memory[s].responded := true;
+      end;
+    end;
+  end;
 end;
 
 rule "acknowledge seen low"
@@ -487,10 +527,20 @@ invariant "beats owed match the accepted requests"
 invariant "a valid tile holds only its own words"
   forall s: slot_t do tag_valid[s] -> tile_whole(s, tag_key[s]) end;
 
-invariant "no tile fetched before an invalidate is valid after it"
-  forall s: slot_t do tag_valid[s] -> !memory[s].stale end;
+invariant "a tile fetched before an invalidate is valid after it only while spared"
+  forall s: slot_t do (tag_valid[s] & memory[s].stale) -> deferred[s] end;
+
+invariant "a spared tile is valid and, while a pass is parked, held by it"
+  forall s: slot_t do
+    deferred[s] ->
+      (tag_valid[s]
+       & (stall_q -> exists i: port_t do i < parked_pass.count & parked_pass.key[i] = tag_key[s] end))
+  end;
 
 -- progress
+
+invariant "a parked pass meets a clear short of a tile at most once per tile"
+  parked_clears <= PASS_TILES;
 
 liveness "parked pass leaves"
   !stall_q;

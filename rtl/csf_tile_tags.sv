@@ -502,13 +502,31 @@ module csf_tile_tags
 
   // invalidation waits until no request or beat is owed
   logic                   clear_now;
+  logic [TAG_ENTRIES-1:0] named;
+  logic [TAG_ENTRIES-1:0] spared;
+  logic [TAG_ENTRIES-1:0] deferred;
   logic [TAG_ENTRIES-1:0] clear_mask;
 
   assign clear_now = inv_block & ~(|list_valid) & ~fill_q_valid;
 
+  // A clear spares the tiles that the parked pass holds, and they are cleared at the first
+  // edge with no pass parked. Otherwise invalidates in a row could each take a tile before
+  // the pass held the rest, and the pass would never leave.
   always_comb begin
     for (int s = 0; s < TAG_ENTRIES; s++) begin
-      clear_mask[s] = clear_now & tag_valid[s] & inv_lights[tag_key[s][19:17]];
+      named[s] = clear_now & tag_valid[s] & inv_lights[tag_key[s][19:17]];
+      spared[s] = named[s] & stall_q & held[s];
+      clear_mask[s] = (named[s] & ~spared[s]) | (deferred[s] & ~stall_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      deferred <= '0;
+    end else if (!stall_q) begin
+      deferred <= '0;
+    end else begin
+      deferred <= deferred | spared;
     end
   end
 
@@ -576,6 +594,9 @@ module csf_tile_tags
 
   a_beat_owed: assert property (@(posedge clk) disable iff (!core_reset_n)
     !fire || (owed_q != 7'd0 && list_valid[0]));
+
+  a_deferred_held: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !stall_q || (deferred & ~held) == '0);
 
   a_victim_found: assert property (@(posedge clk) disable iff (!core_reset_n)
     !request_new || (|eligible));
