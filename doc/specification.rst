@@ -540,7 +540,8 @@ into four banks at the next edge. The tile's key is written and its valid bit se
 loads beat 15 into the pin registers. The parked pass compares again every cycle and leaves at the
 first edge at which every key it uses hits and no beat waits in the fill register. A parked pass that
 finds a key missing with no request open for it, for example after an invalidate, requests that tile
-again.
+again. A clear while a pass is parked leaves the entries that the pass holds valid, so the pass
+keeps the tiles that it has gathered (section Invalidation).
 
 A null pass uses no key, so it always hits and is issued with every chip enable low.
 
@@ -564,7 +565,8 @@ edge. A request presented and not yet accepted is already in the list, so the cl
 beats too. The wait is bounded by the beats owed, which are at most 64.
 
 The clear does not wait for a parked pass, and it spares the entries that the parked pass holds
-(valid, with a key that the pass uses). A spared entry stays valid for the pass and is cleared at
+(valid, with a key that the pass uses). A pass that parks at the edge of the clear is not parked yet
+and loses its entries of the named lights. A spared entry stays valid for the pass and is cleared at
 the first edge at which no pass is parked. The pass compares again after the clear and requests a
 tile that it still misses at the next edge, while ``inv_ack`` is high and no invalidate can be
 pending, so the next clear waits for that tile and spares it too. A pass that misses n tiles
