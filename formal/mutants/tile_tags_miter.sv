@@ -190,7 +190,7 @@ module tile_tags_miter
     && original.c_fx == mutant.c_fx && original.c_fy == mutant.c_fy && original.c_half == mutant.c_half
     && original.c_first == mutant.c_first && original.c_last == mutant.c_last
     && original.c_null == mutant.c_null && original.c_tag == mutant.c_tag
-    && original.tag_valid == mutant.tag_valid
+    && original.tag_valid == mutant.tag_valid && original.deferred == mutant.deferred
     && original.park_key == mutant.park_key && original.park_key_used == mutant.park_key_used
     && original.park_bank_en == mutant.park_bank_en && original.park_bank_key == mutant.park_bank_key
     && original.park_bank_alow == mutant.park_bank_alow && original.park_sel == mutant.park_sel

@@ -181,7 +181,7 @@ module tile_tags_pair
     && first.c_fx == second.c_fx && first.c_fy == second.c_fy && first.c_half == second.c_half
     && first.c_first == second.c_first && first.c_last == second.c_last
     && first.c_null == second.c_null && first.c_tag == second.c_tag
-    && first.tag_valid == second.tag_valid && first.tag_key == second.tag_key
+    && first.tag_valid == second.tag_valid && first.tag_key == second.tag_key && first.deferred == second.deferred
     && first.park_key == second.park_key && first.park_key_used == second.park_key_used
     && first.park_bank_en == second.park_bank_en && first.park_bank_key == second.park_bank_key
     && first.park_bank_alow == second.park_bank_alow
