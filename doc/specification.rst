@@ -1323,6 +1323,11 @@ extraction, slew, the reset synchronizers' hold in scan shift, power-grid DRC an
 skew) is answered by the flow, not by the RTL. From this commit on, an RTL change needs a reason from
 a report, a review or a failing test, named in its commit.
 
+Two changes have been made since. Commit 6a75356 takes the lane count from the macro
+``CSF_TAP_LANES`` for the 16-lane derivative and leaves the 8-lane netlist unchanged (run 14).
+Commit b0e4711 makes an invalidate spare the entries of a parked pass (section Invalidation), for
+the run ``+test=invalidate_stream``, which failed before it at both lane counts.
+
 The die outline that the 46% starting utilization gives, and that is held from here on:
 
 .. list-table::

@@ -220,7 +220,9 @@ carry operands) gave 100% of 983 lines and 99.4% of 336 branches. The two branch
 caught at 28 of 30 (all modules, one more proved equivalent by the command) and 18 of 20 (control
 logic). The same check on commit 79a256b, before the carry operands, caught 27 of 30 and 18 of 20.
 ``signoff run --only lock,design,bench,mutants`` on commit bebce1b drew the same mutants and again
-caught 28 of 30 and 18 of 20, with the same four survivors.
+caught 28 of 30 and 18 of 20, with the same four survivors. On commit b0e4711, which adds the tag stage's spared
+entries and the invalidate_stream run, the check gave 100% of 992 lines and 99.4% of 339 branches
+(the same two not taken) and again the same four survivors, 28 of 30 and 18 of 20.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
