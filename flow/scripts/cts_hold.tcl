@@ -56,6 +56,38 @@ if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
 }
 repair_timing -hold -hold_margin $hold_margin
 
+# Descriptor copies: the paths from the aclk descriptor registers into the request port end
+# in gates shared with the request inputs' setup paths, so the repair cannot buffer them at
+# the capturing register. At 16 lanes each launching register whose path stays under the
+# launch margin gets two buffers on its output per round. The launch margin adds 20 ps to
+# the hold margin because the ECO's trim brings aclk's mean that much earlier, to clk's
+# (see run 31's record).
+if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
+  set launch_margin [expr {$hold_margin + 20}]
+  set launch_buffers 0
+  for {set round 1} {$round <= 12} {incr round} {
+    set launchers [dict create]
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $launch_margin] {
+      set start [get_property $path startpoint]
+      if {[get_property $start is_port]} continue
+      if {[get_property [get_property $path startpoint_clock] name] ne "aclk"} continue
+      if {[get_property [get_property $path endpoint_clock] name] ne "clk"} continue
+      dict set launchers [get_full_name [get_nets -of_objects $start]] 1
+    }
+    if {[dict size $launchers] == 0} break
+    foreach net [dict keys $launchers] {
+      for {set count 0} {$count < 2} {incr count} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name descriptor_hold_$launch_buffers
+        incr launch_buffers
+      }
+    }
+    estimate_parasitics -placement
+    puts "cts: round $round, [dict size $launchers] aclk launchers under the launch margin"
+  }
+  puts "cts: $launch_buffers buffers after aclk launchers"
+}
+
 # the slew margin covers the rise from this estimate to the extracted wires (see run 08's record)
 repair_design -slew_margin 15
 
