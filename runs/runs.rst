@@ -332,6 +332,27 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - not finished (30,425 after the first iteration)
      - 134,252 cells, 5,941 hold buffers
      - ``r30_x16c_clean_run_stopped.rst``
+   * - 31
+     - derivative, clean ``make signoff LANES=16 THREADS=12`` with the tag stage's spared entries
+       (b0e4711); SIGNOFF FAIL, 27 passed, hold at FF missed on two descriptor copies; 5 of 6 own
+       steps run passed, check_clocks failed on the same paths
+     - +8.0 after the ECO (-78.9 before it, tags -51.5)
+     - -
+     - **-3.9 at FF**
+     - 0
+     - 0 (7,144 s, 39.0 GB)
+     - 135,507 cells, 48.42% final, 598 hold buffers
+     - ``r31_x16_spared_entries.rst``
+   * - 33
+     - derivative, trials on run 31's tree: buffers on the aclk registers whose paths into clk
+       registers stay under a launch margin, to global routing
+     - -73.3 at global routing (tags -31.4)
+     - -
+     - clk +4.1 at FF at global routing (run 31: -5.8)
+     - 0
+     - -
+     - 137,487 cells after the tree step, 1,980 launch buffers
+     - ``r33_x16_descriptor_hold_trials.rst``
 
 Releases
 --------
