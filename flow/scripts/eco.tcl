@@ -397,9 +397,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {!$made} break
 }
 
-# At 16 lanes a hold path at FF can end under eco_hold_floor once the trees are trimmed,
-# from an input port or into an SRAM whose clock pin comes after its write data registers
-# (see runs 18 and 25). The routed database takes no hold buffer, so each such endpoint
+# A hold path at FF can end under eco_hold_floor once the trees are trimmed and the setup
+# swaps are made, from an input port or into an SRAM whose clock pin comes after its write
+# data registers (see runs 18 and 25), and at 8 lanes as well (see run 32). The routed database takes no hold buffer, so each such endpoint
 # tries in turn its path's data cells at their slower twin, the clock cells with at most
 # hold_leaf_sinks sinks above the launching register at their slower twin and above the
 # capture pin at their faster twin, and then the capture register. A swap stays only if the
@@ -472,55 +472,53 @@ proc clock_chain {sink step} {
   }
   return $chain
 }
-if {[info exists ::env(LANES)] && $::env(LANES) == 16} {
-  set hold_leaf_sinks 32
-  set tried {}
-  set fixed 0
-  for {set attempt 1} {$attempt <= 48} {incr attempt} {
-    set target ""
-    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 \
-        -endpoint_path_count 1 -slack_max $eco_hold_floor] {
-      set end_pin [get_property $path endpoint]
-      set slack [get_property $path slack]
-      foreach candidate [hold_candidates $path] {
-        lassign $candidate inst step
-        set key "[$inst getName] $step"
-        if {![dict exists $tried $key] && [vt_step [$inst getMaster] $step] ne ""} {
-          set target [list $inst $step $end_pin $slack]
-          break
-        }
+set hold_leaf_sinks 32
+set tried {}
+set fixed 0
+for {set attempt 1} {$attempt <= 48} {incr attempt} {
+  set target ""
+  foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $eco_hold_floor] {
+    set end_pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    foreach candidate [hold_candidates $path] {
+      lassign $candidate inst step
+      set key "[$inst getName] $step"
+      if {![dict exists $tried $key] && [vt_step [$inst getMaster] $step] ne ""} {
+        set target [list $inst $step $end_pin $slack]
+        break
       }
-      if {$target ne ""} break
     }
-    if {$target eq ""} break
-    lassign $target inst step end_pin slack
-    set name [$inst getName]
-    set key "$name $step"
-    dict set tried $key 1
-    set setup_before [worst_slack slow max]
-    set hold_before_step [worst_of min]
-    set old [[$inst getMaster] getName]
-    trim_cell $inst [vt_step [$inst getMaster] $step]
-    set setup_now [worst_slack slow max]
-    set hold_now [worst_of min]
-    set end_now [get_property [lindex [find_timing_paths -path_delay min -to $end_pin] 0] slack]
-    if {$end_now > $slack && $hold_now >= $hold_before_step \
-        && $setup_now >= min($setup_before, $eco_setup_target)} {
-      incr fixed
-      dict unset tried $key
-      puts [format "eco: hold %.1f to %.1f ps at %s, %s from %s to %s" $slack $end_now \
-        [get_full_name $end_pin] $name $old [[$inst getMaster] getName]]
-    } else {
-      replace_cell [sta_instance $inst] [lindex [get_lib_cells */$old] 0]
-      if {[dict get $trimmed $name] eq $old} {
-        dict unset trimmed $name
-      }
-      puts [format "eco: hold at %s, %s kept at %s (end %.1f ps, hold %.1f ps, setup %.1f ps)" \
-        [get_full_name $end_pin] $name $old $end_now $hold_now $setup_now]
-    }
+    if {$target ne ""} break
   }
-  puts "eco: $fixed cells stepped for hold"
+  if {$target eq ""} break
+  lassign $target inst step end_pin slack
+  set name [$inst getName]
+  set key "$name $step"
+  dict set tried $key 1
+  set setup_before [worst_slack slow max]
+  set hold_before_step [worst_of min]
+  set old [[$inst getMaster] getName]
+  trim_cell $inst [vt_step [$inst getMaster] $step]
+  set setup_now [worst_slack slow max]
+  set hold_now [worst_of min]
+  set end_now [get_property [lindex [find_timing_paths -path_delay min -to $end_pin] 0] slack]
+  if {$end_now > $slack && $hold_now >= $hold_before_step \
+      && $setup_now >= min($setup_before, $eco_setup_target)} {
+    incr fixed
+    dict unset tried $key
+    puts [format "eco: hold %.1f to %.1f ps at %s, %s from %s to %s" $slack $end_now \
+      [get_full_name $end_pin] $name $old [[$inst getMaster] getName]]
+  } else {
+    replace_cell [sta_instance $inst] [lindex [get_lib_cells */$old] 0]
+    if {[dict get $trimmed $name] eq $old} {
+      dict unset trimmed $name
+    }
+    puts [format "eco: hold at %s, %s kept at %s (end %.1f ps, hold %.1f ps, setup %.1f ps)" \
+      [get_full_name $end_pin] $name $old $end_now $hold_now $setup_now]
+  }
 }
+puts "eco: $fixed cells stepped for hold"
 
 report_slack eco_after
 foreach corner {slow fast} {
