@@ -10,6 +10,12 @@ from the final database of the run that the release names, and the release secti
 names the commit and run. The notes describe release 1.0, and the 16-lane derivative
 ``malbork_csf_x16`` differs from it only as its own section states.
 
+Main's RTL differs from the released levels' in the tag stage alone: an invalidate spares the tiles
+of a parked pass (specification, section Invalidation). The change moves no port, register, budget
+or pin, and it keeps the invalidate's bound. The figures of these notes stay those of the released
+databases until a release carries the change; the rebuilt levels' figures are in the records of
+runs 31 and 32.
+
 Outline
 -------
 

@@ -11,9 +11,10 @@ Result
 ------
 
 ``scripts/signoff.sh`` gave **SIGNOFF FAIL**, 27 passed and one failed: hold at FF in both modes,
--3.9 ps on 2 of 19,313 endpoints. The project's steps reset_x, flow, power_sources, check_layout and
-scan_shift passed, and check_clocks failed on the same paths (``hold_aclk_to_clk: -3.9 ps at FF, to
-u_front_end/u_request_port/skid[16]$_DFF_P_/D``). Every other target is met. ``runs/signoff.csv``
+-3.9 ps on 2 of 19,313 endpoints. Of the project's nine steps seven passed (reset_x, flow,
+power_sources, check_layout, scan_shift, views and check_views), and check_clocks failed on the same
+paths (``hold_aclk_to_clk: -3.9 ps at FF, to u_front_end/u_request_port/skid[16]$_DFF_P_/D``). Every
+other target is met. ``runs/signoff.csv``
 keeps run 28's rows, because this run is not signed off.
 
 ::
@@ -193,4 +194,4 @@ Stages
    * - final stage and GDS
      - 243 s
 
-The flow step took 9,602 s and the sign-off 1,586 s.
+The flow step took 9,602 s, the sign-off 1,586 s, the views 1,251 s and the whole run 13,614 s.

@@ -189,6 +189,18 @@ with ``LANES=8`` (runs 22, 26 and 27), and the earlier stages' scripts are relea
      - the tags group is negative at global routing (-21.7 ps) and the ECO takes 2,442 cells to SLVT,
        most for the clk group; the README's weaknesses
 
+After release 1.2
+-----------------
+
+Main's RTL has changed in the tag stage since release 1.2: an invalidate spares the entries that a
+parked pass holds and clears them at the first edge with no pass parked (commit b0e4711, for the
+bench run ``+test=invalidate_stream``, which failed before it at both lane counts). No release
+carries the change yet. Run 32 signs off ``malbork_csf`` on it, with the ECO's hold step now at
+8 lanes too (``r32_spared_entries.rst``). Run 31 rebuilt ``malbork_csf_x16`` and missed hold at FF by
+3.9 ps on descriptor copies (``r31_x16_spared_entries.rst``), and run 33 judged a fix at the tree
+step at global routing only (``r33_x16_descriptor_hold_trials.rst``). Release 1.2's commit still
+builds the levels it signed off, with the tag stage before the change.
+
 The 16-lane derivative at release 1.1
 -------------------------------------
 
@@ -440,6 +452,10 @@ Each ``.ci/run`` below ran on a fresh clone with an empty HOME.
      - 18 min 56 s (1,136 s, THREADS=8)
      - the compact level's lock, design, flow to placement (437 s), netlist, floorplan and
        feed-point checks added; detailed routing of run 30 ran beside it at 8 threads
+   * - 247e9b4
+     - 14 of 14
+     - 21 min 17 s (1,277 s, THREADS=8)
+     - the tag stage's spared entries and the invalidate_stream run; runs 31 and 32 ran beside it
 
 A clean ``make signoff THREADS=12`` of release 1.0 at commit "Grid trials: end pairs named as the
 fourth change to the grid" (08e05fe) took 12,755 s, with 4,688 s in detailed routing, and gave every

@@ -334,8 +334,8 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - ``r30_x16c_clean_run_stopped.rst``
    * - 31
      - derivative, clean ``make signoff LANES=16 THREADS=12`` with the tag stage's spared entries
-       (b0e4711); SIGNOFF FAIL, 27 passed, hold at FF missed on two descriptor copies; 5 of 6 own
-       steps run passed, check_clocks failed on the same paths
+       (b0e4711); SIGNOFF FAIL, 27 passed, hold at FF missed on two descriptor copies; 7 of 9 own
+       steps passed, check_clocks failed on the same paths
      - +8.0 after the ECO (-78.9 before it, tags -51.5)
      - -
      - **-3.9 at FF**
@@ -343,6 +343,17 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - 0 (7,144 s, 39.0 GB)
      - 135,507 cells, 48.42% final, 598 hold buffers
      - ``r31_x16_spared_entries.rst``
+   * - 32
+     - 8 lanes, clean ``make signoff THREADS=12`` with the tag stage's spared entries (b0e4711),
+       resumed at the ECO at 7b7db78 after the first ECO stopped on its hold guard (-0.1 ps at FF);
+       **SIGNOFF PASS**, all nine own steps passing
+     - +8.1 after the ECO (-32.4 before it)
+     - -
+     - +1.0 at FF
+     - 0
+     - 0 (2,715 s, 36.3 GB)
+     - 120,358 cells, 48.10% final
+     - ``r32_spared_entries.rst``
    * - 33
      - derivative, trials on run 31's tree: buffers on the aclk registers whose paths into clk
        registers stay under a launch margin, to global routing
@@ -358,6 +369,7 @@ Releases
 --------
 
 Release 1.0 rests on run 12, release 1.1 on runs 19 and 20, and release 1.2 on runs 20 and 28.
+Runs 31 to 33 build main's RTL after the tag stage's change, which no release carries yet.
 Each release's commit, hash and results, the 16-lane derivative's table of targets and results at
 release 1.1, the run times, the landing checks' times, the RTL freeze and the repository's folders
 are kept in ``releases.rst``.
