@@ -55,16 +55,21 @@ CHECK_VIEWS_DIR ?= $(FLOW_ROOT)/build/check_views
 CHECK_VIEWS_RUN = $(FLOW_ENV) LEVEL=$(LEVEL) /usr/bin/time -f "wall %e s, peak memory %M kB" openroad -no_init -no_splash -exit -threads 1
 CHECK_VIEWS_FLAT := $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS_DIR)/flat_$(corner).txt)
 
-# Release 1.0's netlist modules and GDS cells with a digest of each, which the names of
-# every level's views are held to, so that a chip holding them gets no two different
-# modules or cells of one name. Written from release 1.0's own views; the compact level is
-# held to malbork_csf_x16's list as well, written from run 28's views.
-RELEASE_LEVEL := malbork_csf
+# The released levels' netlist modules and GDS cells with a digest of each, which the names
+# of every other level's views are held to, so that a chip holding them gets no two different
+# modules or cells of one name. Written from release 1.0's views and from run 28's. A level is
+# not held to its own earlier release, which its new views replace.
 RELEASE_NAMES_malbork_csf := $(FLOW_ROOT)/flow/release_view_names.txt
 RELEASE_NAMES_malbork_csf_x16 := $(FLOW_ROOT)/flow/release_view_names_x16.txt
+ifeq ($(LEVEL),malbork_csf)
+RELEASE_LEVEL := malbork_csf_x16
+RELEASE_VIEW_NAMES := $(RELEASE_NAMES_malbork_csf_x16)
+else ifeq ($(LEVEL),malbork_csf_x16)
+RELEASE_LEVEL := malbork_csf
 RELEASE_VIEW_NAMES := $(RELEASE_NAMES_malbork_csf)
-ifeq ($(LEVEL),malbork_csf_x16c)
-RELEASE_VIEW_NAMES += $(RELEASE_NAMES_malbork_csf_x16)
+else
+RELEASE_LEVEL := malbork_csf
+RELEASE_VIEW_NAMES := $(RELEASE_NAMES_malbork_csf) $(RELEASE_NAMES_malbork_csf_x16)
 endif
 VIEW_NAMES_RUN = $(PYTHON_EXE) $(FLOW_ROOT)/scripts/view_names.py
 
@@ -145,7 +150,7 @@ check_views_selftest: views $(CHECK_VIEWS_FLAT)
 		{print}' $(VIEWS_DIR)/$(LEVEL).v > $(CHECK_VIEWS_FAULT)/names/$(LEVEL).v
 	if $(VIEW_NAMES_RUN) check --level $(LEVEL) --views $(CHECK_VIEWS_FAULT)/names --release-list $(RELEASE_VIEW_NAMES) \
 		> $(CHECK_VIEWS_FAULT)/view_names.log 2>&1; then \
-		echo "view_names passed a netlist module of release 1.0's name with other content"; exit 1; fi
+		echo "view_names passed a netlist module of $(RELEASE_LEVEL)'s name with other content"; exit 1; fi
 	grep -E '^(FAIL|view_names)' $(CHECK_VIEWS_FAULT)/view_names.log
 	grep -q '^FAIL module_names: .*other content: $(RELEASE_LEVEL)$$' $(CHECK_VIEWS_FAULT)/view_names.log
 
