@@ -29,9 +29,20 @@ Result
 ------
 
 ``scripts/signoff.sh`` gave **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record), and every one of the project's nine steps passed: reset_x, flow, signoff,
-power_sources, check_layout, check_clocks, scan_shift, views and check_views. ``RECORD=1`` wrote the
-8-lane rows of ``runs/signoff.csv``, which are committed from this run.
+levels, faults, record), and eight of the project's nine steps passed: reset_x, flow, signoff,
+power_sources, check_layout, check_clocks, scan_shift and views. check_views failed on its name rule
+alone::
+
+    FAIL module_names: 1 netlist modules, 1 named as in malbork_csf's views, of these with other content: malbork_csf
+    FAIL gds_cell_names: 209 GDS cells, 204 named as in malbork_csf's views, of these with other content: malbork_csf
+
+The level was held to the names of its own release 1.0 views, which its new views replace. Commit
+"check_views: a level is not held to its own earlier release's view names" holds each level to the
+other levels' released lists, and ``make check_views`` on this run's views then passed at SS, TT and
+FF in both modes, within 0.07 ps of flat timing (``s_axi_rdata[23]``), with no module or GDS cell named
+as in ``malbork_csf_x16``'s views with other content. ``make check_views_selftest`` still fails the
+check on its three bad inputs. ``RECORD=1`` wrote the 8-lane rows of ``runs/signoff.csv``, which are
+committed from this run.
 
 .. list-table:: Run 32 against run 12 (release 1.0's database), slow corner unless stated
    :header-rows: 1
@@ -173,4 +184,4 @@ Stages
    * - final stage and GDS
      - 231 s
 
-The resumed part took 454 s for the flow and 1,120 s for the sign-off.
+The resumed part took 454 s for the flow, 1,120 s for the sign-off and 907 s for the views.

@@ -346,7 +346,8 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
    * - 32
      - 8 lanes, clean ``make signoff THREADS=12`` with the tag stage's spared entries (b0e4711),
        resumed at the ECO at 7b7db78 after the first ECO stopped on its hold guard (-0.1 ps at FF);
-       **SIGNOFF PASS**, all nine own steps passing
+       **SIGNOFF PASS**; eight own steps passed and check_views passed when rerun after its name
+       rule stopped holding a level to its own earlier release
      - +8.1 after the ECO (-32.4 before it)
      - -
      - +1.0 at FF
