@@ -559,9 +559,9 @@ and is answered by a level (``inv_ack``). Neither side acts on a one-cycle strob
 each reset drives its own side of the handshake low.
 
 An invalidate is pending while ``inv_req`` is high and ``inv_ack`` low, and it blocks new tile
-requests. The core clears the valid bits of every entry of the named lights at the first edge at
-which the outstanding list and the fill register are both empty, and it raises ``inv_ack`` at that
-edge. A request presented and not yet accepted is already in the list, so the clear waits for its
+requests. The core clears the valid bits of the named lights' entries, except those that a parked
+pass holds, at the first edge at which the outstanding list and the fill register are both empty,
+and it raises ``inv_ack`` at that edge. A request presented and not yet accepted is already in the list, so the clear waits for its
 beats too. The wait is bounded by the beats owed, which are at most 64.
 
 The clear does not wait for a parked pass, and it spares the entries that the parked pass holds
@@ -575,10 +575,9 @@ follow one another. Only the parked pass, and the pass that follows it into stag
 which it leaves, can read a spared entry. Both were in the pipeline before the clear, while a lookup
 accepted after the write's response reaches stage 12 only after that edge.
 
-The write response
-follows ``inv_ack``, after which ``inv_req`` falls and then ``inv_ack``. If the core is in reset while
-an invalidate is pending, the write completes without an acknowledge, because a core reset clears
-every tag.
+The write response follows ``inv_ack``, after which ``inv_req`` falls and then ``inv_ack``. If the core
+is in reset while an invalidate is pending, the write completes without an acknowledge, because a
+core reset clears every tag.
 
 Descriptor writes
 ~~~~~~~~~~~~~~~~~
