@@ -456,6 +456,11 @@ Each ``.ci/run`` below ran on a fresh clone with an empty HOME.
      - 14 of 14
      - 21 min 17 s (1,277 s, THREADS=8)
      - the tag stage's spared entries and the invalidate_stream run; runs 31 and 32 ran beside it
+   * - ef1acd0
+     - 14 of 14
+     - 16 min 49 s (1,009 s, THREADS=8)
+     - the tree step's launch buffers, the ECO's hold step at 8 lanes and the view name rule;
+       later commits change documents only
 
 A clean ``make signoff THREADS=12`` of release 1.0 at commit "Grid trials: end pairs named as the
 fourth change to the grid" (08e05fe) took 12,755 s, with 4,688 s in detailed routing, and gave every

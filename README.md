@@ -109,7 +109,7 @@ Weaknesses that remain:
 
 | command | what it does | measured |
 |---|---|---|
-| `.ci/run` | installs make, Python 3 and docutils, then runs `make ci` | 1,277 s at THREADS=8 at commit 247e9b4 (14 of 14), on a fresh clone with an empty HOME, beside runs 31 and 32 |
+| `.ci/run` | installs make, Python 3 and docutils, then runs `make ci` | 1,009 s at THREADS=8 at commit ef1acd0 (14 of 14), on a fresh clone with an empty HOME |
 | `make ci` | lock, design, bench, coverage, mutants, reset check, RTL assertions, vectors, the flow through placement with `signoff run --early`, floorplan, scan and feed-point checks at 8 lanes; lock, design and bench at 16; lock, design, flow to placement, netlist, floorplan and feed-point checks of the compact level | |
 | `make bench`, `make mutants`, `make assertions`, `make reset_x` | the function checks one at a time | |
 | `make model` | both Murphi models of the cache's ordering and replay rules | about 2 min |
