@@ -22,18 +22,18 @@ malbork_csf_x16,bench_hit_cycles,2399
 malbork_csf_x16,bench_hit_latency_max,22
 malbork_csf_x16,bench_hit_lookups,2399
 malbork_csf_x16,bench_tap_lanes,16
-malbork_csf_x16,cell_area_um2,16606
+malbork_csf_x16,cell_area_um2,16805.4
 malbork_csf_x16,core_area_um2,46402.9
 malbork_csf_x16,die_area_um2,48294.8
 malbork_csf_x16,excepted_endpoints,8
 malbork_csf_x16,exceptions,8
 malbork_csf_x16,hit_interval_to_plan,1
 malbork_csf_x16,hit_latency_to_plan,22
-malbork_csf_x16,hold_slack_ns,0.002301
+malbork_csf_x16,hold_slack_ns,0.002278
 malbork_csf_x16,max_delays_ns,2.727
 malbork_csf_x16,period_ns,0.909
-malbork_csf_x16,power_mw,70.1255
-malbork_csf_x16,setup_slack_ns,0.008206
-malbork_csf_x16,synth_cells,124776
-malbork_csf_x16,timed_endpoints,38726
-malbork_csf_x16,wire_length_um,776357
+malbork_csf_x16,power_mw,70.9191
+malbork_csf_x16,setup_slack_ns,0.007828
+malbork_csf_x16,synth_cells,124807
+malbork_csf_x16,timed_endpoints,38854
+malbork_csf_x16,wire_length_um,783730
