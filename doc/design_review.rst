@@ -167,8 +167,8 @@ placement, with the path groups ``crossbar`` and ``tags``.
        the latency and the throughput are unchanged, and no stage was added.
      - ``+test=invalidate_stream`` (fails on the RTL before the change), ``formal/tag_stage.m``
        (bound on clears and the read of spared entries), ``formal/cache_messages.m``, the assertion
-       ``a_deferred_held``; the layout of the changed RTL: run 32 (8 lanes) and run 31 (16 lanes,
-       which missed hold at FF on descriptor copies outside the tag stage)
+       ``a_deferred_held``; the layout of the changed RTL: run 32 (8 lanes) and run 34 (16 lanes),
+       both signed off in release 1.2.1
    * - R11
      - A build of ``malbork_csf_x16``. Its design description gave the lane count as a define that no
        RTL file read, and the top's ``TAP_LANES`` defaulted to 8, so simulation, synthesis and

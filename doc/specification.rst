@@ -729,6 +729,14 @@ hold paths lose 16 to 26 ps between the estimate and extraction at FF, because t
 clock nets and the data wires come out faster than estimated (run 26's record); with 12 ps the
 derivative missed hold at FF after routing, and with 20 ps it closes at +2.3 ps (run 28).
 
+At 16 lanes the paths from the descriptor registers (``aclk``) into the request port's registers
+end in gates that the request inputs' setup paths share, so the hold repair cannot buffer them in
+front of the capturing register. Each ``aclk`` register whose path into a ``clk`` register stays
+under the hold margin plus 20 ps at FF therefore gets two ``BUFx2`` on its output, in up to 12
+rounds. The extra 20 ps covers the ECO's trim, which brings the mean arrival of ``aclk`` about that
+much earlier. Run 34 took 1,980 such buffers, and its paths between the clocks keep +28.0 ps of hold
+at FF after extraction (run 31, without them: -3.9 ps).
+
 The placement estimate reads ``clk`` about 30 ps later than the extracted wires and ``aclk`` about
 the same, and the skew differs by about 12 ps between the two (at 16 lanes with the three-track rule,
 run 25: 304.5 to 337.4 ps estimated, 297.8 to 338.9 ps extracted before the trim). The routed database is therefore

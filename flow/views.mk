@@ -57,7 +57,7 @@ CHECK_VIEWS_FLAT := $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS_DIR)/flat_$(c
 
 # The released levels' netlist modules and GDS cells with a digest of each, which the names
 # of every other level's views are held to, so that a chip holding them gets no two different
-# modules or cells of one name. Written from release 1.0's views and from run 28's. A level is
+# modules or cells of one name. Written from the views of runs 32 and 34 (release 1.2.1). A level is
 # not held to its own earlier release, which its new views replace.
 RELEASE_NAMES_malbork_csf := $(FLOW_ROOT)/flow/release_view_names.txt
 RELEASE_NAMES_malbork_csf_x16 := $(FLOW_ROOT)/flow/release_view_names_x16.txt

@@ -189,17 +189,65 @@ with ``LANES=8`` (runs 22, 26 and 27), and the earlier stages' scripts are relea
      - the tags group is negative at global routing (-21.7 ps) and the ECO takes 2,442 cells to SLVT,
        most for the clk group; the README's weaknesses
 
-After release 1.2
------------------
+Release 1.2.1
+-------------
 
-Main's RTL has changed in the tag stage since release 1.2: an invalidate spares the entries that a
-parked pass holds and clears them at the first edge with no pass parked (commit b0e4711, for the
-bench run ``+test=invalidate_stream``, which failed before it at both lane counts). No release
-carries the change yet. Run 32 signs off ``malbork_csf`` on it, with the ECO's hold step now at
-8 lanes too (``r32_spared_entries.rst``). Run 31 rebuilt ``malbork_csf_x16`` and missed hold at FF by
-3.9 ps on descriptor copies (``r31_x16_spared_entries.rst``), and run 33 judged a fix at the tree
-step at global routing only (``r33_x16_descriptor_hold_trials.rst``). Release 1.2's commit still
-builds the levels it signed off, with the tag stage before the change.
+Release 1.2.1 holds both variants rebuilt on main's RTL, whose tag stage differs from release
+1.2's: an invalidate spares the entries that a parked pass holds and clears them at the first edge
+with no pass parked (commit b0e4711, for the bench run ``+test=invalidate_stream``, which failed
+before it at both lane counts). Every other RTL file, port, register and budget is release 1.2's.
+It is the commit "Release 1.2.1: malbork_csf and malbork_csf_x16 signed off on the tag stage's
+spared entries, runs 32 and 34", which the README names by hash, or found with
+``git log -F --grep "Release 1.2.1:"``.
+
+The derivative was built by run 34, ``make signoff LANES=16 THREADS=12 RECORD=1`` on a fresh clone
+at commit e21b678 with an empty build folder (``r34_x16_launch_buffers.rst``). Its sign-off step
+failed only on the pending row of run 31's hold miss, under which nothing failed any more. Commit
+b975aed removed the row, and the sign-off and the release check were then run on run 34's build at
+that commit. The 8-lane block is run 32's database (``r32_spared_entries.rst``). Its stages up to
+detailed routing ran at the scripts of b0e4711 and its ECO and later stages at 7b7db78. Main's tree
+step at ``LANES=8`` gives run 32's ``cts.odb`` byte for byte (run 33's record), and no other flow
+script of the 8-lane level changed after 7b7db78. Between the release checks and the release only
+documents, records, ``runs/signoff.csv``'s derivative rows and the released view-name lists
+changed. The lists were written from the views of runs 32 and 34 for this release.
+
+.. list-table:: Release 1.2.1
+   :header-rows: 1
+
+   * - item
+     - ``malbork_csf`` (8 lanes)
+     - ``malbork_csf_x16`` (16 lanes)
+   * - build
+     - Run 32, ``make signoff THREADS=12 RECORD=1`` from an empty build folder, resumed at the ECO
+       after the ECO's hold step was extended to 8 lanes; detailed routing 2,715 s at 12 threads,
+       36.3 GB peak
+     - Run 34, ``make signoff LANES=16 THREADS=12 RECORD=1``, 11,817 s, detailed routing 5,896 s at
+       8 threads with 38.7 GB peak
+   * - ``signoff run``
+     - Run 32, **SIGNOFF PASS**, 28 passed
+     - Run 34's build at b975aed, **SIGNOFF PASS**, 29 passed, the record item among them (the run
+       itself failed only on the removed pending row)
+   * - ``signoff run ... --release``
+     - **SIGNOFF PASS**, 29 passed, the record item against run 32's figures among them, at commit
+       e21b678 (2,839 s at ``-j 3``, beside run 34)
+     - **SIGNOFF PASS**, 29 passed, the record item against run 34's figures among them, at commit
+       b975aed (1,753 s at ``-j 6``, beside the run below)
+   * - own steps
+     - Run 32, 9 of 9 passing, check_views on a rerun after commit 6ab264e
+     - Run 34, 8 of 9 passing in the run and the signoff step at b975aed
+   * - closed
+     - every target; setup at SS +8.1 ps, hold at FF +1.0 ps, clk 260.5 to 291.8 ps at SS
+     - every target; setup at SS +7.8 ps, hold at FF +2.3 ps, clk 262.9 to 293.2 ps at SS
+   * - open
+     - nothing of the sign-off; the README's weaknesses
+     - nothing of the sign-off; setup at SS is 0.2 ps under the ECO's own target, the ECO takes
+       5,986 cells to SLVT, and the tags and clk groups are negative at global routing (-31.4 and
+       -73.3 ps); the README's weaknesses
+
+Release 1.2's commit still builds the levels that it signed off, with the tag stage before the
+change. Run 31, which rebuilt the derivative on the new tag stage before the launch buffers and
+missed hold at FF by 3.9 ps, and run 33, the trials of the launch buffers to global routing, are in
+the run list.
 
 The 16-lane derivative at release 1.1
 -------------------------------------

@@ -365,12 +365,23 @@ ran at 12 threads. ``build/`` holds every generated file and is not committed.
      - -
      - 137,487 cells after the tree step, 1,980 launch buffers
      - ``r33_x16_descriptor_hold_trials.rst``
+   * - 34
+     - derivative, clean ``make signoff LANES=16 THREADS=12 RECORD=1`` at e21b678, with the tree
+       step's launch buffers; hold at FF closed; SIGNOFF FAIL only on the stale pending row, and
+       **SIGNOFF PASS** on its build once the row was removed (b975aed); nine of nine own steps
+     - +7.8 after the ECO (-68.3 before it, tags -46.1)
+     - -
+     - +2.3 at FF
+     - 0
+     - 0 (5,896 s, 38.7 GB)
+     - 137,487 cells, 48.73% final, 598 hold and 1,980 launch buffers
+     - ``r34_x16_launch_buffers.rst``
 
 Releases
 --------
 
-Release 1.0 rests on run 12, release 1.1 on runs 19 and 20, and release 1.2 on runs 20 and 28.
-Runs 31 to 33 build main's RTL after the tag stage's change, which no release carries yet.
+Release 1.0 rests on run 12, release 1.1 on runs 19 and 20, release 1.2 on runs 20 and 28, and
+release 1.2.1, which carries the tag stage's spared entries, on runs 32 and 34.
 Each release's commit, hash and results, the 16-lane derivative's table of targets and results at
 release 1.1, the run times, the landing checks' times, the RTL freeze and the repository's folders
 are kept in ``releases.rst``.

@@ -8,31 +8,31 @@ fraction of lit texels as a 16-bit unorm shadow factor. A cache of 32 depth tile
 256x64 SRAMs, and eight light descriptors are programmed over AXI4-Lite.
 
 The block comes in two variants: `malbork_csf` with 8 tap lanes and `malbork_csf_x16` with 16,
-which takes one interior lookup per clock on cache hits. Release 1.2 signed off both (runs 20 and
-28). Main has since changed the tag stage: an invalidate now spares the tiles that a parked pass
-holds, because invalidating writes that followed one another could hold a parked pass, and every
-lookup behind it, for as long as they went on (design review, row L7; specification, section
-Invalidation). On main, `malbork_csf` is signed off again by run 32, and `malbork_csf_x16` is not:
-run 31 missed hold at FF by 3.9 ps (Closed and open).
+which takes one interior lookup per clock on cache hits. Release 1.2.1 signs off both on main's
+RTL (runs 32 and 34). It differs from release 1.2 in the tag stage: an invalidate spares the tiles
+that a parked pass holds, because invalidating writes that followed one another could hold a parked
+pass, and every lookup behind it, for as long as they went on (design review, row L7;
+specification, section Invalidation).
 
 A third level, `malbork_csf_x16c`, is `malbork_csf_x16`'s netlist in a die of 39,935 um2, 17%
 smaller, at 56% starting utilization; `make ... LANES=16 OUTLINE=compact` builds it into
 `build/x16c`. It is not signed off (Closed and open).
 
-![routed derivative, run 28](runs/r28_routed_layout.png)
+![routed derivative, run 34](runs/r34_routed_layout.png)
 
-The derivative's routed block of run 28 (release 1.2) on M3 to M9.
+The derivative's routed block of run 34 (release 1.2.1) on M3 to M9.
 
 ## Targets and results
 
-Both columns come from main's RTL at commit b0e4711. The 8-lane figures come from run 32, a clean
-`make signoff THREADS=12` resumed at the ECO at commit 7b7db78. The 16-lane figures come from run 31,
-a clean `make signoff LANES=16` at b0e4711. Release 1.2's figures are in
+Both columns come from main's RTL, which has the tag stage of commit b0e4711. The 8-lane figures
+come from run 32, a clean `make signoff THREADS=12` resumed at the ECO at commit 7b7db78. The 16-lane
+figures come from run 34, a clean `make signoff LANES=16` at commit e21b678. Earlier releases'
+figures are in
 [runs/releases.rst](runs/releases.rst). Timing through the SRAMs, their power and the static drop
 rest on the SRAM model, which has typical timing only and no layout, so those figures are
 estimates.
 
-| target | limit | `malbork_csf`, run 32 | `malbork_csf_x16`, run 31 |
+| target | limit | `malbork_csf`, run 32 | `malbork_csf_x16`, run 34 |
 |---|---|---|---|
 | tap lanes | at least 16 for the derivative | 8 | 16 |
 | hit throughput, relative to one lookup per 16/lanes clocks | at most 1.0 | 1.0 | 1.0 |
@@ -40,20 +40,20 @@ estimates.
 | testbench on RTL and on both netlists, twelve runs | all pass | all pass | all pass |
 | mutants, all modules / control logic | 85% / 70% | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 |
 | coverage, lines / branches | 90% / 90% | 100% / 99.4% | 100% / 99.4% |
-| cells (planned about 50,000) | locked bar 100,000, at most 150,000 | 112,916 synthesized, 120,358 final | 124,807 synthesized, 135,507 final |
+| cells (planned about 50,000) | locked bar 100,000, at most 150,000 | 112,916 synthesized, 120,358 final | 124,807 synthesized, 137,487 final |
 | die area | at most 44,907 / 48,295 um2 | 44,906.76 um2 | 48,294.79 um2 |
-| setup at SS, global routing | recorded | -48.3 ps | -73.4 ps |
-| setup, extracted, SS / TT / FF | not negative | +8.1 / +123.4 / +180.8 ps | +8.0 / +130.2 / +189.1 ps |
-| hold, extracted, both modes, SS / TT / FF | not negative | +14.0 / +7.5 / +1.0 ps | +8.3 / +4.4 / **-3.9** ps |
+| setup at SS, global routing | recorded | -48.3 ps | -73.3 ps |
+| setup, extracted, SS / TT / FF | not negative | +8.1 / +123.4 / +180.8 ps | +7.8 / +131.0 / +187.3 ps |
+| hold, extracted, both modes, SS / TT / FF | not negative | +14.0 / +7.5 / +1.0 ps | +12.3 / +5.6 / +2.3 ps |
 | slew, capacitance, fanout | Liberty's limits | pass | pass |
-| clock insertion and skew at SS | under 300 ps and 40 ps | clk 260.5 to 291.8 ps, skew 31.3 ps; aclk 273.6 to 285.3 ps, skew 11.7 ps | clk 263.6 to 292.1 ps, skew 28.4 ps; aclk 278.1 to 296.0 ps, skew 17.8 ps |
-| SLVT share of cells | at most 32% | 9.39% | 11.66% |
-| utilization, placed / final | 46% at the start | 46.25% / 48.10% | 46.26% / 48.42% |
+| clock insertion and skew at SS | under 300 ps and 40 ps | clk 260.5 to 291.8 ps, skew 31.3 ps; aclk 273.6 to 285.3 ps, skew 11.7 ps | clk 262.9 to 293.2 ps, skew 30.3 ps; aclk 279.0 to 295.1 ps, skew 16.2 ps |
+| SLVT share of cells | at most 32% | 9.39% | 11.48% |
+| utilization, placed / final | 46% at the start | 46.25% / 48.10% | 46.26% / 48.73% |
 | keep-out, layers, pin sides, overflow | as specified, zero overflow | pass | pass |
 | detailed routing, DRC, LVS, grid | no violation | pass | pass |
-| static IR drop, VDD / VSS | at most 3% | 2.36% / 2.24% | 2.30% / 2.37% |
-| power on the workload, total / clock network | recorded | 70.6 / 8.7 mW | 70.8 / 7.7 mW |
-| views read back against flat timing | within 5 ps | within 0.07 ps | within 0.15 ps |
+| static IR drop, VDD / VSS | at most 3% | 2.36% / 2.24% | 2.31% / 2.38% |
+| power on the workload, total / clock network | recorded | 70.6 / 8.7 mW | 70.9 / 7.7 mW |
+| views read back against flat timing | within 5 ps | within 0.07 ps | within 0.16 ps |
 | scan chains | 16, every chain delivers | 16, longest 577 flops | 16, longest 613 flops |
 
 The release records and the per-run detail are in [runs/releases.rst](runs/releases.rst) and
@@ -65,19 +65,15 @@ The release records and the per-run detail are in [runs/releases.rst](runs/relea
 project steps passing, check_views on a rerun after its name rule stopped holding the level to its
 own release 1.0 views). Its detailed routing ran at b0e4711 and its ECO and sign-off at 7b7db78, which
 runs the ECO's hold step at 8 lanes too, after the first ECO stopped on its guard with fast hold at
--0.1 ps. Hold at FF closes at +1.0 ps (run 12: +2.2 ps) and setup at SS at +8.1 ps. Release 1.2's
-8-lane block (run 20) remains signed off with the tag stage before the change.
+-0.1 ps. Hold at FF closes at +1.0 ps (run 12: +2.2 ps) and setup at SS at +8.1 ps.
 
-`malbork_csf_x16`: open on hold at FF, listed in `signoff/pending`. Run 31 gave SIGNOFF FAIL with
-27 checks passed and 7 of 9 project steps passing: two descriptor copies, paths from aclk registers
-into the request port's skid register, end at -3.9 ps at FF. Their last gates are shared with the
-request inputs' setup paths, so the tree step's hold repair could not buffer them, and at FF aclk
-arrives about 30 ps before clk after the ECO's trim. The tree step now buffers the launching
-registers' outputs at 16 lanes (commit 1ccdf9d), which run 33 judged at global routing only
-(the clk group's FF hold +4.1 ps against -5.8 ps). A clean `make signoff LANES=16` of it has not
-been made. Setup closed at +8.0 ps, but the ECO took 6,064 cells to SLVT (run 28: 2,442), with the
-tags group at -32.4 ps and the clk group at -73.4 ps at global routing. Release 1.2's derivative
-(run 28) remains signed off with the tag stage before the change.
+`malbork_csf_x16`: every target is closed on main's RTL by run 34 (SIGNOFF PASS, 29 passed with the
+record item, on its build at commit b975aed, and all nine project steps passing). The tree step now
+buffers the outputs of aclk registers whose paths into clk registers stay under a launch margin
+(commit 1ccdf9d), which took hold at FF from -3.9 ps in run 31 to +2.3 ps. Setup at SS closes at +7.8 ps, 0.2 ps under the
+ECO's own target. The ECO takes 5,986 cells to SLVT (run 28: 2,442), because the tags group reads
+-31.4 ps and the clk group -73.3 ps at global routing. Run 34's own sign-off step failed only on the
+pending row of run 31's miss, which nothing failed under any more; the row was then removed.
 
 `malbork_csf_x16c`, open: the level, its outline of 223.425 x 178.740 um, the pair centres set from
 the bump columns and the grid with two strap pairs under each pad and M8 ties from every unfed strap
@@ -119,7 +115,7 @@ Weaknesses that remain:
 | `make views`, `make check_views` | the hand-off views into `build/views`, and their read-back against flat timing | |
 | `make check_layout`, `make check_clocks`, `make scan_shift`, `make check_power_sources`, `make check_netlist`, `make unit_map`, `make eco_groups` | the project's own checks and reports on the final database | |
 | `make signoff THREADS=12` | the flow to GDS, the whole `signoff` run and the project's steps; `RECORD=1` writes `runs/signoff.csv` | 8,433 s (run 12) |
-| `make signoff LANES=16 THREADS=12` | the same for the derivative, detailed routing at 8 threads | 10,734 s (run 28), 5,430 s of it in detailed routing at 39.2 GB peak; 13,614 s (run 31), 7,144 s and 39.0 GB in detailed routing |
+| `make signoff LANES=16 THREADS=12` | the same for the derivative, detailed routing at 8 threads | 11,817 s (run 34), 5,896 s of it in detailed routing at 38.7 GB peak; 10,734 s (run 28) and 13,614 s (run 31) |
 | `make signoff LANES=16 OUTLINE=compact THREADS=12` | the same for the compact derivative; its detailed routing peaks near 36 GB at 8 threads, so it must run alone | not finished (run 30) |
 
 `build/` holds every generated file and is not committed.
