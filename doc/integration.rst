@@ -7,14 +7,11 @@ the texture L1 and the address stage. Its core runs on ``clk`` at 1.1 GHz and it
 handshakes and registers are defined in the interface specification, and the function in the
 specification. Figures measured on a layout name the run that measured them. The hand-off views come
 from the final database of the run that the release names, and the release section of the README
-names the commit and run. The notes describe release 1.0, and the 16-lane derivative
-``malbork_csf_x16`` differs from it only as its own section states.
-
-Main's RTL differs from the released levels' in the tag stage alone: an invalidate spares the tiles
-of a parked pass (specification, section Invalidation). The change moves no port, register, budget
-or pin, and it keeps the invalidate's bound. The figures of these notes stay those of the released
-databases until a release carries the change; the rebuilt levels' figures are in the records of
-runs 31 and 32.
+names the commit and run. The notes describe release 1.2.1, which carries both levels built from
+main's RTL, in which an invalidate spares the tiles of a parked pass (specification, section
+Invalidation). The 8-lane block ``malbork_csf`` comes from run 32's database and the 16-lane
+derivative ``malbork_csf_x16`` from run 34's. The derivative differs from ``malbork_csf`` only as
+its own section states.
 
 Outline
 -------
@@ -270,9 +267,9 @@ Inside the block ``clk`` drives a ``BUFx24`` at the port and then its tree, in w
 drive stages 1 to 12. Both trees are built to the same insertion delay at SS, with a budget of
 300 ps for the insertion and 40 ps for the skew. The table gives the insertion from the clock pin to
 every register and SRAM clock pin, with late arrivals and without OCV derates, on the SPEF views of
-run 12's final database (``make check_clocks``).
+run 32's final database (``make check_clocks``).
 
-.. list-table:: Clock insertion delay, run 12
+.. list-table:: Clock insertion delay, run 32
    :header-rows: 1
 
    * - Corner
@@ -281,25 +278,25 @@ run 12's final database (``make check_clocks``).
      - aclk insertion
      - aclk skew
    * - SS
-     - 264.9 to 291.8 ps
-     - 26.9 ps
-     - 271.0 to 287.0 ps
-     - 16.0 ps
+     - 260.5 to 291.8 ps
+     - 31.3 ps
+     - 273.6 to 285.3 ps
+     - 11.7 ps
    * - TT
-     - 207.1 to 237.2 ps
-     - 30.1 ps
-     - 196.9 to 210.7 ps
-     - 13.9 ps
+     - 202.8 to 234.2 ps
+     - 31.4 ps
+     - 199.2 to 209.3 ps
+     - 10.1 ps
    * - FF
-     - 174.0 to 207.8 ps
-     - 33.8 ps
-     - 154.8 to 167.9 ps
-     - 13.1 ps
+     - 172.6 to 206.6 ps
+     - 34.0 ps
+     - 157.1 to 166.6 ps
+     - 9.4 ps
 
-The trees are balanced at SS, so at FF the mean arrival of ``aclk`` lies about 20 ps before that of
-``clk``. In run 12 the paths between the clocks keep +18.0 ps of hold at FF with the 23 ps
-uncertainty. The sign-off's own clock check on run 12 gave a latency of 277 ps, a skew of 32.4 ps,
-and 19.2 ps of skew among the port registers. The Liberty views carry the clock tree paths
+The trees are balanced at SS, so at FF the mean arrival of ``aclk`` lies about 22 ps before that of
+``clk``. In run 32 the paths between the clocks keep +17.3 ps of hold at FF with the 23 ps
+uncertainty. The sign-off's own clock check on run 32 gave a latency of 276.3 ps, a skew of 31.2 ps,
+and 13.0 ps of skew among the port registers. The Liberty views carry the clock tree paths
 of each corner.
 
 Resets
@@ -490,9 +487,9 @@ either value.
    * - corners
      - setup at SS, hold at SS and FF
 
-Run 12's sign-off, on extracted parasitics, gave a worst setup slack of +8.4, +135.8 and +193.6 ps at
-SS, TT and FF in func mode and over +2.28 ns in shift mode, and a worst hold slack of +12.3, +6.9 and
-+2.2 ps at SS, TT and FF in both modes.
+Run 32's sign-off, on extracted parasitics, gave a worst setup slack of +8.1, +123.4 and +180.8 ps at
+SS, TT and FF in func mode and over +2.24 ns in shift mode, and a worst hold slack of +14.0, +7.5 and
++1.0 ps at SS, TT and FF in both modes.
 
 Power
 -----
@@ -645,22 +642,23 @@ from these feed points. The cluster's drop to the bumps adds to it, so the total
 shared out between the cluster and the block. The strap positions are derived from this bump grid, so
 the cluster's bumps must keep the grid and its offset, or the block's drop must be judged again.
 
-.. list-table:: Static IR drop, run 12
+.. list-table:: Static IR drop, run 32
    :header-rows: 1
 
    * - Rail
      - Worst drop
      - Place (um)
    * - VDD
-     - 2.37% (16.6 mV)
-     - (66.6, 143.9), a clock delay buffer in the rows between the SRAM rows, west of the centre
+     - 2.36% (16.5 mV)
+     - (64.6, 146.1), the clock delay buffer of bank 1's SRAM, in the channel between the two west
+       SRAMs of the north row
    * - VSS
-     - 2.37% (16.6 mV)
-     - (3.6, 52.4), a clock buffer at the west edge of the rows between the SRAM rows
+     - 2.24% (15.7 mV)
+     - (46.0, 22.9), bank 4's SRAM, the westmost SRAM of the south row
 
-Run 12 was built with the grid above, and the figures come from the sign-off's own solver. The
-block drew 70.1 mW on the workload in run 12, of which 48.8 mW was in the SRAMs and 8.2 mW in the
-clock network. Run 11, with 17 pairs and no end pairs, read 3.026% on VDD at the east end of the
+Run 32 was built with the grid above, and the figures come from the sign-off's own solver. The
+block drew 70.62 mW on the workload in run 32, of which 48.81 mW was in the SRAMs and 8.69 mW in
+the clock network. Run 11, with 17 pairs and no end pairs, read 3.026% on VDD at the east end of the
 centre region.
 
 Monitor keep-out
@@ -687,7 +685,7 @@ east and 15 um south of the die centre, at the block's hot spot.
 
 The rows and their rails stop at the halo. The monitor can use M1 to M4 inside the keep-out, where the
 LEF view leaves those layers open, while the rest of the cluster must route nothing there. The
-block's signal wires cross above it on M5 to M7, and M9 straps of the grid pass over it. Run 12's
+block's signal wires cross above it on M5 to M7, and M9 straps of the grid pass over it. Run 32's
 layout check found no cell and no M1 to M4 shape of the block inside.
 
 Scan
@@ -699,32 +697,32 @@ and both clocks shift together. The stitch stage writes the chain list, which th
 ``malbork_csf_scan_chains.txt``, with a line ``chain N DOMAIN LENGTH`` for each chain followed by its
 flops in shift order, the first next to ``scan_in``.
 
-.. list-table:: Chains, runs 11 and 12
+.. list-table:: Chains, run 32
    :header-rows: 1
 
    * - Chains
      - Domain
      - Flops in each
      - Data at ``scan_out``
-   * - 0, 1, 2, 4, 5
+   * - 0 to 7, 12
      - clk
-     - 575
+     - 577
      - inverted
-   * - 3, 6 to 13
+   * - 8 to 11, 13
      - clk
-     - 574
+     - 576
      - not inverted
    * - 14, 15
      - aclk
      - 393
      - inverted
 
-The chains of runs 11 and 12 are the same and hold 8,827 flops. Every scan flop is an ``SDFH``, whose only output is QN, and QN
+Run 32's chains hold 8,859 flops. Every scan flop is an ``SDFH``, whose only output is QN, and QN
 drives the SI pin of the next flop, so each flop inverts. A chain of n flops delivers a bit at
 ``scan_out`` n edges after it was applied at ``scan_in``, inverted when n is odd, and the flop at
 position p (0 next to ``scan_in``) holds it inverted p times. The buffers at ``scan_in`` and
-``scan_out`` do not invert. Run 12's scan shift simulation on the final netlist checked this rule on
-every chain, with 639 bits shifted through each. The lengths can change by a flop between runs, so
+``scan_out`` do not invert. Run 32's scan shift simulation on the final netlist checked this rule on
+every chain, with 641 bits shifted through each. The lengths can change by a flop between runs, so
 the pattern tool must take the inversion from the netlist, or from the chain list of the run that the
 release names.
 
@@ -746,7 +744,7 @@ estimate:
 * the setup and hold slack of every path that starts or ends at an SRAM, at every corner and in both
   modes, and with it the block's worst slack wherever such a path is worst;
 * the clock insertion delay and skew, because the SRAM clock pins are sinks of ``clk``;
-* the power, of which 48.8 mW of run 12's 70.1 mW is in the SRAMs;
+* the power, of which 48.81 mW of run 32's 70.62 mW is in the SRAMs;
 * the static IR drop, which takes each SRAM at 3 mW;
 * DRC and LVS inside the SRAM outlines, which see an empty cell.
 
@@ -761,11 +759,12 @@ reads them back. With ``LANES=16`` both work on the derivative in ``build/x16/vi
 release come from the final database of the run that the release names, and the release section of
 the README names the commit and run.
 
-Every view carries the cell name of its level, ``malbork_csf`` for release 1.0 and ``malbork_csf_x16``
-for the derivative, in its file name and inside it: the LEF macro and its ``FOREIGN`` structure, the
-Liberty cell and library (``malbork_csf_x16_SS`` and so on), the netlist's top module, the SPEF design
-and the GDS top cell. The table gives release 1.0's file names. The kit's cells, the SRAM and the via
-cells keep their names in the GDS, and a cell of one name has the same content in both levels.
+Every view carries the cell name of its level, ``malbork_csf`` for the 8-lane block and
+``malbork_csf_x16`` for the derivative, in its file name and inside it: the LEF macro and its
+``FOREIGN`` structure, the Liberty cell and library (``malbork_csf_x16_SS`` and so on), the netlist's
+top module, the SPEF design and the GDS top cell. The table gives ``malbork_csf``'s file names. The
+kit's cells, the SRAM and the via cells keep their names in the GDS, and a cell of one name has the
+same content in both levels.
 
 .. list-table::
    :header-rows: 1
@@ -827,30 +826,38 @@ The flat setup and hold figures at an input come from its longest and shortest p
 and the clock-to-output figure at an output from its latest arrival with the constraints' output load.
 
 The check also requires the level's cell name in every view as listed above, and it holds the names
-of the netlist's modules and of the GDS cells to release 1.0's, which ``flow/release_view_names.txt``
-lists with a digest of each (written by ``make release_view_names`` from release 1.0's views, run
-12's database). A name that both hold with different content fails, because a chip that places
-both levels would get two different definitions of one name. For release 1.0 itself every name is
-in the list, so the item fails when a rebuilt view no longer matches the released one.
+of the netlist's modules and of the GDS cells to those of the other level's released views, listed
+with a digest of each by ``make release_view_names``. ``flow/release_view_names.txt`` holds the names
+of release 1.0's views (run 12's database), and ``flow/release_view_names_x16.txt`` those of run 28's
+views of the derivative. ``malbork_csf`` is held to the second list and ``malbork_csf_x16`` to the
+first. A name that both hold with different content fails, because a chip that places both levels
+would get two different definitions of one name. A level is not held to its own earlier release,
+because its new views replace that release's. Run 32's views passed every item at SS, TT and FF in
+both modes, with no netlist module and no differing GDS cell named as in run 28's views, the
+Liberty's setup and hold figures within 0.00 ps and its clock-to-output figures within 0.07 ps of
+flat timing.
 
 16-lane derivative
 ------------------
 
 The derivative ``malbork_csf_x16`` is the same block built at 16 tap lanes (specification, section
-16-lane derivative). On cache hits it accepts one interior lookup every clock, where release 1.0
+16-lane derivative). On cache hits it accepts one interior lookup every clock, where ``malbork_csf``
 accepts one every two, and its ID register reads 0x0C5F0110. The ports, handshakes, registers,
 clocks, modes, resets, port budgets, boundary conditions, keep-out rule and scan rule are those of
-release 1.0 given above. Run 28, a clean ``make signoff LANES=16`` at commit 692e079
-(record "Run 28: the derivative signed off from a clean checkout"), passes the sign-off command and
-every one of the project's steps. Figures of the derivative in this section come from run 28 unless
-they name run 16, whose pins, outline and bump grid every later run repeats.
+``malbork_csf`` given above. Run 34 is a clean ``make signoff LANES=16`` at commit e21b678, with the
+tree step's buffers on the outputs of the ``aclk`` registers that launch into ``clk``. The other
+eight of the project's steps passed in it, and the sign-off command failed on one item only: the
+pending list still held a row for hold at FF, under which nothing failed. With the row removed, the
+command passed on the same build (SIGNOFF PASS, 29 checks passed). Figures of the derivative in
+this section come from run 34 unless they name run 16, whose pins, outline and bump grid every
+later run repeats.
 
-.. list-table:: Differences from release 1.0
+.. list-table:: Differences from ``malbork_csf``
    :header-rows: 1
 
    * - Item
-     - Release 1.0 (run 12)
-     - Derivative (run 28)
+     - ``malbork_csf`` (run 32)
+     - Derivative (run 34)
    * - tap lanes, ID bits 7:0
      - 8
      - 16
@@ -870,26 +877,26 @@ they name run 16, whose pins, outline and bump grid every later run repeats.
      - none
      - crossbar and tags, in the middle band
    * - cells after the tree and the ECO
-     - 120,920
-     - 134,803
+     - 120,358
+     - 137,487
    * - signal pins
      - 580
      - 580, the same ports in the same order
    * - scan flops
-     - 8,827 in 16 chains
-     - 9,230 in 16 chains
+     - 8,859 in 16 chains
+     - 9,364 in 16 chains
    * - bumps of each rail
      - 25, 5 columns by 5 rows
      - 35, 7 columns by 5 rows
    * - power on the workload
-     - 70.1 mW, 8.2 mW in the clock network
-     - 70.1 mW, 7.2 mW in the clock network
+     - 70.62 mW, 8.69 mW in the clock network
+     - 70.92 mW, 7.75 mW in the clock network
    * - static drop, VDD and VSS
-     - 2.37% and 2.37%
-     - 2.74% and 2.43%
+     - 2.36% and 2.24%
+     - 2.31% and 2.38%
    * - ``clk`` insertion at SS
-     - 264.9 to 291.8 ps
-     - 265.3 to 292.0 ps
+     - 260.5 to 291.8 ps
+     - 262.9 to 293.2 ps
    * - cell name of the views
      - ``malbork_csf``
      - ``malbork_csf_x16``
@@ -897,7 +904,7 @@ they name run 16, whose pins, outline and bump grid every later run repeats.
 Outline
 ~~~~~~~
 
-Coordinates are measured from the lower-left corner of the derivative's die, as for release 1.0.
+Coordinates are measured from the lower-left corner of the derivative's die, as for ``malbork_csf``.
 The outline comes from run 16's floorplan stage (``floorplan: die 245.700 x 196.560 um, ratio
 1.2500`` and ``floorplan: core 241.380 x 192.240 um (712 rows, 4470 sites)``).
 
@@ -936,10 +943,10 @@ inside the core and change nothing at the boundary.
 Pins
 ~~~~
 
-The derivative has release 1.0's 580 signal pins on the same edges, layers and pitches, in the same
-order, with the same size. Each pin keeps its offset from the die centre to within 0.02 um, so its
-position is release 1.0's (section Pins) moved 3.504 um north on the west edge and 4.368 um east on
-the north and south edges. The positions below were read from run 16's final database.
+The derivative has ``malbork_csf``'s 580 signal pins on the same edges, layers and pitches, in the
+same order, with the same size. Each pin keeps its offset from the die centre to within 0.02 um, so
+its position is ``malbork_csf``'s (section Pins) moved 3.504 um north on the west edge and 4.368 um
+east on the north and south edges. The positions below were read from run 16's final database.
 
 .. list-table:: Pins by interface and edge, derivative (run 16)
    :header-rows: 1
@@ -996,25 +1003,25 @@ the north and south edges. The positions below were read from run 16's final dat
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, as for release 1.0. Their positions follow
-from the derivative's floorplan and are not listed here. They are those of the LEF view of the run
-that a release of the derivative names.
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, as for ``malbork_csf``. Their positions
+follow from the derivative's floorplan and are not listed here. They are those of the LEF view of
+the run that a release of the derivative names.
 
 The bump grid has a pitch of 40 um and is centred on the derivative's own die, with a row and a
 column on its centre lines. Its columns stand at x = 2.850, 42.850, 82.850, 122.850, 162.850, 202.850
 and 242.850 um and its rows at y = 18.280, 58.280, 98.280, 138.280 and 178.280 um, so the grid is
-offset differently from release 1.0's. One bump for each rail stands at every grid point, and its pad
-is 16 um wide. A strap of the bump's rail is fed at the bump's height when its centre line lies
-under the pad, that is within 8 um of the column. ``scripts/power_sources.tcl`` writes these feed
+offset differently from ``malbork_csf``'s. One bump for each rail stands at every grid point, and
+its pad is 16 um wide. A strap of the bump's rail is fed at the bump's height when its centre line
+lies under the pad, that is within 8 um of the column. ``scripts/power_sources.tcl`` writes these feed
 points from the power grid database into ``signoff/malbork_csf_x16.sources.toml``, and ``make
 check_power_sources LANES=16`` requires the committed file to equal the points of the grid just
 built. Each SRAM is taken at 3 mW, and the limit of 3% per rail covers the block's own grid from
-these feed points, as for release 1.0.
+these feed points, as for ``malbork_csf``.
 
-Run 28 drew 70.1 mW on the workload at TT, of which 48.8 mW was in the SRAMs and 7.2 mW in the
-clock network. The sign-off's solver gave a drop of 2.7434% (19.2 mV) on VDD, at a clock buffer
-(187.434, 159.03), and 2.4281% (17.0 mV) on VSS, at a hold buffer of bank 2 (178.551, 153.9). Run
-16, with release 1.0's grid rules, read 3.575% on VDD at a clock buffer north of the keep-out; the
+Run 34 drew 70.92 mW on the workload at TT, of which 48.82 mW was in the SRAMs and 7.75 mW in the
+clock network. The sign-off's solver gave a drop of 2.3069% (16.1 mV) on VDD, at a clock buffer
+(187.434, 161.73), and 2.3756% (16.6 mV) on VSS, at a clock buffer (172.692, 149.58). Run 16, with
+the 8-lane block's grid rules, read 3.575% on VDD at a clock buffer north of the keep-out; the
 grid's pairs under the bump pads and the pair over the keep-out are turned since (specification,
 section Power grid).
 
@@ -1022,12 +1029,12 @@ Clocks and timing views
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The clocks, modes, uncertainties and the 15 ps limit on the offset between ``clk`` and ``aclk`` at
-the pins are release 1.0's (section Clocks). The trees have 8,554 ``clk`` sinks, 8 of them SRAMs,
-and 786 ``aclk`` sinks. At SS their insertion delay is release 1.0's within 9 ps, and at TT and FF it
-is 4 to 13 ps longer. In run 28 the paths from ``aclk`` to ``clk`` keep +13.5 ps of hold at FF with
-the 23 ps uncertainty (``check_clocks``).
+the pins are ``malbork_csf``'s (section Clocks). The trees have 8,586 ``clk`` sinks, 8 of them
+SRAMs, and 786 ``aclk`` sinks. At SS their insertion delay is that of ``malbork_csf`` in run 32
+within 10 ps, and at TT and FF it is 2 to 18 ps longer. In run 34 the paths from ``aclk`` to ``clk``
+keep +28.0 ps of hold at FF with the 23 ps uncertainty (``check_clocks``).
 
-.. list-table:: Clock insertion delay, run 28
+.. list-table:: Clock insertion delay, run 34
    :header-rows: 1
 
    * - Corner
@@ -1036,27 +1043,27 @@ the 23 ps uncertainty (``check_clocks``).
      - aclk insertion
      - aclk skew
    * - SS
-     - 265.3 to 292.0 ps
-     - 26.7 ps
-     - 279.5 to 294.4 ps
-     - 14.8 ps
+     - 262.9 to 293.2 ps
+     - 30.3 ps
+     - 279.0 to 295.1 ps
+     - 16.2 ps
    * - TT
-     - 211.1 to 242.7 ps
-     - 31.6 ps
-     - 207.2 to 220.3 ps
-     - 13.0 ps
+     - 212.5 to 245.5 ps
+     - 33.0 ps
+     - 202.0 to 216.9 ps
+     - 14.9 ps
    * - FF
-     - 183.1 to 220.8 ps
-     - 37.6 ps
-     - 166.7 to 179.3 ps
-     - 12.6 ps
+     - 186.8 to 224.6 ps
+     - 37.7 ps
+     - 158.7 to 173.1 ps
+     - 14.3 ps
 
 The hand-off views carry the cell name ``malbork_csf_x16`` and have the content given under Hand-off
 views. ``make views LANES=16`` writes them into ``build/x16/views``, and ``make check_views
-LANES=16`` reads them back. The timing views of each corner are listed below with run 28's worst
+LANES=16`` reads them back. The timing views of each corner are listed below with run 34's worst
 slack in the sign-off.
 
-.. list-table:: Timing views by corner, with run 28's worst slack
+.. list-table:: Timing views by corner, with run 34's worst slack
    :header-rows: 1
    :widths: 8 20 20 28 8 8 8
 
@@ -1071,56 +1078,56 @@ slack in the sign-off.
      - ``malbork_csf_x16_SS.lib``
      - ``malbork_csf_x16_SS.spef``
      - ``malbork_csf_x16_func_SS.sdc``, ``malbork_csf_x16_shift_SS.sdc``
-     - +8.2 ps
-     - over +2.19 ns
-     - +15.9 ps
+     - +7.8 ps
+     - over +2.21 ns
+     - +12.3 ps
    * - TT
      - ``malbork_csf_x16_TT.lib``
      - ``malbork_csf_x16_TT.spef``
      - ``malbork_csf_x16_func_TT.sdc``, ``malbork_csf_x16_shift_TT.sdc``
-     - +121.7 ps
-     - over +2.41 ns
-     - +10.3 ps
+     - +131.0 ps
+     - over +2.44 ns
+     - +5.6 ps
    * - FF
      - ``malbork_csf_x16_FF.lib``
      - ``malbork_csf_x16_FF.spef``
      - ``malbork_csf_x16_func_FF.sdc``, ``malbork_csf_x16_shift_FF.sdc``
-     - +180.3 ps
-     - over +2.54 ns
+     - +187.3 ps
+     - over +2.56 ns
      - +2.3 ps
 
 The other views are the GDS ``malbork_csf_x16.gds``, the LEF ``malbork_csf_x16.lef``, the netlist
-``malbork_csf_x16.v`` and the scan chain list ``malbork_csf_x16_scan_chains.txt``. Run 28's
+``malbork_csf_x16.v`` and the scan chain list ``malbork_csf_x16_scan_chains.txt``. Run 34's
 read-back passed every item at SS, TT and FF in both modes: the cell name in every view, no netlist
 module and no differing GDS cell named as in release 1.0's views, and the Liberty's setup and hold
-figures within 0.00 ps and its clock-to-output figures within 0.23 ps of flat timing. These views
-come from run 28's database, which passes the sign-off command and every one of the project's
+figures within 0.00 ps and its clock-to-output figures within 0.16 ps of flat timing. These views
+come from run 34's database, which passes the sign-off command and every one of the project's
 checks.
 
 Scan
 ~~~~
 
-The chain rule is that of release 1.0 (section Scan). Run 16's chains hold 9,230 flops.
+The chain rule is that of ``malbork_csf`` (section Scan). Run 34's chains hold 9,364 flops.
 
-.. list-table:: Chains, run 16
+.. list-table:: Chains, run 34
    :header-rows: 1
 
    * - Chains
      - Domain
      - Flops in each
      - Data at ``scan_out``
-   * - 1, 2, 4 to 13
+   * - 0 to 7, 10, 11
      - clk
-     - 603
+     - 613
      - inverted
-   * - 0, 3
+   * - 8, 9, 12, 13
      - clk
-     - 604
+     - 612
      - not inverted
    * - 14, 15
      - aclk
      - 393
      - inverted
 
-As for release 1.0, the lengths can change by a flop between runs, so the pattern tool must take the
-inversion from the chain list of the run that the release names.
+As for ``malbork_csf``, the lengths can change by a flop between runs, so the pattern tool must take
+the inversion from the chain list of the run that the release names.
