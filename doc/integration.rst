@@ -828,14 +828,14 @@ and the clock-to-output figure at an output from its latest arrival with the con
 The check also requires the level's cell name in every view as listed above, and it holds the names
 of the netlist's modules and of the GDS cells to those of the other level's released views, listed
 with a digest of each by ``make release_view_names``. ``flow/release_view_names.txt`` holds the names
-of release 1.0's views (run 12's database), and ``flow/release_view_names_x16.txt`` those of run 28's
-views of the derivative. ``malbork_csf`` is held to the second list and ``malbork_csf_x16`` to the
+of run 32's views of ``malbork_csf``, and ``flow/release_view_names_x16.txt`` those of run 34's views
+of the derivative. ``malbork_csf`` is held to the second list and ``malbork_csf_x16`` to the
 first. A name that both hold with different content fails, because a chip that places both levels
 would get two different definitions of one name. A level is not held to its own earlier release,
 because its new views replace that release's. Run 32's views passed every item at SS, TT and FF in
-both modes, with no netlist module and no differing GDS cell named as in run 28's views, the
-Liberty's setup and hold figures within 0.00 ps and its clock-to-output figures within 0.07 ps of
-flat timing.
+both modes, the Liberty's setup and hold figures within 0.00 ps and its clock-to-output figures
+within 0.07 ps of flat timing. The name rule of each level against the other's list, as written for
+release 1.2.1, passes with no netlist module and no differing GDS cell of one name.
 
 16-lane derivative
 ------------------
@@ -1099,10 +1099,10 @@ slack in the sign-off.
 The other views are the GDS ``malbork_csf_x16.gds``, the LEF ``malbork_csf_x16.lef``, the netlist
 ``malbork_csf_x16.v`` and the scan chain list ``malbork_csf_x16_scan_chains.txt``. Run 34's
 read-back passed every item at SS, TT and FF in both modes: the cell name in every view, no netlist
-module and no differing GDS cell named as in release 1.0's views, and the Liberty's setup and hold
-figures within 0.00 ps and its clock-to-output figures within 0.16 ps of flat timing. These views
-come from run 34's database, which passes the sign-off command and every one of the project's
-checks.
+module and no differing GDS cell named as in ``malbork_csf``'s released views, and the Liberty's
+setup and hold figures within 0.00 ps and its clock-to-output figures within 0.16 ps of flat
+timing. These views come from run 34's database, which passes the sign-off command and every one of
+the project's checks.
 
 Scan
 ~~~~

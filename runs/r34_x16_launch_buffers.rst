@@ -1,5 +1,5 @@
 Run 34: the derivative signed off with buffers on the aclk launch registers
-==========================================================================
+===========================================================================
 
 Run 34 is ``make signoff LANES=16 THREADS=12 RECORD=1`` on a fresh clone of commit e21b678 with an
 empty build folder, started at 21:08 UTC. The clone holds main's tag stage with the spared entries
