@@ -197,8 +197,8 @@ Release 1.2.1 holds both variants rebuilt on main's RTL, whose tag stage differs
 with no pass parked (commit b0e4711, for the bench run ``+test=invalidate_stream``, which failed
 before it at both lane counts). Every other RTL file, port, register and budget is release 1.2's.
 It is the commit "Release 1.2.1: malbork_csf and malbork_csf_x16 signed off on the tag stage's
-spared entries, runs 32 and 34", which the README names by hash, or found with
-``git log -F --grep "Release 1.2.1:"``.
+spared entries, runs 32 and 34" (5cf52b8244091deef48262c5e400797f58dc26f9) on main. It is checked
+out with ``git checkout 5cf52b8`` or found with ``git log -F --grep "Release 1.2.1:"``.
 
 The derivative was built by run 34, ``make signoff LANES=16 THREADS=12 RECORD=1`` on a fresh clone
 at commit e21b678 with an empty build folder (``r34_x16_launch_buffers.rst``). Its sign-off step
@@ -509,6 +509,11 @@ Each ``.ci/run`` below ran on a fresh clone with an empty HOME.
      - 16 min 49 s (1,009 s, THREADS=8)
      - the tree step's launch buffers, the ECO's hold step at 8 lanes and the view name rule;
        later commits change documents only
+   * - d84b877
+     - 14 of 14
+     - 15 min 21 s (921 s, THREADS=8)
+     - the released view-name lists of release 1.2.1; the release commit 5cf52b8 after it changes
+       documents only
 
 A clean ``make signoff THREADS=12`` of release 1.0 at commit "Grid trials: end pairs named as the
 fourth change to the grid" (08e05fe) took 12,755 s, with 4,688 s in detailed routing, and gave every

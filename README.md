@@ -105,7 +105,7 @@ Weaknesses that remain:
 
 | command | what it does | measured |
 |---|---|---|
-| `.ci/run` | installs make, Python 3 and docutils, then runs `make ci` | 1,009 s at THREADS=8 at commit ef1acd0 (14 of 14), on a fresh clone with an empty HOME |
+| `.ci/run` | installs make, Python 3 and docutils, then runs `make ci` | 921 s at THREADS=8 at commit d84b877 (14 of 14), on a fresh clone with an empty HOME |
 | `make ci` | lock, design, bench, coverage, mutants, reset check, RTL assertions, vectors, the flow through placement with `signoff run --early`, floorplan, scan and feed-point checks at 8 lanes; lock, design and bench at 16; lock, design, flow to placement, netlist, floorplan and feed-point checks of the compact level | |
 | `make bench`, `make mutants`, `make assertions`, `make reset_x` | the function checks one at a time | |
 | `make model` | both Murphi models of the cache's ordering and replay rules | about 2 min |
@@ -130,6 +130,7 @@ No tag marks a release, so each is checked out by its hash or found by its messa
 | 1.0 | "Release 1.0: run 12's database signed off, its views read back" (5d0b31f729005f0ef22d6e768fecee0015b419e1) | `malbork_csf`, run 12 |
 | 1.1 | "Release 1.1: malbork_csf and malbork_csf_x16, both rebuilt from an empty build folder at one set of scripts" (3079d847a28c5264273e0363a11d51fdf4e2c173) | both, runs 19 and 20, with clk's insertion at 16 lanes open |
 | 1.2 | "Release 1.2: malbork_csf and malbork_csf_x16 signed off, the derivative from a clean run at every project step" (958125c799e68779f8a9efa53a5587d38fa34973) | both, runs 20 and 28 |
+| 1.2.1 | "Release 1.2.1: malbork_csf and malbork_csf_x16 signed off on the tag stage's spared entries, runs 32 and 34" (5cf52b8244091deef48262c5e400797f58dc26f9) | both on main's RTL, runs 32 and 34 |
 
 ## Tools
 
